@@ -178,7 +178,10 @@ specification). A fill beat takes its four banks for one cycle.
 On a 3x3, stride-1 layer with 64 channels and on a resident tile, the engine
 sends at least 58 activation vectors per 64 cycles over back-to-back
 descriptors, while the array returns credits within 12 cycles and filter rows
-are being refilled. With 8, 16 or 32 channels the same holds when
+are being refilled. Refilled weights cost the filter banks 64 fill beats and
+64 reads per block, so this holds for blocks of at least 128 output pixels
+(116 for exactly 58), and for blocks of any size when the weights are
+resident (``flt_keep`` set). With 8, 16 or 32 channels the same holds when
 ``row_pitch`` is 3 modulo 8 and the stride is 1. A descriptor may have to wait
 up to 8 cycles for its weight-block table at a change of descriptor, and
 blocks shorter than 4 output pixels can lose a cycle at each block change.

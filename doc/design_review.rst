@@ -1,0 +1,136 @@
+=========================
+Platte-AGU design review
+=========================
+
+The plan was read against the requirements by reviewers who had no part in
+it. They worked concrete cases through it, recomputed its budgets and reported
+only the faults that they could show with a failing case, and the plan was
+then fixed. Findings R1 to R14 and m1 to m11 come from the first review, and
+S1 to S4 from a second review of the fixed plan. The table below gives each
+finding with its fix and the test or run that covers it.
+
+===  ======================================  =========  ======================================  ==================================
+ID   Failing case                            Severity   Fix or reason for none                  Covered by
+===  ======================================  =========  ======================================  ==================================
+R1   Steps of eight output pixels at one     Serious    Weight-stationary contract. A vector    ``conv3x3`` and ``wide_layers``
+     tap need 256 new weights each, but the             is one output pixel of a 64x32 weight   check every vector against the
+     filter path delivers 32, so a 64x32                block, and filter vectors stream the    reference model at 64, 96 and 32
+     array idles 7 cycles in 8.                         64 rows of each block under their own   channels.
+                                                        credit.
+R2   Groups of eight pixels that wrap an     Serious    Plain channel interleave with bank =    ``wide_layers`` at 14 and 16 wide
+     output row (14 wide, stored 16 wide)               line mod 8, and the lanes on            with ``CONFLICT_CYCLES`` read
+     conflict on 10 of 25 groups, 45.7                  consecutive channel groups of one       back, and ``conv3x3`` at 64
+     vectors per 64 cycles, and no fixed                pixel.                                  channels.
+     skew serves every channel count.
+R3   Filling a 32 KB tile and then           Serious    Throughput is defined over              ``conv3x3`` with filter refills
+     computing gives 49.5 to 52.4 vectors               back-to-back descriptors on a resident  running, and ``fill_order`` with
+     per 64 cycles.                                     tile. Filter rows are refilled as a     activation fills during traffic.
+                                                        ring, ``desc_done`` marks each
+                                                        finished descriptor, and the tile can
+                                                        be split into two halves.
+R4   One idle cycle at each change of        Serious    The walker changes loops without a      The ``conv3x3`` figure.
+     channel group gives 57.6 vectors per               bubble.
+     64 cycles.
+R5   At a window depth of 1, a held lane     Serious    Held lanes look the tags up again in    The pipeline model at depth 1,
+     keeps a hit on a way that the read of              every cycle.                            whose variant that keeps the first
+     a lower lane replaces, and receives                                                        lookup must fail, and
+     the new line.                                                                              ``packed_layers``.
+R6   With a distinct pixel in each lane, no  Serious    Dilation 0 and stride 0 are legal       ``broadcast``, with the mutants of
+     legal descriptor asks two lanes for                broadcasts, which reach the merge and   the duplicate compare killed.
+     one line, and the merge logic cannot               the window.
+     be tested.
+R7   With a registered ready, a third        Serious    ``desc_ready`` counts the descriptor    ``back_to_back`` with
+     descriptor is taken into a full                    held in the port register.              ``desc_valid`` held high and no
+     two-entry queue and lost.                                                                  descriptor lost.
+R8   A March write meets a fill beat at the  Serious    The BIST starts only when the engine    ``bist``, started in mid-traffic
+     bank select and corrupts the tile or               is idle, and ``desc_ready`` and         and with traffic offered during
+     fails the BIST falsely.                            ``fill_ready`` are 0 from the request   the test.
+                                                        on.
+R9   A late macro clock adds to the 50 ps    Serious    Macro clocks on buffers of their own,   Sign-off setup/hold at SS and FF,
+     input hold (-75 ps of slack at FF with             at the mean arrival or slightly early,  and the skew script with the macro
+     50 ps of lateness) and to the skew.                and hold buffers at the channel         clock pins.
+                                                        mouths.
+R10  A registered ``desc_ready`` stays 1     Serious    The five handshake outputs are ANDed    ``core_reset`` at several phases,
+     for up to a cycle after ``rst_n``                  with the synchronized core reset after  asserting that no handshake
+     falls. A descriptor or fill beat is                their port registers.                   completes in reset.
+     taken and lost, and ``act_valid`` can
+     send a vector that no credit covers.
+R11  A gated group whose enable is 0 in      Serious    Such a group is gated by its enable OR  The four-state reset check, and
+     reset never resets, and a credit                   the reset.                              ``core_reset`` on the netlist.
+     counter starts at 0 (a hang) or at a
+     random count.
+R12  At 50% utilization the core is about    Serious    Bands sized from the height left, and   Global-route overflow and
+     170 um tall and leaves 86 um for the               about half the crossing wires routed    congestion map.
+     bands, not 94, and the 1,024 crossing              on M6 over the macro row.
+     wires need 95% of the horizontal
+     tracks of the north band.
+R13  In the alternating bump array the       Serious    Grid planned on the alternating array   Sign-off IR drop for each bump
+     bumps of one rail are 70.7 um apart.               with M8 and M9 straps at half the       phase.
+     That doubles the current per bump that             usual pitch, and the worst of four
+     the plan assumed and gives 2.9 to 4.0%             grid phases signed off.
+     drop against 2.4%.
+R14  Rows under 14 um in the channels and    Serious    Rows cut over the channels and the      signoff --early in CI, and the
+     end strips get no taps (89% of rows in             macro row, pairs back to back, and end  floorplan check.
+     the early check).                                  macros flush with the core edges.
+m1   The plan counted 8,000 flip-flops, but  Minor      Chains planned at about 706 flops.      Flip-flop count of the first
+     its unit budgets give about 11,300, so                                                     synthesis, and the scan shift
+     the chains are longer than planned.                                                        simulation.
+m2   The credit round trip (12 cycles, 15    Minor      Both stated. The array takes its reset  ``conv3x3`` with each credit
+     with wire stages) was not set against              from ``rst_n`` through a synchronizer.  returned 12 cycles after its
+     the buffer depth of 16 in the array,                                                       vector.
+     and nothing said that the array is
+     reset with the engine.
+m3   A wire stage between the bank read      Minor      Not allowed by the pipeline rules.      The pipeline model, whose variant
+     register and the source stage lets a                                                       with that stage must fail.
+     hit read a way that has been replaced.
+m4   Window tags placed with the banks       Minor      Tags beside the conflict unit in the    Sign-off setup/hold at SS and FF.
+     would put the one-cycle grant loop                 south band.
+     across the macro row.
+m5   The scan ports had no budget in         Minor      305 ps in ``func``, and ``scan_en`` a   signoff --early in CI, and
+     ``func``, and ``scan_en`` was not                  timed input in ``shift``.               sign-off setup/hold at SS and FF
+     timed in ``shift``.                                                                        in both modes.
+m6   The SRAM clock pins load 25 fF each     Minor      Clock buffers of their own.             The skew script, and the clock
+     and cannot meet the 60 ps clock slew                                                       checks of sign-off setup/hold at
+     from shared buffers.                                                                       SS and FF.
+m7   The read-data register of the bridge    Minor      Stated in the Platte-AGU interface      ``register_reset``, with a
+     is not reset by ``rst_n``.                         specification, section 9.2.             register read and write across a
+                                                                                                core reset.
+m8   The SRAM model of the kit ORs a write   Minor      The project writes its own model.       ``bist``.
+     into the old line and drives X when
+     idle.
+m9   A change of ``test_mode`` in operation  Minor      ``test_mode`` changes only while both   None, being a rule for the chip
+     bypasses the reset synchronizers.                  resets are asserted.                    level, stated in the Platte-AGU
+                                                                                                interface specification, section
+                                                                                                1.
+m10  The hold of the grant fans out to the   Minor      A held-step register in the conflict    The message model, and sign-off
+     walker and all lanes within the grant              unit as a one-entry skid, with          setup/hold at SS and FF.
+     cycle.                                             ``step_ready`` registered.
+m11  Choosing ``WINDOW_DEPTH`` for size was  Not taken  The requirements accept one to three    ``packed_layers`` and
+     called padding.                                    lines after trial synthesis, and the    ``broadcast`` at the built depth.
+                                                        window serves hits at every depth.
+S1   A 3x3, 64-channel layer streams 576     Serious    A full flag per row. A filter beat      ``conv3x3`` with rows refilled in
+     filter rows through the 256-row ring               waits for its row, ``flt_keep`` keeps   ring order, ``fill_order`` with a
+     in one descriptor. Nothing kept a fill             resident rows and ``filter_clear``      beat waiting for its row, and
+     from overwriting a row before its                  clears the flags.                       ``registers`` with
+     read, or a read from taking a row                                                          ``filter_clear``.
+     before its fill.
+S2   A packed 3x3, stride-1 layer below 64   Serious    A ``row_pitch`` field separate from     ``conv3x3`` figures at 8, 16 and
+     channels with a row pitch equal to the             the width, which software sets to 3     32 channels, and ``packed_layers``
+     width misses 58 vectors per 64 cycles.             mod 8 for packed 3x3 layers. These are  with the pitch equal to the width.
+     At 8 channels the taps fall in banks               then free of conflicts at stride 1.
+     0, 1, 2, 0, 1, 2, 0, 1, for about 32
+     per 64.
+S3   Partly filled weight blocks (the        Serious    Unused lanes carry zeros without a      ``wide_layers`` at 96 channels,
+     second block of each tap at 96                     read. Every block has 64 filter rows,   and ``conv3x3`` at 8 channels.
+     channels, the second block at 8                    and unused rows are written as zeros.
+     channels) had no lane masking and no
+     filter-row layout.
+S4   The asynchronous assertion of           Serious    Both reset synchronizers synchronize    ``core_reset`` at several phases,
+     ``rst_n`` reached ``desc_ready`` and               assertion as well as release, and the   the four-state reset check, and
+     ``fill_ready`` through the reset                   array takes its reset through the same  sign-off setup/hold at SS and FF.
+     gating on an untimed path.                         kind of synchronizer.
+===  ======================================  =========  ======================================  ==================================
+
+Names in literal type in the last column are runs of the testbench. The
+pipeline model and the message model are the two Murphi models that
+``make model`` checks.

@@ -1,0 +1,730 @@
+==========================
+Platte-AGU specification
+==========================
+
+1 Design
+========
+
+Platte-AGU is the implicit-GEMM address engine and operand buffer of one
+matrix core in a training accelerator. It takes 256-bit tile descriptors,
+walks output pixels, filter taps and channel groups, and feeds the core's
+64x32 BF16 matrix array without expanding convolutions into matrices in
+memory. In each cycle it can send one 1,024-bit activation vector and one
+512-bit filter vector, each under credit from the array. Addresses are formed
+from the descriptor as the walk proceeds. Padded positions are sent as zeros
+without a read, and lines read a few cycles earlier are served again from a
+reuse window in front of each activation bank.
+
+The block is one flat level, ``platte_agu``, built in ASAP7 for 1.15 GHz
+(869.565 ps). It contains twelve ``fakeram_256x128`` macros and about 50,000
+standard cells. Eight macros are the activation banks, which hold a 32 KB
+tile, and four are the filter banks, which hold 16 KB of weights. A flat level
+has one clock tree, one IR budget and one sign-off run. The die carries 128
+matrix cores with one engine each, and the power grid is sized for all of them
+running the power-virus load at once.
+
+What is seen at the ports and registers is given in the Platte-AGU interface
+specification and is not repeated here.
+
+The table below gives the only parameter of the design.
+
+================  =======  =======  ==============================================
+Parameter         Range    Default  Meaning
+================  =======  =======  ==============================================
+``WINDOW_DEPTH``  1 to 3   2        lines kept in the reuse window of each
+                                    activation bank
+================  =======  =======  ==============================================
+
+The window depth moves the cell count more than any other choice, by about
+1,800 cells a step, and throughput does not depend on it. The built value is
+set after the first synthesis to the depth whose cell count comes nearest
+50,000. Until then it is 2.
+
+2 Units
+=======
+
+Each unit is one module in its own file. Kit cells and macros appear only
+inside the wrappers. The table below lists the units.
+
+====================  ====================  ====================================================
+Unit                  Module                Function
+====================  ====================  ====================================================
+Descriptor queue      ``descriptor_queue``  Holds the descriptor port register and two decoded
+                                            descriptors, and passes the filter fields of each to
+                                            the filter path.
+Step walker           ``step_walker``       Walks weight blocks outer and output pixels inner,
+                                            one step per cycle, and changes loops without a
+                                            bubble. Takes an activation credit for each step.
+Address lane (x8)     ``address_lane``      Eight instances inside the step walker. Lane k forms
+                                            the line of its tap and channel group by addition,
+                                            masks padding and unused lanes, and splits the line
+                                            into bank and bank address.
+Conflict unit         ``conflict_unit``     Holds the window tags and the held-step register.
+                                            Compares tags and lines of all lanes and grants one
+                                            source per bank in one cycle.
+Activation bank (x8)  ``activation_bank``   One SRAM with its read register, the data ways of
+                                            its reuse window and the source select.
+Crossbar              ``crossbar``          Routes eight 128-bit bank sources to eight lanes
+                                            with the zero mask, and holds the lane assembly and
+                                            ``act_data`` port registers.
+Filter path           ``filter_path``       Contains the four filter banks and their full flags,
+                                            and walks the filter ring under the filter credit.
+Fill port             ``fill_port``         Decodes each beat. Writes an activation beat as four
+                                            lines in one cycle and holds a filter beat until its
+                                            row has been read.
+Credit counter (x2)   ``credit_counter``    Activation and filter credits.
+Register file         ``register_file``     Registers and counters of the interface
+                                            specification, section 8.2.
+Register bridge       ``register_bridge``   Four-phase transfer between ``reg_clk`` and ``clk``.
+Memory BIST           ``memory_bist``       March C- on all twelve macros in parallel.
+Top                   ``platte_agu``        Ports, the two reset synchronizers and the reset
+                                            gating of the handshake outputs.
+Wrappers              ``sram_256x128``,     SRAM macro, ICG cell, two-flop synchronizer and
+                      ``clock_gate``,       reset synchronizer.
+                      ``sync_cell``,
+                      ``reset_sync``
+====================  ====================  ====================================================
+
+3 Pipeline
+==========
+
+The activation path is a fixed pipeline from the lane request register to the
+``act_data`` port register. The table below gives its stages, numbered by the
+cycle that ends in each register.
+
+=====  ============  ==================================  ==============================
+Cycle  Stage         Work                                Register at the end
+=====  ============  ==================================  ==============================
+0      Lane request  walker and lanes form the step      lane request register,
+                                                         held-step register
+1      Grant         tag compare, duplicate compare,     grant register
+                     bank grant
+2      Bank input    grant passes the BIST and fill      macro input capture
+                     selects to the macro pins
+3      Read          SRAM access                         bank read register, window way
+4      Source        fresh line or one window way, per   crossbar input register
+                     bank
+5      Crossbar      8:1 select per lane, zero mask      lane assembly register
+6      Port          wire to the north edge              ``act_data`` port register
+=====  ============  ==================================  ==============================
+
+Without conflicts a step reaches the port 6 cycles after its lane request.
+The array limits this latency to 9 cycles, counting the SRAM read and the
+registered ports. Tag compare, duplicate compare and bank grant share cycle 1
+because the next grant depends on all three. The SRAM access of cycle 3 is
+218 ps in the Liberty of the kit. That view is typical only. The access is
+therefore derated by 10% to 240 ps and remains an estimate.
+
+A step whose lanes cannot all be served in its grant cycle stays in the
+held-step register of the conflict unit and is granted again from there in the
+next cycle. ``step_ready`` is a register, and the walker sees the hold one
+cycle later. The lane request register keeps the following step in the
+meantime. The held-step register is thus a one-entry skid, and the hold does
+not fan out to the walker and the lanes within the grant cycle.
+
+Up to three wire stages may be added where placement needs them, in the paths
+of cycles 1, 2, 5 and 6. Three stages bring the latency to the limit of 9 and
+the credit round trip to 15 cycles. A stage between the bank read register and
+the source stage is not allowed. With it, a hit granted one cycle before a
+read that replaces its window way would reach its source stage after the way
+had been overwritten.
+
+4 Data layout and traffic
+=========================
+
+4.1 Activation tile
+-------------------
+
+The activation tile is stored in channel-interleaved layout. A line holds
+eight BF16 channels of one pixel (a channel group), the tile is stored pixel by
+pixel with the channel groups innermost, and logical line n lies in bank
+n mod 8. The exact formula is in the Platte-AGU interface specification,
+section 2. With 64 or more channels the eight lanes of a step carry eight
+consecutive channel groups of one pixel and tap. These are eight consecutive
+lines in eight banks, at any channel count that is a multiple of 8. Software
+can use the 2,048 lines as one 32 KB tile or as two 16 KB halves chosen by
+``act_base``.
+
+Below 64 channels a step packs 8, 4 or 2 taps (at 8, 16 or 32 channels), and
+its lanes read different pixels. For a 3x3 kernel with a dilation of 1, tap
+(ky, kx) lies ky * row_pitch + kx pixels after the first tap of the step. The
+descriptor therefore carries ``row_pitch`` separately from ``in_width``. At 8
+channels and a row pitch of 3 mod 8, the eight taps of the first block fall at
+pixel offsets 0 to 7 modulo 8, which are eight different banks. No other
+residue does this. The same pitch also keeps the packed steps of 16 and 32
+channels free of conflicts. Software sets ``row_pitch`` to 3 mod 8 for packed
+3x3 layers, at a cost of at most seven unused pixels per stored row.
+
+The table below counts vectors per 64 cycles from the bank pattern alone, for
+3x3, stride-1 layers stored 16 pixels wide, with one source per bank per cycle
+and no other losses. A pitch of 16 equals the width, and a pitch of 19 is
+3 mod 8.
+
+========  =============  ========  ========
+Channels  Taps per step  Pitch 16  Pitch 19
+========  =============  ========  ========
+8         8              32.0      64
+16        4              38.4      64
+32        2              53.3      64
+64        1              64        64
+========  =============  ========  ========
+
+4.2 Weight blocks
+-----------------
+
+The array is weight-stationary. It holds a block of 64 reduction values by 32
+output channels, loaded as 64 filter vectors of 32 weights. Each activation
+vector carries the 64 reduction values of one output pixel for that block.
+Lanes are mapped to taps and channel groups as the Platte-AGU interface
+specification, section 4.1, gives, and ``act_last`` and ``flt_last`` mark the
+last vector of each block.
+
+A block is partly filled when the channel groups do not fill its lanes (96
+channels, where the second block of each tap uses lanes 0 to 3) or when the
+taps run out (8 channels at 3x3, where the second block holds tap 8 alone).
+The unused lanes carry zeros without a read, and the conflict unit serves them
+at once. Every block still has 64 filter rows. Software writes the rows of
+unused lanes as zeros, and the array needs no mask.
+
+4.3 Credits
+-----------
+
+Each stream has a credit counter that starts at 16, the depth of the input
+buffer of the array. An activation credit is taken when a step is issued and a
+filter credit when a filter row is read. A credit comes back 12 cycles later
+at the earliest, or 15 with three wire stages. Sixteen credits therefore keep
+one vector per cycle flowing with 4 cycles to spare, and 1 with three wire
+stages. The filter stream runs at most one block ahead of the activation
+stream (Platte-AGU interface specification, section 5). The array takes its
+reset from ``rst_n`` through a two-stage synchronizer like the one in the
+engine, so that both sides restart with 16 credits.
+
+4.4 Throughput
+--------------
+
+On a 3x3, stride-1 layer with 64 channels, the engine sends at least 58
+activation vectors per 64 cycles over back-to-back descriptors on a resident
+tile. The figure is defined on a resident tile because one tile serves all
+output-channel blocks of a layer. Filling a 32 KB tile and then computing on it
+would give only 49.5 to 52.4 vectors per 64 cycles. The same figure is
+measured at 8, 16 and 32 channels with a row pitch of 3 mod 8.
+
+Filter rows are refilled in the filter-bank cycles that reads leave free. When
+weights are streamed, a block takes 64 filter reads and 64 fill beats, and
+each beat takes the four filter banks for one cycle. The refill keeps pace
+only with blocks of at least 128 output pixels. A block of P output pixels
+with P below 128 limits the activation stream to P/128 vectors per cycle, and
+to P/64 with resident weights, because the array loads 64 filter vectors per
+block. A throughput test with streamed weights needs at least 116 output
+pixels per block to reach 58 vectors per 64 cycles.
+
+5 Conflict unit and reuse window
+================================
+
+5.1 Grant
+---------
+
+In each cycle the conflict unit grants one step, taken from the lane request
+register or from its held-step register. For each bank, the lowest-numbered
+pending lane of that bank chooses the single source of the bank for the
+cycle. The source is the window way that holds the line of that lane if there
+is one, and a read of the line otherwise. Any other pending lane that asks for
+the same line is served from that source (merged), and the remaining lanes of
+the bank are held. Masked lanes are served at once with zeros. A step leaves
+when all its lanes have been served, and steps leave in order. A fill beat
+takes its four banks in the grant cycle, and those banks grant nothing in that
+cycle. A held cycle counts once in ``CONFLICT_CYCLES`` however many lanes are
+held.
+
+5.2 Reuse window
+----------------
+
+Each activation bank keeps the last ``WINDOW_DEPTH`` lines read from it and
+replaces them in FIFO order. The tag of a line enters the window when its read
+is granted in cycle 1. Its data land in the way at the end of cycle 3, two
+cycles later and before any later hit reaches its source stage. A bank feeds
+the crossbar from one source per cycle, so a hit and a new read in one bank in
+one cycle are a conflict. A way that is being replaced therefore stays
+readable for every hit granted before the read that replaces it. Held lanes
+look the tags up again in each cycle, because a way that they hit may have
+been replaced while they waited.
+
+The tags stand beside the conflict unit in the south band, which keeps the
+one-cycle grant loop off the macro row. The data ways stand with the bank read
+registers in the north band. A fill clears every tag that matches a line it
+writes, in its grant cycle. The BIST and a core reset empty all windows.
+
+6 Fills, filter ring and BIST
+=============================
+
+6.1 Fills
+---------
+
+The inputs of each macro pass a select in the bank input stage, in which the
+BIST has priority over fills and fills over reads. An activation beat writes
+logical lines 4a to 4a+3 in one cycle, and these lie in banks 0 to 3 or in
+banks 4 to 7. Lanes that want those banks in the grant cycle of the beat are
+held as conflicts. The outcomes where a fill meets reads are those of the
+Platte-AGU interface specification, section 6. Software fills only lines that
+no taken descriptor still reads.
+
+6.2 Filter ring
+---------------
+
+Block b of a descriptor uses filter rows (flt_base + 64b + r) mod 256, so the
+256 rows form a ring of four blocks. A 3x3 layer with 64 channels passes 576
+rows through this ring in one descriptor. Each row has a full flag in the
+filter path, which paces fills against reads. A fill beat sets the flag of its
+row. The filter path reads a row only when its flag is set, and clears the
+flag after the read unless the descriptor has ``flt_keep`` set. A filter beat
+to a row whose flag is set waits in the fill port with ``fill_ready`` at 0
+until the row has been read. ``filter_clear`` clears all flags. The rules as
+seen at the ports are in the Platte-AGU interface specification, sections 5
+and 8.2.
+
+6.3 Memory BIST
+---------------
+
+The BIST runs March C- on all twelve macros in parallel at the core clock. The
+algorithm makes 10 accesses per line, and a run takes 2,560 cycles plus the
+pipeline, about 2,600 cycles. It starts only when the engine is idle, and the
+descriptor and fill ports are closed from the request on (Platte-AGU interface
+specification, section 8.3). The BIST drives the macro pins through the bank
+input select and compares ``rd_out`` one cycle after it presents a read.
+
+The project has its own SRAM simulation model, which writes whole lines and
+holds its output when it is not read. The model shipped with the kit ORs a
+write into the old line and drives X while ``ce_in`` is 0, and is not used.
+
+7 Clocks and modes
+==================
+
+7.1 Clocks
+----------
+
+The table below lists the clocks by their constraint names, which the sign-off
+limits use as well.
+
+============  ===========  ==========  =========  ========================================
+Clock         Port         ``func``    ``shift``  Relation
+============  ===========  ==========  =========  ========================================
+``core_clk``  ``clk``      869.565 ps  10 ns      main clock
+``reg_clk``   ``reg_clk``  5 ns        10 ns      asynchronous to ``core_clk`` in
+                                                  ``func``, in phase with it in ``shift``
+============  ===========  ==========  =========  ========================================
+
+In ``shift`` both clocks are driven from the tester at 10 ns in phase and are
+timed together. Uncertainty is 26 ps for setup and 8 ps for hold on both
+clocks in both modes.
+
+7.2 Modes
+---------
+
+The table below gives the two modes.
+
+=========  ==================================  ========================================
+Mode       Case analysis                       Timed inputs
+=========  ==================================  ========================================
+``func``   ``scan_en`` = 0, ``test_mode`` = 0  all functional ports, with the budgets
+                                               of section 7.4
+``shift``  ``test_mode`` = 1                   ``scan_en`` and all other ports, 4 ns
+                                               each way
+=========  ==================================  ========================================
+
+Because ``scan_en`` is timed in ``shift``, its fan-out to the scan
+multiplexers and clock gates is timed too.
+
+7.3 Clock domain crossings
+--------------------------
+
+The only crossings are the register bridge and the two reset synchronizers.
+The bridge passes the request and the acknowledge through ``sync_cell``. The
+address, write data and write flag are held by the requester and sampled in
+the core domain only after the synchronized request. The read data are held
+while the acknowledge is up. These data paths are bounded by a maximum delay
+of one ``core_clk`` period in both directions, with clock latency ignored and
+no hold check, because their qualifier passes two synchronizer stages. The
+request and the acknowledge take the same bound into their first synchronizer
+stage. ``rst_n`` and ``reg_rst_n`` enter the design only through
+``reset_sync``.
+
+7.4 Port budgets
+----------------
+
+Each input is captured in a register at the port and each output leaves
+one, except for the five handshake outputs gated by the core reset
+(section 8). Budgets count from the mean clock arrival at the port registers,
+and minimum delays are 0 in both directions. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs are loaded with 5 fF. The array launches its
+credit returns from its edge registers, and they take the same budget as its
+inputs. The table below gives the budget of each interface, which is the same
+for inputs and outputs, and the time left inside the block after 26 ps of
+uncertainty.
+
+=============================  ======  ============  =======  ===========
+Interface                      Edge    Clock         Budget   Left inside
+=============================  ======  ============  =======  ===========
+Array (``act_``, ``flt_``)     north   ``core_clk``  305 ps   538.6 ps
+Descriptor (``desc_``)         south   ``core_clk``  390 ps   453.6 ps
+Fill (``fill_``)               south   ``core_clk``  480 ps   363.6 ps
+Register (``reg_``)            west    ``reg_clk``   2.5 ns   2,474 ps
+Scan and test in ``func``      west    ``core_clk``  305 ps   538.6 ps
+All ports in ``shift``                 both          4 ns     5,974 ps
+=============================  ======  ============  =======  ===========
+
+7.5 Clock tree
+--------------
+
+Skew is held within 80 ps over all register and macro clock pins. The twelve
+SRAM clock pins load 25 fF each and get separate clock buffers to meet the
+60 ps clock slew of sign-off. They arrive at the mean arrival of the
+registers or slightly early, but not late, because a late macro clock adds to
+the 50 ps input hold of the macro. Cycle 2 can afford the early arrival. The
+1,656 macro inputs (138 on each macro) still need two to five hold buffers
+each, 3,300 to 8,300 in all, which are placed at the channel mouths.
+
+8 Resets
+========
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Each passes a
+``reset_sync`` of two flops on the clock of its domain, which synchronizes
+assertion as well as release. ASAP7 scan flip-flops have no reset pin, so all
+registers reset synchronously and the design has no asynchronous reset.
+``desc_ready``, ``fill_ready``, ``act_valid``, ``flt_valid`` and ``desc_done``
+are ANDed with the synchronized core reset after their port registers. They
+are 0 throughout a core reset and change only just after a clock edge, and no
+port accepts or sends a transfer while the logic behind it is in reset.
+``reg_ack`` is gated in the same way by the synchronized register-port reset.
+
+A core reset alone empties the descriptor queue, the pipeline, the fill port
+and the windows, clears the filter flags, sets both credit counters to 16 and
+stops the BIST. The bank contents and the register port are kept. A
+register-port reset alone resets only the ``reg_clk`` side of the bridge, and
+the core goes on. The outcomes at the ports, including a request that is
+waiting across either reset, are in the Platte-AGU interface specification,
+sections 9.1 and 9.2. The read-data register of the bridge has no reset.
+
+With ``test_mode`` at 1 the synchronizers are bypassed and the reset pins act
+directly. ``test_mode`` changes only while both resets are asserted.
+
+9 Clock gating
+==============
+
+Each register group of four or more bits that has a load enable is clocked
+through a ``clock_gate``, whose test enable is ``scan_en``, so that all flops
+shift in ``shift``. A group with a reset value is gated by its enable OR the
+reset of its domain, so that the synchronous reset reaches it. Without this, a
+credit counter whose enable is 0 in reset would start at 0 or at a random
+count. Narrower groups use plain enables, and pipeline registers that load in
+each cycle are not gated.
+
+Data-driven self-gating is not used. It raises the scan pattern count (J. Kim,
+S. Lee and S. Kang, "Test-Friendly Data-Selectable Self-Gating (DSSG)", IEEE
+Transactions on VLSI Systems, vol. 27, no. 8, 2019), and the load enables of
+this design already stop the clock of registers that hold.
+
+10 Test
+=======
+
+Full scan uses ``SDFHx1`` cells, which replace the flip-flops after the
+floorplan with the same threshold voltage. The flops are stitched by location
+after global placement into 16 chains from ``scan_in[i]`` to ``scan_out[i]``,
+of equal length within one flop. With about 11,300 flip-flops (section 13) a
+chain holds about 706. The cell has only an inverted output, and the scan
+report gives how many times each chain inverts.
+
+The ``reg_clk`` tree is much shorter than the ``core_clk`` tree. A chain that
+passes from ``reg_clk`` flops to ``core_clk`` flops does so through a lockup
+latch, transparent while ``reg_clk`` is low, to hold against the difference in
+clock latency. No chain ends on the first stage of a synchronizer, so that
+this stage drives only the second stage and keeps its full settling time. Scan
+shift runs at 100 MHz. The scan shift simulation through all chains and the
+BIST run both pass on the final netlist.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a rectangle with an aspect ratio of 1.6:1 at 50% starting
+utilization, counting standard cells and macros over the core. The twelve
+macros take 12 x 16.72 x 84 = 16,853.76 um2. The cell area counted is that of
+the synthesized netlist that the floorplan reads, before scan cells, taps and
+hold buffers. For a cell area A the core is given by::
+
+    core area = (A + 16,853.76 um2) / 0.5
+    width     = sqrt(1.6 * core area)
+    height    = width / 1.6
+
+The table below applies these to the plan's estimate of 5,000 to 7,500 um2 of
+cells. The first synthesis fixes the cell area, and its figures then replace
+this estimate in the table. The outline joins the sign-off limits at RTL
+freeze, which has not been declared.
+
+============================================  =============  =============  =============
+Quantity                                      Low            Middle         High
+============================================  =============  =============  =============
+Cell area (um2)                               5,000          6,250          7,500
+Core area (um2)                               43,708         46,208         48,708
+Core width (um)                               264.4          271.9          279.2
+Core height (um)                              165.3          169.9          174.5
+Channel width (um)                            10.6           11.9           13.1
+Height left for the bands (um)                81.3           85.9           90.5
+North band height (um)                        41.3           45.9           50.5
+Cell density in the bands                     23%            27%            30%
+Placed utilization after scan, taps and hold  52.7 to 53.5%  52.6 to 53.4%  52.4 to 53.2%
+============================================  =============  =============  =============
+
+Two rows of macros would need 168 um of height, which the core does not have,
+and the macros stand in one row. The scan swap adds about 820 um2 (11,300
+flops at 0.073 um2 each), the taps about 120 um2, and the hold buffers of
+section 7.5 240 to 600 um2. The placed utilization therefore ends near 53%, as
+the last row of the table shows.
+
+11.2 Macro row
+--------------
+
+The macros stand in one row across the core, as six pairs. A
+``fakeram_256x128`` has its pins on M4 along one long edge, with ``rd_out``
+over the lowest 37 um, ``wd_in`` above it and the address and control pins at
+the top. In each pair the west macro is placed R180 and the east one MX. Their
+pins then face a shared channel, ``rd_out`` leaves the channel at its north
+end, and address and write data enter at its south end. The table below gives
+the order from west to east and the instances, which the floorplan finds by
+query.
+
+====  =================  ============================================  ===========
+Slot  Macro              Instance                                      Orientation
+====  =================  ============================================  ===========
+1     filter bank 0      ``u_filter_path.g_bank[0].u_sram.u_macro``    R180
+2     filter bank 1      ``u_filter_path.g_bank[1].u_sram.u_macro``    MX
+3     activation bank 0  ``g_act_bank[0].u_bank.u_sram.u_macro``       R180
+4     activation bank 1  ``g_act_bank[1].u_bank.u_sram.u_macro``       MX
+5     activation bank 2  ``g_act_bank[2].u_bank.u_sram.u_macro``       R180
+6     activation bank 3  ``g_act_bank[3].u_bank.u_sram.u_macro``       MX
+7     activation bank 4  ``g_act_bank[4].u_bank.u_sram.u_macro``       R180
+8     activation bank 5  ``g_act_bank[5].u_bank.u_sram.u_macro``       MX
+9     activation bank 6  ``g_act_bank[6].u_bank.u_sram.u_macro``       R180
+10    activation bank 7  ``g_act_bank[7].u_bank.u_sram.u_macro``       MX
+11    filter bank 2      ``u_filter_path.g_bank[2].u_sram.u_macro``    R180
+12    filter bank 3      ``u_filter_path.g_bank[3].u_sram.u_macro``    MX
+====  =================  ============================================  ===========
+
+The pairs abut back to back and the end macros are flush with the core edges,
+which leaves the rest of the width to the six channels. Each channel is
+(width - 200.64 um) / 6 wide, 10.6 to 13.1 um over the estimate. The macro row
+starts about 40 um above the south edge, on a row boundary. Rows are cut over
+the channels and along the whole macro row, because ASAP7 rows shorter than
+14 um get no tap cell. The channels therefore hold no cells and are left to
+routing. They stay narrower than 14 um while the cell area is below about
+8,460 um2.
+
+A channel carries at most 278 wires across any cut, which are the inputs and
+clocks of its two macros at the south mouth and their 256 read-data wires at
+the north end. The narrowest channel offers 295 M3 tracks and 221 M5 tracks
+before power straps.
+
+11.3 Bands
+----------
+
+The height left over the macro row is split into a south band of about 40 um
+and a north band, which takes the rest (41 to 51 um over the estimate) because
+it carries the crossbar. The south band holds the descriptor queue, the walker
+and lanes, the conflict unit with its tags, the fill staging and the control
+and flags of the filter path, with the register file, bridge and BIST at its
+west end. The hold buffers of the macro inputs stand at the channel mouths
+along its north side. The north band holds the bank read registers above each
+channel, the window data ways, the crossbar at the centre and the port
+registers along the north edge. The read and port registers of the filter path
+stand above the filter pairs.
+
+11.4 Pins
+---------
+
+The array ports are on the north edge. The descriptor and fill ports are on
+the south edge with ``clk`` and ``rst_n`` in its middle, and the register port
+and scan are on the west edge. The ``act_`` pins span the middle of the north
+edge over the activation pairs. The ``flt_data`` pins stand above the filter
+pairs, bits 0 to 255 in the west and 256 to 511 in the east. The table below
+gives the pin counts against the edges at the plan's middle estimate.
+
+======  ====================================  ======  ==========  ================
+Edge    Interfaces                            Pins    Span (um)   Mean pitch (um)
+======  ====================================  ======  ==========  ================
+North   ``act_`` over the activation pairs    1,027   181         0.18
+North   ``flt_`` over the two filter pairs    515     91          0.18
+South   ``desc_``, ``fill_``, ``clk``,        785     272         0.35
+        ``rst_n``
+West    ``reg_``, ``scan_``, ``test_mode``,   111     170         1.5
+        ``reg_clk``, ``reg_rst_n``
+======  ====================================  ======  ==========  ================
+
+The north edge has the densest pins, 0.18 um apart on average. Pins are
+placed on M3 on the north and south edges and on M4 on the west edge, because
+the M5 and M6 power straps reach the edges. M3 offers a track every 36 nm,
+about five for each pin on the north edge.
+
+11.5 Routing layers
+-------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. One third of the M7
+tracks is left free for the network wires of the core by M7 routing blockages
+in evenly spaced vertical stripes. The width is divided into nine equal
+periods, and the middle third of each is blocked, which gives the top level
+bundles about 10 um wide. The LEF abstract shows these stripes as free. Across
+the width of 271.9 um of the middle estimate, M7 has 4,248 tracks, and 1,416
+of them are left to the top level.
+
+Each of the eight 128-bit bank lines runs the span of the crossbar at the
+centre of the north band, so 1,024 horizontal wires cross the middle of the
+block. They use M4 and M6 in the north band and M6 over the macro row, where
+the macro obstructions cover only M1 to M4. The table below checks the tracks
+against the M4 pitch of 48 nm and the M6 pitch of 64 nm in the technology LEF.
+An M6 power strap of 0.288 um removes 6.25 tracks with its spacing, and the
+two straps in each 5.4 um take 14.8% of M6. About half the wires are planned
+for each route. The last row is the case of the first plan, with all the wires
+in the north band.
+
+==========================  =======  =======  ===============  ======  =====
+Route                       Layers   Tracks   After M6 straps  Wires   Use
+==========================  =======  =======  ===============  ======  =====
+North band, 45.9 um         M4, M6   1,675    1,569            512     33%
+Over the macro row, 84 um   M6       1,312    1,118            512     46%
+North band alone            M4, M6   1,675    1,569            1,024   65%
+==========================  =======  =======  ===============  ======  =====
+
+The global-route overflow and congestion map of the first placement confirm
+the split.
+
+12 Power and IR drop
+====================
+
+12.1 Limit
+----------
+
+The IR limit of the specification is 3% static drop per rail at 1.25 times the
+power-virus power. Static drop is linear in the load current, and the limit is
+checked as 2.4% at the virus power itself, which is 16.8 mV of 0.7 V. The
+block is fed straight from the bumps and takes the whole limit.
+
+12.2 Virus load and power estimate
+----------------------------------
+
+The power virus is a testbench run (power_virus) that reads all banks in each
+cycle, misses the window on each access and sends random data through the
+crossbar. It uses 64-channel layers with blocks of 64 output pixels and
+resident weights, so that the filter banks are read in each cycle as well.
+Its activity drives the power and IR analysis. The table below gives the first
+estimate of power at this load. All its figures are estimates, and the SRAM
+model behind them is typical only.
+
+==============  ==========  ==================================================
+Item            Estimate    Basis
+==============  ==========  ==================================================
+Logic           40 mW       plan's estimate at the virus load
+SRAMs           42 mW       12 macros at 3.5 mW, the customer's figure
+Total           82 mW       117 mA per rail at 0.7 V
+Power density   1.8 W/mm2   1.68 to 1.88 W/mm2 over the outline range
+==============  ==========  ==================================================
+
+Each SRAM counts 3.5 mW at full read rate. The Liberty of the kit gives part
+of that, and ``power.macro_mw`` in the sign-off configuration adds only the
+remainder, derived as the table below shows. The same addition applies to all
+twelve instances, and it is taken from the instance with the smallest Liberty
+power so that none counts less than 3.5 mW.
+
+==========================================  ========  ==============================================
+Item                                        Value     Source
+==========================================  ========  ==============================================
+SRAM power at full read rate                3.5 mW    customer's estimate, per macro
+Liberty power of one SRAM instance, P_lib   3.28 mW   hand estimate from the Liberty of the kit
+                                                      (3.09 mW on the clock pin, 0.13 mW leakage,
+                                                      0.06 mW on the address pins), replaced by the
+                                                      smallest instance figure of the first virus
+                                                      power run
+``power.macro_mw`` for ``fakeram_256x128``  0.22 mW   3.5 mW minus P_lib, never below zero, set from
+                                                      the first virus power run
+==========================================  ========  ==============================================
+
+12.3 Bumps
+----------
+
+The bumps sit on a 50 um grid with VDD and VSS alternating, and the nearest
+bumps of one rail are 70.7 um apart on the diagonal. The phase of this grid
+against the block is not known before chip floorplanning. IR sign-off
+therefore takes the worst of four offsets, 0 or 25 um in x and in y, found by
+a run of each, and each run checks both rails. Each bump feeds the M9 straps
+under its landing pad. The table below counts the bumps over the core at the
+plan's middle estimate, with a VDD bump at the lower left corner in the first
+phase.
+
+================  =========  =========  ====================
+Offset x, y (um)  VDD bumps  VSS bumps  Current per VDD bump
+================  =========  =========  ====================
+0, 0              12         12         9.8 mA
+0, 25             9          9          13.0 mA
+25, 0             10         10         11.7 mA
+25, 25            8          7          14.6 mA
+================  =========  =========  ====================
+
+12.4 Grid
+---------
+
+The table below gives the power grid by layer.
+
+=======  ==========  ============================================================
+Layer    Direction   Use
+=======  ==========  ============================================================
+M1, M2   horizontal  followpins on each row
+M5       vertical    straps at 5.4 um, and at 2.16 um over the macros, where they
+                     take the current of the M4 stripes in each macro
+M6       horizontal  straps at 5.4 um, over the macro row as well
+M7       vertical    strap pairs in the two thirds of each M7 period left to the
+                     block
+M8       horizontal  straps 1.6 um wide, a strap of each rail every 10 um
+M9       vertical    straps 1.6 um wide, a strap of each rail every 10 um, under
+                     the bumps
+=======  ==========  ============================================================
+
+The M8 and M9 straps run at half the 20 um pitch of a plain mesh, so that a
+16 um bump pad covers an M9 strap of its own rail at each of the four phases.
+The drop map of all instances is part of the hand-off.
+
+13 Cell budget
+==============
+
+The table below gives the plan's estimate of synthesized cells by unit at
+``WINDOW_DEPTH`` = 2, before scan, clock tree and repair. The first synthesis
+reports its cells by unit against this table.
+
+================================================  =======  ==========
+Unit                                              Cells    Flip-flops
+================================================  =======  ==========
+Descriptor queue and step walker                  4,000    1,000
+Address lanes                                     3,000    300
+Conflict unit with tags                           3,500    200
+Activation banks, without windows                 4,400    1,100
+Reuse windows                                     2,400    2,100
+Crossbar with input, assembly and port registers  8,500    3,100
+Filter path                                       3,000    1,600
+Fill port                                         2,600    1,000
+Register file, bridge and credit counters         1,700    800
+Memory BIST                                       2,500    100
+Total                                             35,600   11,300
+================================================  =======  ==========
+
+ASAP7 mapping has given 1.3 to 1.7 times such counts, which puts the block
+between 46,000 and 60,500 cells, near 50,000, before the hold buffers of
+section 7.5 are added after the clock tree. The window depth is then set as
+section 1 gives, and the planned size is corrected if no depth reaches 50,000.
+The Vt mix is LVT and RVT, with SLVT at most 25% of cells.
+
+14 Sign-off names
+=================
+
+The level is ``platte_agu``. Its modes are ``func`` and ``shift``, its clocks
+``core_clk`` and ``reg_clk``, and its port prefixes ``act_``, ``flt_``,
+``desc_``, ``fill_``, ``reg_`` and ``scan_``. The conv3x3 run of the testbench
+prints the throughput as ``FIGURE conv3x3_vectors_per_64 N``, and N must be at
+least 58.
