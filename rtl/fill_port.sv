@@ -1,0 +1,131 @@
+// ----------------------------------------------------------------------------
+// fill_port.sv  Fill port register and beat decode
+// ----------------------------------------------------------------------------
+
+module fill_port (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         fill_valid,
+  input  logic [9:0]   fill_addr,
+  input  logic [511:0] fill_data,
+  input  logic         port_hold,
+  output logic         fill_ready_q,
+
+  output logic         fill_act_valid,
+  output logic         fill_act_half,
+  output logic [7:0]   fill_act_addr,
+  output logic [511:0] fill_act_data,
+
+  output logic         fill_flt_valid,
+  output logic [7:0]   fill_flt_row,
+  output logic [511:0] fill_flt_data,
+  output logic [7:0]   fill_flt_query_row,
+  input  logic         fill_flt_row_full,
+
+  output logic         fill_idle,
+  output logic         fill_waiting,
+  output logic         fill_beat
+);
+
+  // --------------------------------------------------------------------------
+  // Port register
+  // --------------------------------------------------------------------------
+
+  logic         beat_valid_q;
+  logic         beat_filter_q;
+  logic [8:0]   beat_addr_q;
+  logic [511:0] beat_data;
+  logic         present_q;
+
+  logic         taken;
+  logic         leaving;
+  logic         present_next;
+  logic         beat_valid_next;
+  logic         next_is_filter;
+  logic         ready_next;
+
+  assign taken   = fill_valid & fill_ready_q;
+  assign leaving = beat_valid_q & (!beat_filter_q | present_q);
+
+  // Beat address
+  logic beat_clk;
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (taken),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_filter_q <= fill_addr[9];
+    beat_addr_q   <= fill_addr[8:0];
+  end
+
+  // Beat data, gated per line to limit the fan-out of each gate
+  for (genvar line = 0; line < 4; line++) begin : g_line
+    logic         line_clk;
+    logic [127:0] line_q;
+
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (taken),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_q <= fill_data[128*line +: 128];
+    end
+
+    assign beat_data[128*line +: 128] = line_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat handling and ready
+  // --------------------------------------------------------------------------
+
+  // A filter beat is presented one cycle after its row was seen empty and
+  // leaves the port register at the end of that cycle.
+  assign present_next    = beat_valid_q & beat_filter_q & !present_q & !fill_flt_row_full;
+  assign beat_valid_next = taken | (beat_valid_q & !leaving);
+  assign next_is_filter  = taken ? fill_addr[9] : beat_filter_q;
+
+  // Ready is 1 for a cycle only when the register will be free at its end, so
+  // a beat taken in that cycle always has room.
+  assign ready_next = !port_hold & (!beat_valid_next | !next_is_filter | (!taken & present_next));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+      present_q    <= 1'b0;
+      fill_ready_q <= 1'b0;
+    end else begin
+      beat_valid_q <= beat_valid_next;
+      present_q    <= present_next;
+      fill_ready_q <= ready_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Activation and filter sides
+  // --------------------------------------------------------------------------
+
+  // Beat a holds lines 4a to 4a+3, in banks 4*a[0] to 4*a[0]+3 at address a[8:1]
+  assign fill_act_valid = beat_valid_q & !beat_filter_q;
+  assign fill_act_half  = beat_addr_q[0];
+  assign fill_act_addr  = beat_addr_q[8:1];
+  assign fill_act_data  = beat_data;
+
+  assign fill_flt_valid     = present_q;
+  assign fill_flt_row       = beat_addr_q[7:0];
+  assign fill_flt_data      = beat_data;
+  assign fill_flt_query_row = beat_addr_q[7:0];
+
+  // Status
+  assign fill_idle    = !beat_valid_q;
+  assign fill_waiting = beat_valid_q & beat_filter_q & !present_q & fill_flt_row_full;
+  assign fill_beat    = fill_act_valid | present_q;
+
+endmodule
