@@ -45,6 +45,7 @@ module fill_port (
   logic         beat_valid_next;
   logic         next_is_filter;
   logic         ready_next;
+  logic         ready_armed;
 
   assign taken   = fill_valid & fill_ready_q;
   assign leaving = beat_valid_q & (!beat_filter_q | present_q);
@@ -96,15 +97,18 @@ module fill_port (
   // a beat taken in that cycle always has room.
   assign ready_next = !port_hold & (!beat_valid_next | !next_is_filter | (!taken & present_next));
 
+  // Ready first rises on the second edge after reset, as desc_ready does.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid_q <= 1'b0;
       present_q    <= 1'b0;
+      ready_armed  <= 1'b0;
       fill_ready_q <= 1'b0;
     end else begin
       beat_valid_q <= beat_valid_next;
       present_q    <= present_next;
-      fill_ready_q <= ready_next;
+      ready_armed  <= 1'b1;
+      fill_ready_q <= ready_armed & ready_next;
     end
   end
 
