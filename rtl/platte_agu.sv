@@ -5,7 +5,7 @@
 module platte_agu
   import platte_agu_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 2,
+  parameter int WINDOW_DEPTH = 3,
   localparam int WAY_BITS    = (WINDOW_DEPTH > 2) ? 2 : 1
 ) (
   input  logic          clk,
