@@ -4,7 +4,7 @@
 
 SIGNOFF_CONFIG := signoff/platte_agu.toml
 
-.PHONY: help check bench bench-four-state cases model signoff-design \
+.PHONY: help check bench bench-four-state cases signoff-design \
         signoff-early equivalence signoff
 
 help:
@@ -19,6 +19,7 @@ help:
 # ------------------------------------------------------------------
 
 include Makefile.flow
+include models/model.mk
 
 # ------------------------------------------------------------------
 # Function
@@ -33,8 +34,6 @@ bench:
 bench-four-state:
 	$(MAKE) -f tb/Makefile --no-print-directory four-state
 
-model:
-	$(MAKE) -C models --no-print-directory model
 
 # ------------------------------------------------------------------
 # Sign-off
