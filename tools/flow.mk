@@ -1,0 +1,12 @@
+# ------------------------------------------------------------------
+# flow.mk  Tool commands of the layout flow
+# ------------------------------------------------------------------
+
+# Synthesis: gatesyn, running tools/synth.tcl on a file list
+SYNTHESIZE      = gatesyn tools/synth.tcl
+
+# Layout stages and the floorplan check: laypnr, OpenROAD's Tcl
+LAYOUT          = laypnr -exit
+
+# Versions that every stage's input hash includes
+TOOL_VERSIONS   = $(shell gatesyn --version; laypnr -version)
