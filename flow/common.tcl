@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------
+# common.tcl  Procedures shared by the layout stages
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+
+proc read_libraries {} {
+    foreach lib [concat $::slow_libs $::macro_libs] { read_liberty $lib }
+}
+
+proc read_physical {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+}
+
+# The constraints must read without a warning: a name that matches
+# nothing leaves a constraint out.
+proc read_constraints {sdc} {
+    tee -variable text "read_sdc $sdc"
+    if {[regexp {\[WARNING STA-\d+\][^\n]*} $text warning]} {
+        error "$sdc: $warning"
+    }
+}
+
+# Every endpoint and port timed, no loop and no unclocked register
+proc check_constraints {} {
+    tee -variable text {check_setup -verbose}
+    if {[string trim $text] ne ""} { error "check_setup is not clean" }
+}
+
+proc set_layers {} {
+    source $::rc_script
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc dbu {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# The twelve macros by bank, as {kind index} -> instance
+proc find_macros {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::macro_master} continue
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp {^g_act_bank\[(\d+)\]\.u_bank\.u_sram\.u_macro$} $name -> index]} {
+            dict set found [list activation $index] $inst
+        } elseif {[regexp {^u_filter_path\.g_bank\[(\d+)\]\.u_sram\.u_macro$} $name -> index]} {
+            dict set found [list filter $index] $inst
+        } else {
+            error "macro $name is not a bank of the plan"
+        }
+    }
+    if {[dict size $found] != 12} { error "found [dict size $found] bank macros, not 12" }
+    return $found
+}
+
+# M7 track x positions, and the period and stripe width in tracks: the
+# middle third of each period is reserved for the top level.
+proc m7_stripes {} {
+    set block [ord::get_db_block]
+    set layer [[[$block getDataBase] getTech] findLayer M7]
+    set tracks [[$block findTrackGrid $layer] getGridX]
+    set period [expr {3 * ([llength $tracks] / (3 * $::m7_stripe_count))}]
+    return [list $tracks $period [expr {$period / 3}]]
+}
+
+proc stage_done {stage} {
+    write_db $::result_dir/$stage.odb
+    write_def $::result_dir/$stage.def
+}

@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------
+# global_place.tcl  Global placement, scan stitching, legalization
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+set_thread_count $thread_count
+
+read_libraries
+read_db $result_dir/pdn.odb
+read_constraints $func_sdc
+set_layers
+set_dont_use $layout_dont_use
+
+# Port buffers
+# Every port that switches gets a buffer of its own. buffer_ports leaves
+# out scan_en and test_mode, constant here, which switch in shift mode.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell $port_buffer -net $port \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+global_placement -timing_driven -density $place_density -random_seed 1
+
+source flow/scan_stitch.tcl
+connect_supplies
+
+# Legal places for the cells and the new scan cells, so that the
+# floorplan check can judge this database
+detailed_placement
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+check_placement
+check_constraints
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+stage_done global_place
+write_verilog $result_dir/global_place.v

@@ -1,0 +1,198 @@
+# ------------------------------------------------------------------
+# scan_stitch.tcl  Scan chains stitched by location
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [$block getDataBase]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+
+# Clock domain of a clock pin, back through clock gates and buffers
+proc clock_domain {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            set port [$bterm getName]
+            if {[dict exists $::clock_ports $port]} { return [dict get $::clock_ports $port] }
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+proc output_net {inst} {
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+        $qn connect $net
+    }
+    return $net
+}
+
+# ------------------------------------------------------------------
+# Flops, domains and chain ends to avoid
+# ------------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set domain [clock_domain [$inst findITerm CLK]]
+    if {$domain eq ""} { error "no clock port found for [$inst getName]" }
+    dict set domains $inst $domain
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+}
+set count [llength $flops]
+
+# A chain may not end on a synchronizer's first stage: a flop that a
+# reset port or the other clock domain loads, through buffers and
+# inverters at most.
+proc data_source {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return [list inst $inst] }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+
+set first_stages {}
+foreach entry $flops {
+    set inst [lindex $entry 0]
+    lassign [data_source [[$inst findITerm D] getNet]] kind source
+    if {($kind eq "port" && $source in $reset_ports) ||
+        ($kind eq "inst" && [dict exists $domains $source] &&
+         [dict get $domains $source] ne [dict get $domains $inst])} {
+        dict set first_stages $inst 1
+    }
+}
+puts "scan: $count flops, [dict size $first_stages] synchronizer first stages:"
+foreach inst [dict keys $first_stages] { puts "  [$inst getName]" }
+
+# ------------------------------------------------------------------
+# Chains by location
+# ------------------------------------------------------------------
+
+# Bands of equal flop count from south to north. Each chain runs east
+# along the lower half of its band and back west along the upper half,
+# so both ends lie at the west edge beside the scan ports. reg_clk flops
+# come first, so that a chain crosses to core_clk once.
+set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains)}]
+    set band [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    set half [expr {$length / 2}]
+    set lower [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set order [lmap entry [concat $lower $upper] { lindex $entry 0 }]
+
+    set register_flops [lmap inst $order { expr {[dict get $domains $inst] eq "register" ? $inst : [continue]} }]
+    set core_flops     [lmap inst $order { expr {[dict get $domains $inst] eq "core" ? $inst : [continue]} }]
+    set order [concat $register_flops $core_flops]
+
+    # Move a first stage off the end
+    if {[dict exists $first_stages [lindex $order end]]} {
+        set domain [dict get $domains [lindex $order end]]
+        set position [llength $order]
+        while {[incr position -1] >= 0} {
+            set inst [lindex $order $position]
+            if {![dict exists $first_stages $inst] && [dict get $domains $inst] eq $domain} break
+        }
+        if {$position < 0} { error "chain $chain has no flop to end on" }
+        set order [concat [lreplace $order $position $position] [list $inst]]
+    }
+    lappend chains $order
+}
+
+# ------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------
+
+set lockups 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set order [lindex $chains $chain]
+
+    # Each scan port gets a buffer of its own, as every other port has.
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $port_net
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $port_net
+    set net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm Y] connect $net
+    set pin [lindex [[lindex [$scan_in getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$pin xMax] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+
+    set previous ""
+    foreach inst $order {
+        # A lockup latch, open while reg_clk is low, holds the last
+        # reg_clk bit for half a cycle where the chain meets core_clk.
+        if {$previous ne "" && [dict get $domains $previous] ne [dict get $domains $inst]} {
+            set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$chain"]
+            [$latch findITerm D] connect $net
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+            [$latch findITerm Q] connect $net
+            $latch setLocation {*}[$previous getLocation]
+            $latch setPlacementStatus PLACED
+            incr lockups
+        }
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst]
+        set previous $inst
+    }
+
+    # The tie cell of the RTL's scan output gives way to the buffer.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$scan_out getNet]
+    set tie [driver_of $port_net]
+    if {$tie ne ""} {
+        if {![string match TIE* [[[$tie getInst] getMaster] getName]]} {
+            error "scan_out\[$chain\] is driven by [[$tie getInst] getName], not a tie cell"
+        }
+        odb::dbInst_destroy [$tie getInst]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin [lindex [[lindex [$scan_out getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$pin xMax] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+
+set lengths [lmap order $chains { llength $order }]
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+puts "scan: $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches"
+if {$spread > 1} { error "scan chains differ by $spread flops" }
+
+set report [open $result_dir/scan_chains.rpt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set order [lindex $chains $chain]
+    puts $report "chain $chain [llength $order] flops, first [[lindex $order 0] getName], last [[lindex $order end] getName]"
+}
+close $report

@@ -1,0 +1,323 @@
+# ------------------------------------------------------------------
+# settings_route.tcl  Clock tree, routing and hand-off settings
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+
+set route_dir          build/route
+set place_db           build/flow/place.odb
+set route_threads      6
+
+# ------------------------------------------------------------------
+# Corners and modes
+# ------------------------------------------------------------------
+
+# Setup is judged at SS, hold at SS and FF. The fakeram view is typical
+# only and serves both corners.
+set corners            {SS FF}
+set setup_corner       SS
+set modes              [list func $func_sdc shift $shift_sdc]
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Buffer trees deeper than this before the clock tree are built again
+set chain_depth_limit  8
+
+# The platform prices clock wires at 51 ohm/um. The tree is routed on
+# M5 and above, so M5's values give a truer insertion delay.
+set tree_wire_layer    M5
+set tree_root_buffer   BUFx12f_ASAP7_75t_L
+set tree_buffers       {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+
+# The tree may spend 50 of the 80 ps. The rest is left to the SRAM
+# clock pins and to what routing adds.
+set tree_max_skew      50.0
+set skew_limit         80.0
+
+# In shift both clocks are timed in phase, so the reg_clk tree is
+# delayed to within this much of the core tree's mean arrival.
+set balance_buffer     BUFx2_ASAP7_75t_R
+set balance_tolerance  10.0
+set balance_most_cells 24
+
+# SRAM clock pins
+# Each of the twelve gets a buffer of its own, hung on the tree net
+# whose arrival puts the pin between 20 and 2 ps before the mean
+# arrival of the registers at SS. A late macro clock adds to the 50 ps
+# input hold of the macro.
+set sram_clock_buffer  BUFx4f_ASAP7_75t_L
+set sram_clock_pin     clk
+set sram_early_most    20.0
+set sram_early_least   2.0
+set sram_late_limit    0.0
+
+# Taps tried for each SRAM buffer: the nearest ones arriving 10 to
+# 120 ps ahead of the register mean
+set sram_tap_tries     8
+set sram_tap_reach     {10.0 120.0}
+
+# ------------------------------------------------------------------
+# Repair after the tree
+# ------------------------------------------------------------------
+
+# Hold inside the block reads a few ps worse in a flat top, and the
+# extracted wires differ from the estimate, so hold keeps 10 ps.
+set setup_margin       5.0
+set hold_margin        10.0
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+set route_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Detailed routing starts only with no overflow and setup within this
+# much of met at SS.
+set route_start_wns    -15.0
+
+# ------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------
+
+set route_seed         1
+set route_iterations   64
+set fill_masters       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------
+
+# The ECO runs when routed setup or hold misses, or a limit is broken.
+set eco_setup_target   0.0
+set eco_hold_target    0.0
+set eco_hold_margin    5.0
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+set rcx_rules          $platform_dir/rcx_patterns.rules
+set views_dir          $route_dir/views
+set netlist_skip_cells {FILLER* TAPCELL*}
+
+# Stream-out. The kit ships no layout of the fakeram macros, so they
+# stay black boxes with the pins of their LEF.
+set layer_technology   $platform_dir/KLayout/asap7.lyt
+set cell_gds           [list \
+    $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set black_boxes        {fakeram_.*}
+
+# ------------------------------------------------------------------
+# Procedures of the route stages
+# ------------------------------------------------------------------
+
+proc corner_library_names {corner} {
+    set names [list [file rootname [file tail [lindex $::macro_libs 0]]]]
+    foreach lib [get_libs *] {
+        if {[string match *_${corner}_* [get_name $lib]]} { lappend names [get_name $lib] }
+    }
+    return $names
+}
+
+# Both corners' libraries, the database, and a scene for each mode and
+# corner. The SDCs must read without a warning, as in the placement.
+proc read_route_design {db} {
+    foreach corner $::corners {
+        foreach lib [corner_libs $corner] { read_liberty $lib }
+    }
+    foreach lib $::macro_libs { read_liberty $lib }
+    read_db $db
+
+    foreach {mode sdc} $::modes {
+        tee -variable text "read_sdc -mode $mode $sdc"
+        if {[regexp {\[WARNING STA-\d+\][^\n]*} $text warning]} { error "$sdc: $warning" }
+    }
+    foreach {mode sdc} $::modes {
+        foreach corner $::corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_library_names $corner]
+        }
+    }
+    set_layers
+    set_wire_rc -clock -layer $::tree_wire_layer
+    set_dont_use $::layout_dont_use
+}
+
+# Behind a built tree the port budgets count from a register near the
+# mean arrival, which the SDC picks as it is read. It must be read
+# again once the wires have parasitics, or the pick goes by bare cell
+# delays and lands far from the mean.
+proc read_tree_constraints {} {
+    set ::clock_tree_built 1
+    foreach {mode sdc} $::modes { read_sdc -mode $mode $sdc }
+}
+
+proc worst_slack {side} {
+    tee -quiet -variable text "report_worst_slack $side -digits 3"
+    lindex $text end
+}
+
+# Worst setup and hold over all scenes, TNS and cell area, one line
+# for the run notes, and the worst paths of each scene to files
+proc report_route_stage {stage} {
+    set base $::route_dir/$stage
+    file delete $base.setup.rpt $base.hold.rpt
+    foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+        report_checks -path_delay max -scenes $scene -group_path_count 5 \
+            -fields {slew capacitance fanout} >> $base.setup.rpt
+        report_checks -path_delay min -scenes $scene -group_path_count 5 >> $base.hold.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.limits.rpt
+    set file [open $base.limits.rpt]
+    set limits [regexp -all {VIOLATED} [read $file]]
+    close $file
+
+    tee -quiet -variable tns  {report_tns -max -digits 1}
+    tee -quiet -variable area {report_design_area}
+    set figures [format "%s: WNS %.1f ps, TNS %s ps, hold WNS %.1f ps, %d limit violations, %s" \
+        $stage [worst_slack -max] [lindex $tns end] [worst_slack -min] $limits [string trim $area]]
+    puts "FIGURES $figures"
+    return $figures
+}
+
+proc route_stage_done {stage} {
+    write_db  $::route_dir/$stage.odb
+    write_def $::route_dir/$stage.def
+}
+
+# ------------------------------------------------------------------
+# SRAM clock taps
+# ------------------------------------------------------------------
+
+# Midway between early and late arrival of the rising edge at a pin,
+# so that the early and late derates cancel
+proc clock_arrival {pin scene {clock core_clk}} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising $clock arrival at [get_full_name $pin] in $scene"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {clock scene} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::macro_master} continue
+        set total [expr {$total + [clock_arrival $pin $scene $clock]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+proc register_means {} {
+    set means {}
+    foreach corner $::corners { dict set means $corner [mean_arrival core_clk func_$corner] }
+    return $means
+}
+
+proc sram_clock_pins {} {
+    set pins [lmap cell [get_cells -hierarchical *.u_sram.u_macro] {
+        get_pins -of_objects $cell -filter "lib_pin_name == $::sram_clock_pin"
+    }]
+    if {[llength $pins] != 12} { error "found [llength $pins] SRAM clock pins, not 12" }
+    return $pins
+}
+
+proc centre {object} {
+    set box [$object getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+         [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# How far an SRAM clock pin lies outside its window at each corner,
+# against that corner's register mean. Lateness weighs ten times.
+proc sram_miss {pin} {
+    set miss 0.0
+    foreach corner $::corners {
+        set offset [expr {[clock_arrival $pin func_$corner] - [dict get $::register_means $corner]}]
+        if {$offset > -$::sram_early_least} {
+            set miss [expr {$miss + 10.0 * ($offset + $::sram_early_least)}]
+        } elseif {$offset < -$::sram_early_most} {
+            set miss [expr {$miss - $offset - $::sram_early_most}]
+        }
+    }
+    return $miss
+}
+
+proc sram_offsets {pin} {
+    lmap corner $::corners {
+        format %.1f [expr {[clock_arrival $pin func_$corner] - [dict get $::register_means $corner]}]
+    }
+}
+
+# Outputs of the core tree's buffers, with their arrival at SS and
+# their place. Gated branches and the SRAM buffers are left out.
+proc clock_taps {} {
+    set taps {}
+    set pending [list [get_nets -of_objects [get_ports clk]]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} continue
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            set next [get_nets -of_objects $output]
+            set feeds_sram 0
+            foreach sink [get_pins -of_objects $next -filter "direction == input"] {
+                if {[get_property [get_cells -of_objects $sink] ref_name] eq $::macro_master} { set feeds_sram 1 }
+            }
+            if {$feeds_sram} continue
+            lappend taps [list [get_full_name $next] [clock_arrival $output func_$::setup_corner] \
+                {*}[centre [sta::sta_to_db_inst $cell]]]
+            lappend pending $next
+        }
+    }
+    return $taps
+}
+
+proc hang {input net} {
+    set old [get_nets -of_objects $input]
+    if {$old ne "" && [get_full_name $old] eq $net} return
+    if {$old ne ""} { disconnect_pin $old $input }
+    connect_pin $net $input
+}
+
+# Tries the input of an SRAM pin's buffer on the taps nearest to it
+# whose arrival, with the tap-to-pin delay of the last try, lands in
+# the window at SS. The try that misses least is kept.
+proc tune_sram_clock {pin input taps estimate} {
+    lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $input]]] x y
+    set target [expr {[dict get $::register_means $::setup_corner] -
+                      ($::sram_early_most + $::sram_early_least) / 2.0}]
+    set window [expr {($::sram_early_most - $::sram_early_least) / 2.0}]
+    set net [get_full_name [get_nets -of_objects $input]]
+    set at [lindex [lsearch -exact -inline -index 0 $taps $net] 1]
+    eval $estimate
+    set best [list [sram_miss $pin] $net]
+    set tried [list $net]
+    while {[lindex $best 0] > 0.0 && [llength $tried] <= $::sram_tap_tries} {
+        set delay [expr {[clock_arrival $pin func_$::setup_corner] - ($at eq "" ? 0.0 : $at)}]
+        set next {}
+        foreach tap $taps {
+            lassign $tap tap_net tap_at tap_x tap_y
+            if {$tap_net in $tried} continue
+            set excess [expr {max(0.0, abs($tap_at + $delay - $target) - $window)}]
+            set cost [expr {1000.0 * $excess + abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$next eq "" || $cost < [lindex $next 0]} { set next [list $cost $tap_net $tap_at] }
+        }
+        if {$next eq ""} break
+        lassign $next cost net at
+        hang $input $net
+        eval $estimate
+        lappend tried $net
+        set miss [sram_miss $pin]
+        if {$miss < [lindex $best 0]} { set best [list $miss $net] }
+    }
+    hang $input [lindex $best 1]
+}
