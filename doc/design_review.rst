@@ -75,9 +75,9 @@ R14  Rows under 14 um in the channels and    Serious    Rows cut over the channe
 m1   The plan counted 8,000 flip-flops, but  Minor      Chains planned at about 706 flops.      Flip-flop count of the first
      its unit budgets give about 11,300, so                                                     synthesis, and the scan shift
      the chains are longer than planned.                                                        simulation.
-m2   The credit round trip (12 cycles, 15    Minor      Both stated. The array takes its reset  ``conv3x3`` with each credit
-     with wire stages) was not set against              from ``rst_n`` through a synchronizer.  returned 12 cycles after its
-     the buffer depth of 16 in the array,                                                       vector.
+m2   The credit round trip (12 cycles, 15    Minor      Both stated. The array takes its reset  ``conv3x3`` with a credit loop
+     with wire stages) was not set against              from ``rst_n`` through a synchronizer.  of 12 cycles from issue to
+     the buffer depth of 16 in the array,                                                       return.
      and nothing said that the array is
      reset with the engine.
 m3   A wire stage between the bank read      Minor      Not allowed by the pipeline rules.      The pipeline model, whose variant

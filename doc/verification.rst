@@ -1,0 +1,275 @@
+==================================
+Platte-AGU verification plan
+==================================
+
+1 Testbench
+===========
+
+The top-level testbench ``tb`` (``tb/tb.sv``) instantiates ``platte_agu`` once
+as ``dut`` with its default parameters and checks it at its ports alone,
+against the Platte-AGU interface specification. It was written from that
+specification and the Platte-AGU design review, not from the RTL. It runs in
+Verilator (``--binary --timing``) and in the team's four-state simulator,
+once per run, with ``+test=NAME`` selecting the run and ``+period_ns``
+setting the ``clk`` period (0.869565 ns). ``reg_clk`` runs at 5 ns,
+asynchronous to ``clk``.
+
+Each run is a program of operations that the reference model writes under
+``tests/cases/NAME/``, together with the descriptors, the fill beats and the
+expected streams. The bench executes the program and checks every vector
+against the expected stream as it arrives. It drives every core-side input on
+the falling edge of ``clk`` and every register-port input on the falling
+edge of ``reg_clk``, half a cycle away from the edges on which the design
+samples them, and it samples the outputs at the same falling edges.
+``rst_n`` changes between 5% and 45% of a cycle after a rising edge of
+``clk``, at a point that the run sets.
+
+The bench contains the following models of the engine's neighbours.
+
+=================  ==========================================================
+Model              Behaviour
+=================  ==========================================================
+DMA                Offers descriptors and fill beats from queues, holding
+                   ``desc_valid`` or ``fill_valid`` high back to back, or with
+                   random gaps where a run asks for them.
+Array              Buffers the vectors it receives and returns one credit per
+                   stream and cycle, a set number of cycles after it consumes
+                   a vector. In gated mode it loads the 64 filter rows of a
+                   block while it uses the previous block, and consumes a
+                   block's activation vectors only once it holds that block's
+                   weights. In hold mode it returns nothing.
+Register master    Four-phase accesses on ``reg_clk``, one at a time, with
+                   the read data taken while ``reg_ack`` is high.
+Tile shadow        The last data written to every activation line, updated
+                   when a fill beat is taken, and cleared by a memory test.
+=================  ==========================================================
+
+2 Reference model
+=================
+
+``model/agu_model.py`` implements sections 2 to 5 of the interface
+specification. Given a descriptor it gives every step in stream order, with
+the logical line or zero of each lane, ``act_last`` and ``desc_done``, and the
+filter row of every filter vector with ``flt_last``. With the tile and the
+filter rows it gives the vectors' data. It also gives the number of cycles
+that each step takes (the largest number of distinct lines that one bank must
+supply, since a bank supplies one line per cycle), the merged lanes of each
+step, and the window hits under every reading of the window rules that the
+specification leaves open (section 4.3).
+
+``model/make_cases.py`` builds the twelve runs and writes their files, which
+are the following.
+
+==============  ============================================================
+File            Contents, one entry per line in hexadecimal
+==============  ============================================================
+``program``     Operations of the run, 128 bits each
+``desc``        Descriptors (256 bits) with their activation and filter
+                vector counts
+``fill``        Fill beats: ``fill_addr`` and ``fill_data``
+``act``         Expected activation vectors: the line or zero of each lane,
+                ``act_last`` and ``desc_done``
+``flt``         Expected filter vectors: the fill beat whose data the vector
+                carries, and ``flt_last``
+``names``       Figure and section names
+==============  ============================================================
+
+An expected activation vector names lines rather than data, and the bench
+takes the data from its tile shadow, which keeps the files small. The filter
+ring is modelled as the list of beats written to each row, of which the k-th
+read of a row with ``flt_keep`` 0 returns the k-th beat. Descriptor bits that
+no field names, and bit 8 of filter beat addresses, are filled with random
+values. ``make -f tb/Makefile cases`` writes the files again.
+
+3 Checks in every run
+=====================
+
+The checks in the table below run in every run, in every cycle. Sections
+are those of the interface specification.
+
+=========  ===================================================================
+Section    Check
+=========  ===================================================================
+4.1 to 5   Every activation vector with ``act_last`` and ``desc_done``, and
+           every filter vector with ``flt_last``, equals the model's, in
+           order, with none missing or extra
+4.2        ``desc_done`` only with ``act_valid``
+4.3        The first vector of a descriptor taken by an idle engine within 16
+           cycles
+5          The first filter vector of block n within 32 cycles of the first
+           activation vector of block n-1, when no activation fill runs
+7          A vector only with a credit returned at least two edges before it
+8.3        Ports closed from the start of a memory test until it ends
+9.1        Handshake outputs 0 and no transfer in reset, and transfers on the
+           first two edges after ``rst_n`` falls without effect
+9.1        Ready outputs 1 on the second edge after the core leaves reset,
+           and no vector in the first four cycles
+9.1        Handshake outputs change only just after a rising edge of ``clk``
+9.1        No unknown value on the handshake outputs after reset, nor on data
+           that a valid or ``reg_ack`` qualifies
+9.1, 9.2   ``reg_ack`` low in register-port reset, and no acknowledge while
+           the core is in reset for a request raised then
+=========  ===================================================================
+
+A throughput window counts the vectors between two positions in the expected
+stream and the cycles between their arrival. Where credits come back within
+three cycles and no activation fill runs, the window must not take more cycles
+than its steps need, plus 8 for each change of descriptor and 1 for each block
+shorter than four pixels (section 4.3). A run ends with ``BENCH PASS`` only
+when every check held and all expected traffic arrived, and with ``BENCH
+FAIL`` otherwise. Every wait has a time-out.
+
+The commands in the table below are run from the project root.
+
+==================================  ===========================================
+Command                             Result
+==================================  ===========================================
+``make -f tb/Makefile cases``       Writes every run's files again
+``make -f tb/Makefile verilator``   Builds the bench and runs the twelve runs
+                                    in Verilator, logs in ``build/verif/logs``
+``make -f tb/Makefile four-state``  The same runs in the four-state simulator,
+                                    whose command line ``tools/bench.mk`` sets
+==================================  ===========================================
+
+4 Runs
+======
+
+The table below lists the runs and what each covers. Findings are those of
+the Platte-AGU design review, and numbers are sections of the interface
+specification.
+
+==================  ======================  ====================================================
+Run                 Answers                 Content
+==================  ======================  ====================================================
+``conv3x3``         R1 to R4, S1 to S3, m2  3x3, stride-1, pad-1 layers on a resident 12x12
+                                            tile, back to back, with filter rows refilled in
+                                            ring order during the run and the gated array on a
+                                            12-cycle credit loop. 64 channels over three
+                                            output-channel blocks print
+                                            ``conv3x3_vectors_per_64`` (at least 58), and 8, 16
+                                            and 32 channels with a row pitch of 19 (3 mod 8)
+                                            print ``conv3x3_c8_vectors_per_64`` and its like.
+                                            The 64-channel layer with each credit returned 12
+                                            cycles after its vector is recorded, unchecked.
+``power_virus``     Power analysis          Twelve 64-channel 2x2 descriptors on three random
+                                            images with 8x8 outputs: every bank read in every
+                                            cycle, no window hit, and four blocks that fill the
+                                            ring with ``flt_keep`` 1. Prints its window as
+                                            ``power_virus_start_ns`` and ``power_virus_end_ns``.
+``wide_layers``     R1, R2, S3              96 and 32 channels at 14- and 16-wide outputs on
+                                            16-wide tiles, and 64 channels at 14 wide, with
+                                            partly used blocks. ``CONFLICT_CYCLES`` is read back
+                                            and printed for each layer.
+``packed_layers``   R5, S2, m11             8, 16 and 32 channels with the row pitch equal to
+                                            the width, at stride 1 and 2, and a 5x5 kernel, so
+                                            that banks collide and windows hit.
+``broadcast``       R6, m11                 Dilation 0 (taps sharing a pixel, merged lanes) and
+                                            stride 0 (window hits), each alone and both
+                                            together, with ``WINDOW_HITS`` and ``MERGED_LANES``
+                                            read back.
+``back_to_back``    R7, 4.3                 Four descriptors into an idle engine (latency), then
+                                            twenty short descriptors with ``desc_valid`` held
+                                            high, none lost or repeated.
+``bist``            R8, m8, 8.3             A memory test on an idle engine with a second start
+                                            that must be ignored, and one requested while
+                                            descriptors wait for credits, the last of them a
+                                            packed layer whose conflicts keep steps in flight
+                                            after its filter stream has ended. Descriptors and
+                                            fill beats are offered during the test, and a new
+                                            tile fill and layer follow it.
+``core_reset``      R10, R11, S4, 9.1       Core reset during a tile fill, during vectors with
+                                            descriptors offered, with a filter beat waiting for
+                                            its row, with every credit held by the array, during
+                                            a memory test, and among short descriptors. Register
+                                            values, credits and counters after reset, and a
+                                            transfer on the first edge after it.
+``register_reset``  m7, 9.1, 9.2            Register-port resets on an access during traffic,
+                                            each followed by an access in the first cycle after
+                                            it. Reads and a write across a core reset.
+``registers``       8.2, S1                 Every register's reset value, unmapped addresses,
+                                            writes to read-only registers, ``CONTROL``,
+                                            ``FILTER_ROWS``, every counter after known traffic,
+                                            ``count_enable``, ``count_clear``, ``filter_clear``
+                                            releasing a waiting beat, and ``STATUS`` with every
+                                            credit held.
+``fill_order``      R3, S1, 6               One tile half filled while the other is read, a
+                                            descriptor taken right after its last beat,
+                                            ``fill_order_refill_vectors_per_64`` recorded during
+                                            an activation refill, a filter beat waiting for its
+                                            row, and ``flt_keep`` reuse.
+``protocol``        R5, m3                  The directed cases of ``tests/cases/protocol`` (a
+                                            stale hit of a held lane, and a hit on a way
+                                            replaced one cycle later), each after a core reset
+                                            so that the windows are empty. Lanes 0 and 1 are the
+                                            taps of a 1x2 kernel at 8 channels with a dilation
+                                            of 8. More packed layers at stride 1 and 2, and a
+                                            12x12 kernel, whose 144 taps fill 18 packed blocks.
+==================  ======================  ====================================================
+
+Counters are checked against the model where it can predict them exactly.
+``CONFLICT_CYCLES`` follows from the steps alone. ``WINDOW_HITS`` is checked
+only where every reading of the window rules gives the same count, which holds
+in the 64-channel layers, ``power_virus``, ``wide_layers`` and most of
+``broadcast``, and is printed elsewhere.
+
+5 Readings of the specification
+===============================
+
+Where the interface specification leaves a choice, the bench tests the
+reading below.
+
+* A descriptor or fill beat may complete its handshake on the first or second
+  edge after ``rst_n`` falls, but it has no effect: no vectors, no write. A
+  fill beat taken on the edge before ``rst_n`` falls may or may not be
+  written, and either line is accepted afterwards.
+* The 16-cycle idle-start latency runs from the edge that takes the
+  descriptor to the edge that launches the vector, so the array captures it at
+  most 17 edges after the take. The engine counts as idle when every earlier
+  vector has arrived, every credit has come back and no fill beat is taken
+  before the vector.
+* The 12 cycles in which the array returns credits (section 4.3) are the whole
+  credit loop. The gated array returns a credit four cycles after it consumes
+  a vector.
+* A step takes as many cycles as the most distinct lines that one bank must
+  supply, window hits included, so two window lines of one bank also take two
+  cycles.
+* Whether a lane merged onto a window hit also counts in ``WINDOW_HITS``,
+  whether a way emptied by a fill is refilled before the oldest way, and
+  whether a window hit is served before a read of the same bank, are left
+  open, and ``WINDOW_HITS`` is checked only where the answers agree.
+* Bits of ``CONTROL`` above bit 2 are not checked. A read of
+  ``BIST_CONTROL`` is not checked. Writes to read-only registers change
+  nothing.
+* A memory test takes at least 2,400 cycles (March C- makes ten accesses to
+  each of the 256 lines of a macro) and ends within 3,400 cycles of its start
+  when the engine is idle. A start while ``busy`` is 1 does not extend it.
+* ``STATUS`` reads ``0x00101001`` when the engine is idle after reset, and
+  ``BUSY_CYCLES`` is 0.
+* A register request raised while the core is in reset is acknowledged only
+  after the core leaves it. A request that reached the core before the reset
+  is not checked, since it may be carried out again.
+* ``scan_out`` is not checked in functional runs.
+
+6 Not covered
+=============
+
+The following are not covered by the testbench.
+
+* Scan shift, ``scan_en`` and ``test_mode`` (the scan shift simulation covers
+  them).
+* A failing BIST: every fail flag is only seen at 0, since the bench cannot
+  corrupt a macro from the ports.
+* Descriptors with fields out of range, whose vectors are undefined.
+* ``WINDOW_HITS`` in packed layers with conflicts, where the count depends on
+  the window depth and on the open points above.
+* Reads of a line while its fill is pending during traffic, other than through
+  a reset.
+* Credit loops longer than 12 cycles, except the recorded 64-channel figure,
+  and credits returned at random long delays.
+* Random descriptors. Every run is directed.
+* The cycle-level timing of the directed cases in ``tests/cases/protocol``,
+  which the ports do not show, and their window-depth-1 counts, since the
+  bench runs at the built depth.
+* A register write that reaches the core just before a core reset, and
+  register requests that break the four-phase protocol.
+* Timing: every run is zero-delay.

@@ -1,0 +1,1202 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# make_cases.py  Writes the testbench runs under tests/cases
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import sys
+
+from agu_model import (BLOCK_ROWS, FILTER_ROWS, ID_VALUE, LINES,
+                       Descriptor, FilterRing, step_cycles, step_merged,
+                       window_readings)
+
+# ----------------------------------------------------------------------------
+# Bench program
+# ----------------------------------------------------------------------------
+
+OP_END = 0x00
+OP_FILL = 0x01
+OP_DESC = 0x02
+OP_WAIT_FILL = 0x03
+OP_WAIT_DESC = 0x04
+OP_WAIT_VECTORS = 0x05
+OP_WAIT_IDLE = 0x06
+OP_WAIT_CYCLES = 0x07
+OP_REG_WRITE = 0x08
+OP_REG_READ = 0x09
+OP_RESET_ASSERT = 0x0A
+OP_RESET_RELEASE = 0x0B
+OP_REG_RESET = 0x0C
+OP_ARRAY = 0x0D
+OP_DRIVER = 0x0E
+OP_MEASURE = 0x0F
+OP_WAIT_BIST = 0x10
+OP_STATUS = 0x11
+OP_FILL_BLOCKED = 0x12
+OP_REG_SYNC = 0x13
+OP_BUSY_CHECK = 0x14
+OP_NOTE = 0x15
+
+# Register flags
+REG_NOWAIT = 0x1
+REG_FIGURE = 0x2
+REG_SAME = 0x4
+
+# Array model
+ARRAY_FREE = 0
+ARRAY_GATED = 1
+ARRAY_HOLD = 2
+
+# Registers
+ID = 0x00
+CONTROL = 0x01
+STATUS = 0x02
+BIST_CONTROL = 0x03
+BIST_STATUS = 0x04
+FILTER_ROWS_REG = 0x05
+DESC_COUNT = 0x08
+ACT_VECTORS = 0x09
+FLT_VECTORS = 0x0A
+BUSY_CYCLES = 0x0B
+CONFLICT_CYCLES = 0x0C
+WINDOW_HITS = 0x0D
+MERGED_LANES = 0x0E
+FILL_BEATS = 0x0F
+COUNTERS = [DESC_COUNT, ACT_VECTORS, FLT_VECTORS, CONFLICT_CYCLES,
+            WINDOW_HITS, MERGED_LANES, FILL_BEATS]
+COUNTER_NAMES = {DESC_COUNT: "DESC_COUNT", ACT_VECTORS: "ACT_VECTORS",
+                 FLT_VECTORS: "FLT_VECTORS", BUSY_CYCLES: "BUSY_CYCLES",
+                 CONFLICT_CYCLES: "CONFLICT_CYCLES", WINDOW_HITS: "WINDOW_HITS",
+                 MERGED_LANES: "MERGED_LANES", FILL_BEATS: "FILL_BEATS"}
+
+BIST_PASSED = 0x00010000
+
+# Bench array sizes
+MAX_PROGRAM = 1024
+MAX_DESC = 512
+MAX_FILL = 8192
+MAX_ACT = 16384
+MAX_FLT = 16384
+MAX_NAMES = 64
+
+# Filter token of a vector that a reset cuts off before it can be sent
+NO_BEAT = 0xFFFF
+
+
+class Case:
+    """One bench run: its program, data and expected streams."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.program = []
+        self.beats = []
+        self.descs = []
+        self.act = []
+        self.flt = []
+        self.names = []
+        self.readable = [False] * LINES
+        self.pending_lines = []
+        self.ring = FilterRing()
+        self.flt_resolved = {}
+        self.windows = window_readings()
+        self.windows_known = True
+        self.conflicts_known = True
+        self.busy = False
+        self.count_enable = True
+        self.counters = {}
+        self.clear_counters()
+        self.generation = 0
+        self.ring_cursor = 0
+        self.cycles = 0
+        self.notes = []
+        self.latency_checks = 0
+
+    # ------------------------------------------------------------------------
+    # Program words
+    # ------------------------------------------------------------------------
+
+    def op(self, code, a=0, b=0, c=0, d=0, comment=""):
+        word = (code << 120) | ((d & 0xFFFFFF) << 96) | ((c & 0xFFFFFFFF) << 64)
+        word |= ((b & 0xFFFFFFFF) << 32) | (a & 0xFFFFFFFF)
+        self.program.append((word, comment))
+
+    def name_index(self, text):
+        if text not in self.names:
+            assert len(text) <= 32
+            self.names.append(text)
+        return self.names.index(text)
+
+    def note(self, text):
+        self.op(OP_NOTE, self.name_index(text), comment=text)
+
+    # ------------------------------------------------------------------------
+    # Fills
+    # ------------------------------------------------------------------------
+
+    def line_value(self, line):
+        return (line << 112) | ((self.generation & 0xFFFF) << 96) | self.random.getrandbits(96)
+
+    def fill_beats(self, beats, comment):
+        """Activation beats by beat number (0-511)."""
+        self.generation += 1
+        first = len(self.beats)
+        for beat in beats:
+            data = 0
+            for index in range(4):
+                line = 4 * beat + index
+                data |= self.line_value(line) << (128 * index)
+                self.pending_lines.append((line, self.readable[line]))
+                self.readable[line] = True
+                for window in self.windows:
+                    window.clear_line(line)
+            self.beats.append((beat, data))
+        if self.busy:
+            # Order against steps in flight is open, so conflicts and hits are
+            self.windows_known = False
+            self.conflicts_known = False
+        self.count("fill", len(beats))
+        self.op(OP_FILL, first, len(beats), comment=comment)
+        self.cycles += len(beats)
+
+    def fill_lines(self, lines, comment="activation fill"):
+        beats = sorted({line // 4 for line in lines})
+        self.fill_beats(beats, comment)
+
+    def fill_range(self, first, count, comment="activation fill"):
+        self.fill_lines(range(first, first + count), comment)
+
+    def fill_for(self, descs, comment="tile fill"):
+        lines = set()
+        for desc in descs:
+            lines |= desc.lines_read()
+        self.fill_lines(lines, comment)
+
+    def fill_rows(self, rows, comment="filter fill", values=None):
+        first = len(self.beats)
+        for position, row in enumerate(rows):
+            beat = len(self.beats)
+            if values is not None:
+                data = values[position]
+            else:
+                data = 0
+                for bank in range(4):
+                    line = (beat << 112) | (bank << 104) | self.random.getrandbits(104)
+                    data |= line << (128 * bank)
+            # Bit 8 of a filter beat address is ignored
+            address = 0x200 | (self.random.getrandbits(1) << 8) | row
+            self.beats.append((address, data))
+            self.ring.write(row, beat)
+        self.count("fill", len(rows))
+        self.op(OP_FILL, first, len(rows), comment=comment)
+        self.cycles += len(rows)
+
+    def fill_blocks(self, base, blocks, comment="filter blocks"):
+        rows = [(base + row) % FILTER_ROWS for row in range(BLOCK_ROWS * blocks)]
+        self.fill_rows(rows, comment)
+
+    # ------------------------------------------------------------------------
+    # Descriptors
+    # ------------------------------------------------------------------------
+
+    def issue(self, descs, comment="descriptors"):
+        first = len(self.descs)
+        for desc in descs:
+            self.issue_one(desc)
+        self.op(OP_DESC, first, len(descs), comment=comment)
+        self.busy = True
+        return first
+
+    def issue_one(self, desc):
+        desc.check_range()
+        value = desc.encode(filler=self.random.getrandbits(256))
+        assert Descriptor.decode(value) == desc
+        self.descs.append((value, desc.act_count, desc.flt_count))
+        conflicts = 0
+        merged = 0
+        hits = [0] * (2 * len(self.windows))
+        for _, lines, last, done in desc.steps():
+            for line in lines:
+                if line is not None and not self.readable[line]:
+                    raise ValueError(f"{self.name}: line {line} read before it is filled")
+            self.act.append((lines, last, done))
+            cycles = step_cycles(lines)
+            conflicts += cycles - 1
+            merged += step_merged(lines)
+            self.cycles += cycles
+            for index, window in enumerate(self.windows):
+                source_hits, lane_hits = window.step(lines)
+                hits[2 * index] += source_hits
+                hits[2 * index + 1] += lane_hits
+        for index, row in enumerate(desc.filter_rows()):
+            handle = self.ring.read(row, desc.flt_keep)
+            self.flt.append((handle, index % BLOCK_ROWS == BLOCK_ROWS - 1))
+        self.count("desc", 1)
+        self.count("act", desc.act_count)
+        self.count("flt", desc.flt_count)
+        self.count("conflict", conflicts if self.conflicts_known else None)
+        self.count("merged", merged)
+        self.count_hits(hits if self.windows_known else None)
+
+    def stream(self, desc):
+        """Place a flt_keep 0 descriptor next on the streaming ring."""
+        desc.flt_base = self.ring_cursor
+        desc.flt_keep = 0
+        self.ring_cursor = (self.ring_cursor + BLOCK_ROWS * desc.blocks) % FILTER_ROWS
+        return desc
+
+    def stream_rows(self, descs):
+        rows = []
+        for desc in descs:
+            rows += desc.filter_rows()
+        return rows
+
+    # ------------------------------------------------------------------------
+    # Counters
+    # ------------------------------------------------------------------------
+
+    def clear_counters(self):
+        self.counters = {"desc": 0, "act": 0, "flt": 0, "conflict": 0,
+                         "hits": [0] * 24, "merged": 0, "fill": 0}
+
+    def count(self, name, amount):
+        if not self.count_enable:
+            return
+        if amount is None or self.counters[name] is None:
+            self.counters[name] = None
+        else:
+            self.counters[name] += amount
+
+    def count_hits(self, hits):
+        if not self.count_enable:
+            return
+        if hits is None or self.counters["hits"] is None:
+            self.counters["hits"] = None
+        else:
+            self.counters["hits"] = [a + b for a, b in zip(self.counters["hits"], hits)]
+
+    def expected_counter(self, address):
+        key = {DESC_COUNT: "desc", ACT_VECTORS: "act", FLT_VECTORS: "flt",
+               CONFLICT_CYCLES: "conflict", MERGED_LANES: "merged",
+               FILL_BEATS: "fill", WINDOW_HITS: "hits"}[address]
+        value = self.counters[key]
+        if key == "hits" and value is not None:
+            value = value[0] if len(set(value)) == 1 else None
+        return value
+
+    def read_counters(self, addresses=COUNTERS, label=""):
+        """Every counter against the model; a label prints CONFLICT_CYCLES."""
+        assert not self.busy, "counters are read only when the engine is idle"
+        for address in addresses:
+            expect = self.expected_counter(address)
+            name = COUNTER_NAMES[address]
+            figure = f"{label}_conflict_cycles" if label and address == CONFLICT_CYCLES else None
+            if expect is None:
+                self.notes.append(f"{self.name}: {label} {name} printed, not checked")
+                self.reg_read(address, 0, 0, figure=figure)
+            else:
+                self.reg_read(address, expect & 0xFFFFFFFF, figure=figure)
+
+    def count_clear(self):
+        assert not self.busy
+        self.reg_write(CONTROL, 0x4 | int(self.count_enable))
+        self.clear_counters()
+        self.conflicts_known = True
+        self.op(OP_BUSY_CHECK, 1, comment="busy window starts")
+
+    def filter_clear(self):
+        self.reg_write(CONTROL, 0x2 | int(self.count_enable))
+        self.ring.clear()
+
+    def set_count_enable(self, enable):
+        assert not self.busy
+        self.count_enable = enable
+        self.reg_write(CONTROL, int(enable))
+
+    # ------------------------------------------------------------------------
+    # Waits, registers, array
+    # ------------------------------------------------------------------------
+
+    def timeout(self):
+        return 4 * self.cycles + 4000
+
+    def wait_fill(self, settle=True):
+        """Wait until every beat is taken, and by default until it is written."""
+        self.op(OP_WAIT_FILL, self.timeout(), comment="wait for fills")
+        self.pending_lines = []
+        if settle:
+            self.wait_cycles(12)
+
+    def wait_desc(self):
+        self.op(OP_WAIT_DESC, self.timeout(), comment="wait for descriptors")
+
+    def wait_idle(self):
+        self.op(OP_WAIT_IDLE, self.timeout(), comment="wait for idle")
+        self.cycles = 0
+        self.busy = False
+        self.pending_lines = []
+
+    def wait_vectors(self, act_index, flt_index=0):
+        self.op(OP_WAIT_VECTORS, act_index, flt_index, self.timeout(),
+                comment=f"wait for vector {act_index}")
+
+    def wait_cycles(self, cycles):
+        self.op(OP_WAIT_CYCLES, cycles, comment=f"wait {cycles} cycles")
+
+    def reg_write(self, address, data, nowait=False):
+        self.op(OP_REG_WRITE, address, data, 0, REG_NOWAIT if nowait else 0,
+                comment=f"write 0x{address:02x} = 0x{data:08x}")
+
+    def reg_read(self, address, expect, mask=0xFFFFFFFF, nowait=False, figure=None, same=False):
+        flags = REG_NOWAIT if nowait else 0
+        if same:
+            flags |= REG_SAME
+        if figure is not None:
+            flags |= REG_FIGURE | (self.name_index(figure) << 8)
+        self.op(OP_REG_READ, address, expect, mask, flags,
+                comment=f"read 0x{address:02x} expect 0x{expect:08x} mask 0x{mask:08x}")
+
+    def reg_reset(self, address, data, write, delay, low=3):
+        """Register port reset while an access is on the port."""
+        self.op(OP_REG_RESET, address, data, delay, int(write) | (low << 8),
+                comment=f"register port reset {delay} cycles into an access")
+
+    def reg_sync(self):
+        self.op(OP_REG_SYNC, comment="wait for register accesses")
+
+    def status(self, expect, mask):
+        """STATUS with the credit and descriptor fields taken from the bench."""
+        self.op(OP_STATUS, mask, expect, comment=f"status 0x{expect:08x} mask 0x{mask:08x}")
+
+    def array(self, mode, low=1, high=3):
+        self.op(OP_ARRAY, mode, low, high, comment=f"array mode {mode} delay {low}-{high}")
+
+    def driver(self, desc_gap=0, fill_gap=0):
+        self.op(OP_DRIVER, desc_gap, fill_gap, comment=f"gaps {desc_gap} {fill_gap}")
+
+    def measure(self, first, last, name, max_span=0):
+        self.op(OP_MEASURE, first, last, self.name_index(name), max_span,
+                comment=f"measure {name} over vectors {first}-{last}")
+
+    def fill_blocked(self, cycles):
+        self.op(OP_FILL_BLOCKED, cycles, comment=f"fill_ready low for {cycles} cycles")
+
+    # ------------------------------------------------------------------------
+    # Resets and memory test
+    # ------------------------------------------------------------------------
+
+    def reset_assert(self, phase):
+        """rst_n falls at phase/1000 of a cycle after a rising edge."""
+        for handle, (row, position) in enumerate(self.ring.reads):
+            if handle not in self.flt_resolved:
+                writes = self.ring.writes[row]
+                self.flt_resolved[handle] = writes[position] if position < len(writes) else NO_BEAT
+        self.op(OP_RESET_ASSERT, phase, len(self.act), len(self.flt),
+                comment="core reset asserted")
+        for line, before in self.pending_lines:
+            self.readable[line] = self.readable[line] and before
+        self.pending_lines = []
+        self.ring.drop_all()
+        for window in self.windows:
+            window.flush()
+        self.windows_known = True
+        self.conflicts_known = True
+        self.busy = False
+        self.count_enable = True
+        self.clear_counters()
+        self.cycles = 0
+
+    def reset_release(self, phase):
+        self.op(OP_RESET_RELEASE, phase, comment="core reset released")
+
+    def core_reset(self, phase_assert=200, low_cycles=4, phase_release=300):
+        self.reset_assert(phase_assert)
+        self.wait_cycles(low_cycles)
+        self.reset_release(phase_release)
+
+    def bist(self, during_traffic=False):
+        for handle, (row, position) in enumerate(self.ring.reads):
+            if handle not in self.flt_resolved:
+                if position >= len(self.ring.writes[row]):
+                    raise ValueError(f"{self.name}: a read before the memory test has no beat")
+        self.reg_write(BIST_CONTROL, 1)
+        for line in range(LINES):
+            self.readable[line] = False
+        self.ring.drop_all()
+        for window in self.windows:
+            window.flush()
+        self.windows_known = True
+
+    def wait_bist(self, low=2400, high=3400):
+        self.op(OP_WAIT_BIST, 20000 + 4 * self.cycles, low, high, comment="wait for memory test")
+        self.cycles = 0
+        self.busy = False
+
+    # ------------------------------------------------------------------------
+    # Output files
+    # ------------------------------------------------------------------------
+
+    def write(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        self.op(OP_END, self.latency_checks, comment="end")
+        assert len(self.program) <= MAX_PROGRAM
+        assert len(self.descs) <= MAX_DESC
+        assert len(self.beats) <= MAX_FILL
+        assert len(self.act) <= MAX_ACT
+        assert len(self.flt) <= MAX_FLT
+        assert len(self.names) <= MAX_NAMES
+
+        with open(os.path.join(folder, "program.hex"), "w") as out:
+            for word, comment in self.program:
+                out.write(f"{word:032x} // {comment}\n")
+
+        with open(os.path.join(folder, "desc.hex"), "w") as out:
+            for value, act_count, flt_count in self.descs or [(0, 0, 0)]:
+                out.write(f"{(flt_count << 272) | (act_count << 256) | value:072x}\n")
+
+        with open(os.path.join(folder, "fill.hex"), "w") as out:
+            for address, data in self.beats or [(0, 0)]:
+                out.write(f"{(address << 512) | data:0132x}\n")
+
+        with open(os.path.join(folder, "act.hex"), "w") as out:
+            for lines, last, done in self.act or [([None] * 8, 0, 0)]:
+                word = (int(done) << 97) | (int(last) << 96)
+                for lane, line in enumerate(lines):
+                    if line is not None:
+                        word |= (0x800 | line) << (12 * lane)
+                out.write(f"{word:025x}\n")
+
+        with open(os.path.join(folder, "flt.hex"), "w") as out:
+            for handle, last in self.flt or [(0, 0)]:
+                if handle in self.flt_resolved:
+                    beat = self.flt_resolved[handle]
+                else:
+                    beat = self.ring.resolve(handle)
+                out.write(f"{(int(last) << 16) | beat:05x}\n")
+
+        with open(os.path.join(folder, "names.hex"), "w") as out:
+            for text in self.names or ["none"]:
+                raw = text.encode("ascii").ljust(32, b"\0")
+                out.write(raw.hex() + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Layer shapes
+# ----------------------------------------------------------------------------
+
+def conv(channels, height, width, kernel=3, stride=1, pad=None, pitch=None,
+         dilation=1, out=None, base=0):
+    """A convolution on a stored tile. pad defaults to same-size padding."""
+    if pad is None:
+        pad = (dilation * (kernel - 1)) // 2
+    if out is None:
+        if stride == 0:
+            out = (height, width)
+        else:
+            span = dilation * (kernel - 1) + 1
+            out = ((height + 2 * pad - span) // stride + 1,
+                   (width + 2 * pad - span) // stride + 1)
+    return Descriptor(act_base=base, groups=channels // 8,
+                      in_height=height, in_width=width,
+                      row_pitch=pitch if pitch is not None else width,
+                      out_height=out[0], out_width=out[1],
+                      kernel_h=kernel, kernel_w=kernel,
+                      stride_y=stride, stride_x=stride,
+                      dilation_y=dilation, dilation_x=dilation,
+                      pad_top=pad, pad_left=pad)
+
+
+def copy(desc, **changes):
+    values = dict(desc.__dict__)
+    values.update(changes)
+    return Descriptor(**values)
+
+
+def throughput_span(vectors, per_64=58):
+    """Longest span in cycles that still gives per_64 vectors per 64 cycles."""
+    return (vectors * 64) // per_64
+
+
+def free_span(descs):
+    """Span bound with free credits: the steps' cycles plus the allowed waits."""
+    cycles = 0
+    short_blocks = 0
+    for desc in descs:
+        cycles += sum(step_cycles(lines) for _, lines, _, _ in desc.steps())
+        if desc.pixels < 4:
+            short_blocks += desc.blocks
+    return cycles + 8 * (len(descs) - 1) + short_blocks
+
+
+def pad_only(flt_base=0, keep=1):
+    """A descriptor whose every position is padding: zeros without a read."""
+    return Descriptor(act_base=0, flt_base=flt_base, flt_keep=keep, groups=8,
+                      in_height=1, in_width=1, row_pitch=1, out_height=2,
+                      out_width=3, kernel_h=2, kernel_w=1, pad_top=15, pad_left=0)
+
+
+def measure_throughput(case, descs, name, bound=True):
+    """Sustained figure from the second block of the first descriptor on."""
+    first = len(case.act) + descs[0].pixels
+    last = len(case.act) + sum(desc.act_count for desc in descs) - 1
+    case.measure(first, last, name, throughput_span(last - first + 1) if bound else 0)
+
+
+def measure_free(case, descs, name):
+    first = len(case.act)
+    last = first + sum(desc.act_count for desc in descs) - 1
+    case.measure(first, last, name, free_span(descs))
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def run_conv3x3():
+    case = Case("conv3x3", 101)
+    case.array(ARRAY_GATED, 4, 4)
+    case.driver(0, 0)
+
+    # 64 channels, three output-channel blocks on a resident tile
+    case.note("conv3x3 64 channels")
+    layer = conv(64, 12, 12)
+    descs = [case.stream(copy(layer)) for _ in range(3)]
+    case.fill_for(descs)
+    rows = case.stream_rows(descs)
+    case.fill_rows(rows[:FILTER_ROWS], "filter ring preload")
+    case.wait_fill()
+    case.count_clear()
+    measure_throughput(case, descs, "conv3x3_vectors_per_64")
+    case.issue(descs)
+    case.fill_rows(rows[FILTER_ROWS:], "filter ring refill")
+    case.wait_idle()
+    case.read_counters()
+
+    # The same layer with each credit returned 12 cycles after its vector,
+    # for the record: 16 credits then cover less than the credit loop.
+    case.note("conv3x3 late credits")
+    case.array(ARRAY_GATED, 12, 12)
+    descs = [case.stream(copy(layer))]
+    rows = case.stream_rows(descs)
+    case.fill_rows(rows[:FILTER_ROWS], "filter ring preload")
+    case.wait_fill()
+    measure_throughput(case, descs, "conv3x3_credit12_vectors_per_64", bound=False)
+    case.issue(descs)
+    case.fill_rows(rows[FILTER_ROWS:], "filter ring refill")
+    case.wait_idle()
+    case.array(ARRAY_GATED, 4, 4)
+
+    # Packed channel counts, row pitch 3 modulo 8
+    for channels in (8, 16, 32):
+        case.note(f"conv3x3 {channels} channels")
+        layer = conv(channels, 12, 12, pitch=19)
+        descs = [case.stream(copy(layer)) for _ in range(2)]
+        case.fill_for(descs)
+        rows = case.stream_rows(descs)
+        case.fill_rows(rows[:FILTER_ROWS], "filter ring preload")
+        case.wait_fill()
+        case.count_clear()
+        measure_throughput(case, descs, f"conv3x3_c{channels}_vectors_per_64")
+        case.issue(descs)
+        if len(rows) > FILTER_ROWS:
+            case.fill_rows(rows[FILTER_ROWS:], "filter ring refill")
+        case.wait_idle()
+        case.read_counters()
+    return case
+
+
+def run_power_virus():
+    case = Case("power_virus", 102)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(0, 0)
+
+    # Three random images, a 2x2 kernel whose four blocks fill the ring
+    layer = conv(64, 9, 9, kernel=2, pad=0)
+    size = 9 * 9 * 8
+    descs = []
+    for index in range(12):
+        desc = copy(layer, act_base=size * (index % 3), flt_base=0, flt_keep=1)
+        descs.append(desc)
+    case.fill_for(descs)
+    case.fill_blocks(0, 4)
+    case.wait_fill()
+    case.count_clear()
+
+    first = len(case.act)
+    last = first + sum(desc.act_count for desc in descs) - 1
+    window = case.name_index("power_virus") + 1
+    case.op(OP_MEASURE, first, last, case.name_index("power_virus_vectors_per_64") | (window << 16),
+            free_span(descs), comment="measure the virus window")
+    case.issue(descs)
+    case.wait_idle()
+    case.read_counters()
+    return case
+
+
+def run_wide_layers():
+    case = Case("wide_layers", 103)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(0, 0)
+    layers = [
+        ("c96_w14", conv(96, 4, 16, pad=0), 1, False),
+        ("c96_w16", conv(96, 2, 16, kernel=2, pad=1, out=(2, 16)), 1, False),
+        ("c64_w14", conv(64, 3, 15, kernel=2, pad=0, pitch=16), 2, True),
+        ("c32_w14", conv(32, 4, 16, pad=0), 1, False),
+        ("c32_w16", conv(32, 2, 16, pad=1), 1, False),
+    ]
+    for label, layer, count, keep in layers:
+        case.note(f"wide layer {label}")
+        if keep:
+            descs = [copy(layer, flt_base=0, flt_keep=1) for _ in range(count)]
+        else:
+            descs = [case.stream(copy(layer)) for _ in range(count)]
+        case.fill_for(descs)
+        rows = [] if keep else case.stream_rows(descs)
+        if keep:
+            case.fill_blocks(0, 4, "filter ring for reuse")
+        else:
+            case.fill_rows(rows[:FILTER_ROWS], "filter ring preload")
+        case.wait_fill()
+        case.count_clear()
+        measure_free(case, descs, f"wide_{label}_vectors_per_64")
+        case.issue(descs)
+        if len(rows) > FILTER_ROWS:
+            case.fill_rows(rows[FILTER_ROWS:], "filter ring refill")
+        case.wait_idle()
+        case.read_counters(label=f"wide_{label}")
+        if keep:
+            # Rows kept full are emptied before the ring streams again
+            case.filter_clear()
+            case.ring_cursor = 0
+    return case
+
+
+def packed_batch(case, label, descs):
+    case.note(label)
+    case.fill_for(descs)
+    case.wait_fill()
+    case.count_clear()
+    measure_free(case, descs, f"{label}_vectors_per_64")
+    case.issue(descs)
+    case.wait_idle()
+    case.read_counters()
+
+
+def run_packed_layers():
+    case = Case("packed_layers", 104)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(0, 0)
+    case.fill_blocks(0, 4, "filter ring for reuse")
+    case.wait_fill()
+    keep = dict(flt_base=0, flt_keep=1)
+    packed_batch(case, "packed_c8_s1", [copy(conv(8, 8, 8), **keep),
+                                        copy(conv(8, 9, 8, stride=2, pad=0), **keep)])
+    packed_batch(case, "packed_c16", [copy(conv(16, 8, 8, stride=2), **keep),
+                                      copy(conv(16, 6, 6), **keep)])
+    packed_batch(case, "packed_c32", [copy(conv(32, 8, 8), **keep),
+                                      copy(conv(32, 7, 7, stride=2, pad=0), **keep)])
+    packed_batch(case, "packed_c8_k5", [copy(conv(8, 8, 8, kernel=5), **keep)])
+    packed_batch(case, "packed_mixed", [copy(conv(8, 6, 8, pitch=8), **keep),
+                                        copy(conv(32, 6, 6, kernel=2, pad=0), **keep),
+                                        copy(conv(16, 5, 5, kernel=3, stride=2, pad=1), **keep)])
+    return case
+
+
+def run_broadcast():
+    case = Case("broadcast", 105)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(3, 3)
+    case.fill_blocks(0, 4, "filter ring for reuse")
+    case.wait_fill()
+    keep = dict(flt_base=0, flt_keep=1)
+    cases = [
+        ("dilation0_c8", conv(8, 8, 8, dilation=0)),
+        ("dilation0_c16", conv(16, 8, 8, kernel=2, dilation=0)),
+        ("stride0_c64", conv(64, 4, 4, kernel=2, stride=0, pad=0)),
+        ("stride0_c8", conv(8, 8, 8, stride=0, pad=0, pitch=11, out=(4, 4))),
+        ("stride0_x", copy(conv(64, 4, 4, kernel=1, pad=0), stride_x=0)),
+        ("dilation0_y", copy(conv(8, 6, 6, pad=0), dilation_y=0, out_height=6)),
+        ("both0_c8", conv(8, 8, 8, stride=0, dilation=0, pad=0, out=(4, 4))),
+        ("both0_c64", conv(64, 4, 4, kernel=2, stride=0, dilation=0, pad=0, out=(3, 3))),
+    ]
+    for label, layer in cases:
+        packed_batch(case, label, [copy(layer, **keep)])
+    return case
+
+
+def run_back_to_back():
+    case = Case("back_to_back", 106)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(0, 0)
+
+    # A 64-channel image, read by many short descriptors
+    image = conv(64, 8, 8, kernel=1, pad=0)
+    case.fill_for([image])
+    case.fill_blocks(0, 4, "filter ring for reuse")
+    case.wait_fill()
+
+    shapes = [
+        copy(conv(64, 2, 2, kernel=1, pad=0)),
+        copy(conv(8, 3, 3), groups=1, row_pitch=3),
+        copy(conv(16, 2, 2, kernel=2, pad=0)),
+        copy(conv(96, 2, 2, kernel=1, pad=0), row_pitch=4),
+        copy(conv(64, 1, 1, kernel=1, pad=0)),
+        copy(conv(32, 3, 3, kernel=2, pad=0)),
+    ]
+    descs = []
+    for index in range(24):
+        shape = shapes[index % len(shapes)]
+        base = (index * 37) % 200
+        descs.append(copy(shape, act_base=base, flt_base=64 * (index % 4), flt_keep=1))
+
+    # Latency of a descriptor into an idle engine
+    for desc in descs[:4]:
+        case.issue([desc], "descriptor into an idle engine")
+        case.wait_idle()
+
+    # desc_valid held high over the rest
+    case.count_clear()
+    case.issue(descs[4:], "back-to-back descriptors")
+    case.wait_idle()
+    case.read_counters([DESC_COUNT, ACT_VECTORS, FLT_VECTORS])
+    case.latency_checks = 4
+    return case
+
+
+def run_bist():
+    case = Case("bist", 107)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(0, 0)
+    layer = copy(conv(64, 6, 6, kernel=2, pad=0), flt_base=0, flt_keep=1)
+    other = copy(layer, act_base=512)
+    case.fill_for([layer, other])
+    case.fill_blocks(0, 4, "filter ring for reuse")
+    case.wait_fill()
+    case.issue([layer, other])
+    case.wait_idle()
+
+    # Memory test of an idle engine, with a second start that is ignored
+    case.note("memory test on an idle engine")
+    case.bist()
+    case.reg_read(STATUS, 0x8, 0x9)
+    case.reg_read(BIST_STATUS, 0x20000, 0x30000)
+    case.wait_cycles(1500)
+    case.reg_write(BIST_CONTROL, 1)
+    case.wait_bist()
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.status(0x1, 0x01000009)
+
+    # Memory test requested while descriptors wait for credits. The packed
+    # layer's filter stream ends long before its steps, whose bank conflicts
+    # keep the last of them in flight after the walker has issued them.
+    case.note("memory test during traffic")
+    packed = copy(conv(8, 8, 8), act_base=1024, flt_base=0, flt_keep=1)
+    case.fill_for([layer, packed])
+    case.fill_blocks(0, 4, "filter ring for reuse")
+    case.wait_fill()
+    case.array(ARRAY_HOLD)
+    case.issue([layer, packed])
+    case.wait_desc()
+    drain = case.cycles
+    case.bist()
+    case.reg_read(STATUS, 0x8, 0x9)
+
+    # Traffic offered while the ports are closed
+    case.fill_for([layer])
+    case.issue([pad_only()], "padding-only descriptor")
+    case.wait_cycles(300)
+    case.array(ARRAY_FREE, 1, 3)
+    case.wait_bist(high=3400 + 300 + 4 * drain + 400)
+    case.fill_blocks(0, 4, "filter ring after the test")
+    case.wait_fill()
+    case.wait_idle()
+
+    # A new layer after the test
+    case.note("layer after the memory test")
+    case.fill_for([other])
+    case.wait_fill()
+    case.issue([layer, other])
+    case.wait_idle()
+    case.reg_read(BIST_STATUS, BIST_PASSED)
+    return case
+
+
+def run_core_reset():
+    case = Case("core_reset", 108)
+    case.array(ARRAY_FREE, 1, 4)
+    case.driver(0, 0)
+    region_a = copy(conv(64, 8, 8, kernel=2, pad=0), flt_base=0, flt_keep=1)
+    region_b = copy(region_a, act_base=1024)
+    case.fill_for([region_a, region_b])
+    case.fill_blocks(0, 4, "filter ring for reuse")
+    case.wait_fill()
+    case.issue([region_a])
+    case.wait_idle()
+
+    # Reset during an activation refill, with CONTROL changed before it
+    case.note("reset during a tile fill")
+    case.set_count_enable(False)
+    case.fill_for([region_b], "refill of region b")
+    case.wait_cycles(40)
+    case.core_reset(phase_assert=150, low_cycles=4, phase_release=350)
+    case.reg_read(CONTROL, 0x1)
+    case.status(0x1, 0x01000009)
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.reg_read(BIST_STATUS, 0)
+    case.read_counters()
+    case.reg_read(BUSY_CYCLES, 0)
+    case.fill_blocks(0, 4, "filter ring after reset")
+    case.wait_fill()
+    case.issue([region_b, region_a])
+    case.wait_idle()
+
+    # Reset while vectors flow and descriptors are offered
+    case.note("reset during vectors")
+    start = len(case.act)
+    case.issue([region_a, region_b, region_a, region_b])
+    case.wait_vectors(start + 150)
+    case.reset_assert(320)
+    case.issue([region_b], "descriptor offered in reset")
+    case.wait_cycles(3)
+    case.reset_release(80)
+    case.fill_blocks(0, 4, "filter ring after reset")
+    case.wait_idle()
+
+    # Reset while a filter beat waits for its row
+    case.note("reset with a waiting beat")
+    case.fill_rows([10], "beat to a full row")
+    case.wait_fill()
+    case.fill_blocked(30)
+    case.reg_read(STATUS, 1 << 24, 1 << 24)
+    case.reset_assert(430)
+    case.fill_blocks(0, 4, "beats offered in reset")
+    case.wait_cycles(5)
+    case.reset_release(50)
+    case.wait_fill()
+    case.reg_read(FILTER_ROWS_REG, 256)
+
+    # Reset with every credit held by the array
+    case.note("reset with credits exhausted")
+    case.array(ARRAY_HOLD)
+    case.issue([region_a, region_b])
+    case.wait_cycles(150)
+    case.status(0x0, 0x01000009)
+    case.core_reset(phase_assert=250, low_cycles=2, phase_release=250)
+    case.array(ARRAY_FREE, 1, 4)
+    case.status(0x1, 0x01000009)
+
+    # Reset during the memory test
+    case.note("reset during the memory test")
+    case.bist()
+    case.wait_cycles(600)
+    case.core_reset(phase_assert=100, low_cycles=3, phase_release=400)
+    case.reg_read(BIST_STATUS, 0)
+    case.status(0x1, 0x01000009)
+    case.fill_for([region_a])
+    case.fill_blocks(0, 4, "filter ring after reset")
+    case.wait_fill()
+    case.issue([region_a])
+    case.wait_idle()
+
+    # Reset among short back-to-back descriptors
+    case.note("reset among short descriptors")
+    short = copy(conv(64, 1, 2, kernel=1, pad=0), flt_base=0, flt_keep=1)
+    start = len(case.act)
+    case.issue([copy(short, act_base=8 * index) for index in range(12)])
+    case.wait_vectors(start + 5)
+    case.reset_assert(60)
+    case.wait_cycles(2)
+    case.reset_release(450)
+    case.fill_blocks(0, 4, "filter ring after reset")
+    case.wait_fill()
+    case.issue([copy(short, act_base=8 * index) for index in range(4)] + [region_a])
+    case.wait_idle()
+    return case
+
+
+def run_register_reset():
+    case = Case("register_reset", 109)
+    case.array(ARRAY_FREE, 1, 4)
+    case.driver(2, 2)
+    layer = copy(conv(64, 8, 8, kernel=2, pad=0), flt_base=0, flt_keep=1)
+    case.fill_for([layer])
+    case.fill_blocks(0, 4, "filter ring for reuse")
+    case.wait_fill()
+
+    # Register port resets while the core runs
+    case.note("port reset during traffic")
+    case.count_clear()
+    case.issue([copy(layer) for _ in range(6)])
+    case.wait_cycles(100)
+    case.reg_reset(ID, 0, False, 2)
+    case.reg_read(ID, ID_VALUE)
+    case.wait_cycles(50)
+    case.reg_reset(CONTROL, 1, True, 1, low=2)
+    case.reg_read(CONTROL, 0x1)
+    case.wait_cycles(30)
+    case.reg_reset(STATUS, 0, False, 7, low=5)
+    case.reg_write(CONTROL, 0x1)
+    case.reg_read(ID, ID_VALUE)
+    case.wait_idle()
+    case.read_counters()
+
+    # Accesses across a core reset
+    case.note("accesses across a core reset")
+    case.reg_read(ID, ID_VALUE, nowait=True)
+    case.reset_assert(200)
+    case.reg_read(CONTROL, 0x1, nowait=True)
+    case.reg_write(CONTROL, 0x0, nowait=True)
+    case.reg_read(CONTROL, 0x0, nowait=True)
+    case.wait_cycles(300)
+    case.reset_release(300)
+    case.reg_sync()
+    case.count_enable = False
+    case.reg_read(DESC_COUNT, 0)
+    case.fill_blocks(0, 4, "filter ring after reset")
+    case.wait_fill()
+    case.issue([layer])
+    case.wait_idle()
+    case.read_counters()
+    case.set_count_enable(True)
+    return case
+
+
+def run_registers():
+    case = Case("registers", 110)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(2, 3)
+
+    # Reset values
+    case.note("reset values")
+    case.reg_read(ID, ID_VALUE)
+    case.reg_read(CONTROL, 0x1)
+    case.status(0x1, 0x01000009)
+    case.reg_read(BIST_STATUS, 0)
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.read_counters()
+    case.reg_read(BUSY_CYCLES, 0)
+
+    # Unmapped addresses and read-only registers
+    case.note("unmapped and read-only")
+    for address in (0x06, 0x07, 0x10, 0x1F, 0x40, 0x80, 0xFF):
+        case.reg_write(address, 0xFFFFFFFF)
+        case.reg_read(address, 0)
+    for address in (ID, STATUS, FILTER_ROWS_REG, DESC_COUNT, ACT_VECTORS, FILL_BEATS):
+        case.reg_write(address, 0x5A5A5A5A)
+    case.reg_write(BIST_CONTROL, 0xFFFFFFFE)
+    case.reg_read(ID, ID_VALUE)
+    case.reg_read(CONTROL, 0x1)
+    case.status(0x1, 0x01000009)
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.reg_read(BIST_STATUS, 0)
+    case.read_counters()
+
+    # CONTROL bits
+    case.note("control")
+    case.reg_write(CONTROL, 0x0)
+    case.reg_read(CONTROL, 0x0, 0x7)
+    case.reg_write(CONTROL, 0xFFFFFFF9)
+    case.reg_read(CONTROL, 0x1, 0x7)
+    case.reg_write(CONTROL, 0x7)
+    case.reg_read(CONTROL, 0x1, 0x7)
+
+    # FILTER_ROWS while the ring fills
+    case.note("filter rows")
+    case.fill_rows(list(range(100)), "100 filter rows")
+    case.wait_fill()
+    case.reg_read(FILTER_ROWS_REG, 100)
+    case.fill_rows(list(range(100, 256)), "rest of the ring")
+    case.wait_fill()
+    case.reg_read(FILTER_ROWS_REG, 256)
+
+    # Every counter after known traffic
+    case.note("counters")
+    keep = dict(flt_base=0, flt_keep=1)
+    descs = [copy(conv(8, 8, 8), **keep),
+             copy(conv(8, 8, 8, dilation=0), **keep),
+             copy(conv(64, 4, 4, kernel=1, stride=0, pad=0), **keep)]
+    case.fill_for(descs)
+    case.wait_fill()
+    case.count_clear()
+    case.issue(descs)
+    case.wait_idle()
+    case.read_counters()
+    case.op(OP_BUSY_CHECK, 0, comment="BUSY_CYCLES against the observed window")
+
+    # count_enable 0 stops every counter
+    case.note("count enable")
+    case.reg_read(BUSY_CYCLES, 0, 0)
+    case.set_count_enable(False)
+    case.fill_for([descs[0]])
+    case.wait_fill()
+    case.issue([descs[0], descs[2]])
+    case.wait_idle()
+    case.read_counters()
+    case.reg_read(BUSY_CYCLES, 0, same=True)
+    case.set_count_enable(True)
+
+    # count_clear
+    case.note("count clear")
+    case.count_clear()
+    case.read_counters()
+    case.reg_read(CONTROL, 0x1, 0x7)
+
+    # filter_clear releases a beat that waits for its row
+    case.note("filter clear")
+    case.fill_rows([5], "beat to a full row")
+    case.wait_fill()
+    case.fill_blocked(40)
+    case.reg_read(STATUS, 1 << 24, 1 << 24)
+    case.reg_read(FILTER_ROWS_REG, 256)
+    case.filter_clear()
+    case.wait_fill()
+    case.wait_cycles(4)
+    case.reg_read(FILTER_ROWS_REG, 1)
+    case.reg_read(STATUS, 0, 1 << 24)
+    case.reg_read(CONTROL, 0x1, 0x7)
+    case.fill_rows([row for row in range(64) if row != 5], "rest of block 0")
+    case.wait_fill()
+    streamed = Descriptor(act_base=0, flt_base=0, flt_keep=0, groups=8, in_height=4,
+                          in_width=4, row_pitch=4, out_height=4, out_width=4)
+    case.fill_for([streamed])
+    case.wait_fill()
+    case.issue([streamed])
+    case.wait_idle()
+    case.reg_read(FILTER_ROWS_REG, 0)
+
+    # STATUS while the array holds every credit
+    case.note("status under back-pressure")
+    case.fill_blocks(0, 4, "filter ring for reuse")
+    case.wait_fill()
+    case.array(ARRAY_HOLD)
+    case.issue([copy(conv(64, 4, 4, kernel=1, pad=0), **keep) for _ in range(5)])
+    case.wait_cycles(200)
+    case.status(0x0, 0x01000009)
+    case.array(ARRAY_FREE, 1, 3)
+    case.wait_idle()
+    case.status(0x1, 0x01000009)
+    return case
+
+
+def run_fill_order():
+    case = Case("fill_order", 111)
+    case.array(ARRAY_FREE, 2, 6)
+    case.driver(0, 2)
+    half_a = copy(conv(64, 8, 8, kernel=2, pad=0), flt_base=0, flt_keep=1)
+    half_b = copy(half_a, act_base=1024)
+    case.fill_for([half_a])
+    case.fill_blocks(0, 4, "filter ring for reuse")
+    case.wait_fill()
+
+    # Half b filled while half a is read
+    case.note("other half filled during reads")
+    start = len(case.act)
+    case.issue([copy(half_a) for _ in range(3)])
+    end_a = len(case.act)
+    case.fill_for([half_b], "fill of half b")
+    case.wait_fill(settle=False)
+
+    # Taken right after the last beat of its data, while half a is refilled
+    descs = [copy(half_b) for _ in range(2)]
+    first = len(case.act)
+    case.measure(first, first + 2 * half_b.act_count - 1, "fill_order_refill_vectors_per_64")
+    case.issue(descs)
+    case.wait_vectors(end_a)
+    case.fill_for([half_a], "refill of half a")
+    case.wait_fill()
+    case.issue([copy(half_a)])
+    case.wait_idle()
+    case.reg_read(FILTER_ROWS_REG, 256)
+
+    # A filter beat waits for a row that a streaming descriptor reads
+    case.note("filter beat waiting for a row")
+    case.fill_rows([3], "beat to a full row")
+    case.wait_fill()
+    case.fill_blocked(40)
+    case.reg_read(STATUS, 1 << 24, 1 << 24)
+    streamed = copy(half_a, flt_keep=0)
+    case.issue([streamed], "streaming descriptor")
+    case.fill_rows([row for row in range(256) if row != 3], "ring refill")
+    case.issue([copy(half_b)], "reuse of the refilled ring")
+    case.wait_idle()
+    case.reg_read(FILTER_ROWS_REG, 256)
+    return case
+
+
+def protocol_case(case, label, descs):
+    """A directed case from empty windows: a core reset comes first."""
+    case.note(label)
+    case.core_reset()
+    case.fill_lines([0, 8], "lines 0 and 8")
+    case.fill_blocks(0, 1, "filter block 0")
+    case.wait_fill()
+    case.issue(descs)
+    case.wait_idle()
+    case.read_counters()
+
+
+def run_protocol():
+    case = Case("protocol", 112)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(0, 0)
+
+    # Lanes 0 and 1 are the two taps of a 1x2 kernel at 8 channels, so the
+    # other lanes are unused, and a dilation of 8 puts them on lines 0 and 8
+    # of bank 0.
+    pair = Descriptor(groups=1, in_height=1, in_width=9, row_pitch=9, out_height=1,
+                      out_width=1, kernel_h=1, kernel_w=2, dilation_x=8, flt_keep=1)
+
+    # Stale hit of a held lane at depth 1: two equal steps
+    protocol_case(case, "stale_hit_depth1", [copy(pair, out_width=2, stride_x=0)])
+
+    # Hit on a way replaced one cycle later. Steps B and C mask lane 0 by
+    # padding, and a row pitch of 2040 wraps step C round to line 0.
+    tail = Descriptor(act_base=8, groups=1, in_height=2, in_width=1, row_pitch=2040,
+                      out_height=2, out_width=1, kernel_h=1, kernel_w=2, pad_left=1,
+                      flt_keep=1)
+    protocol_case(case, "replaced_way_hit", [pair, tail])
+
+    # More packed layers
+    case.fill_blocks(64, 3, "rest of the filter ring")
+    case.wait_fill()
+    keep = dict(flt_base=0, flt_keep=1)
+    packed_batch(case, "extra_s1", [copy(conv(8, 7, 9, pitch=9), **keep),
+                                     copy(conv(16, 5, 7, pitch=8), **keep),
+                                     copy(conv(32, 5, 5, pitch=6), **keep)])
+    packed_batch(case, "extra_s2", [copy(conv(8, 9, 9, stride=2), **keep),
+                                     copy(conv(16, 7, 8, stride=2, pitch=8), **keep),
+                                     copy(conv(32, 7, 7, stride=2), **keep)])
+    packed_batch(case, "extra_k2", [copy(conv(8, 6, 6, kernel=2, pad=0, pitch=6), **keep),
+                                     copy(conv(16, 6, 6, kernel=2, stride=2, pad=0), **keep)])
+
+    # Largest taps: a 12x12 kernel has 144 taps in 18 packed blocks
+    packed_batch(case, "extra_k12", [copy(conv(8, 13, 12, kernel=12, pad=0, pitch=13), **keep)])
+    return case
+
+
+RUNS = [run_conv3x3, run_power_virus, run_wide_layers, run_packed_layers,
+        run_broadcast, run_back_to_back, run_bist, run_core_reset,
+        run_register_reset, run_registers, run_fill_order, run_protocol]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench runs.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    for build in RUNS:
+        case = build()
+        if arguments.only and case.name not in arguments.only:
+            continue
+        case.write(arguments.out)
+        print(f"{case.name:18s} {len(case.program):4d} ops {len(case.descs):4d} descriptors "
+              f"{len(case.beats):5d} beats {len(case.act):6d} act {len(case.flt):6d} flt")
+        for note in case.notes:
+            print(f"  note: {note}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
