@@ -3,9 +3,11 @@
 # ------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/platte_agu.toml
+FINAL_NETLIST  := build/route/final.v
 
 .PHONY: help check bench bench-four-state cases signoff-design \
-        signoff-early equivalence signoff
+        signoff-early signoff own-checks own-checks-bad \
+        scan-shift reset-x slvt-share equivalence-bad scan-shift-bad reset-x-bad slvt-share-bad
 
 help:
 	@echo "make check       CI: sign-off of design and bench, flow to global placement,"
@@ -20,6 +22,9 @@ help:
 
 include Makefile.flow
 include models/model.mk
+include tools/equiv.mk
+include tools/checks.mk
+include checks/checks.mk
 
 # ------------------------------------------------------------------
 # Function
@@ -40,9 +45,20 @@ bench-four-state:
 # ------------------------------------------------------------------
 
 signoff-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 signoff-early: $(FLOW_DIR)/global_place.stamp
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.def
 
 check: signoff-design ci-flow equivalence signoff-early
+
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+own-checks:
+	$(MAKE) --no-print-directory -k scan-shift reset-x slvt-share \
+	    SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST)
+
+own-checks-bad:
+	$(MAKE) --no-print-directory -k equivalence-bad scan-shift-bad reset-x-bad slvt-share-bad floorplan-check-bad

@@ -378,4 +378,5 @@ With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and
 ``reg_rst_n`` act directly, and every clock gate is enabled by ``scan_en``. The
 flip-flops form 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. The
 scan cells have only an inverted output, so each chain inverts a number of
-times given in the scan report.
+times given in the scan report. Outside test mode ``scan_out`` shows the last
+cell of each chain, which may hold any value, and has no meaning.
