@@ -31,14 +31,28 @@ The table below gives the only parameter of the design.
 ================  =======  =======  ==============================================
 Parameter         Range    Default  Meaning
 ================  =======  =======  ==============================================
-``WINDOW_DEPTH``  1 to 3   2        lines kept in the reuse window of each
+``WINDOW_DEPTH``  1 to 3   3        lines kept in the reuse window of each
                                     activation bank
 ================  =======  =======  ==============================================
 
-The window depth moves the cell count more than any other choice, by about
-1,800 cells a step, and throughput does not depend on it. The built value is
-set after the first synthesis to the depth whose cell count comes nearest
-50,000. Until then it is 2.
+The window depth moves the cell count more than any other choice, and
+throughput does not depend on it. The built value was set after the first
+synthesis of the whole design to the depth whose cell count comes nearest
+50,000. The table below gives that synthesis at the slow corner, with every
+register kept, before scan, clock tree and repair.
+
+================  ===========  ==========  ==================
+``WINDOW_DEPTH``  Cells        Flip-flops  Cell area (um2)
+================  ===========  ==========  ==================
+1                 32,217       9,411       5,067.3
+2                 34,687       10,507      5,513.3
+3 (built)         37,704       11,635      6,071.8
+================  ===========  ==========  ==================
+
+No depth reaches the planned 50,000 cells, so the planned size is corrected
+to the figures of depth 3. Placement with scan cells, taps and port buffers
+brings the block to about 45,000 cells, and the clock tree and hold buffers
+add to that (section 13).
 
 2 Units
 =======
@@ -457,10 +471,27 @@ hold buffers. For a cell area A the core is given by::
     width     = sqrt(1.6 * core area)
     height    = width / 1.6
 
-The table below applies these to the plan's estimate of 5,000 to 7,500 um2 of
-cells. The first synthesis fixes the cell area, and its figures then replace
-this estimate in the table. The outline joins the sign-off limits at RTL
+The first synthesis at ``WINDOW_DEPTH`` = 3 gave 6,071.8 um2 of cells. With
+the core snapped to whole placement sites (0.054 um) and rows (0.270 um), the
+outline is frozen at the figures below. It joins the sign-off limits at RTL
 freeze, which has not been declared.
+
+=====================  ===============
+Quantity               Frozen value
+=====================  ===============
+Cell area              6,071.8 um2
+Core width             270.864 um
+Core height            169.290 um
+Core area              45,855 um2
+Aspect ratio           1.600
+Starting utilization   49.99%
+Channel width          11.704 um
+South band             39.96 um
+North band             45.33 um
+=====================  ===============
+
+The table below applies the same formulas to the plan's estimate of 5,000 to
+7,500 um2 of cells, from which the floorplan was planned.
 
 ============================================  =============  =============  =============
 Quantity                                      Low            Middle         High
@@ -714,11 +745,33 @@ Memory BIST                                       2,500    100
 Total                                             35,600   11,300
 ================================================  =======  ==========
 
-ASAP7 mapping has given 1.3 to 1.7 times such counts, which puts the block
-between 46,000 and 60,500 cells, near 50,000, before the hold buffers of
-section 7.5 are added after the clock tree. The window depth is then set as
-section 1 gives, and the planned size is corrected if no depth reaches 50,000.
-The Vt mix is LVT and RVT, with SLVT at most 25% of cells.
+ASAP7 mapping had given 1.3 to 1.7 times such counts elsewhere, which would
+have put the block between 46,000 and 60,500 cells. The first synthesis gave
+fewer (the table below, at ``WINDOW_DEPTH`` = 3), because the crossbar's
+multiplexers and the window ways map to few wide cells per bit. No window
+depth reaches 50,000, so the planned size is corrected to these figures
+(section 1). The Vt mix is LVT and RVT, with SLVT at most 25% of cells; the
+first synthesis used 3.7% SLVT.
+
+================================================  =======  ==========
+Unit (first synthesis, depth 3, flat netlist)     Cells    Flip-flops
+================================================  =======  ==========
+Crossbar registers                                3,256    3,239
+Activation banks with windows (8)                 5,248    5,216
+Conflict unit with tags                           1,049    1,023
+Descriptor queue                                  586      582
+Step walker with address lanes                    793      769
+Filter path                                       882      857
+Fill port                                         531      526
+Register file, bridge and credit counters         457      440
+Memory BIST                                       39       37
+Reset synchronizers                               4        4
+Shared combinational logic                        24,859   0
+Total                                             37,704   11,635
+================================================  =======  ==========
+
+The flat netlist names every register after its unit, but most gates after
+none, so the combinational logic is counted as one line.
 
 14 Sign-off names
 =================
