@@ -187,8 +187,9 @@ up to 8 cycles for its weight-block table at a change of descriptor, and
 blocks shorter than 4 output pixels can lose a cycle at each block change.
 
 Into an idle engine, the first activation vector of a descriptor leaves at
-most 16 cycles after the descriptor was taken, when credits are free and no
-fill or BIST runs.
+most 16 cycles after the descriptor was taken, when credits are free, no
+fill or BIST runs and its first step needs at most one line of each bank.
+Every further line that one bank must supply for that step adds a cycle.
 
 5 Filter stream
 ===============

@@ -54,8 +54,15 @@ filter row of every filter vector with ``flt_last``. With the tile and the
 filter rows it gives the vectors' data. It also gives the number of cycles
 that each step takes (the largest number of distinct lines that one bank must
 supply, since a bank supplies one line per cycle), the merged lanes of each
-step, and the window hits under every reading of the window rules that the
-specification leaves open (section 4.3).
+step, and the lanes served from the reuse windows.
+
+The windows are modelled as the Platte-AGU specification (section 5.2) builds
+them, at the built depth of 3 lines per bank. In every cycle the lowest
+pending lane of a bank chooses the one source of that bank, so a hit and a
+read in one bank take two cycles. The tag of a read enters the window in its
+grant cycle. The ways of a bank are replaced in FIFO order by a pointer that
+only reads move, so a way emptied by a fill is refilled when the pointer
+reaches it.
 
 ``model/make_cases.py`` builds the twelve runs and writes their files, which
 are the following.
@@ -166,7 +173,9 @@ Run                 Answers                 Content
 ``broadcast``       R6, m11                 Dilation 0 (taps sharing a pixel, merged lanes) and
                                             stride 0 (window hits), each alone and both
                                             together, with ``WINDOW_HITS`` and ``MERGED_LANES``
-                                            read back.
+                                            read back. A 64-channel stride-0 layer at every
+                                            ``act_base`` modulo 8 gives every lane a window hit
+                                            in every bank.
 ``back_to_back``    R7, 4.3                 Four descriptors into an idle engine (latency), then
                                             twenty short descriptors with ``desc_valid`` held
                                             high, none lost or repeated.
@@ -176,7 +185,10 @@ Run                 Answers                 Content
                                             packed layer whose conflicts keep steps in flight
                                             after its filter stream has ended. Descriptors and
                                             fill beats are offered during the test, and a new
-                                            tile fill and layer follow it.
+                                            tile fill and layer follow it. A last test waits
+                                            behind one step that enters an empty datapath
+                                            alone, with a window hit in its first grant cycle
+                                            and seven reads of one bank after it.
 ``core_reset``      R10, R11, S4, 9.1       Core reset during a tile fill, during vectors with
                                             descriptors offered, with a filter beat waiting for
                                             its row, with every credit held by the array, during
@@ -202,15 +214,22 @@ Run                 Answers                 Content
                                             replaced one cycle later), each after a core reset
                                             so that the windows are empty. Lanes 0 and 1 are the
                                             taps of a 1x2 kernel at 8 channels with a dilation
-                                            of 8. More packed layers at stride 1 and 2, and a
-                                            12x12 kernel, whose 144 taps fill 18 packed blocks.
+                                            of 8. More packed layers at stride 1 and 2, a
+                                            12x12 kernel, whose 144 taps fill 18 packed blocks,
+                                            and 15 taps at a dilation of 10 along a row and
+                                            down a column, whose offsets reach 140 pixels with
+                                            padding on both sides.
 ==================  ======================  ====================================================
 
-Counters are checked against the model where it can predict them exactly.
-``CONFLICT_CYCLES`` follows from the steps alone. ``WINDOW_HITS`` is checked
-only where every reading of the window rules gives the same count, which holds
-in the 64-channel layers, ``power_virus``, ``wide_layers`` and most of
-``broadcast``, and is printed elsewhere.
+Every counter except ``BUSY_CYCLES`` is checked against the model, and
+``BUSY_CYCLES`` must lie between the cycles in which the bench saw a
+descriptor open and the cycles since ``count_clear``. ``CONFLICT_CYCLES``
+follows from the steps alone and ``WINDOW_HITS`` from the windows of
+section 2. An activation fill taken during traffic would leave both
+unpredictable, because its order against the steps in flight is open. The
+model then prints them unchecked until the next ``count_clear`` or, for
+``WINDOW_HITS``, the next reset or memory test. No run reads them in that
+state at present.
 
 5 Readings of the specification
 ===============================
@@ -233,10 +252,8 @@ reading below.
 * A step takes as many cycles as the most distinct lines that one bank must
   supply, window hits included, so two window lines of one bank also take two
   cycles.
-* Whether a lane merged onto a window hit also counts in ``WINDOW_HITS``,
-  whether a way emptied by a fill is refilled before the oldest way, and
-  whether a window hit is served before a read of the same bank, are left
-  open, and ``WINDOW_HITS`` is checked only where the answers agree.
+* A lane merged onto another lane's window hit counts in ``WINDOW_HITS`` as
+  well as in ``MERGED_LANES``, since it is served from the window.
 * Bits of ``CONTROL`` above bit 2 are not checked. A read of
   ``BIST_CONTROL`` is not checked. Writes to read-only registers change
   nothing.
@@ -260,8 +277,7 @@ The following are not covered by the testbench.
 * A failing BIST: every fail flag is only seen at 0, since the bench cannot
   corrupt a macro from the ports.
 * Descriptors with fields out of range, whose vectors are undefined.
-* ``WINDOW_HITS`` in packed layers with conflicts, where the count depends on
-  the window depth and on the open points above.
+* ``WINDOW_HITS`` at window depths other than the built one.
 * Reads of a line while its fill is pending during traffic, other than through
   a reset.
 * Credit loops longer than 12 cycles, except the recorded 64-channel figure,
@@ -272,4 +288,7 @@ The following are not covered by the testbench.
   bench runs at the built depth.
 * A register write that reaches the core just before a core reset, and
   register requests that break the four-phase protocol.
+* Whether a request withdrawn by a register-port reset shortly before the core
+  leaves reset is carried out. The outcome turns on the phase of the two
+  resets to within one core cycle, which the interface does not fix.
 * Timing: every run is zero-delay.

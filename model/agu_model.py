@@ -13,6 +13,10 @@ BLOCK_ROWS = 64
 CREDITS = 16
 ID_VALUE = 0x50410100
 
+# Built depth of the reuse window (Platte-AGU specification, section 1). The
+# cases must be written again if the default of the design changes.
+WINDOW_DEPTH = 3
+
 # ----------------------------------------------------------------------------
 # Descriptor
 # ----------------------------------------------------------------------------
@@ -232,78 +236,50 @@ def step_merged(lines):
 # ----------------------------------------------------------------------------
 
 class Window:
-    """Reuse windows of all banks under one reading of the replacement rule.
+    """Reuse windows of all banks, as the Platte-AGU specification builds them.
 
-    ring=True keeps a fixed replacement pointer per bank, so a way emptied by a
-    fill is refilled only when the pointer reaches it. ring=False refills an
-    empty way first. hit_first serves a window line of a bank before a read.
+    Each bank keeps the last `depth` lines read from it in ways that a
+    pointer replaces in FIFO order. Only a read moves the pointer, so a way
+    emptied by a fill is refilled when the pointer comes round to it. A tag
+    is entered at the grant of its read, and in every cycle the lowest
+    pending lane of a bank chooses the one source of that bank.
     """
 
-    def __init__(self, depth, ring, hit_first):
+    def __init__(self, depth=WINDOW_DEPTH):
         self.depth = depth
-        self.ring = ring
-        self.hit_first = hit_first
         self.flush()
 
     def flush(self):
         self.ways = [[None] * self.depth for _ in range(BANKS)]
-        self.order = [[] for _ in range(BANKS)]
         self.pointer = [0] * BANKS
 
     def holds(self, line):
-        bank = line % BANKS
-        if self.ring:
-            return line in self.ways[bank]
-        return line in self.order[bank]
+        return line in self.ways[line % BANKS]
 
     def insert(self, line):
         bank = line % BANKS
-        if self.ring:
-            self.ways[bank][self.pointer[bank]] = line
-            self.pointer[bank] = (self.pointer[bank] + 1) % self.depth
-        else:
-            self.order[bank].append(line)
-            if len(self.order[bank]) > self.depth:
-                self.order[bank].pop(0)
+        self.ways[bank][self.pointer[bank]] = line
+        self.pointer[bank] = (self.pointer[bank] + 1) % self.depth
 
     def clear_line(self, line):
         bank = line % BANKS
-        if self.ring:
-            self.ways[bank] = [None if way == line else way for way in self.ways[bank]]
-        elif line in self.order[bank]:
-            self.order[bank].remove(line)
+        self.ways[bank] = [None if way == line else way for way in self.ways[bank]]
 
     def step(self, lines):
-        """Serve one step. Returns (source hits, lanes served by hits)."""
+        """Serve one step and return the lanes served from the window."""
         pending = step_sources(lines)
-        source_hits = 0
         lane_hits = 0
         while any(pending.values()):
-            for bank, sources in pending.items():
+            for sources in pending.values():
                 if not sources:
                     continue
-                order = sorted(sources, key=lambda line: sources[line][0])
-                if self.hit_first:
-                    hits = [line for line in order if self.holds(line)]
-                    chosen = hits[0] if hits else order[0]
-                else:
-                    chosen = order[0]
+                chosen = min(sources, key=lambda line: sources[line][0])
                 if self.holds(chosen):
-                    source_hits += 1
                     lane_hits += len(sources[chosen])
                 else:
                     self.insert(chosen)
                 del sources[chosen]
-        return source_hits, lane_hits
-
-
-def window_readings():
-    readings = []
-    for depth in (1, 2, 3):
-        for ring in (False, True):
-            for hit_first in (False, True):
-                readings.append(Window(depth, ring, hit_first))
-    return readings
+        return lane_hits
 
 
 # ----------------------------------------------------------------------------

@@ -9,8 +9,7 @@ import random
 import sys
 
 from agu_model import (BLOCK_ROWS, FILTER_ROWS, ID_VALUE, LINES,
-                       Descriptor, FilterRing, step_cycles, step_merged,
-                       window_readings)
+                       Descriptor, FilterRing, Window, step_cycles, step_merged)
 
 # ----------------------------------------------------------------------------
 # Bench program
@@ -101,7 +100,7 @@ class Case:
         self.pending_lines = []
         self.ring = FilterRing()
         self.flt_resolved = {}
-        self.windows = window_readings()
+        self.window = Window()
         self.windows_known = True
         self.conflicts_known = True
         self.busy = False
@@ -150,11 +149,11 @@ class Case:
                 data |= self.line_value(line) << (128 * index)
                 self.pending_lines.append((line, self.readable[line]))
                 self.readable[line] = True
-                for window in self.windows:
-                    window.clear_line(line)
+                self.window.clear_line(line)
             self.beats.append((beat, data))
         if self.busy:
-            # Order against steps in flight is open, so conflicts and hits are
+            # The order against steps in flight is open, so conflicts and hits
+            # are no longer predicted.
             self.windows_known = False
             self.conflicts_known = False
         self.count("fill", len(beats))
@@ -216,7 +215,7 @@ class Case:
         self.descs.append((value, desc.act_count, desc.flt_count))
         conflicts = 0
         merged = 0
-        hits = [0] * (2 * len(self.windows))
+        hits = 0
         for _, lines, last, done in desc.steps():
             for line in lines:
                 if line is not None and not self.readable[line]:
@@ -226,10 +225,7 @@ class Case:
             conflicts += cycles - 1
             merged += step_merged(lines)
             self.cycles += cycles
-            for index, window in enumerate(self.windows):
-                source_hits, lane_hits = window.step(lines)
-                hits[2 * index] += source_hits
-                hits[2 * index + 1] += lane_hits
+            hits += self.window.step(lines)
         for index, row in enumerate(desc.filter_rows()):
             handle = self.ring.read(row, desc.flt_keep)
             self.flt.append((handle, index % BLOCK_ROWS == BLOCK_ROWS - 1))
@@ -238,7 +234,7 @@ class Case:
         self.count("flt", desc.flt_count)
         self.count("conflict", conflicts if self.conflicts_known else None)
         self.count("merged", merged)
-        self.count_hits(hits if self.windows_known else None)
+        self.count("hits", hits if self.windows_known else None)
 
     def stream(self, desc):
         """Place a flt_keep 0 descriptor next on the streaming ring."""
@@ -259,7 +255,7 @@ class Case:
 
     def clear_counters(self):
         self.counters = {"desc": 0, "act": 0, "flt": 0, "conflict": 0,
-                         "hits": [0] * 24, "merged": 0, "fill": 0}
+                         "hits": 0, "merged": 0, "fill": 0}
 
     def count(self, name, amount):
         if not self.count_enable:
@@ -269,22 +265,11 @@ class Case:
         else:
             self.counters[name] += amount
 
-    def count_hits(self, hits):
-        if not self.count_enable:
-            return
-        if hits is None or self.counters["hits"] is None:
-            self.counters["hits"] = None
-        else:
-            self.counters["hits"] = [a + b for a, b in zip(self.counters["hits"], hits)]
-
     def expected_counter(self, address):
         key = {DESC_COUNT: "desc", ACT_VECTORS: "act", FLT_VECTORS: "flt",
                CONFLICT_CYCLES: "conflict", MERGED_LANES: "merged",
                FILL_BEATS: "fill", WINDOW_HITS: "hits"}[address]
-        value = self.counters[key]
-        if key == "hits" and value is not None:
-            value = value[0] if len(set(value)) == 1 else None
-        return value
+        return self.counters[key]
 
     def read_counters(self, addresses=COUNTERS, label=""):
         """Every counter against the model; a label prints CONFLICT_CYCLES."""
@@ -399,8 +384,7 @@ class Case:
             self.readable[line] = self.readable[line] and before
         self.pending_lines = []
         self.ring.drop_all()
-        for window in self.windows:
-            window.flush()
+        self.window.flush()
         self.windows_known = True
         self.conflicts_known = True
         self.busy = False
@@ -425,8 +409,7 @@ class Case:
         for line in range(LINES):
             self.readable[line] = False
         self.ring.drop_all()
-        for window in self.windows:
-            window.flush()
+        self.window.flush()
         self.windows_known = True
 
     def wait_bist(self, low=2400, high=3400):
@@ -674,12 +657,13 @@ def run_wide_layers():
     return case
 
 
-def packed_batch(case, label, descs):
+def packed_batch(case, label, descs, measure=True):
     case.note(label)
     case.fill_for(descs)
     case.wait_fill()
     case.count_clear()
-    measure_free(case, descs, f"{label}_vectors_per_64")
+    if measure:
+        measure_free(case, descs, f"{label}_vectors_per_64")
     case.issue(descs)
     case.wait_idle()
     case.read_counters()
@@ -724,6 +708,14 @@ def run_broadcast():
     ]
     for label, layer in cases:
         packed_batch(case, label, [copy(layer, **keep)])
+
+    # Stride 0 at every act_base modulo 8 gives every lane a window hit in
+    # every bank, each as the lane that selects the bank's source. These
+    # one-block descriptors are paced by their filter blocks, so no
+    # throughput is measured.
+    rotations = [copy(conv(64, 2, 2, kernel=1, stride=0, pad=0), act_base=base, **keep)
+                 for base in range(8)]
+    packed_batch(case, "stride0_rotations", rotations, measure=False)
     return case
 
 
@@ -819,6 +811,30 @@ def run_bist():
     case.fill_for([other])
     case.wait_fill()
     case.issue([layer, other])
+    case.wait_idle()
+    case.reg_read(BIST_STATUS, BIST_PASSED)
+
+    # Memory test behind a lone held step. The held credits stop the walker
+    # one step before the end, and the gated array loads the whole filter
+    # block before it frees them, so the last step enters an empty datapath.
+    # Its lane 0 hits the window and lanes 1 to 7 then read seven lines of
+    # bank 0 one after another, all of which the test must wait for.
+    case.note("memory test behind a held step")
+    column = Descriptor(groups=1, in_height=113, in_width=1, row_pitch=8, out_height=17,
+                        out_width=1, kernel_h=8, kernel_w=1, stride_y=7, pad_top=7,
+                        flt_base=0, flt_keep=1)
+    case.fill_for([column])
+    case.wait_fill()
+    case.array(ARRAY_HOLD)
+    case.issue([column])
+    case.wait_desc()
+    drain = case.cycles
+    case.bist()
+    case.reg_read(STATUS, 0x8, 0x9)
+    case.wait_cycles(100)
+    case.array(ARRAY_GATED, 4, 4)
+    case.wait_bist(high=3400 + 100 + 4 * drain + 400)
+    case.array(ARRAY_FREE, 1, 3)
     case.wait_idle()
     case.reg_read(BIST_STATUS, BIST_PASSED)
     return case
@@ -1174,6 +1190,25 @@ def run_protocol():
 
     # Largest taps: a 12x12 kernel has 144 taps in 18 packed blocks
     packed_batch(case, "extra_k12", [copy(conv(8, 13, 12, kernel=12, pad=0, pitch=13), **keep)])
+
+    # Tap offsets of 128 and more. Fifteen taps at a dilation of 10 span 140
+    # pixels, and a stride of 15 moves the padding from one side of a
+    # 126-pixel row (or column) to the other. The whole rows are filled, so a
+    # padding position that is read by mistake returns data.
+    case.note("extra_wide_taps")
+    across = Descriptor(groups=8, in_height=1, in_width=126, row_pitch=126, out_height=1,
+                        out_width=2, kernel_h=1, kernel_w=15, stride_x=15, dilation_x=10,
+                        pad_left=15, **keep)
+    down = Descriptor(act_base=1024, groups=8, in_height=126, in_width=1, row_pitch=1,
+                      out_height=2, out_width=1, kernel_h=15, kernel_w=1, stride_y=15,
+                      dilation_y=10, pad_top=15, **keep)
+    case.fill_range(0, 126 * 8)
+    case.fill_range(1024, 126 * 8)
+    case.wait_fill()
+    case.count_clear()
+    case.issue([across, down])
+    case.wait_idle()
+    case.read_counters()
     return case
 
 
