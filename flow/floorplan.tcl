@@ -133,6 +133,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend scan_pins "scan
 set_io_pin_constraint -region left:1.0-$south_band_top -pin_names $scan_pins
 set_io_pin_constraint -pin_names $scan_pins -group -order
 
+# Pins on the north and south edges stay clear of the via stacks that
+# the grid drops on the edge rails under each M5 strap pair.
+lassign $pdn_m5 width spacing pitch offset
+for {set x $offset} {$x < $core_width} {set x [expr {$x + $pitch}]} {
+    set low  [format %.3f [expr {$x - 0.2}]]
+    set high [format %.3f [expr {$x + 2 * $width + $spacing + 0.2}]]
+    exclude_io_pin_region -region top:$low-$high
+    exclude_io_pin_region -region bottom:$low-$high
+}
+
 # Pins stay below M5 and M6, whose power straps reach the edges.
 place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance 1.0
 
