@@ -21,6 +21,7 @@ help:
 # ------------------------------------------------------------------
 
 include Makefile.flow
+include Makefile.route
 include models/model.mk
 include tools/equiv.mk
 include tools/checks.mk

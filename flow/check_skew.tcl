@@ -53,7 +53,7 @@ proc sinks {clock} {
 }
 
 # ------------------------------------------------------------------
-# Skew, insertion and SRAM lead
+# Skew, insertion and SRAM clock offsets
 # ------------------------------------------------------------------
 
 set failures 0
@@ -80,7 +80,7 @@ foreach scene [lmap scene [get_scenes] { get_name $scene }] {
             continue
         }
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set leads {}
+        set offsets {}
         foreach pin $macros {
             set time [arrival $pin $clock $scene]
             if {$time eq ""} {
@@ -89,22 +89,22 @@ foreach scene [lmap scene [get_scenes] { get_name $scene }] {
                 continue
             }
             lappend times $time
-            lappend leads [expr {$time - $mean}]
+            lappend offsets [expr {$time - $mean}]
             if {$time < [lindex $earliest 0]} { set earliest [list $time $pin] }
             if {$time > [lindex $latest 0]} { set latest [list $time $pin] }
         }
         set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
         set insertion [tcl::mathfunc::max {*}$times]
         set ok [expr {$skew <= $skew_limit}]
-        set lead_text -
-        if {[llength $leads]} {
-            set latest_lead [tcl::mathfunc::max {*}$leads]
-            set lead_text [format "%.1f to %.1f" [tcl::mathfunc::min {*}$leads] $latest_lead]
-            if {$latest_lead > $sram_late_limit} { set ok 0 }
+        set offset_text -
+        if {[llength $offsets]} {
+            set latest_offset [tcl::mathfunc::max {*}$offsets]
+            set offset_text [format "%.1f to %.1f" [tcl::mathfunc::min {*}$offsets] $latest_offset]
+            if {$latest_offset > $sram_late_limit} { set ok 0 }
         }
         puts [format "%-6s %-7s %-9s %9d %6d %8.1f %9.1f %7.1f %15s  %s" \
             $mode [lindex [split $scene _] 1] $clock [llength $registers] [llength $macros] \
-            $mean $insertion $skew $lead_text [expr {$ok ? "PASS" : "FAIL"}]]
+            $mean $insertion $skew $offset_text [expr {$ok ? "PASS" : "FAIL"}]]
         if {!$ok} {
             incr failures
             foreach {label extreme} [list earliest $earliest latest $latest] {

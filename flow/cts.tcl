@@ -70,8 +70,11 @@ foreach pin $sram_pins { disconnect_pin [get_nets -of_objects $pin] $pin }
 # Tree
 # ------------------------------------------------------------------
 
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
-    -max_skew $tree_max_skew
+# The skew bound is an option of the layout tool in use, which its make
+# include names with the setting's value.
+set tree_options {}
+if {[info exists ::env(ROUTE_TREE_OPTIONS)]} { set tree_options [subst $::env(ROUTE_TREE_OPTIONS)] }
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers {*}$tree_options
 estimate_parasitics -placement
 
 set register_means [register_means]
@@ -106,7 +109,7 @@ puts [format "reg_clk: %d delay buffers, mean register arrival %.1f ps" \
 
 # Each SRAM pin gets its buffer at the south mouth of its channel, first
 # on the nearest tap, and is then tuned into the window at SS and FF.
-# Pins that share a tap move each other, so a second pass tunes the
+# Pins that share a tap move each other, so further passes tune the
 # pins that left the window again.
 set taps [clock_taps]
 puts "core_clk: [llength $taps] taps"
@@ -119,18 +122,20 @@ foreach pin $sram_pins {
         list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $net
     }]] 0 1]
     connect_pin $nearest $pin
-    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin \
+    set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins $pin \
         -location [list $x $y] -buffer_name sram_clock_buffer -net_name sram_clock]
     lappend sram_buffers $buffer
-    tune_sram_clock $pin [get_pins -of_objects $buffer -filter "direction == input"] \
-        $taps {estimate_parasitics -placement}
+    tune_sram_clock $pin $buffer $taps {estimate_parasitics -placement}
 }
-estimate_parasitics -placement
-foreach pin $sram_pins buffer $sram_buffers {
-    if {[sram_miss $pin] > 0.0} {
-        tune_sram_clock $pin [get_pins -of_objects $buffer -filter "direction == input"] \
-            $taps {estimate_parasitics -placement}
+for {set pass 1} {$pass < $sram_tune_passes} {incr pass} {
+    set missed 0
+    foreach pin $sram_pins buffer $sram_buffers {
+        if {[sram_miss $pin] > 0.0} {
+            tune_sram_clock $pin $buffer $taps {estimate_parasitics -placement}
+            incr missed
+        }
     }
+    if {!$missed} break
 }
 set_dont_touch $sram_buffers
 

@@ -40,9 +40,7 @@ check_placement
 # written first.
 route_stage_done route
 
-# Faults such as shorts are left to the routing check, so that the
-# timing of a faulty route can still be read.
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $route_dir/route.spef
 foreach scene [get_scenes] { read_spef -corner [get_name $scene] $route_dir/route.spef }
 read_tree_constraints

@@ -16,6 +16,16 @@ set file [open $route_dir/eco_before.limits.rpt]
 set limits [regexp -all {VIOLATED} [read $file]]
 close $file
 
+# Only a late SRAM clock starts the ECO. An early one costs skew, which
+# the skew check judges.
+set register_means [register_means]
+set sram_misses {}
+foreach pin [sram_clock_pins] {
+    set offsets [sram_offsets $pin]
+    puts [format "%-48s %s ps from the mean at %s" [get_full_name $pin] $offsets $corners]
+    if {[tcl::mathfunc::max {*}$offsets] > -$sram_early_least} { lappend sram_misses $pin }
+}
+
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
@@ -23,8 +33,9 @@ close $file
 # Only new and resized cells may move, the rest keep their wires. Nets
 # whose pins changed are routed again from the incremental global
 # route, and the detailed router keeps every other wire.
-if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits} {
-    puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations: repairing" $setup $hold $limits]
+if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llength $sram_misses]} {
+    puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations, %d SRAM clocks late: repairing" \
+        $setup $hold $limits [llength $sram_misses]]
     remove_fillers
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -34,6 +45,40 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits} {
     }
 
     global_route -start_incremental
+
+    # A late SRAM clock first tries the other buffer cells, which keeps
+    # its wires. If it still misses, its buffer moves by its offset to
+    # the tap whose extracted arrival makes up for it, the nearest among
+    # those that do. The new wires have no parasitics yet, so there is
+    # no second try.
+    set taps [clock_taps]
+    set target [expr {-($sram_early_most + $sram_early_least) / 2.0}]
+    set window [expr {($sram_early_most - $sram_early_least) / 2.0}]
+    foreach pin $sram_misses {
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        unset_dont_touch $buffer
+        tune_sram_clock $pin $buffer $taps {} 0
+        if {[sram_miss $pin] > 0.0} {
+            lassign [sram_offsets $pin] offset
+            set input [get_pins -of_objects $buffer -filter "direction == input"]
+            set net [get_full_name [get_nets -of_objects $input]]
+            set want [expr {[lindex [lsearch -exact -inline -index 0 $taps $net] 1] - ($offset - $target)}]
+            lassign [centre [sta::sta_to_db_inst $buffer]] x y
+            set best {}
+            foreach tap $taps {
+                lassign $tap tap_net tap_at tap_x tap_y
+                set excess [expr {max(0.0, abs($tap_at - $want) - $window)}]
+                set cost [expr {1000.0 * $excess + abs($tap_x - $x) + abs($tap_y - $y)}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $tap_net] }
+            }
+            hang $input [lindex $best 1]
+            puts "eco: [get_full_name $pin] moved from $net to [lindex $best 1]"
+        }
+        set_dont_touch $buffer
+        puts [format "eco: %-43s %s ps from the mean at %s, [get_property $buffer ref_name]" \
+            [get_full_name $pin] [sram_offsets $pin] $corners]
+    }
+
     repair_design
     repair_timing -setup -setup_margin $eco_setup_target
     repair_timing -hold -hold_margin $eco_hold_margin
@@ -49,13 +94,16 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits} {
 
     detailed_route -output_drc $route_dir/eco.drc.rpt \
         -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
+    set violations [detailed_route_num_drvs]
     filler_placement $fill_masters
     connect_supplies
     check_placement
 } else {
     puts [format "eco: setup %.1f ps, hold %.1f ps, no limit violations: nothing to repair" $setup $hold]
+    set file [open $route_dir/route.drc.rpt]
+    set violations [regexp -all {violation type} [read $file]]
+    close $file
 }
-detailed_route -check_only -output_drc $route_dir/eco.drc.rpt
 
 # ------------------------------------------------------------------
 # Database and routed timing
@@ -63,9 +111,13 @@ detailed_route -check_only -output_drc $route_dir/eco.drc.rpt
 
 route_stage_done eco
 
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $route_dir/eco.spef
 foreach scene [get_scenes] { read_spef -corner [get_name $scene] $route_dir/eco.spef }
 read_tree_constraints
 report_route_stage eco
-puts "FIGURES eco: [detailed_route_num_drvs] routing violations"
+puts "FIGURES eco: $violations routing violations"
+set register_means [register_means]
+foreach pin [sram_clock_pins] {
+    puts [format "%-48s %s ps from the mean at %s" [get_full_name $pin] [sram_offsets $pin] $corners]
+}

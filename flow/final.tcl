@@ -45,6 +45,7 @@ read_route_design $route_dir/eco.odb
 route_stage_done final
 write_verilog -remove_cells $netlist_skip_cells $route_dir/final.v
 
+# Stream list for the GDS merge
 set stream [open $route_dir/final.stream w]
 puts $stream "def $route_dir/final.def"
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { puts $stream "lef $lef" }

@@ -41,8 +41,10 @@ set taps [clock_taps]
 foreach pin [sram_clock_pins] {
     if {[sram_miss $pin] > 0.0} {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-        tune_sram_clock $pin $input $taps {estimate_parasitics -global_routing}
+        set buffer [get_cells -of_objects $driver]
+        unset_dont_touch $buffer
+        tune_sram_clock $pin $buffer $taps {estimate_parasitics -global_routing}
+        set_dont_touch $buffer
     }
     puts [format "%-48s %s ps from the mean at %s" [get_full_name $pin] [sram_offsets $pin] $corners]
 }

@@ -43,20 +43,19 @@ set balance_tolerance  10.0
 set balance_most_cells 24
 
 # SRAM clock pins
-# Each of the twelve gets a buffer of its own, hung on the tree net
-# whose arrival puts the pin between 20 and 2 ps before the mean
-# arrival of the registers at SS. A late macro clock adds to the 50 ps
-# input hold of the macro.
-set sram_clock_buffer  BUFx4f_ASAP7_75t_L
+# Each of the twelve gets a buffer of its own, hung on the tree net and
+# sized so that the pin comes between 20 and 2 ps before the registers'
+# mean arrival at SS and at FF. A late macro clock adds to the 50 ps
+# input hold of the macro. The first cell is the one tried first.
+set sram_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set sram_clock_pin     clk
 set sram_early_most    20.0
 set sram_early_least   2.0
 set sram_late_limit    0.0
 
-# Taps tried for each SRAM buffer: the nearest ones arriving 10 to
-# 120 ps ahead of the register mean
+# Taps tried for each SRAM buffer, and passes over the twelve pins
 set sram_tap_tries     8
-set sram_tap_reach     {10.0 120.0}
+set sram_tune_passes   4
 
 # ------------------------------------------------------------------
 # Repair after the tree
@@ -90,7 +89,8 @@ set fill_masters       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75
 # ECO
 # ------------------------------------------------------------------
 
-# The ECO runs when routed setup or hold misses, or a limit is broken.
+# The ECO runs when routed setup or hold misses, a limit is broken or
+# an SRAM clock comes late.
 set eco_setup_target   0.0
 set eco_hold_target    0.0
 set eco_hold_margin    5.0
@@ -145,6 +145,10 @@ proc read_route_design {db} {
     set_layers
     set_wire_rc -clock -layer $::tree_wire_layer
     set_dont_use $::layout_dont_use
+
+    # Settings that only the layout tool in use knows come from its make
+    # include, last, so that they can refine the estimates above.
+    if {[info exists ::env(ROUTE_TOOL_SETUP)]} { eval $::env(ROUTE_TOOL_SETUP) }
 }
 
 # Behind a built tree the port budgets count from a register near the
@@ -288,21 +292,35 @@ proc hang {input net} {
     connect_pin $net $input
 }
 
-# Tries the input of an SRAM pin's buffer on the taps nearest to it
-# whose arrival, with the tap-to-pin delay of the last try, lands in
-# the window at SS. The try that misses least is kept.
-proc tune_sram_clock {pin input taps estimate} {
-    lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $input]]] x y
+# Tries an SRAM pin's buffer as each SRAM buffer cell, on its own tap
+# and then on the taps nearest to it whose arrival, with the tap-to-pin
+# delay measured last, lands in the window at SS. The try that misses
+# least is kept. Without moves only the cell changes, which keeps the
+# wires and so needs no new parasitics.
+proc tune_sram_clock {pin buffer taps estimate {moves 1}} {
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+    lassign [centre [sta::sta_to_db_inst $buffer]] x y
     set target [expr {[dict get $::register_means $::setup_corner] -
                       ($::sram_early_most + $::sram_early_least) / 2.0}]
     set window [expr {($::sram_early_most - $::sram_early_least) / 2.0}]
     set net [get_full_name [get_nets -of_objects $input]]
     set at [lindex [lsearch -exact -inline -index 0 $taps $net] 1]
-    eval $estimate
-    set best [list [sram_miss $pin] $net]
-    set tried [list $net]
-    while {[lindex $best 0] > 0.0 && [llength $tried] <= $::sram_tap_tries} {
-        set delay [expr {[clock_arrival $pin func_$::setup_corner] - ($at eq "" ? 0.0 : $at)}]
+    set best {}
+    set tried {}
+    while {1} {
+        foreach cell $::sram_clock_buffers {
+            replace_cell $buffer $cell
+            eval $estimate
+            set miss [sram_miss $pin]
+            if {$cell eq [lindex $::sram_clock_buffers 0]} {
+                set delay [expr {[clock_arrival $pin func_$::setup_corner] - ($at eq "" ? 0.0 : $at)}]
+            }
+            if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $cell] }
+            if {$miss == 0.0} break
+        }
+        lappend tried $net
+        if {[lindex $best 0] == 0.0 || !$moves || [llength $tried] > $::sram_tap_tries} break
+
         set next {}
         foreach tap $taps {
             lassign $tap tap_net tap_at tap_x tap_y
@@ -314,10 +332,8 @@ proc tune_sram_clock {pin input taps estimate} {
         if {$next eq ""} break
         lassign $next cost net at
         hang $input $net
-        eval $estimate
-        lappend tried $net
-        set miss [sram_miss $pin]
-        if {$miss < [lindex $best 0]} { set best [list $miss $net] }
     }
     hang $input [lindex $best 1]
+    replace_cell $buffer [lindex $best 2]
+    eval $estimate
 }

@@ -13,8 +13,8 @@ bump_phase = "x0_y0"
 
 [files]
 synth = "build/flow/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "build/route/final.def"
+gds   = "build/route/final.gds"
 
 # ------------------------------------------------------------------
 # Modes
