@@ -121,6 +121,56 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chains $order
 }
 
+# A synchronizer's first stage shifts straight into its second stage,
+# so that it feeds that one flop and nothing else, as the crossing rules
+# ask. The flop that stood before the second stage takes the first
+# stage's old place, which keeps every chain's length and domain order.
+proc second_stage {inst} {
+    set nets [list [output_net $inst]]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {$load eq $inst} continue
+                set master [[$load getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} { return $load }
+                if {[regexp {^(BUF|INV|HB)} $master]} { lappend next [[$load findITerm Y] getNet] }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+
+proc chain_position {chains inst} {
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+        set position [lsearch -exact [lindex $chains $chain] $inst]
+        if {$position >= 0} { return [list $chain $position] }
+    }
+    error "[$inst getName] is on no chain"
+}
+
+set paired 0
+foreach entry $flops {
+    set first [lindex $entry 0]
+    if {![string match *first_stage* [$first getName]]} continue
+    set second [second_stage $first]
+    if {$second eq ""} { error "no second stage found for [$first getName]" }
+    lassign [chain_position $chains $second] second_chain second_position
+    if {$second_position > 0 && [lindex $chains $second_chain [expr {$second_position - 1}]] eq $first} continue
+    if {$second_position == 0} { error "[$second getName] starts chain $second_chain" }
+
+    set before [lindex $chains $second_chain [expr {$second_position - 1}]]
+    if {[string match *first_stage* [$before getName]]} { error "two first stages meet at [$before getName]" }
+    lassign [chain_position $chains $first] first_chain first_position
+    lset chains $first_chain $first_position $before
+    lset chains $second_chain [expr {$second_position - 1}] $first
+    incr paired
+}
+puts "scan: $paired synchronizer first stages moved ahead of their second stage"
+
 # ------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------
