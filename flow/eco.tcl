@@ -17,13 +17,15 @@ set limits [regexp -all {VIOLATED} [read $file]]
 close $file
 
 # Only a late SRAM clock starts the ECO. An early one costs skew, which
-# the skew check judges.
+# the skew check judges. The tree aims 2 ps ahead of the mean, but a
+# routed clock inside that guard is still early and is left alone, since
+# moving it re-times the bank's inputs and calls for hold buffers.
 set register_means [register_means]
 set sram_misses {}
 foreach pin [sram_clock_pins] {
     set offsets [sram_offsets $pin]
     puts [format "%-48s %s ps from the mean at %s" [get_full_name $pin] $offsets $corners]
-    if {[tcl::mathfunc::max {*}$offsets] > -$sram_early_least} { lappend sram_misses $pin }
+    if {[tcl::mathfunc::max {*}$offsets] > $sram_late_limit} { lappend sram_misses $pin }
 }
 
 # ------------------------------------------------------------------
