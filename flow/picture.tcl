@@ -12,5 +12,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $def
 
 # Cells and macros, without the supply wires
-save_image -resolution 0.25 \
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} $image

@@ -61,6 +61,13 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from reg_clk flops to core_clk flops"
 
+# Reserved descriptor fields and register write-data bits above the
+# writable fields are ignored, as the interface specification says.
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data", "reg_wdata"]
+reason = "reserved descriptor bits and register write-data bits that no register holds are ignored"
+
 # ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
