@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/platte_agu.toml
 FINAL_NETLIST  := build/route/final.v
 
 .PHONY: help check bench bench-four-state cases signoff-design \
-        signoff-early signoff own-checks own-checks-bad \
+        signoff-early signoff ir-phases own-checks own-checks-bad \
         scan-shift reset-x slvt-share equivalence-bad scan-shift-bad reset-x-bad slvt-share-bad
 
 help:
@@ -15,6 +15,7 @@ help:
 	@echo "make bench       testbench runs in Verilator"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every stage to GDS, the whole sign-off and the own scripts"
+	@echo "make ir-phases   IR drop at each of the four bump-grid phases"
 
 # ------------------------------------------------------------------
 # Layout flow
@@ -46,12 +47,28 @@ bench-four-state:
 # ------------------------------------------------------------------
 
 signoff-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 signoff-early: $(FLOW_DIR)/global_place.stamp
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.def
 
 check: signoff-design ci-flow equivalence signoff-early
+
+# Every stage to GDS and the views, the whole sign-off, the skew script
+# and the project's own checks on the final netlist
+signoff: views skew-check
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory own-checks
+
+# Static IR drop at each phase of the bump grid against the block
+BUMP_PHASES := x0_y0 x25_y0 x0_y25 x25_y25
+
+ir-phases: views
+	@for phase in $(BUMP_PHASES); do \
+	    signoff run $(SIGNOFF_CONFIG) --only power,ir -D bump_phase=$$phase \
+	        --out build/signoff_ir/$$phase > build/signoff_ir_$$phase.log 2>&1; \
+	    grep -E '^(PASS|FAIL)|ir_drop' build/signoff_ir_$$phase.log | sed "s/^/$$phase  /"; \
+	done
 
 # ------------------------------------------------------------------
 # Own checks

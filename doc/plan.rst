@@ -473,8 +473,10 @@ hold buffers. For a cell area A the core is given by::
 
 The first synthesis at ``WINDOW_DEPTH`` = 3 gave 6,071.8 um2 of cells. With
 the core snapped to whole placement sites (0.054 um) and rows (0.270 um), the
-outline is frozen at the figures below. It joins the sign-off limits at RTL
-freeze, which has not been declared.
+outline is frozen at the figures below. RTL freeze is declared at the RTL of
+commit a2f0a87, which the first passing sign-off ran on, and the outline
+joins the sign-off limits with it. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
 
 =====================  ===============
 Quantity               Frozen value

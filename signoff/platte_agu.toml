@@ -44,7 +44,7 @@ model = ["rtl/sim/fakeram_256x128.sv"]
 [power]
 workload = "test=power_virus"
 mode     = "func"
-macro_mw = { fakeram_256x128 = 0.22 }
+macro_mw = { fakeram_256x128 = 0.19 }
 
 # ------------------------------------------------------------------
 # Scan

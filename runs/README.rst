@@ -1,0 +1,29 @@
+==================
+Platte-AGU runs
+==================
+
+1 Table of runs
+===============
+
+Each row below is one run of the flow or of the sign-off command that
+decided something. Slacks are at the SS corner in mode ``func`` unless the
+record says otherwise, and area is standard-cell area. A record of each run
+stands beside this file under the name in the first column.
+
+===========  ============  ==========  ========  ======  ==========  ========================  ======  ==========
+Run          Commit        Stage       WNS (ps)  TNS     Hold (ps)   Overflow                  DRC     Area (um2)
+===========  ============  ==========  ========  ======  ==========  ========================  ======  ==========
+synth_depth  7a8a3b7       synthesis   -         -       -           -                         -       6,071.8
+place_1      97a7405       placement   +30.5     0       +20.1       18 tracks on 18 edges     -       24,383
+route_1      97a7405       route       +84.6     0       +9.3        0                         83      24,846
+route_2      8a6e21c       final       +24.1     0       +8.5        0                         0       24,681
+signoff_1    8a6e21c       sign-off    stopped   -       -           -                         -       -
+signoff_2    a2f0a87       sign-off    +20.9     0       +4.9        0                         0       24,814
+ir_phases    (this table)  IR drop     -         -       -           -                         -       -
+===========  ============  ==========  ========  ======  ==========  ========================  ======  ==========
+
+Hold before the clock tree is with ideal clocks; from the clock tree on it
+is the worst of SS and FF in both modes. Area is the flow's standard-cell
+area without fill and taps. Run route_1 stopped at extraction, so its DRC
+count is the router's. ``signoff.csv`` holds the figures that run signoff_2
+recorded.
