@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/platte_agu.toml
 FINAL_NETLIST  := build/route/final.v
 
 .PHONY: help check bench bench-four-state cases signoff-design \
-        signoff-early signoff ir-phases own-checks own-checks-bad \
+        signoff-early signoff ir-phases ir-map own-checks own-checks-bad \
         scan-shift reset-x slvt-share equivalence-bad scan-shift-bad reset-x-bad slvt-share-bad
 
 help:
@@ -16,6 +16,7 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every stage to GDS, the whole sign-off and the own scripts"
 	@echo "make ir-phases   IR drop at each of the four bump-grid phases"
+	@echo "make ir-map      drop map of every instance at the worst phase"
 
 # ------------------------------------------------------------------
 # Layout flow
@@ -62,6 +63,17 @@ signoff: views skew-check
 
 # Static IR drop at each phase of the bump grid against the block
 BUMP_PHASES := x0_y0 x25_y0 x0_y25 x25_y25
+
+# The worst phase, the configuration's default, gives the drop map of
+# the hand-off; doc/ir_map.png is a copy of its picture.
+WORST_PHASE := x0_y0
+
+ir-map: ir-phases
+	@mkdir -p build/route/views/ir_map
+	@cp build/signoff_ir/$(WORST_PHASE)/ir/VDD.voltage.csv build/signoff_ir/$(WORST_PHASE)/ir/VSS.voltage.csv \
+	    build/route/views/ir_map/
+	python3 flow/ir_map.py --vdd build/route/views/ir_map/VDD.voltage.csv \
+	    --vss build/route/views/ir_map/VSS.voltage.csv --output build/route/views/ir_map/drop.png
 
 ir-phases: views
 	@for phase in $(BUMP_PHASES); do \

@@ -19,7 +19,7 @@ route_1      97a7405       route       +84.6     0       +9.3        0          
 route_2      8a6e21c       final       +24.1     0       +8.5        0                         0       24,681
 signoff_1    8a6e21c       sign-off    stopped   -       -           -                         -       -
 signoff_2    a2f0a87       sign-off    +20.9     0       +4.9        0                         0       24,814
-ir_phases    (this table)  IR drop     -         -       -           -                         -       -
+ir_phases    fa23e77       IR drop     -         -       -           -                         -       -
 ===========  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it

@@ -17,9 +17,14 @@ flat block, `platte_agu`, in ASAP7 at 1.15 GHz with twelve
 The design is **signed off**: the whole sign-off run gave SIGNOFF PASS on
 the routed layout built at commit a2f0a87 (run signoff_2 in `runs/`), and
 the project's own scan shift, reset, SLVT and skew scripts pass on the final
-netlist. The IR drop of every bump-grid phase is in run ir_phases. RTL
-freeze is declared at commit a2f0a87: from there on an RTL change needs a
-reason from a report, a review or a failing test.
+netlist. The IR drop passes at each of the four bump-grid phases (run
+ir_phases), and the drop map of every instance at the worst phase is below
+(`make ir-map`; blue is no drop, red the 2.4% limit).
+
+![Static IR drop under the virus load](doc/ir_map.png)
+
+RTL freeze is declared at commit a2f0a87: from there on an RTL change needs
+a reason from a report, a review or a failing test.
 
 Open items, none of which the sign-off command judges:
 
@@ -45,7 +50,7 @@ except IR drop, which is from run ir_phases.
 | Port budgets | 305 / 390 / 480 / 2,500 ps | met; port register skew 21.3 ps | signoff_2 |
 | Throughput, 3x3 stride 1 | 58 vectors / 64 cycles | 64.0 (also 64.0 at 8, 16, 32 channels) | signoff_2 (bench) |
 | Lane request to vector | 9 cycles | 6 cycles (assertion) | signoff_2 (bench) |
-| IR drop per rail, virus load | 2.4% (3% at 1.25x) | see run ir_phases, worst phase | ir_phases |
+| IR drop per rail, virus load | 2.4% (3% at 1.25x) | 1.53% (10.7 mV, VSS) at the worst of four bump phases | ir_phases |
 | SLVT share | 25% of cells | 2.4% | own script, final netlist |
 | Outline | 1.6:1, 50% start | 270.864 x 169.290 um, 49.99% | place_1 |
 | Routing layers | M1-M7, one third of M7 free | M7 33.2% reserved, M8/M9 power only | signoff_2 |
