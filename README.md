@@ -23,6 +23,9 @@ ir_phases), and the drop map of every instance at the worst phase is below
 
 ![Static IR drop under the virus load](doc/ir_map.png)
 
+A fresh clone rebuilt the same final DEF and netlist bit for bit with
+`make views`, and CI (`make check`) passed on it in 9 minutes.
+
 RTL freeze is declared at commit a2f0a87: from there on an RTL change needs
 a reason from a report, a review or a failing test.
 
@@ -46,7 +49,7 @@ except IR drop, which is from run ir_phases.
 |---|---|---|---|
 | Core clock | 1.15 GHz (869.565 ps) | setup slack +20.9 ps at SS, both modes | signoff_2 |
 | Hold, SS and FF | 0 ps, 8 ps uncertainty | +4.9 ps (FF) | signoff_2 |
-| Clock skew | 80 ps | 42.0 ps (sign-off), 36.4 ps own script at SS | signoff_2, route_2 |
+| Clock skew | 80 ps | 42.0 ps (sign-off); 48.0 ps at SS with the SRAM clock pins (own script), every SRAM clock 0.5 to 25.8 ps early | signoff_2 |
 | Port budgets | 305 / 390 / 480 / 2,500 ps | met; port register skew 21.3 ps | signoff_2 |
 | Throughput, 3x3 stride 1 | 58 vectors / 64 cycles | 64.0 (also 64.0 at 8, 16, 32 channels) | signoff_2 (bench) |
 | Lane request to vector | 9 cycles | 6 cycles (assertion) | signoff_2 (bench) |
