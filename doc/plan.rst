@@ -648,18 +648,20 @@ The power virus is a testbench run (power_virus) that reads all banks in each
 cycle, misses the window on each access and sends random data through the
 crossbar. It uses 64-channel layers with blocks of 64 output pixels and
 resident weights, so that the filter banks are read in each cycle as well.
-Its activity drives the power and IR analysis. The table below gives the first
-estimate of power at this load. All its figures are estimates, and the SRAM
-model behind them is typical only.
+Its activity drives the power and IR analysis. The table below gives the
+plan's first estimate beside the power that the sign-off measured on the
+routed layout with this run's activity (run ir_phases, corner TT). All the
+figures are estimates, because the SRAM views are typical only and the SRAMs'
+power is the customer's figure.
 
-==============  ==========  ==================================================
-Item            Estimate    Basis
-==============  ==========  ==================================================
-Logic           40 mW       plan's estimate at the virus load
-SRAMs           42 mW       12 macros at 3.5 mW, the customer's figure
-Total           82 mW       117 mA per rail at 0.7 V
-Power density   1.8 W/mm2   1.68 to 1.88 W/mm2 over the outline range
-==============  ==========  ==================================================
+==============  ==========  ==========  ==========================================
+Item            Estimate    Measured    Basis of the estimate
+==============  ==========  ==========  ==========================================
+Logic           40 mW       19.9 mW     plan's estimate at the virus load
+SRAMs           42 mW       42.2 mW     12 macros at 3.5 mW, the customer's figure
+Total           82 mW       62.1 mW     89 mA per rail at 0.7 V, measured
+Power density   1.8 W/mm2   1.35 W/mm2  over the frozen outline
+==============  ==========  ==========  ==========================================
 
 Each SRAM counts 3.5 mW at full read rate. The Liberty of the kit gives part
 of that, and ``power.macro_mw`` in the sign-off configuration adds only the
@@ -671,13 +673,10 @@ power so that none counts less than 3.5 mW.
 Item                                        Value     Source
 ==========================================  ========  ==============================================
 SRAM power at full read rate                3.5 mW    customer's estimate, per macro
-Liberty power of one SRAM instance, P_lib   3.28 mW   hand estimate from the Liberty of the kit
-                                                      (3.09 mW on the clock pin, 0.13 mW leakage,
-                                                      0.06 mW on the address pins), replaced by the
-                                                      smallest instance figure of the first virus
-                                                      power run
-``power.macro_mw`` for ``fakeram_256x128``  0.22 mW   3.5 mW minus P_lib, never below zero, set from
-                                                      the first virus power run
+Liberty power of one SRAM instance, P_lib   3.312 to  instance powers of the virus run on the
+                                            3.336 mW  routed layout (3.095 mW internal, 0.129 mW
+                                                      leakage, the rest switching)
+``power.macro_mw`` for ``fakeram_256x128``  0.19 mW   3.5 mW minus the smallest P_lib, rounded up
 ==========================================  ========  ==============================================
 
 12.3 Bumps
