@@ -5,14 +5,15 @@
 SIGNOFF_CONFIG := signoff/platte_agu.toml
 FINAL_NETLIST  := build/route/final.v
 
-.PHONY: help check bench bench-four-state cases signoff-design \
+.PHONY: help check bench bench-depths bench-four-state cases signoff-design \
         signoff-early signoff ir-phases ir-map own-checks own-checks-bad \
         scan-shift reset-x slvt-share equivalence-bad scan-shift-bad reset-x-bad slvt-share-bad
 
 help:
-	@echo "make check       CI: sign-off of design and bench, flow to global placement,"
-	@echo "                 equivalence, early sign-off, floorplan check"
+	@echo "make check       CI: sign-off of design and bench, runs at window depths 1 and 2,"
+	@echo "                 flow to global placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench       testbench runs in Verilator"
+	@echo "make bench-depths throughput runs at window depths 1 and 2, conv3x3 figures at 1 to 3"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every stage to GDS, the whole sign-off and the own scripts"
 	@echo "make ir-phases   IR drop at each of the four bump-grid phases"
@@ -39,6 +40,9 @@ cases:
 bench:
 	$(MAKE) -f tb/Makefile --no-print-directory verilator
 
+bench-depths:
+	$(MAKE) -f tb/Makefile --no-print-directory depths
+
 bench-four-state:
 	$(MAKE) -f tb/Makefile --no-print-directory four-state
 
@@ -53,7 +57,7 @@ signoff-design:
 signoff-early: $(FLOW_DIR)/global_place.stamp
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.def
 
-check: signoff-design ci-flow equivalence signoff-early
+check: signoff-design bench-depths ci-flow equivalence signoff-early
 
 # Every stage to GDS and the views, the whole sign-off, the skew script
 # and the project's own checks on the final netlist

@@ -14,6 +14,10 @@ once per run, with ``+test=NAME`` selecting the run and ``+period_ns``
 setting the ``clk`` period (0.869565 ns). ``reg_clk`` runs at 5 ns,
 asynchronous to ``clk``.
 
+The sign-off build leaves ``WINDOW_DEPTH`` at its default of 3. The builds at
+depths 1 and 2 define ``BENCH_WINDOW_DEPTH``, which passes the depth to the
+design and selects the expected counts of that depth (section 5).
+
 Each run is a program of operations that the reference model writes under
 ``tests/cases/NAME/``, together with the descriptors, the fill beats and the
 expected streams. The bench executes the program and checks every vector
@@ -57,12 +61,15 @@ supply, since a bank supplies one line per cycle), the merged lanes of each
 step, and the lanes served from the reuse windows.
 
 The windows are modelled as the Platte-AGU specification (section 5.2) builds
-them, at the built depth of 3 lines per bank. In every cycle the lowest
+them, once for each depth from 1 to 3 lines per bank. In every cycle the lowest
 pending lane of a bank chooses the one source of that bank, so a hit and a
 read in one bank take two cycles. The tag of a read enters the window in its
 grant cycle. The ways of a bank are replaced in FIFO order by a pointer that
 only reads move, so a way emptied by a fill is refilled when the pointer
-reaches it.
+reaches it. A hit takes its bank for a cycle as a read does, so the cycles of
+a step, the merged lanes and ``CONFLICT_CYCLES`` are the same at every depth.
+Only ``WINDOW_HITS`` depends on the depth, and every read of it carries the
+count of each depth.
 
 ``model/make_cases.py`` builds the twelve runs and writes their files, which
 are the following.
@@ -79,6 +86,8 @@ File            Contents, one entry per line in hexadecimal
 ``flt``         Expected filter vectors: the fill beat whose data the vector
                 carries, and ``flt_last``
 ``names``       Figure and section names
+``depth``       Expected ``WINDOW_HITS`` of each read of it at depths 1, 2
+                and 3, depth 1 in the low word
 ==============  ============================================================
 
 An expected activation vector names lines rather than data, and the bench
@@ -134,9 +143,16 @@ Command                             Result
 ``make -f tb/Makefile cases``       Writes every run's files again
 ``make -f tb/Makefile verilator``   Builds the bench and runs the twelve runs
                                     in Verilator, logs in ``build/verif/logs``
+``make -f tb/Makefile depths``      Builds the bench at window depths 1 and 2,
+                                    runs the depth runs (section 5) and prints
+                                    the ``conv3x3`` figures at depths 1 to 3,
+                                    logs in ``build/verif/depthN/logs``
 ``make -f tb/Makefile four-state``  The same runs in the four-state simulator,
                                     whose command line ``tools/bench.mk`` sets
 ==================================  ===========================================
+
+``make bench-depths`` runs the ``depths`` target, and ``make check`` runs it
+in CI.
 
 4 Runs
 ======
@@ -197,7 +213,12 @@ Run                 Answers                 Content
                                             transfer on the first edge after it.
 ``register_reset``  m7, 9.1, 9.2            Register-port resets on an access during traffic,
                                             each followed by an access in the first cycle after
-                                            it. Reads and a write across a core reset.
+                                            it. Reads and a write across a core reset. A core
+                                            reset at 16 offsets from before the raise of a
+                                            ``CONTROL`` write to after its acknowledge, and a
+                                            ``CONTROL`` write and a memory-test start raised
+                                            and withdrawn by register-port resets while the
+                                            core is in reset.
 ``registers``       8.2, S1                 Every register's reset value, unmapped addresses,
                                             writes to read-only registers, ``CONTROL``,
                                             ``FILTER_ROWS``, every counter after known traffic,
@@ -231,7 +252,46 @@ model then prints them unchecked until the next ``count_clear`` or, for
 ``WINDOW_HITS``, the next reset or memory test. No run reads them in that
 state at present.
 
-5 Readings of the specification
+5 Window depths
+===============
+
+Throughput does not depend on the window depth (Platte-AGU specification,
+section 1), so the runs that measure it are also built at depths 1 and 2,
+with the same bounds as at depth 3. ``packed_layers`` and ``protocol`` run
+with them, because their packed blocks and directed cases make the windows
+hit and miss. The table below gives the build of each depth.
+
+=====  ===========================  ==============================================
+Depth  Build                        Runs
+=====  ===========================  ==============================================
+1      ``build/verif/depth1``       ``conv3x3``, ``power_virus``, ``wide_layers``,
+                                    ``packed_layers``, ``protocol``
+2      ``build/verif/depth2``       The same five runs
+3      ``build/verif/verilator``    All twelve runs, as in sign-off
+=====  ===========================  ==============================================
+
+Every run passed at every depth. ``make bench-depths`` printed the figures in
+the table below, in vectors per 64 cycles.
+
+================================  =======  =======  =======
+Figure                            Depth 1  Depth 2  Depth 3
+================================  =======  =======  =======
+``conv3x3_vectors_per_64``        64.00    64.00    64.00
+``conv3x3_c8_vectors_per_64``     64.00    64.00    64.00
+``conv3x3_c16_vectors_per_64``    64.00    64.00    64.00
+``conv3x3_c32_vectors_per_64``    64.00    64.00    64.00
+================================  =======  =======  =======
+
+Every measured window of the five runs took the same number of cycles at the
+three depths, and ``CONFLICT_CYCLES`` read the same (28 for ``wide_c32_w14``,
+for example). ``WINDOW_HITS`` differs as the model predicts. The two directed
+cases of ``protocol`` count 0 and 1 hits at depth 1, and 2 each at depths 2
+and 3. The other seven runs also passed at depths 1 and 2 when started by hand
+from these builds, and the five runs passed at both depths in the four-state
+simulator with the same define. In CI the two builds and the runs take about
+a minute.
+
+6 Readings of the specification
 ===============================
 
 Where the interface specification leaves a choice, the bench tests the
@@ -265,9 +325,14 @@ reading below.
 * A register request raised while the core is in reset is acknowledged only
   after the core leaves it. A request that reached the core before the reset
   is not checked, since it may be carried out again.
+* A write acknowledged only after the core has left a reset was carried out
+  after that reset, and a read then returns the written value. After a write
+  acknowledged before the core left the reset the register is not checked.
+* A request raised and withdrawn by a register-port reset while the core is
+  in reset, at least 40 cycles before the core leaves it, has no effect.
 * ``scan_out`` is not checked in functional runs.
 
-6 Not covered
+7 Not covered
 =============
 
 The following are not covered by the testbench.
@@ -277,18 +342,77 @@ The following are not covered by the testbench.
 * A failing BIST: every fail flag is only seen at 0, since the bench cannot
   corrupt a macro from the ports.
 * Descriptors with fields out of range, whose vectors are undefined.
-* ``WINDOW_HITS`` at window depths other than the built one.
+* Window depths 1 and 2 in the seven runs outside section 5.
 * Reads of a line while its fill is pending during traffic, other than through
   a reset.
 * Credit loops longer than 12 cycles, except the recorded 64-channel figure,
   and credits returned at random long delays.
 * Random descriptors. Every run is directed.
 * The cycle-level timing of the directed cases in ``tests/cases/protocol``,
-  which the ports do not show, and their window-depth-1 counts, since the
-  bench runs at the built depth.
-* A register write that reaches the core just before a core reset, and
-  register requests that break the four-phase protocol.
+  which the ports do not show.
+* The register value after a write that reached the core before a core
+  reset, which may be carried out again, and register requests that break the
+  four-phase protocol.
 * Whether a request withdrawn by a register-port reset shortly before the core
   leaves reset is carried out. The outcome turns on the phase of the two
   resets to within one core cycle, which the interface does not fix.
 * Timing: every run is zero-delay.
+
+8 Surviving mutant
+==================
+
+The mutant check of sign-off runs the twelve runs on each mutant in
+Verilator, from a start of all ones (``+verilator+rand+reset+1``) where a run
+passes from it and from zeros otherwise. It catches 29 of 30 mutants. The
+survivor is ``access_valid`` of ``register_bridge`` without its reset
+(``rst_n`` stuck at 1 in the logic of ``u_register_bridge.access_valid``). No
+legal sequence at the ports tells it from the design as the specifications
+define the behaviour, so it stays a survivor, and the RTL is not changed for
+it.
+
+The bridge starts an access when it is idle and sees the synchronized request,
+and a core reset holds it idle. In the mutant ``access_valid`` follows that
+start through the reset, so a request that the core sees in the last cycle of
+a reset is carried out in the first cycle after it, and again in the next
+cycle, where the design carries it out once. The register file is in reset
+in every other cycle in which the two differ. The sequences in the table below
+were run on the design and on a copy of the RTL with the mutant put in by
+hand, in Verilator and, for ``register_reset``, ``core_reset`` and
+``registers``, in the four-state simulator.
+
+===================================  ==========================================
+Sequence                             Outcome and reason
+===================================  ==========================================
+Power-up from all ones and from      Every run passes on both. The register-port
+random states                        reset clears the request before the core
+(``+verilator+rand+reset+2``, seeds  leaves reset, so no request is up at the
+1 to 5), all twelve runs             exit.
+Core reset asserted at 30 offsets    ``CONTROL`` reads the same on both at every
+around a ``CONTROL`` write           offset. A request up at the exit is carried
+                                     out by both, and a second write of the same
+                                     value changes nothing.
+``CONTROL`` with ``count_clear``, a  Same reads and memory-test times. The extra
+memory-test start and a read,        access comes one cycle before the design's,
+raised at 16 offsets after a core    while no traffic is counted and the ports
+reset                                are still closed.
+``CONTROL`` write withdrawn by a     The outcome differs at exactly one offset,
+register-port reset at 24 offsets    where the withdrawn request is last seen by
+from the end of a core reset         the core in the final cycle of the reset.
+                                     The design drops it and the mutant carries
+                                     it out.
+===================================  ==========================================
+
+Only the last sequence separates the two, and at a point that section 7
+leaves open. The request crosses from ``reg_clk`` through a synchronizer, so
+the interface fixes the core cycle in which a withdrawal takes effect only to
+within one cycle, and either outcome at that offset is legal. A bench that
+expected the design's outcome there would test the synchronizer's latency in
+a zero-delay simulation rather than the specification.
+
+``register_reset`` keeps two of these sequences because they reach phases of
+9.1 and 9.2 that no run reached before. They are the core reset at 16
+offsets around a write, with the value checked whenever the write was
+acknowledged after the reset, and a write and a memory-test start withdrawn
+well inside a core reset. ``signoff run signoff/platte_agu.toml --only
+mutants`` still reports 29 of 30 caught and the same survivor. Its log of
+``register_reset`` on the mutant shows both new parts passing.

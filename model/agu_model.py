@@ -14,8 +14,10 @@ CREDITS = 16
 ID_VALUE = 0x50410100
 
 # Built depth of the reuse window (Platte-AGU specification, section 1). The
-# cases must be written again if the default of the design changes.
+# cases must be written again if the default of the design changes. Counts
+# that follow from the windows are written for every legal depth.
 WINDOW_DEPTH = 3
+WINDOW_DEPTHS = (1, 2, 3)
 
 # ----------------------------------------------------------------------------
 # Descriptor

@@ -8,8 +8,9 @@ import os
 import random
 import sys
 
-from agu_model import (BLOCK_ROWS, FILTER_ROWS, ID_VALUE, LINES,
-                       Descriptor, FilterRing, Window, step_cycles, step_merged)
+from agu_model import (BLOCK_ROWS, FILTER_ROWS, ID_VALUE, LINES, WINDOW_DEPTH,
+                       WINDOW_DEPTHS, Descriptor, FilterRing, Window, step_cycles,
+                       step_merged)
 
 # ----------------------------------------------------------------------------
 # Bench program
@@ -42,6 +43,8 @@ OP_NOTE = 0x15
 REG_NOWAIT = 0x1
 REG_FIGURE = 0x2
 REG_SAME = 0x4
+REG_DEPTH = 0x10
+REG_ACROSS = 0x20
 
 # Array model
 ARRAY_FREE = 0
@@ -79,6 +82,7 @@ MAX_FILL = 8192
 MAX_ACT = 16384
 MAX_FLT = 16384
 MAX_NAMES = 64
+MAX_DEPTH = 64
 
 # Filter token of a vector that a reset cuts off before it can be sent
 NO_BEAT = 0xFFFF
@@ -96,11 +100,12 @@ class Case:
         self.act = []
         self.flt = []
         self.names = []
+        self.depth_reads = []
         self.readable = [False] * LINES
         self.pending_lines = []
         self.ring = FilterRing()
         self.flt_resolved = {}
-        self.window = Window()
+        self.windows = {depth: Window(depth) for depth in WINDOW_DEPTHS}
         self.windows_known = True
         self.conflicts_known = True
         self.busy = False
@@ -149,7 +154,8 @@ class Case:
                 data |= self.line_value(line) << (128 * index)
                 self.pending_lines.append((line, self.readable[line]))
                 self.readable[line] = True
-                self.window.clear_line(line)
+                for window in self.windows.values():
+                    window.clear_line(line)
             self.beats.append((beat, data))
         if self.busy:
             # The order against steps in flight is open, so conflicts and hits
@@ -215,7 +221,7 @@ class Case:
         self.descs.append((value, desc.act_count, desc.flt_count))
         conflicts = 0
         merged = 0
-        hits = 0
+        hits = dict.fromkeys(WINDOW_DEPTHS, 0)
         for _, lines, last, done in desc.steps():
             for line in lines:
                 if line is not None and not self.readable[line]:
@@ -225,7 +231,8 @@ class Case:
             conflicts += cycles - 1
             merged += step_merged(lines)
             self.cycles += cycles
-            hits += self.window.step(lines)
+            for depth, window in self.windows.items():
+                hits[depth] += window.step(lines)
         for index, row in enumerate(desc.filter_rows()):
             handle = self.ring.read(row, desc.flt_keep)
             self.flt.append((handle, index % BLOCK_ROWS == BLOCK_ROWS - 1))
@@ -234,7 +241,8 @@ class Case:
         self.count("flt", desc.flt_count)
         self.count("conflict", conflicts if self.conflicts_known else None)
         self.count("merged", merged)
-        self.count("hits", hits if self.windows_known else None)
+        for depth in WINDOW_DEPTHS:
+            self.count(f"hits{depth}", hits[depth] if self.windows_known else None)
 
     def stream(self, desc):
         """Place a flt_keep 0 descriptor next on the streaming ring."""
@@ -255,7 +263,9 @@ class Case:
 
     def clear_counters(self):
         self.counters = {"desc": 0, "act": 0, "flt": 0, "conflict": 0,
-                         "hits": 0, "merged": 0, "fill": 0}
+                         "merged": 0, "fill": 0}
+        for depth in WINDOW_DEPTHS:
+            self.counters[f"hits{depth}"] = 0
 
     def count(self, name, amount):
         if not self.count_enable:
@@ -265,10 +275,10 @@ class Case:
         else:
             self.counters[name] += amount
 
-    def expected_counter(self, address):
+    def expected_counter(self, address, depth=WINDOW_DEPTH):
         key = {DESC_COUNT: "desc", ACT_VECTORS: "act", FLT_VECTORS: "flt",
                CONFLICT_CYCLES: "conflict", MERGED_LANES: "merged",
-               FILL_BEATS: "fill", WINDOW_HITS: "hits"}[address]
+               FILL_BEATS: "fill", WINDOW_HITS: f"hits{depth}"}[address]
         return self.counters[key]
 
     def read_counters(self, addresses=COUNTERS, label=""):
@@ -281,6 +291,10 @@ class Case:
             if expect is None:
                 self.notes.append(f"{self.name}: {label} {name} printed, not checked")
                 self.reg_read(address, 0, 0, figure=figure)
+            elif address == WINDOW_HITS:
+                by_depth = [self.expected_counter(address, depth) & 0xFFFFFFFF
+                            for depth in WINDOW_DEPTHS]
+                self.reg_read(address, expect & 0xFFFFFFFF, by_depth=by_depth)
             else:
                 self.reg_read(address, expect & 0xFFFFFFFF, figure=figure)
 
@@ -334,12 +348,25 @@ class Case:
         self.op(OP_REG_WRITE, address, data, 0, REG_NOWAIT if nowait else 0,
                 comment=f"write 0x{address:02x} = 0x{data:08x}")
 
-    def reg_read(self, address, expect, mask=0xFFFFFFFF, nowait=False, figure=None, same=False):
+    def reg_read(self, address, expect, mask=0xFFFFFFFF, nowait=False, figure=None, same=False,
+                 by_depth=None, across=False):
+        """by_depth lists the expected value at window depths 1, 2 and 3.
+
+        With across, the value is checked only when the last write was
+        acknowledged after the core left a reset.
+        """
         flags = REG_NOWAIT if nowait else 0
         if same:
             flags |= REG_SAME
+        if across:
+            flags |= REG_ACROSS
         if figure is not None:
             flags |= REG_FIGURE | (self.name_index(figure) << 8)
+        if by_depth is not None:
+            # The index shares the name field, so a read is never both
+            assert figure is None
+            flags |= REG_DEPTH | (len(self.depth_reads) << 8)
+            self.depth_reads.append(by_depth)
         self.op(OP_REG_READ, address, expect, mask, flags,
                 comment=f"read 0x{address:02x} expect 0x{expect:08x} mask 0x{mask:08x}")
 
@@ -384,7 +411,8 @@ class Case:
             self.readable[line] = self.readable[line] and before
         self.pending_lines = []
         self.ring.drop_all()
-        self.window.flush()
+        for window in self.windows.values():
+            window.flush()
         self.windows_known = True
         self.conflicts_known = True
         self.busy = False
@@ -409,7 +437,8 @@ class Case:
         for line in range(LINES):
             self.readable[line] = False
         self.ring.drop_all()
-        self.window.flush()
+        for window in self.windows.values():
+            window.flush()
         self.windows_known = True
 
     def wait_bist(self, low=2400, high=3400):
@@ -431,6 +460,7 @@ class Case:
         assert len(self.act) <= MAX_ACT
         assert len(self.flt) <= MAX_FLT
         assert len(self.names) <= MAX_NAMES
+        assert len(self.depth_reads) <= MAX_DEPTH
 
         with open(os.path.join(folder, "program.hex"), "w") as out:
             for word, comment in self.program:
@@ -464,6 +494,14 @@ class Case:
             for text in self.names or ["none"]:
                 raw = text.encode("ascii").ljust(32, b"\0")
                 out.write(raw.hex() + "\n")
+
+        # Depth 1 in the low word
+        with open(os.path.join(folder, "depth.hex"), "w") as out:
+            for values in self.depth_reads or [[0] * len(WINDOW_DEPTHS)]:
+                word = 0
+                for position, value in enumerate(values):
+                    word |= value << (32 * position)
+                out.write(f"{word:024x}\n")
 
 
 # ----------------------------------------------------------------------------
@@ -977,6 +1015,31 @@ def run_register_reset():
     case.wait_idle()
     case.read_counters()
     case.set_count_enable(True)
+
+    # Core reset in each cycle of a write, from before its raise to after
+    # its acknowledge
+    case.note("core reset across a write")
+    for offset in range(16):
+        case.reg_write(CONTROL, 0x0, nowait=True)
+        case.wait_cycles(offset)
+        case.reset_assert(150 + 50 * (offset % 6))
+        case.wait_cycles(30)
+        case.reset_release(300)
+        case.reg_sync()
+        case.reg_read(CONTROL, 0x0, across=True)
+        case.reg_write(CONTROL, 0x1)
+
+    # Requests raised and withdrawn while the core is in reset
+    case.note("requests withdrawn in core reset")
+    case.reset_assert(200)
+    case.reg_reset(CONTROL, 0x0, True, 2)
+    case.reg_reset(BIST_CONTROL, 0x1, True, 4)
+    case.wait_cycles(40)
+    case.reset_release(300)
+    case.wait_cycles(20)
+    case.reg_read(CONTROL, 0x1)
+    case.reg_read(BIST_STATUS, 0)
+    case.status(0x1, 0x01000009)
     return case
 
 
