@@ -18,6 +18,8 @@ help:
 	@echo "make signoff     every stage to GDS, the whole sign-off and the own scripts"
 	@echo "make ir-phases   IR drop at each of the four bump-grid phases"
 	@echo "make ir-map      drop map of every instance at the worst phase"
+	@echo "make views-check hand-off views read back against the abstract"
+	@echo "make handoff     views, drop map and check, collected in build/handoff"
 
 # ------------------------------------------------------------------
 # Layout flow
@@ -29,6 +31,7 @@ include models/model.mk
 include tools/equiv.mk
 include tools/checks.mk
 include checks/checks.mk
+include checks/views.mk
 
 # ------------------------------------------------------------------
 # Function
@@ -95,4 +98,5 @@ own-checks:
 	    SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST)
 
 own-checks-bad:
-	$(MAKE) --no-print-directory -k equivalence-bad scan-shift-bad reset-x-bad slvt-share-bad floorplan-check-bad
+	$(MAKE) --no-print-directory -k equivalence-bad scan-shift-bad reset-x-bad slvt-share-bad floorplan-check-bad \
+	    views-check-bad

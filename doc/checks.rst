@@ -6,7 +6,7 @@ Platte-AGU project checks
 ========
 
 Sign-off covers the testbench on RTL and netlists, equivalence of the final
-netlist, timing, crossings, the layout and IR drop. The project adds four
+netlist, timing, crossings, the layout and IR drop. The project adds five
 checks of its own, which sign-off does not make. Each is a make target that
 prints one ``PASS`` or ``FAIL`` line and exits non-zero on failure, and each
 has a second target that runs it on a bad input and passes only when the
@@ -29,6 +29,11 @@ Reset X         No control output is unknown after        ``make reset-x``      
                 reset, on the RTL and on a netlist                                port register (``make reset-x-bad``)
 SLVT share      SLVT cells are at most 25% of the cells   ``make slvt-share``     A generated fragment of 100 cells with 26 SLVT
                                                                                   cells (``make slvt-share-bad``)
+Hand-off views  The LEF abstract against the GDS, the     ``make views-check``    A copy of the LEF with one pin moved, one
+                DEF, both Liberty views and the                                   signal pin on M8 and the SIZE one site wider, a
+                netlist: outline, pins and their shapes,                          copy of the FF Liberty without ``reg_req`` and
+                layers, directions and bus widths                                 one of the netlist with ``reg_addr`` one bit
+                                                                                  narrower (``make views-check-bad``)
 ==============  ========================================  ======================  ================================================
 
 The netlist of each check is a make variable. The table below gives the
@@ -42,6 +47,8 @@ Variable           Default                           Use
 ``SCAN_REPORT``    ``build/flow/scan_chains.rpt``    chain lengths as stitched
 ``RESET_NETLIST``  ``build/flow/global_place.v``     netlist of the reset simulation
 ``SLVT_NETLIST``   ``build/flow/global_place.v``     netlist counted by flavour
+``VIEWS_DIR``      ``build/route/views``             hand-off views read by the views check
+``VIEWS_DEF``      ``build/route/final.def``         routed DEF of the views check
 =================  ================================  ==============================================
 
 For sign-off the three simulations and the count are run on
@@ -143,7 +150,62 @@ because they would dilute the share. Macros are not counted. The limit is
 read from ``slvt_share_max`` in ``flow/settings.tcl`` and is inclusive, so 25
 SLVT cells of 100 pass and 26 fail.
 
-6 Results
+6 Hand-off views
+================
+
+The views check reads the hand-off views in ``build/route/views/`` as a chip
+top reads them, and takes the LEF abstract as the reference for the others.
+It runs in the Python of ``PYTHON_EXE``, which has the KLayout module, because
+the GDS is read and shapes are compared with KLayout's regions. Shapes are
+merged on each layer and compared on a grid fine enough for both files (1/4000
+um against the GDS), so a pin drawn as two rectangles in one view and one in
+another still matches. Coordinates of the DEF and the GDS are moved by the
+offset of ``FOREIGN`` before they are compared with the LEF.
+
+The table below gives the comparisons.
+
+=======================  ==========================================================
+Comparison               Rule
+=======================  ==========================================================
+``lef-gds outline``      ``SIZE`` and ``ORIGIN`` give the outline drawn on the GDS
+                         top cell's ``DIEAREA`` layer (235/0), and the top cell is
+                         named as the macro
+``lef-def outline``      The same outline is the ``DIEAREA`` of the DEF
+``lef-def pins``         Every pin has the DEF's name, ``DIRECTION``, ``USE`` and
+                         shapes on each layer, after placement and orientation
+                         in the DEF's units
+``lef-gds pins``         Every pin has the shapes of the GDS pin layers (datatype
+                         251) that carry its name, and every label (datatype 2)
+                         lies on a shape of its own pin
+``lef layers``           Signal pins lie on M1 to M7 and supply pins on M1 to M9.
+                         Obstructions lie on routing layers up to M9, or on cut,
+                         implant or well layers of the technology LEF
+``lef-def M7 stripes``   No obstruction or pin of the LEF covers the M7 routing
+                         blockages of the DEF, which are the stripes left to the
+                         top
+``lef-liberty SS``,      One cell, named as the macro, with the LEF's signal
+``lef-liberty FF``       pins, directions and bus widths. Each ``pg_pin`` has the
+                         ``pg_type`` of its pin's ``USE``
+``lef-netlist ports``    The top module's ports, directions and widths are the
+                         LEF's signal pins
+=======================  ==========================================================
+
+The netlist has no supply ports, so ``VDD`` and ``VSS`` are compared in the
+DEF, the GDS and the Liberty views only, and the output says so. The GDS
+holds no pin direction and no obstructions, because the stream-out writes
+neither. The SRAM macros are black boxes in the GDS, drawn from their LEF.
+Shapes that stand out of the outline are reported and do not fail the
+check. On the current views, cells of the kit reach 0.063 um past the outline
+in the GDS, and the LEF's shapes 0.023 um.
+
+The bad input is written by ``tests/cases/views_check/make_bad_views.py``
+from the views under test. ``tests/cases/views_check/expected_verdicts.txt``
+lists the verdict of each comparison on it and a word that each failing line
+must name. ``views-check-bad`` passes only when the check exits non-zero with
+these verdicts, so the M7 stripes and the SS Liberty, which are left intact,
+must still pass.
+
+7 Results
 =========
 
 The table below gives the results on the netlists of the current flow, with
@@ -162,7 +224,12 @@ reset-x, netlist    FAIL    1         ``scan_out`` bits 3 and 6 to 15 unknown af
 reset-x-bad         PASS    0.2       ``act_last`` unknown for three samples after release
 slvt-share          PASS    0.5       SLVT 2.4% (1,098 cells)
 slvt-share-bad      PASS    1         26 of 100 fails, 25 of 100 passes
+views-check         PASS    11        9 comparisons, 2,440 pins, 3,896 pin shapes
+views-check-bad     PASS    12        7 comparisons fail, the M7 stripes and the SS
+                                      Liberty pass
 ==================  ======  ========  =====================================================
+
+The views check ran on a copy of the routed views and ``final.def``.
 
 The netlist fails the reset check on ``scan_out``. Eleven chains end on
 flops without a reset (window data ways, filter port lines and the bridge's
@@ -171,7 +238,7 @@ The RTL ties ``scan_out`` to 0, so the RTL run passes. The failure stands
 until each chain ends on a flop with a reset value, or ``scan_out`` is
 gated in functional mode.
 
-7 Limits of the checks
+8 Limits of the checks
 ======================
 
 The following is not covered by these checks:
@@ -183,5 +250,7 @@ The following is not covered by these checks:
   phase of the lockup latches, are left to timing in the ``shift`` mode.
 * The reset check runs one sequence. Resets in mid-traffic are tested by the
   testbench, not here.
+* The views check compares the views with each other. Timing arcs, the SPEF
+  and the SDC files are not compared, as sign-off times the block.
 * ``build/route/final.v`` has not been checked yet, because the routed
   netlist in the build folder predates the current placement.
