@@ -64,8 +64,11 @@ check: signoff-design bench-depths ci-flow equivalence signoff-early
 
 # Every stage to GDS and the views, the whole sign-off, the skew script
 # and the project's own checks on the final netlist
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 signoff: views skew-check
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
 
 # Static IR drop at each phase of the bump grid against the block

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# detail_route.tcl  Detailed route, antennas, fill and routed timing
+# detail_route.tcl  Detailed route, antennas and fill
 # ------------------------------------------------------------------
 
 source flow/settings_route.tcl
@@ -36,13 +36,7 @@ check_placement
 # Database and routed timing
 # ------------------------------------------------------------------
 
-# Extraction drops the router's patches, so the database and DEF are
-# written first.
+# Parasitics are extracted from the DEF in a stage of their own, and
+# the ECO stage reports the routed timing.
 route_stage_done route
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $route_dir/route.spef
-foreach scene [get_scenes] { read_spef -corner [get_name $scene] $route_dir/route.spef }
-read_tree_constraints
-report_route_stage route
 puts "FIGURES route: $violations routing violations, $antennas antenna violations"

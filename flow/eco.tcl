@@ -16,16 +16,18 @@ set file [open $route_dir/eco_before.limits.rpt]
 set limits [regexp -all {VIOLATED} [read $file]]
 close $file
 
-# Only a late SRAM clock starts the ECO. An early one costs skew, which
-# the skew check judges. The tree aims 2 ps ahead of the mean, but a
-# routed clock inside that guard is still early and is left alone, since
-# moving it re-times the bank's inputs and calls for hold buffers.
+# The tree puts each SRAM clock 2 to 20 ps ahead of the register mean on
+# estimated wires. Routed, the macros' long clock stubs come out later,
+# and a clock past the window's late edge takes that hold margin from
+# the bank's write data, whose launch registers sit behind the fill
+# clock gate and arrive early. Such a clock is tuned again here. An
+# early one costs skew, which the skew check judges, and is left alone.
 set register_means [register_means]
 set sram_misses {}
 foreach pin [sram_clock_pins] {
     set offsets [sram_offsets $pin]
     puts [format "%-48s %s ps from the mean at %s" [get_full_name $pin] $offsets $corners]
-    if {[tcl::mathfunc::max {*}$offsets] > $sram_late_limit} { lappend sram_misses $pin }
+    if {[tcl::mathfunc::max {*}$offsets] > $eco_sram_late} { lappend sram_misses $pin }
 }
 
 # ------------------------------------------------------------------
@@ -48,11 +50,12 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llengt
 
     global_route -start_incremental
 
-    # A late SRAM clock first tries the other buffer cells, which keeps
-    # its wires. If it still misses, its buffer moves by its offset to
-    # the tap whose extracted arrival makes up for it, the nearest among
-    # those that do. The new wires have no parasitics yet, so there is
-    # no second try.
+    # An SRAM clock past the window first tries the other buffer cells,
+    # which keeps its wires. Only if it is still behind the register
+    # mean does its buffer move by its offset to the tap whose extracted
+    # arrival makes up for it, the nearest among those that do. The new
+    # wires have no parasitics yet, so there is no second try, and a
+    # move is kept for a clock that is really late.
     set taps [clock_taps]
     set target [expr {-($sram_early_most + $sram_early_least) / 2.0}]
     set window [expr {($sram_early_most - $sram_early_least) / 2.0}]
@@ -60,7 +63,7 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llengt
         set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
         unset_dont_touch $buffer
         tune_sram_clock $pin $buffer $taps {} 0
-        if {[sram_miss $pin] > 0.0} {
+        if {[tcl::mathfunc::max {*}[sram_offsets $pin]] > $sram_late_limit} {
             lassign [sram_offsets $pin] offset
             set input [get_pins -of_objects $buffer -filter "direction == input"]
             set net [get_full_name [get_nets -of_objects $input]]
@@ -81,9 +84,44 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llengt
             [get_full_name $pin] [sram_offsets $pin] $corners]
     }
 
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
+
     repair_design
     repair_timing -setup -setup_margin $eco_setup_target
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_floor
+
+    # New cells by master and by the nearest macro within 15 um
+    set macros [lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $macro_master} continue
+        set inst
+    }]
+    set counts [dict create]
+    set file [open $route_dir/eco_cells.rpt w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        lassign [centre $inst] x y
+        set place logic
+        set nearest 15.0
+        foreach macro $macros {
+            set box [$macro getBBox]
+            set dx [expr {max(0.0, max([microns [$box xMin]] - $x, $x - [microns [$box xMax]]))}]
+            set dy [expr {max(0.0, max([microns [$box yMin]] - $y, $y - [microns [$box yMax]]))}]
+            if {hypot($dx, $dy) < $nearest} {
+                set nearest [expr {hypot($dx, $dy)}]
+                set place [string map {\\ ""} [$macro getName]]
+            }
+        }
+        dict incr counts "[[$inst getMaster] getName] $place"
+        puts $file [format "%-28s %-24s %8.2f %8.2f  %s" [$inst getName] [[$inst getMaster] getName] $x $y $place]
+    }
+    close $file
+    set total 0
+    dict for {key count} $counts {
+        puts "eco: $count x $key"
+        incr total $count
+    }
+    puts "FIGURES eco: $total cells added"
 
     # Resized cells may move to fit, the others stay where their wires are.
     foreach entry $locked {
@@ -108,18 +146,11 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llengt
 }
 
 # ------------------------------------------------------------------
-# Database and routed timing
+# Database
 # ------------------------------------------------------------------
 
+# Parasitics are extracted from the DEF in a stage of their own, and
+# the final stage reports the timing after the ECO.
 route_stage_done eco
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $route_dir/eco.spef
-foreach scene [get_scenes] { read_spef -corner [get_name $scene] $route_dir/eco.spef }
-read_tree_constraints
-report_route_stage eco
 puts "FIGURES eco: $violations routing violations"
-set register_means [register_means]
-foreach pin [sram_clock_pins] {
-    puts [format "%-48s %s ps from the mean at %s" [get_full_name $pin] [sram_offsets $pin] $corners]
-}
+

@@ -67,15 +67,19 @@ write_abstract_lef $views_dir/$design.lef
 # Parasitics and final timing
 # ------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so one SPEF serves both
-# corners. It is read for each scene, as a single read leaves the fast
-# corner a few ps off in hold.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $route_dir/final.spef
+# The final database has the ECO's wires, so the ECO's extraction
+# serves it. The kit has one set of extraction rules, so one SPEF serves
+# both corners. It is read for each scene, as a single read leaves the
+# fast corner a few ps off in hold.
+file copy -force $route_dir/eco.spef $route_dir/final.spef
 foreach scene [get_scenes] { read_spef -corner [get_name $scene] $route_dir/final.spef }
 read_tree_constraints
 report_route_stage final
 report_clock_skew > $route_dir/final.skew.rpt
+set register_means [register_means]
+foreach pin [sram_clock_pins] {
+    puts [format "%-48s %s ps from the mean at %s" [get_full_name $pin] [sram_offsets $pin] $corners]
+}
 
 # ------------------------------------------------------------------
 # Views

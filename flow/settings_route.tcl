@@ -89,11 +89,17 @@ set fill_masters       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75
 # ECO
 # ------------------------------------------------------------------
 
-# The ECO runs when routed setup or hold misses, a limit is broken or
-# an SRAM clock comes late.
+# The ECO runs when routed setup misses, hold is under its target, a
+# limit is broken or an SRAM clock has left its window on the late side.
 set eco_setup_target   0.0
-set eco_hold_target    0.0
-set eco_hold_margin    5.0
+set eco_setup_floor    10.0
+set eco_sram_late      [expr {-$sram_early_least}]
+
+# Routed hold is repaired back to the tree stage's margin. The target
+# that starts the ECO lies 1 ps above it, and the repair aims 2 ps
+# above it, for the wires that the ECO's own routing moves.
+set eco_hold_target    [expr {$hold_margin + 1.0}]
+set eco_hold_margin    [expr {$hold_margin + 2.0}]
 
 # ------------------------------------------------------------------
 # Hand-off views

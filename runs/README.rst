@@ -20,6 +20,7 @@ route_2      8a6e21c       final       +24.1     0       +8.5        0          
 signoff_1    8a6e21c       sign-off    stopped   -       -           -                         -       -
 signoff_2    a2f0a87       sign-off    +20.9     0       +4.9        0                         0       24,814
 ir_phases    fa23e77       IR drop     -         -       -           -                         -       -
+route_3      (this row)    final       +21.3     0       +13.5       0                         0       24,975
 ===========  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it
