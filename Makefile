@@ -85,12 +85,17 @@ ir-map: ir-phases
 	python3 flow/ir_map.py --vdd build/route/views/ir_map/VDD.voltage.csv \
 	    --vss build/route/views/ir_map/VSS.voltage.csv --output build/route/views/ir_map/drop.png
 
-ir-phases: views
-	@for phase in $(BUMP_PHASES); do \
-	    signoff run $(SIGNOFF_CONFIG) --only power,ir -D bump_phase=$$phase \
-	        --out build/signoff_ir/$$phase > build/signoff_ir_$$phase.log 2>&1; \
-	    grep -E '^(PASS|FAIL)|ir_drop' build/signoff_ir_$$phase.log | sed "s/^/$$phase  /"; \
-	done
+# Each phase is a run of its own, so make -j runs them side by side.
+IR_PHASE_RUNS := $(addprefix ir-phase-,$(BUMP_PHASES))
+
+.PHONY: $(IR_PHASE_RUNS)
+
+ir-phases: $(IR_PHASE_RUNS)
+
+$(IR_PHASE_RUNS): ir-phase-%: views
+	@signoff run $(SIGNOFF_CONFIG) --only power,ir -D bump_phase=$* \
+	    --out build/signoff_ir/$* > build/signoff_ir_$*.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)|ir_drop' build/signoff_ir_$*.log | sed "s/^/$*  /"; exit $$status
 
 # ------------------------------------------------------------------
 # Own checks
