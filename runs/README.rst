@@ -20,11 +20,13 @@ route_2      8a6e21c       final       +24.1     0       +8.5        0          
 signoff_1    8a6e21c       sign-off    stopped   -       -           -                         -       -
 signoff_2    a2f0a87       sign-off    +20.9     0       +4.9        0                         0       24,814
 ir_phases    fa23e77       IR drop     -         -       -           -                         -       -
-route_3      (this row)    final       +21.3     0       +13.5       0                         0       24,975
+route_3      c57ed7a       final       +21.3     0       +13.5       0                         0       24,975
+signoff_3    209154b       sign-off    +21.5     0       +13.5       0                         0       24,975
+ir_phases_3  209154b       IR drop     -         -       -           -                         -       -
 ===========  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it
 is the worst of SS and FF in both modes. Area is the flow's standard-cell
 area without fill and taps. Run route_1 stopped at extraction, so its DRC
-count is the router's. ``signoff.csv`` holds the figures that run signoff_2
+count is the router's. ``signoff.csv`` holds the figures that run signoff_3
 recorded.
