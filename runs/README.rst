@@ -23,6 +23,7 @@ ir_phases    fa23e77       IR drop     -         -       -           -          
 route_3      c57ed7a       final       +21.3     0       +13.5       0                         0       24,975
 signoff_3    209154b       sign-off    +21.5     0       +13.5       0                         0       24,975
 ir_phases_3  209154b       IR drop     -         -       -           -                         -       -
+release_1    21a2464       sign-off    +21.5     0       +13.5       0                         0       24,975
 ===========  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it

@@ -52,7 +52,7 @@ Open items, none of which the sign-off command judges:
   specification's estimate of 3.5 mW each.
 - The DRC deck judged 96 of the die's 476 windows and left 67,279 markers
   in 13 rules that stock blocks break too unjudged, as its report says.
-- `signoff/pending` has no rows.
+- Nothing is pending: the project has no `signoff/pending` file.
 
 ## Targets
 
@@ -80,8 +80,10 @@ result and the run that gave it. Sign-off figures are from run signoff_3
 
 ## Release 1.0
 
-Release 1.0 is the layout of run signoff_3. The release run of the sign-off
-command (`--release`) had not been made at this commit.
+Release 1.0 is the layout of run signoff_3. The sign-off command's release
+run (`signoff run signoff/platte_agu.toml --release`) gave SIGNOFF PASS on
+it at commit 21a2464 with nothing pending (run release_1), so the release is
+signed off. Later commits change documents only.
 
 Closed: every target above, SIGNOFF PASS at commit 209154b, the BIST and
 scan simulations on the final netlist, and the hand-off views with their
