@@ -397,6 +397,14 @@ the 50 ps input hold of the macro. Cycle 2 can afford the early arrival. The
 1,656 macro inputs (138 on each macro) still need two to five hold buffers
 each, 3,300 to 8,300 in all, which are placed at the channel mouths.
 
+Hold is repaired to 10 ps after the clock tree and at global routing, and
+the routed block keeps at least 10 ps, since hold inside a block reads a few
+ps worse in the chip's flat timing. Routed wires put the macros' clock stubs
+later and the fill clock gate's branch earlier than the estimates do. The
+routed ECO therefore works on parasitics extracted as the sign-off extracts
+them, with the kit's via resistances, retunes every SRAM clock that has left
+its window on the late side, and repairs hold to 12 ps.
+
 8 Resets
 ========
 
