@@ -31,8 +31,8 @@ runs the bench's `bist` run on it from four starts, and the project's
 `scan-shift` script shifts 128 bits through every chain (both in run
 signoff_3).
 
-CI (`make check`) passed in a fresh clone of commit a12e1f3 in 8 minutes
-48 seconds.
+CI (`make check`) passed in a fresh clone of commit 140d7cf in 7 minutes
+35 seconds.
 
 RTL freeze is declared at commit a2f0a87, and the outline frozen with it is
 a goal of the locked limits. Routed hold was brought back to the 10 ps that
