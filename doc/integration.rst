@@ -140,6 +140,18 @@ Inside the block a placement blockage covers the macro row and its 2 um halo
 (y = 37.960 to 125.960 um, full width), and the rows under it are removed. The
 channels between the macros therefore hold no cells and are left to routing.
 
+The M1 and M2 rails along the north and south edges are centred on the
+edges, VDD on the north edge and VSS on the south edge, and the grid's via
+stacks on them reach further out. In the GDS of run release_1 shapes stand
+up to 0.023 um past the north and south edges (M5) and none past the east
+and west edges, and the abstract's supply pins reach 0.009 um past its
+outline. Two copies placed one above the other must therefore never abut,
+since the lower copy's VDD rail would touch the upper copy's VSS rail.
+Leave a gap of at least one row (0.27 um) between them, in which the top's
+own rows or a routing channel may stand. East to west the rails of two
+copies meet on the same nets, but no run has checked an abutted pair, so a
+DRC run of two copies must decide whether they may touch there.
+
 Over the block, M1 to M6 belong to the block, M7 is free to the top only in
 the stripes of section 2.4, and M8 and M9 carry the block's power grid. Top
 level signals must cross the block in the M7 stripes alone.
