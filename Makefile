@@ -2,11 +2,14 @@
 # Makefile  Build, test and sign-off of platte_agu
 # ------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/platte_agu.toml
+# The 1.15 GHz grade by default; make signoff SIGNOFF_CONFIG=$(GRADE_CONFIG)
+# signs off the 1.2 GHz grade on the same layout.
+SIGNOFF_CONFIG ?= signoff/platte_agu.toml
+GRADE_CONFIG   := signoff/platte_agu_1g2.toml
 FINAL_NETLIST  := build/route/final.v
 
 .PHONY: help check bench bench-depths bench-four-state cases signoff-design \
-        signoff-early signoff ir-phases ir-map own-checks own-checks-bad \
+        signoff-design-grade signoff-early signoff ir-phases ir-map own-checks own-checks-bad \
         scan-shift reset-x slvt-share equivalence-bad scan-shift-bad reset-x-bad slvt-share-bad
 
 help:
@@ -57,10 +60,15 @@ bench-four-state:
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-signoff-early: $(FLOW_DIR)/global_place.stamp
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.def
+# The bench at the 1.2 GHz grade's period, with its own design file
+signoff-design-grade:
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/platte_agu_1g2_design
 
-check: signoff-design bench-depths ci-flow equivalence signoff-early
+# The flow is driven by the 1.2 GHz grade, so its placement is judged there.
+signoff-early: $(FLOW_DIR)/global_place.stamp
+	signoff run $(GRADE_CONFIG) --early $(FLOW_DIR)/global_place.def
+
+check: signoff-design signoff-design-grade bench-depths ci-flow equivalence signoff-early
 
 # Every stage to GDS and the views, the whole sign-off, the skew script
 # and the project's own checks on the final netlist

@@ -153,7 +153,7 @@ estimate_parasitics -placement
 read_tree_constraints
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 connect_supplies
 

@@ -55,7 +55,7 @@ foreach pin [sram_clock_pins] {
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repaired.rpt
 connect_supplies
