@@ -19,8 +19,8 @@ help:
 	@echo "make bench-depths throughput runs at window depths 1 and 2, conv3x3 figures at 1 to 3"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every stage to GDS, the whole sign-off and the own scripts"
-	@echo "make ir-phases   IR drop at each of the four bump-grid phases"
-	@echo "make ir-map      drop map of every instance at the worst phase"
+	@echo "make ir-phases   IR drop at each of the four bump-grid phases (ir-phases-all: both grades)"
+	@echo "make ir-map      drop map of every instance at the worst phase (ir-map-all: both grades)"
 	@echo "make views-check hand-off views read back against the abstract"
 	@echo "make handoff     views, drop map and check, collected in build/handoff"
 
@@ -79,31 +79,60 @@ signoff: views skew-check
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
 
-# Static IR drop at each phase of the bump grid against the block
+# Static IR drop at each phase of the bump grid against the block, for
+# the configuration given (make ir-phases SIGNOFF_CONFIG=$(GRADE_CONFIG)
+# for the 1.2 GHz grade); ir-phases-all runs both grades.
 BUMP_PHASES := x0_y0 x25_y0 x0_y25 x25_y25
 
 # The worst phase, the configuration's default, gives the drop map of
 # the hand-off; doc/ir_map.png is a copy of its picture.
 WORST_PHASE := x0_y0
 
-ir-map: ir-phases
-	@mkdir -p build/route/views/ir_map
-	@cp build/signoff_ir/$(WORST_PHASE)/ir/VDD.voltage.csv build/signoff_ir/$(WORST_PHASE)/ir/VSS.voltage.csv \
-	    build/route/views/ir_map/
-	python3 flow/ir_map.py --vdd build/route/views/ir_map/VDD.voltage.csv \
-	    --vss build/route/views/ir_map/VSS.voltage.csv --output build/route/views/ir_map/drop.png
+IR_NAME     = $(basename $(notdir $(SIGNOFF_CONFIG)))
+IR_DIR      = build/signoff_ir/$(IR_NAME)
+IR_MAP_DIR  = build/route/views/ir_map$(patsubst platte_agu%,%,$(IR_NAME))
 
-# Each phase is a run of its own, so make -j runs them side by side.
+.PHONY: ir-phases-all ir-map-all ir-force
+
+ir-force:
+
+ir-map: ir-phases
+	@mkdir -p $(IR_MAP_DIR)
+	@cp $(IR_DIR)/$(WORST_PHASE)/ir/VDD.voltage.csv $(IR_DIR)/$(WORST_PHASE)/ir/VSS.voltage.csv $(IR_MAP_DIR)/
+	python3 flow/ir_map.py --vdd $(IR_MAP_DIR)/VDD.voltage.csv \
+	    --vss $(IR_MAP_DIR)/VSS.voltage.csv --output $(IR_MAP_DIR)/drop.png
+
+ir-phases-all ir-map-all: %-all:
+	$(MAKE) --no-print-directory $* SIGNOFF_CONFIG=signoff/platte_agu.toml
+	$(MAKE) --no-print-directory $* SIGNOFF_CONFIG=$(GRADE_CONFIG)
+
+# Each phase is a run of its own, so make -j runs them side by side. A
+# phase runs again only when the content of what it reads changes: the
+# layout and netlists, the design and bench files, the configuration,
+# limits and constraints, and the sign-off's version.
 IR_PHASE_RUNS := $(addprefix ir-phase-,$(BUMP_PHASES))
+IR_INPUTS      = build/route/final.def build/route/final.gds $(FINAL_NETLIST) build/flow/synth.v \
+                 $(sort $(wildcard signoff/*.toml design*.json constraints/*.sdc rtl/*.sv rtl/*/*.sv \
+                 rtl/files.f tb/* tests/cases/*/*))
 
 .PHONY: $(IR_PHASE_RUNS)
+.PRECIOUS: $(IR_DIR)/%.inputs $(IR_DIR)/%.stamp
 
 ir-phases: $(IR_PHASE_RUNS)
 
-$(IR_PHASE_RUNS): ir-phase-%: views
+$(IR_DIR)/%.inputs: views ir-force
+	@mkdir -p $(@D)
+	@{ sha256sum $(IR_INPUTS) && signoff --version; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(IR_DIR)/%.stamp: $(IR_DIR)/%.inputs
+	@rm -f $@
 	@signoff run $(SIGNOFF_CONFIG) --only power,ir -D bump_phase=$* \
-	    --out build/signoff_ir/$* > build/signoff_ir_$*.log 2>&1; status=$$?; \
-	    grep -E '^(PASS|FAIL)|ir_drop' build/signoff_ir_$*.log | sed "s/^/$*  /"; exit $$status
+	    --out $(IR_DIR)/$* > $(IR_DIR)/$*.log 2>&1 || { tail -5 $(IR_DIR)/$*.log; exit 1; }
+	@touch $@
+
+$(IR_PHASE_RUNS): ir-phase-%: $(IR_DIR)/%.stamp
+	@grep -E '^(PASS|FAIL)|ir_drop' $(IR_DIR)/$*.log | sed "s/^/$(IR_NAME) $*  /"
 
 # ------------------------------------------------------------------
 # Own checks

@@ -13,8 +13,9 @@ VIEWS_CASE      := tests/cases/views_check
 
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_FILES    = platte_agu.gds platte_agu.lef platte_agu_SS.lib platte_agu_FF.lib platte_agu.v \
-                   platte_agu.spef platte_agu_func.sdc platte_agu_shift.sdc \
-                   ir_map/drop.png ir_map/VDD.voltage.csv ir_map/VSS.voltage.csv
+                   platte_agu.spef platte_agu_func.sdc platte_agu_func_1g2.sdc platte_agu_shift.sdc \
+                   ir_map/drop.png ir_map/VDD.voltage.csv ir_map/VSS.voltage.csv \
+                   ir_map_1g2/drop.png ir_map_1g2/VDD.voltage.csv ir_map_1g2/VSS.voltage.csv
 
 .PHONY: views-check views-check-bad handoff
 
@@ -61,8 +62,8 @@ ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 views-check: views
 endif
 
-handoff: views ir-map views-check
-	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)/ir_map
+handoff: views ir-map-all views-check
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)/ir_map $(HANDOFF_DIR)/ir_map_1g2
 	@for file in $(HANDOFF_FILES); do cp $(VIEWS_DIR)/$$file $(HANDOFF_DIR)/$$file || exit 1; done
 	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > manifest.sha256
 	@echo "handoff: $(words $(HANDOFF_FILES)) files and manifest.sha256 in $(HANDOFF_DIR)"

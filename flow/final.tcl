@@ -85,8 +85,15 @@ foreach pin [sram_clock_pins] {
 # Views
 # ------------------------------------------------------------------
 
-foreach {mode sdc} $modes {
-    write_sdc -mode $mode $views_dir/${design}_$mode.sdc
-}
+# The flow's func mode is the 1.2 GHz grade. The 1.15 GHz grade's SDC
+# is read as a mode of its own, with a scene for its pick of the mean
+# arrival, and written under the plain name.
+read_sdc -mode func_base $base_func_sdc
+define_scene func_base_$setup_corner -mode func_base -liberty [corner_library_names $setup_corner]
+read_spef -corner func_base_$setup_corner $route_dir/final.spef
+read_sdc -mode func_base $base_func_sdc
+write_sdc -mode func_base $views_dir/${design}_func.sdc
+write_sdc -mode func $views_dir/${design}_func_1g2.sdc
+write_sdc -mode shift $views_dir/${design}_shift.sdc
 file copy -force $route_dir/final.v $views_dir/$design.v
 file copy -force $route_dir/final.spef $views_dir/$design.spef

@@ -54,6 +54,7 @@ set tie_high          {TIEHIx1_ASAP7_75t_R H}
 # budgets are those of the 1.15 GHz grade in ps, so setup met at
 # 833.333 ps holds at 869.565 ps too.
 set func_sdc          constraints/func_1g2.sdc
+set base_func_sdc     constraints/func.sdc
 set shift_sdc         constraints/shift.sdc
 
 # Fractional drives crowd pin access on ASAP7. DFFHQx4 and DFFLQx4 have
