@@ -21,7 +21,7 @@ ports.
 =================  =====  =====  ========  =======================================
 Port               Dir    Width  Clock     Function
 =================  =====  =====  ========  =======================================
-``clk``            in     1                core clock, 1.15 GHz
+``clk``            in     1                core clock, 1.15 or 1.2 GHz
 ``rst_n``          in     1                core reset, active low
 ``desc_valid``     in     1      clk       descriptor offered
 ``desc_ready``     out    1      clk       descriptor can be taken

@@ -15,8 +15,9 @@ from the descriptor as the walk proceeds. Padded positions are sent as zeros
 without a read, and lines read a few cycles earlier are served again from a
 reuse window in front of each activation bank.
 
-The block is one flat level, ``platte_agu``, built in ASAP7 for 1.15 GHz
-(869.565 ps). It contains twelve ``fakeram_256x128`` macros and about 50,000
+The block is one flat level, ``platte_agu``, built in ASAP7 for two speed
+grades on one layout: 1.15 GHz (869.565 ps) and 1.2 GHz (833.333 ps), an
+eighth of the memory fabric's 9.2 and 9.6 Gb/s pin rates. It contains twelve ``fakeram_256x128`` macros and about 50,000
 standard cells. Eight macros are the activation banks, which hold a 32 KB
 tile, and four are the filter banks, which hold 16 KB of weights. A flat level
 has one clock tree, one IR budget and one sign-off run. The die carries 128
@@ -319,13 +320,20 @@ write into the old line and drives X while ``ce_in`` is 0, and is not used.
 The table below lists the clocks by their constraint names, which the sign-off
 limits use as well.
 
-============  ===========  ==========  =========  ========================================
-Clock         Port         ``func``    ``shift``  Relation
-============  ===========  ==========  =========  ========================================
-``core_clk``  ``clk``      869.565 ps  10 ns      main clock
-``reg_clk``   ``reg_clk``  5 ns        10 ns      asynchronous to ``core_clk`` in
-                                                  ``func``, in phase with it in ``shift``
-============  ===========  ==========  =========  ========================================
+============  ===========  ==============  =========  ========================================
+Clock         Port         ``func``        ``shift``  Relation
+============  ===========  ==============  =========  ========================================
+``core_clk``  ``clk``      869.565 ps or   10 ns      main clock, 1.15 or 1.2 GHz grade
+                           833.333 ps
+``reg_clk``   ``reg_clk``  5 ns            10 ns      asynchronous to ``core_clk`` in
+                                                      ``func``, in phase with it in ``shift``
+============  ===========  ==============  =========  ========================================
+
+Each grade has a functional SDC of its own. They differ only in the
+``core_clk`` period and in the bounds that are one core period long
+(section 7.3). The port budgets of section 7.4 are the same in ps for both,
+so a layout that meets setup at 833.333 ps meets it at 869.565 ps. The flow
+is driven by the 1.2 GHz constraints from synthesis to the routed ECO.
 
 In ``shift`` both clocks are driven from the tester at 10 ns in phase and are
 timed together. Uncertainty is 26 ps for setup and 8 ps for hold on both

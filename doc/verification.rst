@@ -11,7 +11,8 @@ against the Platte-AGU interface specification. It was written from that
 specification and the Platte-AGU design review, not from the RTL. It runs in
 Verilator (``--binary --timing``) and in the team's four-state simulator,
 once per run, with ``+test=NAME`` selecting the run and ``+period_ns``
-setting the ``clk`` period (0.869565 ns). ``reg_clk`` runs at 5 ns,
+setting the ``clk`` period (0.869565 ns, or 0.833333 ns for the 1.2 GHz
+grade). ``reg_clk`` runs at 5 ns,
 asynchronous to ``clk``.
 
 The sign-off build leaves ``WINDOW_DEPTH`` at its default of 3. The builds at
