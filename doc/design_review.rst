@@ -134,3 +134,20 @@ S4   The asynchronous assertion of           Serious    Both reset synchronizers
 Names in literal type in the last column are runs of the testbench. The
 pipeline model and the message model are the two Murphi models that
 ``make model`` checks.
+
+Changes after freeze
+====================
+
+The RTL is frozen at commit a2f0a87. The table below lists each report that
+asked for a change after the freeze, with the change and the runs that
+cover it. No report so far has asked for an RTL change.
+
+===  ======================================  =======================================  ==================================
+ID   Report                                  Change                                   Covered by
+===  ======================================  =======================================  ==================================
+F1   Run study_1g2: the Release 1.0 layout   Flow only. Every stage reads the 1.2     Run route_4 at 833.333 ps, and the
+     misses the 1.2 GHz grade by 14.8 ps on  GHz constraints, and hold repair after   sign-off runs of both grades on
+     17 endpoints, all launched behind a     the tree and on global routes keeps the  its layout.
+     late clock-gate branch, three with a    setup margin. The RTL and the locked
+     hold buffer at their head.              bench are unchanged.
+===  ======================================  =======================================  ==================================

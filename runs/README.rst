@@ -7,7 +7,9 @@ Platte-AGU runs
 
 Each row below is one run of the flow or of the sign-off command that
 decided something. Slacks are at the SS corner in mode ``func`` unless the
-record says otherwise, and area is standard-cell area. A record of each run
+record says otherwise, and area is standard-cell area. Setup is at
+869.565 ps up to run release_1 and at 833.333 ps, the 1.2 GHz grade, from
+run study_1g2 on. A record of each run
 stands beside this file under the name in the first column.
 
 ===========  ============  ==========  ========  ======  ==========  ========================  ======  ==========
@@ -24,6 +26,8 @@ route_3      c57ed7a       final       +21.3     0       +13.5       0          
 signoff_3    209154b       sign-off    +21.5     0       +13.5       0                         0       24,975
 ir_phases_3  209154b       IR drop     -         -       -           -                         -       -
 release_1    21a2464       sign-off    +21.5     0       +13.5       0                         0       24,975
+study_1g2    209154b       sign-off    -14.8     -98.4   +13.5       0                         0       24,975
+route_4      56e4e66       final       +24.6     0       +14.1       0                         0       25,125
 ===========  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it
