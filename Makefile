@@ -112,7 +112,8 @@ ir-phases-all ir-map-all: %-all:
 # limits and constraints, and the sign-off's version.
 IR_PHASE_RUNS := $(addprefix ir-phase-,$(BUMP_PHASES))
 IR_INPUTS      = build/route/final.def build/route/final.gds $(FINAL_NETLIST) build/flow/synth.v \
-                 $(sort $(wildcard signoff/*.toml design*.json constraints/*.sdc rtl/*.sv rtl/*/*.sv \
+                 $(SIGNOFF_CONFIG) signoff/$(IR_NAME).limits.toml \
+                 $(sort $(wildcard signoff/bumps_*.toml design*.json constraints/*.sdc rtl/*.sv rtl/*/*.sv \
                  rtl/files.f tb/* tests/cases/*/*))
 
 .PHONY: $(IR_PHASE_RUNS)

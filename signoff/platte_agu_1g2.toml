@@ -42,13 +42,13 @@ model = ["rtl/sim/fakeram_256x128.sv"]
 # ------------------------------------------------------------------
 
 # Each SRAM counts 3.65 mW at its full read rate at 1.2 GHz, 3.5 mW
-# scaled by 1.2/1.15. Its Liberty power scales with the clock but for
-# leakage: the smallest instance, 3.3186 mW at 1.15 GHz (0.1289 mW of it
-# leakage), gives 3.4573 mW here, and the addition is the rest, rounded up.
+# scaled by 1.2/1.15. The smallest Liberty power of an instance in this
+# grade's virus run is 3.4478 mW (activation bank 3), and the addition is
+# the rest, rounded up.
 [power]
 workload = "test=power_virus"
 mode     = "func"
-macro_mw = { fakeram_256x128 = 0.20 }
+macro_mw = { fakeram_256x128 = 0.21 }
 
 # ------------------------------------------------------------------
 # Scan
