@@ -36,16 +36,16 @@ platte_agu,bench_wide_c96_w14_conflict_cycles,0
 platte_agu,bench_wide_c96_w14_vectors_per_64,64
 platte_agu,bench_wide_c96_w16_conflict_cycles,0
 platte_agu,bench_wide_c96_w16_vectors_per_64,64
-platte_agu,cell_area_um2,8046.16
+platte_agu,cell_area_um2,8196.58
 platte_agu,core_area_um2,45854.6
 platte_agu,die_area_um2,45854.6
-platte_agu,excepted_endpoints,114
+platte_agu,excepted_endpoints,116
 platte_agu,exceptions,9
-platte_agu,hold_slack_ns,0.013495
+platte_agu,hold_slack_ns,0.014089
 platte_agu,max_delays_ns,5.869
 platte_agu,period_ns,0.869565
-platte_agu,power_mw,62.399
-platte_agu,setup_slack_ns,0.021452
-platte_agu,synth_cells,37704
-platte_agu,timed_endpoints,65092
-platte_agu,wire_length_um,545174
+platte_agu,power_mw,62.6292
+platte_agu,setup_slack_ns,0.065127
+platte_agu,synth_cells,38252
+platte_agu,timed_endpoints,65093
+platte_agu,wire_length_um,546194
