@@ -49,3 +49,53 @@ platte_agu,setup_slack_ns,0.065127
 platte_agu,synth_cells,38252
 platte_agu,timed_endpoints,65093
 platte_agu,wire_length_um,546194
+platte_agu_1g2,bench_both0_c64_vectors_per_64,64
+platte_agu_1g2,bench_both0_c8_vectors_per_64,64
+platte_agu_1g2,bench_conv3x3_c16_vectors_per_64,64
+platte_agu_1g2,bench_conv3x3_c32_vectors_per_64,64
+platte_agu_1g2,bench_conv3x3_c8_vectors_per_64,64
+platte_agu_1g2,bench_conv3x3_credit12_vectors_per_64,48.92
+platte_agu_1g2,bench_conv3x3_vectors_per_64,64
+platte_agu_1g2,bench_cycles,4569
+platte_agu_1g2,bench_dilation0_c16_vectors_per_64,64
+platte_agu_1g2,bench_dilation0_c8_vectors_per_64,64
+platte_agu_1g2,bench_dilation0_y_vectors_per_64,64
+platte_agu_1g2,bench_extra_k12_vectors_per_64,48
+platte_agu_1g2,bench_extra_k2_vectors_per_64,64
+platte_agu_1g2,bench_extra_s1_vectors_per_64,44.07
+platte_agu_1g2,bench_extra_s2_vectors_per_64,49.1
+platte_agu_1g2,bench_fill_order_refill_vectors_per_64,51.3
+platte_agu_1g2,bench_packed_c16_vectors_per_64,45.18
+platte_agu_1g2,bench_packed_c32_vectors_per_64,57.4
+platte_agu_1g2,bench_packed_c8_k5_vectors_per_64,39.67
+platte_agu_1g2,bench_packed_c8_s1_vectors_per_64,33.9
+platte_agu_1g2,bench_packed_mixed_vectors_per_64,42.26
+platte_agu_1g2,bench_power_virus_end_ns,3478.6
+platte_agu_1g2,bench_power_virus_start_ns,917.4
+platte_agu_1g2,bench_power_virus_vectors_per_64,64
+platte_agu_1g2,bench_stride0_c64_vectors_per_64,64
+platte_agu_1g2,bench_stride0_c8_vectors_per_64,64
+platte_agu_1g2,bench_stride0_x_vectors_per_64,64
+platte_agu_1g2,bench_wide_c32_w14_conflict_cycles,28
+platte_agu_1g2,bench_wide_c32_w14_vectors_per_64,53.33
+platte_agu_1g2,bench_wide_c32_w16_conflict_cycles,14
+platte_agu_1g2,bench_wide_c32_w16_vectors_per_64,58.85
+platte_agu_1g2,bench_wide_c64_w14_conflict_cycles,0
+platte_agu_1g2,bench_wide_c64_w14_vectors_per_64,64
+platte_agu_1g2,bench_wide_c96_w14_conflict_cycles,0
+platte_agu_1g2,bench_wide_c96_w14_vectors_per_64,64
+platte_agu_1g2,bench_wide_c96_w16_conflict_cycles,0
+platte_agu_1g2,bench_wide_c96_w16_vectors_per_64,64
+platte_agu_1g2,cell_area_um2,8196.58
+platte_agu_1g2,core_area_um2,45854.6
+platte_agu_1g2,die_area_um2,45854.6
+platte_agu_1g2,excepted_endpoints,116
+platte_agu_1g2,exceptions,9
+platte_agu_1g2,hold_slack_ns,0.014089
+platte_agu_1g2,max_delays_ns,5.833
+platte_agu_1g2,period_ns,0.833333
+platte_agu_1g2,power_mw,65.3104
+platte_agu_1g2,setup_slack_ns,0.028895
+platte_agu_1g2,synth_cells,38252
+platte_agu_1g2,timed_endpoints,65093
+platte_agu_1g2,wire_length_um,546194
