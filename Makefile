@@ -102,7 +102,9 @@ ir-map: ir-phases
 	python3 flow/ir_map.py --vdd $(IR_MAP_DIR)/VDD.voltage.csv \
 	    --vss $(IR_MAP_DIR)/VSS.voltage.csv --output $(IR_MAP_DIR)/drop.png
 
-ir-phases-all ir-map-all: %-all:
+# The views are built first, so that the two runs of make below do not
+# hash the stage inputs at the same time as this one under -j.
+ir-phases-all ir-map-all: %-all: views
 	$(MAKE) --no-print-directory $* SIGNOFF_CONFIG=signoff/platte_agu.toml
 	$(MAKE) --no-print-directory $* SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
