@@ -7,8 +7,10 @@ buffer of one matrix core. It takes tile descriptors and fill beats from the
 DMA on its south edge and sends activation and filter vectors, under credit,
 to the 64x32 BF16 array on its north edge. Its registers are reached through
 a four-phase port on the west edge. The block is one flat hard macro in ASAP7
-at 1.15 GHz with twelve ``fakeram_256x128`` macros in a row across its middle,
-and the chip places it 128 times. The ports and registers are specified in the
+with twelve ``fakeram_256x128`` macros in a row across its middle, and the
+chip places it 128 times. One layout is signed off at two speed grades, with
+``clk`` at 1.15 GHz or at 1.2 GHz. Where a figure differs between them, both
+are given. The ports and registers are specified in the
 Platte-AGU interface specification and the internals in the Platte-AGU
 specification.
 
@@ -22,7 +24,8 @@ The block is handed off as the files in the table below. ``make views``
 takes the placed database through the clock tree, routing, ECO and GDS merge
 and writes the views to ``build/route/views/``. ``make ir-map`` runs the
 static IR drop at the four bump phases of section 6.3 and adds the drop map of
-the worst phase under ``build/route/views/ir_map/``. ``make handoff`` collects
+the worst phase under ``build/route/views/ir_map/`` (``ir_map_1g2/`` for the
+1.2 GHz grade, ``make ir-map-all`` for both). ``make handoff`` collects
 both sets into ``build/handoff/`` and reads them back with
 ``checks/check_views.py``. The script compares the abstract with the DEF, the
 GDS, both Liberty views and the netlist (outline, pins, pin and obstruction
@@ -30,37 +33,43 @@ layers, and the M7 stripes), prints one line for each comparison and ends with
 ``PASS  views-check``. The SPEF, the SDC files and the drop files are copied
 as the flow wrote them and are not compared.
 
-==========================  ==============================================  =================  =====  ================
-File                        Contents                                        Corner             Mode   Built by
-==========================  ==============================================  =================  =====  ================
-``platte_agu.gds``          Routed layout with the kit's cell layouts       -                  -      ``make views``
-                            merged in. The twelve macros are black boxes
-                            that hold only the shapes of their LEF.
-``platte_agu.lef``          Abstract with the outline, 2,438 signal pins,   -                  -      ``make views``
-                            the VDD and VSS pins on the M9 straps and the
-                            obstructions, with the M7 stripes of section
-                            2.4 left free
-``platte_agu_SS.lib``       Timing model, library ``platte_agu_SS``         SS, 0.63 V, 100 C  func   ``make views``
-``platte_agu_FF.lib``       Timing model, library ``platte_agu_FF``         FF, 0.77 V, 0 C    func   ``make views``
-``platte_agu.v``            Routed netlist, flat, without fill and tap      -                  -      ``make views``
-                            cells
-``platte_agu.spef``         Parasitics of the routed layout. The kit has    SS and FF          -      ``make views``
-                            one set of extraction rules, so one file
-                            serves both corners.
-``platte_agu_func.sdc``     Functional constraints as timed at sign-off     -                  func   ``make views``
-``platte_agu_shift.sdc``    Scan shift constraints as timed at sign-off     -                  shift  ``make views``
-``ir_map/drop.png``         Worst drop of both rails per 1 um bin, blue     TT, virus load     func   ``make ir-map``
-                            at no drop to red at the 2.4% limit, macro
-                            row black
-``ir_map/VDD.voltage.csv``  Voltage and location of each instance on VDD    TT, virus load     func   ``make ir-map``
-``ir_map/VSS.voltage.csv``  Voltage and location of each instance on VSS    TT, virus load     func   ``make ir-map``
-==========================  ==============================================  =================  =====  ================
+============================  ==============================================  =================  =====  ================
+File                          Contents                                        Corner             Mode   Built by
+============================  ==============================================  =================  =====  ================
+``platte_agu.gds``            Routed layout with the kit's cell layouts       -                  -      ``make views``
+                              merged in. The twelve macros are black boxes
+                              that hold only the shapes of their LEF.
+``platte_agu.lef``            Abstract with the outline, 2,438 signal pins,   -                  -      ``make views``
+                              the VDD and VSS pins on the M9 straps and the
+                              obstructions, with the M7 stripes of section
+                              2.4 left free
+``platte_agu_SS.lib``         Timing model, library ``platte_agu_SS``         SS, 0.63 V, 100 C  func   ``make views``
+``platte_agu_FF.lib``         Timing model, library ``platte_agu_FF``         FF, 0.77 V, 0 C    func   ``make views``
+``platte_agu.v``              Routed netlist, flat, without fill and tap      -                  -      ``make views``
+                              cells
+``platte_agu.spef``           Parasitics of the routed layout. The kit has    SS and FF          -      ``make views``
+                              one set of extraction rules, so one file
+                              serves both corners.
+``platte_agu_func.sdc``       Functional constraints of the 1.15 GHz grade    -                  func   ``make views``
+                              as timed at sign-off
+``platte_agu_func_1g2.sdc``   Functional constraints of the 1.2 GHz grade     -                  func   ``make views``
+                              as timed at sign-off
+``platte_agu_shift.sdc``      Scan shift constraints as timed at sign-off     -                  shift  ``make views``
+``ir_map/drop.png``           Worst drop of both rails per 1 um bin, blue     TT, virus load     func   ``make ir-map``
+                              at no drop to red at the 2.4% limit, macro
+                              row black
+``ir_map/VDD.voltage.csv``    Voltage and location of each instance on VDD    TT, virus load     func   ``make ir-map``
+``ir_map/VSS.voltage.csv``    Voltage and location of each instance on VSS    TT, virus load     func   ``make ir-map``
+``ir_map_1g2/...``            The same three files at the 1.2 GHz grade       TT, virus load     func   ``make ir-map``
+============================  ==============================================  =================  =====  ================
 
-The layout, netlist, parasitics, timing views and constraints of this release
-come from run signoff_3, whose layout was built from a clean checkout of
-commit 209154b. The drop map and the voltage files come from run ir_phases_3
-on the same layout at bump phase x0_y0. Both timing views use the macro's typical
-Liberty view (section 8).
+The layout, netlist, parasitics, timing views and constraints of Release 1.1
+come from runs signoff_4 and signoff_1g2_2, whose layout was built from clean
+checkouts of commits e807f72 and 98b4687 and is the same in both. The drop
+maps and the voltage files come from runs ir_phases_4 and ir_phases_1g2 on
+that layout at bump phase x0_y0. The Liberty views hold the block's arcs,
+which do not depend on the period, so they serve both grades. Both use the
+macro's typical Liberty view (section 8).
 
 2 Placement and pins
 ====================
@@ -183,8 +192,8 @@ Stripe  Free region x (um)   First track (um)  Last track (um)
 ======  ===================  ================  ===============
 
 Each stripe is 9.928 um wide and holds 156 tracks at a pitch of 0.064 um. The
-nine stripes hold 1,404 of the 4,232 tracks, which is the 33.2% reserved in
-run signoff_3. The block's M7 power straps stand in the other two thirds of
+nine stripes hold 1,404 of the 4,232 tracks, which is the 33.2% reserved by
+the floorplan of runs route_4 and signoff_4. The block's M7 power straps stand in the other two thirds of
 each period (section 6.2).
 
 3 Clocks and timing
@@ -199,8 +208,8 @@ The table below gives the two clocks by their constraint names.
 Clock         Port         ``func``                 ``shift``               Driven by
 ============  ===========  =======================  ======================  ===============================
 ``core_clk``  ``clk``      869.565 ps (1.15 GHz)    10 ns, in phase with    the matrix core's clock, shared
-                                                    ``reg_clk``             with the array (the tester in
-                                                                            shift)
+                           or 833.333 ps (1.2       ``reg_clk``             with the array (the tester in
+                           GHz)                                             shift)
 ``reg_clk``   ``reg_clk``  5 ns (200 MHz),          10 ns, in phase with    a 200 MHz clock of the
                            asynchronous to          ``core_clk``            chip, not related to
                            ``core_clk``                                     ``clk`` (the tester in
@@ -219,10 +228,11 @@ those three crossings alone, and the top must time them with this block's
 shift view.
 
 The top must balance its clock at the array's and the DMA's registers to the
-block's mean register arrival. On the layout of run signoff_3 the mean
-``core_clk`` arrival at the registers was 240.7 ps after ``clk`` at SS and
-142.4 ps at FF, and the latest clock pin was reached at 261.8 and 158.7 ps.
-The ``reg_clk`` registers' mean was 230.4 and 118.9 ps. The Liberty
+block's mean register arrival. On the layout of run signoff_4 the mean
+``core_clk`` arrival at the registers was 246.9 ps after ``clk`` at SS and
+142.4 ps at FF, and the latest clock pin was reached at 291.4 and 155.2 ps.
+The ``reg_clk`` registers' mean was 233.6 and 119.9 ps. The arrivals are the
+same at both grades. The Liberty
 views carry the arrival in their arcs. A clock tree built at the top must be
 given it as the insertion delay of the ``clk`` pin.
 
@@ -234,27 +244,32 @@ except the five handshake outputs that are gated by the core reset after
 their registers (section 4). Budgets count from the mean clock arrival at the
 port registers. In the constraints the reference is the register whose
 arrival lies nearest the mean of all registers at SS and FF, and the port
-registers arrive within 21.6 ps of each other (run signoff_3, limit 43.5 ps).
+registers arrive within 40.7 ps of the reference (runs signoff_4 and
+signoff_1g2_2), against a limit of 5% of the period, 43.5 ps at 1.15 GHz and
+41.7 ps at 1.2 GHz.
 An input budget runs from the reference edge to the input's arrival at the
 pin, and an output budget from the pin to the capturing edge at the top. The
-table below gives the budgets, which are the same for inputs and outputs, and
-the time left inside after 26 ps of uncertainty.
+table below gives the budgets, which are the same for inputs and outputs and
+the same in ps at both grades, and the time left inside after 26 ps of
+uncertainty at each grade.
 
-=============================  ============================  ===========  ============  ========  ===========
-Interface                      Ports                         Edge         Clock         Budget    Left inside
-=============================  ============================  ===========  ============  ========  ===========
-Array                          ``act_*``, ``flt_*``          north        ``core_clk``  305 ps    538.6 ps
-Descriptor                     ``desc_*``                    south        ``core_clk``  390 ps    453.6 ps
-Fill                           ``fill_*``                    south        ``core_clk``  480 ps    363.6 ps
+=============================  ============================  ===========  ============  ========  ===================
+Interface                      Ports                         Edge         Clock         Budget    Left inside,
+                                                                                                  1.15 / 1.2 GHz
+=============================  ============================  ===========  ============  ========  ===================
+Array                          ``act_*``, ``flt_*``          north        ``core_clk``  305 ps    538.6 / 502.3 ps
+Descriptor                     ``desc_*``                    south        ``core_clk``  390 ps    453.6 / 417.3 ps
+Fill                           ``fill_*``                    south        ``core_clk``  480 ps    363.6 / 327.3 ps
 Register                       ``reg_*`` but ``reg_clk``     west         ``reg_clk``   2,500 ps  2,474 ps
-Scan, test and core reset      ``scan_*``, ``test_mode``,    west, south  ``core_clk``  305 ps    538.6 ps
+Scan, test and core reset      ``scan_*``, ``test_mode``,    west, south  ``core_clk``  305 ps    538.6 / 502.3 ps
 in ``func``                    ``rst_n``
 All ports in ``shift``         all                           all          both          4,000 ps  5,974 ps
-=============================  ============================  ===========  ============  ========  ===========
+=============================  ============================  ===========  ============  ========  ===================
 
 Minimum delays are 0 in both directions. At sign-off the inputs were driven by
 ``BUFx4_ASAP7_75t_R`` and the outputs loaded with 5 fF. ``rst_n`` is also
-bounded at 869 ps and ``reg_rst_n`` at 5,000 ps to the first stage of their
+bounded at one core period (869 ps, or 833 ps at 1.2 GHz) and ``reg_rst_n`` at
+5,000 ps to the first stage of their
 synchronizers, with clock latency ignored and no hold check. The paths between
 ``core_clk`` and ``reg_clk`` lie inside the register bridge and need nothing
 from the top.
@@ -268,7 +283,7 @@ Each corner's view is written in a session of its own that loads only that
 corner's cell libraries and the macro's typical view. With both corners loaded
 the model would take the slow corner's clock-to-output into the fast view and
 hide hold at the top. The constraints read for the model are those of
-``func`` without ``set_driving_cell``, which the model would count into every
+``func`` at 1.2 GHz without ``set_driving_cell``, which the model would count into every
 arc of the clock port. The top's own drivers are therefore timed against the
 view.
 
@@ -279,28 +294,40 @@ used.
 3.4 Results and hold margin
 ---------------------------
 
-The table below gives the timing of the signed-off layout.
+The table below gives the timing of the signed-off layout at each grade.
 
-==============================  ==============================  =============  ==========
-Figure                          Value                           Limit          Run
-==============================  ==============================  =============  ==========
-Setup slack, SS, both modes     +21.5 ps                        0              signoff_3
-Hold slack, SS and FF           +13.5 ps (FF)                   0              signoff_3
-Clock skew                      42.7 ps                         80 ps          signoff_3
-Skew with the SRAM clock pins   45.6 ps at SS, SRAM clocks 1.8  80 ps, no      signoff_3
-                                to 26.0 ps before the mean      SRAM late
-Port register skew              21.6 ps                         43.5 ps        signoff_3
-Clock slew at TT                37.6 ps                         60 ps          signoff_3
-==============================  ==============================  =============  ==========
+==============================  ==================  ==================  ===============  ======================
+Figure                          1.15 GHz            1.2 GHz             Limit            Runs
+==============================  ==================  ==================  ===============  ======================
+Setup slack, SS, ``func``       +65.1 ps            +28.9 ps            0                signoff_4,
+                                                                                         signoff_1g2_2
+Setup slack, SS, ``shift``      +1,586 ps           +1,586 ps           0                both
+Hold slack, FF, both modes      +14.1 ps            +14.1 ps            0                both
+Hold slack, SS, both modes      +23.7 ps            +23.7 ps            0                both
+Clock skew                      70.1 ps             70.1 ps             80 ps            both
+Skew with the SRAM clock pins   71.7 ps at SS       same                80 ps, no        own script, signoff_4
+                                                                        SRAM late
+SRAM clocks before the mean     5.1 to 27.2 ps at   same                none after the   own script, signoff_4
+                                SS, 1.0 to 24.1 ps                      mean
+                                at FF
+Port register skew              40.7 ps             40.7 ps             43.5 / 41.7 ps   both
+Clock slew at TT                40.2 ps             40.2 ps             60 ps            both
+==============================  ==================  ==================  ===============  ======================
 
 Hold inside the block was repaired to 10 ps of margin after the clock tree and
 the global route, and the routed ECO repairs it to 12 ps on parasitics
 extracted as the sign-off extracts them, because hold reads a few ps worse in
-a flat top (run route_3). The worst hold slack at sign-off is +13.5 ps at FF,
-beyond the 8 ps of hold uncertainty, between two step-walker registers (run
-signoff_3). Those 13.5 ps are what a flat timing run at the top can lose
-inside the block before hold fails. The worst path into a macro, the fill
+a flat top (run route_4). The worst hold slack at sign-off is +14.1 ps at FF
+in both modes, beyond the 8 ps of hold uncertainty, on a scan path in the
+conflict unit (``step_ready`` to ``step_done``), and it is the same at both
+grades. Those 14.1 ps are the margin that a flat timing run at the top may
+use inside the block before hold fails. The worst path into a macro, the fill
 data into the write-data pins, rests on the macro's typical view.
+
+The skew of 70.1 ps is higher than Release 1.0's 42.7 ps. One branch near the
+root of the tree came out slower once routed, and the latest registers hang
+below it (run signoff_4). The top sees this only through the port registers'
+spread of 40.7 ps, which the Liberty views carry in their arcs.
 
 4 Resets
 ========
@@ -341,7 +368,8 @@ on ``clk`` of the same kind, with assertion synchronized too, so that both
 sides restart with 16 credits and an empty buffer. The engine sends no vector
 in its first four cycles out of reset, which covers one cycle of difference
 between the two synchronizers. The array's copy of ``rst_n`` should therefore
-meet the same 869 ps bound as the engine's.
+meet the same bound as the engine's, one core period (869 ps at 1.15 GHz,
+833 ps at 1.2 GHz).
 
 ``test_mode`` must be 0 in operation and may change only while both resets
 are asserted, because it bypasses both synchronizers.
@@ -365,7 +393,8 @@ leave four more cycles of loop in hand (Platte-AGU specification, section
 4.3), but loops of 13 to 16 cycles were not simulated.
 
 The table below gives the throughput that the testbench measured in run
-signoff_3.
+signoff_4. The bench counts cycles, and run signoff_1g2_2 gave the same
+figures at 833.333 ps.
 
 =========================================  =======================================  ===========
 Figure                                     Conditions                               Vectors/64
@@ -439,20 +468,22 @@ reset. The register map is in section 8.2 of the same specification.
 
 The power-virus run of the testbench reads every bank in every cycle, misses
 the windows and sends random data through the crossbar. The table below gives
-its power at TT on the routed layout.
+its power at TT on the routed layout at each grade. Each SRAM counts 3.5 mW
+at 1.15 GHz and 3.65 mW at 1.2 GHz (section 8).
 
-==================  ===========================  ==========
-Item                Value                        Run
-==================  ===========================  ==========
-Logic               20.2 mW                      ir_phases_3
-SRAMs               42.2 mW (12 x 3.52 mW)       ir_phases_3
-Total               62.4 mW                      ir_phases_3
-Current per rail    89 mA at 0.7 V               ir_phases_3
-128 instances       7.99 W, 11.4 A per rail      ir_phases_3
-==================  ===========================  ==========
+==================  ===========================  ===========================  ========================
+Item                1.15 GHz                     1.2 GHz                      Runs
+==================  ===========================  ===========================  ========================
+Logic               20.4 mW                      21.2 mW                      ir_phases_4,
+                                                                                  ir_phases_1g2
+SRAMs               42.2 mW (12 x 3.51 mW)       44.1 mW (12 x 3.67 mW)       both
+Total               62.6 mW                      65.3 mW                      both
+Current per rail    89.5 mA at 0.7 V             93.3 mA at 0.7 V             both
+128 instances       8.02 W, 11.5 A per rail      8.36 W, 11.9 A per rail      both
+==================  ===========================  ===========================  ========================
 
-Run signoff_3 gave the same 62.4 mW at the default bump phase. The SRAM share
-is an estimate (section 8).
+Runs signoff_4 and signoff_1g2_2 gave the same power at the default bump
+phase. The SRAM share is an estimate (section 8).
 
 6.2 Grid
 --------
@@ -488,24 +519,27 @@ feeding the M9 straps under its pad. The table below gives the drop at the
 virus load at TT. The bump counts are those that feed the block in the
 sign-off's bump files.
 
-=========  ==========  =========  =================  =================  =======  ===========
-Phase      VDD bump    Bumps,     VDD drop           VSS drop           Verdict  Run
-           at (um)     VDD / VSS
-=========  ==========  =========  =================  =================  =======  ===========
-x0_y0      0, 0        12 / 12    1.225% (8.58 mV)   1.544% (10.8 mV)   PASS     ir_phases_3
-x25_y0     25, 0       12 / 10    1.408% (9.86 mV)   1.302% (9.11 mV)   PASS     ir_phases_3
-x0_y25     0, 25       12 / 12    1.281% (8.97 mV)   1.480% (10.4 mV)   PASS     ir_phases_3
-x25_y25    25, 25      12 / 10    1.391% (9.74 mV)   1.401% (9.81 mV)   PASS     ir_phases_3
-=========  ==========  =========  =================  =================  =======  ===========
+=========  ==========  =========  =================  =================  =================  =================
+Phase      VDD bump    Bumps,     VDD drop,          VSS drop,          VDD drop,          VSS drop,
+           at (um)     VDD / VSS  1.15 GHz           1.15 GHz           1.2 GHz            1.2 GHz
+=========  ==========  =========  =================  =================  =================  =================
+x0_y0      0, 0        12 / 12    1.194% (8.36 mV)   1.468% (10.3 mV)   1.241% (8.68 mV)   1.526% (10.7 mV)
+x25_y0     25, 0       12 / 10    1.377% (9.64 mV)   1.386% (9.70 mV)   1.431% (10.0 mV)   1.440% (10.1 mV)
+x0_y25     0, 25       12 / 12    1.230% (8.61 mV)   1.421% (9.95 mV)   1.278% (8.95 mV)   1.477% (10.3 mV)
+x25_y25    25, 25      12 / 10    1.357% (9.50 mV)   1.344% (9.41 mV)   1.410% (9.87 mV)   1.397% (9.78 mV)
+=========  ==========  =========  =================  =================  =================  =================
 
-The worst instance is the clock gate of crossbar lane 0, in the north band at
-(133.758, 157.68) um, with 10.8 mV on VSS at phase x0_y0 (run ir_phases_3).
-The figure below shows the drop of every instance at that phase.
+Every phase passes at both grades (runs ir_phases_4 and ir_phases_1g2). The
+worst instance at both grades is the leaf clock buffer
+``clkbuf_leaf_10__13189_`` in the north band at (132.084, 159.84) um, with
+10.7 mV on VSS at phase x0_y0 at 1.2 GHz. The figure below shows the drop of
+every instance at that phase and grade.
 
 .. figure:: ir_map.png
 
-   Static drop per 1 um bin under the virus load, worst of both rails, phase
-   x0_y0, blue at no drop to red at 2.4%, macro row black (run ir_phases_3).
+   Static drop per 1 um bin under the virus load at 1.2 GHz, worst of both
+   rails, phase x0_y0, blue at no drop to red at 2.4%, macro row black (run
+   ir_phases_1g2).
 
 Only these four offsets were run. The chip floorplan must place every
 instance so that its bumps fall at one of them, or run the drop again at the
@@ -522,10 +556,13 @@ puts between a bump and those straps (the pad and its vias, a redistribution
 layer or a chip-level grid) adds its drop to the block's and must fit in the
 margin that is left.
 
-At the worst phase of each rail the block uses 10.8 mV of VSS (x0_y0) and
-9.86 mV of VDD (x25_y0) (run ir_phases_3). That leaves 6.0 mV on VSS and
-6.9 mV on VDD at the virus power, or 7.5 mV and 8.7 mV of the 21 mV that 3%
-allows at 1.25 times that power. Once the instances' phases are known, the
+At the worst phase of each rail the block uses, at 1.15 GHz, 10.3 mV of VSS
+(x0_y0) and 9.64 mV of VDD (x25_y0) (run ir_phases_4). That leaves 6.5 mV on
+VSS and 7.2 mV on VDD at the virus power, or 8.1 mV and 9.0 mV of the 21 mV
+that 3% allows at 1.25 times that power. At 1.2 GHz it uses 10.7 mV of VSS
+(x0_y0) and 10.0 mV of VDD (x25_y0) (run ir_phases_1g2), which leaves
+6.1 mV and 6.8 mV at the virus power, or 7.6 mV and 8.5 mV at 1.25
+times it. Once the instances' phases are known, the
 row of each phase in section 6.3 gives its own margin.
 
 7 Test
@@ -547,11 +584,11 @@ Lengths                728 flops on chains 0 to 2, 727 on chains 3 to 15 (run
                        place_1)
 Inversions             Each scan cell has only an inverted output. Chains 0 to 2
                        pass data to ``scan_out`` uninverted and chains 3 to 15
-                       inverted (run signoff_3 netlist)
+                       inverted (run signoff_4 netlist)
 Lockup latches         ``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<chain>``,
                        transparent while ``reg_clk`` is low, where a chain passes
                        from ``reg_clk`` flops to ``core_clk`` flops: one each on
-                       chains 2, 3 and 4 (run signoff_3 netlist)
+                       chains 2, 3 and 4 (run signoff_4 netlist)
 Order in a chain       ``reg_clk`` flops first, then ``core_clk`` flops. A
                        synchronizer's first stage shifts straight into its
                        second stage, and no chain ends on a first stage.
@@ -569,8 +606,8 @@ directly. ``scan_en`` selects the scan input of every flop and is timed in
 ``shift``, fan-out included. In ``func`` both pins are held at 0.
 
 The scan shift simulation passes on the final netlist, 128 bits through each
-chain (run signoff_3). It does not check the capture cycle, and the sign-off
-has no fault-coverage item (run signoff_3 lists it as not applicable). Outside
+chain (runs signoff_4 and signoff_1g2_2). It does not check the capture cycle, and the sign-off
+has no fault-coverage item (run signoff_4 lists it as not applicable). Outside
 test mode ``scan_out`` shows the last cell of each chain and has no meaning
 (Platte-AGU interface specification, section 9.3). It is unknown after reset
 in a gate-level simulation.
@@ -602,8 +639,9 @@ with all-zero and all-one lines (Platte-AGU interface specification, section
    flag is clear.
 
 The test takes about 2,600 cycles once the engine is idle, 2.3 us at
-1.15 GHz. The testbench accepts 2,400 to 3,400 cycles, and its bist run passes
-on the RTL and on the final netlist (run signoff_3). ``done`` and the flags are cleared by the next start and by a
+1.15 GHz and 2.2 us at 1.2 GHz. The testbench accepts 2,400 to 3,400 cycles,
+and its bist run passes on the RTL and on the final netlist at both periods
+(runs signoff_4 and signoff_1g2_2). ``done`` and the flags are cleared by the next start and by a
 core reset. The table below gives the result bits.
 
 =====================  ==========================================================
@@ -629,27 +667,33 @@ real memories. Its Liberty view is typical only (0.7 V, 25 C) and serves both
 SS and FF, so its delays carry a 10% derate instead of 5%. Its access of
 218 ps was planned as 240 ps (Platte-AGU specification, section 3). The kit
 has no layout of it, so the GDS holds each macro as a black box. Its power is
-taken as 3.5 mW per macro at full read rate, the estimate given in the
-requirements. Under the virus load the Liberty gives 3.312 to 3.336 mW per
-instance, and the sign-off adds 0.19 mW to each (run ir_phases_3). The
+taken as 3.5 mW per macro at full read rate at 1.15 GHz, the estimate given
+in the requirements, and as 3.65 mW at 1.2 GHz, scaled with the clock. Under
+the virus load the Liberty gives 3.311 to 3.333 mW per instance at 1.15 GHz
+and 3.448 to 3.471 mW at 1.2 GHz, and the sign-off adds 0.19 and 0.21 mW to each
+(runs ir_phases_4 and ir_phases_1g2). The
 simulations use the project's own model of the macro, which writes whole
 lines and holds its output when not read.
 
 The table below gives the figures that rest on the fakeram views.
 
-==========================  ==========================  ============  ============================================
-Figure                      Value                       Run           What it rests on
-==========================  ==========================  ============  ============================================
-Setup slack, SS             +21.5 ps                    signoff_3     the SRAM-bound paths, on the typical view
-Hold slack, FF              +13.5 ps                    signoff_3     the macro's 50 ps input hold at ``wd_in``
-Skew, SRAM clock offsets    45.6 ps with the SRAM       signoff_3     the 25 fF macro clock pin
-                            pins, 1.8 to 26.0 ps early
-Liberty views               SS and FF                   signoff_3     typical macro view at both corners
-Virus power and current     62.4 mW, 89 mA per rail     ir_phases_3   42.2 mW of estimated SRAM power
-IR drop, four phases        1.544% worst                ir_phases_3   the SRAM currents
-DRC and LVS                 0 and 0                     signoff_3     macros as black boxes
-BIST and gate-level runs    pass                        signoff_3     the project's model of the macro
-==========================  ==========================  ============  ============================================
+==========================  ==========================  ==========================  ============================================
+Figure                      1.15 GHz                    1.2 GHz                     What it rests on
+==========================  ==========================  ==========================  ============================================
+Setup slack, SS             +65.1 ps                    +28.9 ps                    the SRAM-bound paths, on the typical view
+Hold slack, FF              +14.1 ps                    +14.1 ps                    the macro's 50 ps input hold at ``wd_in``
+Skew, SRAM clock offsets    71.7 ps with the SRAM       same                        the 25 fF macro clock pin
+                            pins, 5.1 to 27.2 ps early
+Liberty views               SS and FF                   same                        typical macro view at both corners
+Virus power and current     62.6 mW, 89.5 mA per rail   65.3 mW, 93.3 mA per rail   44.1 mW of estimated SRAM power at
+                                                                                    1.2 GHz, 42.2 mW at 1.15 GHz
+IR drop, four phases        1.468% worst                1.526% worst                the SRAM currents
+DRC and LVS                 0 and 0                     0 and 0                     macros as black boxes
+BIST and gate-level runs    pass                        pass                        the project's model of the macro
+==========================  ==========================  ==========================  ============================================
+
+Runs signoff_4, signoff_1g2_2, ir_phases_4 and ir_phases_1g2 gave these
+figures.
 
 When the real memories replace the fakeram, the following must be signed off
 again.
@@ -665,7 +709,8 @@ again.
   the real memory's write and output behaviour.
 * Every view of section 1, and the figures of these notes.
 
-Run signoff_3 also left some sign-off items partly judged. The DRC deck ran on
-96 of the die's 476 windows, and 67,279 markers in 13 rules that stock blocks
-break too were counted and not judged. LVS on ASAP7 traces metal to the cells' pins
+Runs signoff_4 and signoff_1g2_2 also left some sign-off items partly judged.
+The DRC deck ran on 96 of the die's 476 windows in each run, 205 windows
+over four draws (run drc_seeds), and 69,281 markers in 15 rules that stock
+blocks break too were counted and not judged. LVS on ASAP7 traces metal to the cells' pins
 without device extraction.

@@ -12,8 +12,10 @@ specification and the Platte-AGU design review, not from the RTL. It runs in
 Verilator (``--binary --timing``) and in the team's four-state simulator,
 once per run, with ``+test=NAME`` selecting the run and ``+period_ns``
 setting the ``clk`` period (0.869565 ns, or 0.833333 ns for the 1.2 GHz
-grade). ``reg_clk`` runs at 5 ns,
-asynchronous to ``clk``.
+grade). ``reg_clk`` runs at 5 ns, asynchronous to ``clk``. The bench counts
+cycles, so its figures are the same at both periods. CI runs the twelve runs
+at both periods, the second under the 1.2 GHz grade's configuration, and the
+bench files and cases are locked.
 
 The sign-off build leaves ``WINDOW_DEPTH`` at its default of 3. The builds at
 depths 1 and 2 define ``BENCH_WINDOW_DEPTH``, which passes the depth to the
