@@ -34,6 +34,7 @@ signoff_1g2_1  e807f72       sign-off    +28.9     0       +14.1       0        
 signoff_1g2_2  98b4687       sign-off    +28.9     0       +14.1       0                         0       25,125
 ir_phases_1g2  98b4687       IR drop     -         -       -           -                         -       -
 drc_seeds      16cd634       DRC         -         -       -           -                         0       -
+release_2      36b3913       sign-off    +28.9     0       +14.1       0                         0       25,125
 =============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it
