@@ -149,7 +149,8 @@ That commit's flow reads the 1.15 GHz constraints throughout. The limits of
 the 1.2 GHz grade were locked after it, so its sign-off's `lock` item
 reports `signoff/platte_agu_1g2.limits.toml` as missing unless that file is
 copied in from a later commit. Nothing else in its build depends on later
-commits.
+commits. It has not been rebuilt since run release_1, with the tool
+versions that `tools/README.rst` gives.
 
 ## Building and testing
 
