@@ -15,3 +15,7 @@ export ROUTE_TOOL_SETUP = set_extraction_rules_file $(FLOW_HOME)/platforms/asap7
 
 # Skew bound of the clock tree builder, with the value of the setting
 export ROUTE_TREE_OPTIONS = -max_skew $$::tree_max_skew
+
+# Hold repair mends only the ends that miss its margin, with no padding
+# of those that meet it narrowly
+export ROUTE_HOLD_OPTIONS = -hold_missed_only
