@@ -52,25 +52,56 @@ proc sinks {clock} {
     list $registers $macros
 }
 
+# Registers on port paths: those that capture from a data input or
+# launch to a data output. Clocks, resets and the scan ports are left
+# out. Their latest arrival's distance from the register mean is the
+# port register skew, reported here at every corner (the sign-off
+# judges it at SS).
+proc port_registers {} {
+    set skip {clk reg_clk rst_n reg_rst_n scan_en scan_in* scan_out*}
+    set inputs [lmap port [all_inputs] {
+        set name [get_full_name $port]
+        if {[lsearch -glob $skip $name] >= 0 || [string match {scan_in*} $name]} continue
+        set port
+    }]
+    set outputs [lmap port [all_outputs] {
+        if {[string match {scan_out*} [get_full_name $port]]} continue
+        set port
+    }]
+    set found {}
+    foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell]} { dict set found [get_full_name $cell] 1 }
+    }
+    foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell]} { dict set found [get_full_name $cell] 1 }
+    }
+    return $found
+}
+set port_cells [port_registers]
+
 # ------------------------------------------------------------------
 # Skew, insertion and SRAM clock offsets
 # ------------------------------------------------------------------
 
 set failures 0
-puts [format "%-6s %-7s %-9s %9s %6s %8s %9s %7s %15s  %s" \
-    mode scene clock registers macros "mean ps" "insertion" "skew ps" "SRAM vs mean" result]
+puts [format "%-6s %-7s %-9s %9s %6s %8s %9s %7s %15s %9s  %s" \
+    mode scene clock registers macros "mean ps" "insertion" "skew ps" "SRAM vs mean" "port ps" result]
 foreach scene [lmap scene [get_scenes] { get_name $scene }] {
     set mode [lindex [split $scene _] 0]
     set_mode $mode
     foreach clock [lmap clock [all_clocks] { get_name $clock }] {
         lassign [sinks $clock] registers macros
         set times {}
+        set timed {}
         set earliest {}
         set latest {}
         foreach pin $registers {
             set time [arrival $pin $clock $scene]
             if {$time eq ""} continue
             lappend times $time
+            lappend timed $pin $time
             if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time $pin] }
             if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time $pin] }
         }
@@ -80,6 +111,12 @@ foreach scene [lmap scene [get_scenes] { get_name $scene }] {
             continue
         }
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set port_latest {}
+        foreach {pin time} $timed {
+            if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
+            if {$port_latest eq "" || $time > $port_latest} { set port_latest $time }
+        }
+        set port_text [expr {$port_latest eq "" ? "-" : [format %.1f [expr {$port_latest - $mean}]]}]
         set offsets {}
         foreach pin $macros {
             set time [arrival $pin $clock $scene]
@@ -102,9 +139,9 @@ foreach scene [lmap scene [get_scenes] { get_name $scene }] {
             set offset_text [format "%.1f to %.1f" [tcl::mathfunc::min {*}$offsets] $latest_offset]
             if {$latest_offset > $sram_late_limit} { set ok 0 }
         }
-        puts [format "%-6s %-7s %-9s %9d %6d %8.1f %9.1f %7.1f %15s  %s" \
+        puts [format "%-6s %-7s %-9s %9d %6d %8.1f %9.1f %7.1f %15s %9s  %s" \
             $mode [lindex [split $scene _] 1] $clock [llength $registers] [llength $macros] \
-            $mean $insertion $skew $offset_text [expr {$ok ? "PASS" : "FAIL"}]]
+            $mean $insertion $skew $offset_text $port_text [expr {$ok ? "PASS" : "FAIL"}]]
         if {!$ok} {
             incr failures
             foreach {label extreme} [list earliest $earliest latest $latest] {

@@ -4,16 +4,21 @@
 
 # PICTURE_DEF         the DEF to draw
 # PICTURE_IMAGE       the layout picture
-# PICTURE_RESOLUTION  microns per pixel of both pictures, 0.25 by default
+# PICTURE_RESOLUTION  microns per pixel of all pictures, 0.25 by default
 # PICTURE_DENSITY     optional: also a placement density heat map there
+# PICTURE_CLOCK       optional: also the core clock's tree there; given
+#                     alone, without PICTURE_IMAGE, it is the only picture
 
 source flow/settings.tcl
 source flow/common.tcl
 
 set def   $::env(PICTURE_DEF)
-set image $::env(PICTURE_IMAGE)
 set density_image ""
 if {[info exists ::env(PICTURE_DENSITY)]} { set density_image $::env(PICTURE_DENSITY) }
+set clock_image ""
+if {[info exists ::env(PICTURE_CLOCK)]} { set clock_image $::env(PICTURE_CLOCK) }
+set image ""
+if {$clock_image eq "" || [info exists ::env(PICTURE_IMAGE)]} { set image $::env(PICTURE_IMAGE) }
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -32,6 +37,19 @@ set picture_m7_colour    "#ff9900"
 set picture_macro_group  7
 set picture_macro_colour "#6f7bff"
 set picture_density_grid 2.5
+
+# The clock tree picture: every layer in teal for the leaf nets' wires;
+# the trunk's highlighted in group 4 (red) and selected, outlined in
+# yellow, which draws them orange; the cells' dots green for the tree
+# buffers, magenta for the clock gates and yellow for the SRAM branch.
+set picture_clock_leaf_colour   "#2a7a7a"
+set picture_clock_trunk_group   4
+set picture_clock_trunk_colour  "#fc6c02"
+set picture_clock_buffer_colour "#40ff40"
+set picture_clock_gate_colour   "#ff40ff"
+set picture_clock_sram_colour   "#ffff40"
+set picture_clock_dot           "\u25cf"
+set picture_clock_dot_size      8
 
 # Pixels to microns at the picture's resolution
 proc picture_px {pixels} { return [expr {$pixels * $::resolution}] }
@@ -145,8 +163,151 @@ proc picture_density {path} {
     puts "picture: $path, placement density in ${::picture_density_grid} um bins"
 }
 
+# The core clock's network, walked from the net of port clk through
+# the tree buffers (clkbuf_*), the clock gates (ICG*), the SRAM branch's
+# cells (sram_branch*, sram_clock_buffer*) and any other cell that
+# drives a clock net (USE CLOCK), as a dict: nets and cells, each as a
+# list of names, by class, and the tree buffers' levels. The trunk is the port's net,
+# the nets that the root buffer and the tree buffers of levels 1 and 2
+# below it drive, and the SRAM branch's nets; the levels go down the
+# tree buffers alone, so a gate or an SRAM buffer on a trunk net starts
+# no trunk. The cells are the tree buffers, the clock gates, the SRAM
+# branch's cells and any other cell that drives a clock net.
+proc picture_clock_network {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm clk]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "no net on port clk" }
+    set network [dict create trunk {} leaf {} buffers {} gates {} sram {} other {} levels {}]
+    # Pending nets with the tree level of their driver, -1 off the trunk
+    set pending [list [list [$port getNet] -1]]
+    set seen [dict create]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net level
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set name [$net getName]
+        if {$net eq [$port getNet] || ($level >= 0 && $level <= 2) || [string match sram_branch* $name]} {
+            dict lappend network trunk $name
+        } else {
+            dict lappend network leaf $name
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set cell [$inst getName]
+            set below -1
+            if {[string match clkbuf_* $cell]} {
+                set class buffers
+                # The root is the tree buffer on the port's net
+                if {$net eq [$port getNet]} {
+                    set below 0
+                } elseif {$level >= 0} {
+                    set below [expr {$level + 1}]
+                }
+            } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+                set class gates
+            } elseif {[string match sram_branch* $cell] || [string match sram_clock_buffer* $cell]} {
+                set class sram
+            } else {
+                set class other
+            }
+            # The network's cells drive their outputs' nets whatever
+            # their USE; any other cell only a clock net
+            set next {}
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                if {$class ne "other" || [[$output getNet] getSigType] eq "CLOCK"} { lappend next [$output getNet] }
+            }
+            if {![llength $next]} continue
+            if {$below >= 0} { dict set network levels $cell $below }
+            if {$cell ni [dict get $network $class]} { dict lappend network $class $cell }
+            foreach out $next { lappend pending [list $out $below] }
+        }
+    }
+    return $network
+}
+
+# The core clock's tree over the floorplan: the macros filled, the
+# standard cells left out, the leaf nets' wires in one colour, the
+# trunk's in a stronger one and a dot on each cell of the network, as a
+# cell is only a few pixels wide. A caption with the nets' key runs
+# above the die, the key of the macros and cells under it.
+proc picture_clock {path} {
+    set block [ord::get_db_block]
+    gui::save_display_controls
+    gui::clear_highlights -1
+    gui::clear_selections
+    gui::clear_rulers
+    gui::clear_labels
+    gui::clear_focus_nets
+
+    # The wires of the network's nets alone, which are focused: those of
+    # clock and signal nets, should a branch's net not be USE CLOCK
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Layers/*" color $::picture_clock_leaf_colour
+    gui::set_display_controls "Shape Types/Pins" visible false
+    gui::set_display_controls "Blockages/*" visible false
+    gui::set_display_controls "Instances/*" visible false
+
+    set network [picture_clock_network]
+    set trunk [dict get $network trunk]
+    set leaf  [dict get $network leaf]
+    foreach net [concat $trunk $leaf] { gui::focus_net [$block findNet $net] }
+    foreach net $trunk {
+        gui::highlight_net $net $::picture_clock_trunk_group
+        gui::selection_add_net $net
+    }
+    foreach macro [picture_macros] { gui::highlight_inst $macro $::picture_macro_group }
+
+    foreach {class colour} [list buffers $::picture_clock_buffer_colour other $::picture_clock_buffer_colour \
+                                gates $::picture_clock_gate_colour sram $::picture_clock_sram_colour] {
+        foreach cell [dict get $network $class] {
+            set box [[$block findInst $cell] getBBox]
+            gui::add_label [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+                $::picture_clock_dot center $colour $::picture_clock_dot_size
+        }
+    }
+
+    # The port's name where the trunk enters, under the die's edge
+    set die  [$block getDieArea]
+    set port [[$block findBTerm clk] getBBox]
+    gui::add_label [ord::dbu_to_microns [expr {([$port xMin] + [$port xMax]) / 2}]] \
+        [expr {[ord::dbu_to_microns [$die yMin]] - [picture_px 2]}] clk "top center" $::picture_clock_trunk_colour 12
+
+    set buffers [expr {[llength [dict get $network buffers]] + [llength [dict get $network other]]}]
+    set gates   [llength [dict get $network gates]]
+    set sram    [llength [dict get $network sram]]
+    picture_key [expr {[ord::dbu_to_microns [$die yMax]] + [picture_px 30]}] [list \
+        "Core clock tree from port clk:" white \
+        "trunk, [llength $trunk] nets to tree level 2 and the SRAM branch" $::picture_clock_trunk_colour \
+        "[llength $leaf] leaf nets" $::picture_clock_leaf_colour]
+    picture_key [expr {[ord::dbu_to_microns [$die yMin]] - [picture_px 30]}] [list \
+        "[llength [picture_macros]] SRAM macros" $::picture_macro_colour \
+        "$buffers tree buffers" $::picture_clock_buffer_colour \
+        "$gates clock gates" $::picture_clock_gate_colour \
+        "$sram SRAM clock cells" $::picture_clock_sram_colour]
+
+    save_image -resolution $::resolution -area [picture_area 30 60 30 60] $path
+    gui::clear_focus_nets
+    gui::clear_labels
+    gui::restore_display_controls
+    set levels [dict values [dict get $network levels]]
+    set top [lmap level {0 1 2} { llength [lsearch -all -exact $levels $level] }]
+    set signal [llength [lmap net [concat $trunk $leaf] {
+        if {[[$block findNet $net] getSigType] eq "CLOCK"} continue; set net }]]
+    puts "picture: $path, clock trunk [llength $trunk] nets, [llength $leaf] leaf nets,\
+        $signal of the network's nets not USE CLOCK, tree buffers at levels 0 1 2: $top, $buffers tree buffers\
+        ([llength [dict get $network other]] of them not clkbuf_*), $gates clock gates, $sram SRAM clock cells"
+}
+
 # The GUI's display controls work only inside the GUI, here offscreen
 gui::show {
-    picture_layout $image
+    if {$image ne ""} { picture_layout $image }
     if {$density_image ne ""} { picture_density $density_image }
+    if {$clock_image ne ""} { picture_clock $clock_image }
 } false
