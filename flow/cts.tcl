@@ -104,38 +104,84 @@ puts [format "reg_clk: %d delay buffers, mean register arrival %.1f ps" \
     [llength $balance_buffers] [mean_arrival reg_clk func_$setup_corner]]
 
 # ------------------------------------------------------------------
-# SRAM clock buffers
+# SRAM clock branch
 # ------------------------------------------------------------------
 
-# Each SRAM pin gets its buffer at the south mouth of its channel, first
-# on the nearest tap, and is then tuned into the window at SS and FF.
-# Pins that share a tap move each other, so further passes tune the
-# pins that left the window again.
-set taps [clock_taps]
-puts "core_clk: [llength $taps] taps"
-set sram_buffers {}
-foreach pin $sram_pins {
-    lassign [centre [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm $sram_clock_pin]] x
-    set y [expr {$macro_row_y - $macro_halo - 1.0}]
-    set nearest [lindex [lsort -real -index 0 [lmap tap $taps {
-        lassign $tap net at tap_x tap_y
-        list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $net
-    }]] 0 1]
-    connect_pin $nearest $pin
-    set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins $pin \
-        -location [list $x $y] -buffer_name sram_clock_buffer -net_name sram_clock]
-    lappend sram_buffers $buffer
-    tune_sram_clock $pin $buffer $taps {estimate_parasitics -placement}
+# Release 1.1 hung each SRAM buffer on the tree tap whose arrival suited
+# it. Eleven of the twelve took the two trunk nets under the root, whose
+# drivers the tree builder had sized without them, and the 240 um of
+# wire they added to the south trunk made the registers under it 45 ps
+# later than the rest. The SRAMs now get a branch of their own from the
+# root net, which the register tree sees only as two more pins on the
+# root net near the root buffer.
+set root_net [root_clock_net]
+set root_cell [get_cells -of_objects [get_pins -of_objects $root_net -filter "direction == output"]]
+lassign [centre [sta::sta_to_db_inst $root_cell]] root_x root_y
+set mouth_y [expr {$macro_row_y - $macro_halo - 1.0}]
+
+# The branch is a small balanced tree: a trunk buffer by the root, a
+# buffer at the middle of each group of six channel mouths, west and
+# east, a head for each pair of macros that share a channel, and a
+# buffer at each pin. Delay stages by the root, in front of the trunk
+# buffer, bring the twelve pins' mean offset at SS closest to the middle
+# of the window.
+proc pin_x {pin} {
+    lindex [centre [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm $::sram_clock_pin]] 0
 }
-for {set pass 1} {$pass < $sram_tune_passes} {incr pass} {
-    set missed 0
-    foreach pin $sram_pins buffer $sram_buffers {
-        if {[sram_miss $pin] > 0.0} {
-            tune_sram_clock $pin $buffer $taps {estimate_parasitics -placement}
-            incr missed
+proc mean_x {pins} { expr {[tcl::mathop::+ {*}[lmap pin $pins { pin_x $pin }]] / [llength $pins]} }
+set ordered [lmap entry [lsort -real -index 0 [lmap pin $sram_pins { list [pin_x $pin] $pin }]] { lindex $entry 1 }]
+foreach pin $ordered { connect_pin [get_full_name $root_net] $pin }
+set trunk [insert_buffer -buffer_cell $sram_branch_trunk -load_pins $ordered \
+    -location [list $root_x [expr {$root_y - 2.0}]] -buffer_name sram_branch_trunk -net_name sram_branch_trunk]
+set branch_cells [list $trunk]
+set sram_buffers {}
+foreach group [list [lrange $ordered 0 5] [lrange $ordered 6 11]] {
+    lappend branch_cells [insert_buffer -buffer_cell $sram_branch_group -load_pins $group \
+        -location [list [mean_x $group] [expr {$mouth_y - 3.0}]] -buffer_name sram_branch_group -net_name sram_branch_group]
+    foreach {first second} $group {
+        lappend branch_cells [insert_buffer -buffer_cell $sram_branch_pair -load_pins [list $first $second] \
+            -location [list [mean_x [list $first $second]] [expr {$mouth_y - 2.0}]] \
+            -buffer_name sram_branch_pair -net_name sram_branch_pair]
+        foreach pin [list $first $second] {
+            lappend sram_buffers [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins $pin \
+                -location [list [pin_x $pin] $mouth_y] -buffer_name sram_clock_buffer -net_name sram_clock]
         }
     }
-    if {!$missed} break
+}
+set sram_pins $ordered
+estimate_parasitics -placement
+set register_means [register_means]
+puts "core_clk: mean register arrival with the SRAM branch $register_means"
+
+set target [expr {-($sram_early_most + $sram_early_least) / 2.0}]
+set offset [sram_group_offset $sram_pins $setup_corner]
+set stages 0
+while {$offset < $target} {
+    if {$stages == $sram_branch_most} { error "the SRAM clocks are still early after $stages stages" }
+    set stage [insert_buffer -buffer_cell $sram_branch_stage \
+        -load_pins [get_pins -of_objects $trunk -filter "direction == input"] \
+        -location [list $root_x [expr {$root_y - 2.0}]] -buffer_name sram_branch_stage -net_name sram_branch_stage]
+    estimate_parasitics -placement
+    set next [sram_group_offset $sram_pins $setup_corner]
+    if {abs($next - $target) > abs($offset - $target)} {
+        remove_buffers $stage
+        estimate_parasitics -placement
+        break
+    }
+    lappend branch_cells $stage
+    set offset $next
+    incr stages
+}
+puts [format "SRAM clock branch: %d delay stages, mean offset %.1f ps at %s" $stages \
+    [sram_group_offset $sram_pins $setup_corner] $setup_corner]
+set_dont_touch $branch_cells
+set register_means [register_means]
+
+# Each pin's buffer is sized into the window at SS and FF. The branch's
+# taps serve only to time the buffer; no buffer moves.
+set taps [sram_branch_taps]
+foreach pin $sram_pins buffer $sram_buffers {
+    tune_sram_clock $pin $buffer $taps {estimate_parasitics -placement} 0
 }
 set_dont_touch $sram_buffers
 
@@ -146,6 +192,153 @@ foreach pin $sram_pins {
 detailed_placement
 
 # ------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------
+
+# A scan hop between two flops of one leaf kept about 24 ps of hold at
+# FF in Release 1.1, since the timer takes the derates off a shared
+# clock path. Between leaves it kept 12 ps or less, and 3,474 hold cells
+# stood on such hops. Each chain, stitched by place before the tree, is
+# ordered again leaf by leaf. It keeps its flops, its first and last
+# flop, its lockup latch, and every hop that runs through a buffer or
+# from a synchronizer's first stage into its second.
+proc scan_next {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D") ||
+            [string match scan_out_buffer_* [$inst getName]]} {
+            lappend found [list $inst 0]
+        } elseif {$depth < 8 && [regexp {^(BUF|INV)} $master] && $pin eq "A"} {
+            foreach next [scan_next [[$inst findITerm Y] getNet] [expr {$depth + 1}]] {
+                lappend found [list [lindex $next 0] 1]
+            }
+        }
+    }
+    return $found
+}
+
+proc scan_output {inst} {
+    set iterm [$inst findITerm QN]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm Q] }
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm Y] }
+    $iterm getNet
+}
+
+proc leaf_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            foreach pin {A CLK} {
+                set input [$inst findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} { return [[$input getNet] getName] }
+            }
+        }
+    }
+    return ""
+}
+
+proc unit_place {unit end} {
+    set inst [expr {$end eq "first" ? [lindex $unit 0] : [lindex $unit end]}]
+    lassign [$inst getLocation] x y
+    list [microns $x] [microns $y]
+}
+
+set same_before 0
+set same_after 0
+set moved 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    # The chain from its scan_in buffer to its scan_out buffer
+    set here [$block findInst "scan_in_buffer_$chain"]
+    set elements {}
+    while {![string match scan_out_buffer_* [$here getName]]} {
+        set next [scan_next [scan_output $here] 0]
+        if {[llength $next] != 1} { error "scan chain $chain forks or stops at [$here getName]" }
+        lassign [lindex $next 0] here buffered
+        lappend elements [list $here $buffered]
+    }
+    set elements [lrange $elements 0 end-1]
+
+    # Flops after the last lockup latch, cut into units that stay whole
+    set start 0
+    for {set index 0} {$index < [llength $elements]} {incr index} {
+        if {[string match DLL* [[[lindex $elements $index 0] getMaster] getName]]} { set start [expr {$index + 1}] }
+    }
+    set units {}
+    set previous ""
+    foreach element [lrange $elements $start end] {
+        lassign $element inst buffered
+        if {$previous ne "" && ($buffered || [string match *first_stage* [$previous getName]])} {
+            lset units end [concat [lindex $units end] [list $inst]]
+        } else {
+            lappend units [list $inst]
+        }
+        set previous $inst
+    }
+    if {[llength $units] < 3} continue
+    set leaf_of {}
+    foreach unit $units {
+        dict set leaf_of $unit [[[lindex $unit 0] findITerm CLK] getNet]
+    }
+    for {set index 1} {$index < [llength $units]} {incr index} {
+        if {[dict get $leaf_of [lindex $units $index]] eq [dict get $leaf_of [lindex $units [expr {$index - 1}]]]} {
+            incr same_before
+        }
+    }
+
+    # Leaf by leaf from the first unit, nearest first, the last unit last
+    set first [lindex $units 0]
+    set last [lindex $units end]
+    set left {}
+    foreach unit [lrange $units 1 end-1] { dict lappend left [dict get $leaf_of $unit] $unit }
+    set order [list $first]
+    set leaf [dict get $leaf_of $first]
+    lassign [unit_place $first last] x y
+    while {[dict size $left]} {
+        if {![dict exists $left $leaf]} {
+            set best {}
+            dict for {candidate members} $left {
+                set cost [expr {[leaf_parent $candidate] eq [leaf_parent $leaf] ? 0.0 : 30.0}]
+                set near [tcl::mathfunc::min {*}[lmap unit $members {
+                    lassign [unit_place $unit first] ux uy
+                    expr {abs($ux - $x) + abs($uy - $y)}
+                }]]
+                if {$best eq "" || $cost + $near < [lindex $best 0]} { set best [list [expr {$cost + $near}] $candidate] }
+            }
+            set leaf [lindex $best 1]
+        }
+        set members [dict get $left $leaf]
+        set nearest [lindex [lsort -real -index 0 [lmap unit $members {
+            lassign [unit_place $unit first] ux uy
+            list [expr {abs($ux - $x) + abs($uy - $y)}] $unit
+        }]] 0 1]
+        lappend order $nearest
+        lassign [unit_place $nearest last] x y
+        set members [lsearch -all -inline -not -exact $members $nearest]
+        if {[llength $members]} { dict set left $leaf $members } else { dict unset left $leaf }
+    }
+    lappend order $last
+
+    # Each unit's first flop shifts from the last flop of the unit before
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        set unit [lindex $order $index]
+        set source [scan_output [lindex [lindex $order [expr {$index - 1}]] end]]
+        set input [[lindex $unit 0] findITerm SI]
+        if {[$input getNet] ne $source} {
+            $input disconnect
+            $input connect $source
+            incr moved
+        }
+        if {[dict get $leaf_of $unit] eq [dict get $leaf_of [lindex $order [expr {$index - 1}]]]} { incr same_after }
+    }
+}
+puts "scan: $moved hops stitched again; hops within one leaf $same_before before, $same_after after"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
 # Repair after the tree
 # ------------------------------------------------------------------
 
@@ -153,7 +346,7 @@ estimate_parasitics -placement
 read_tree_constraints
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 connect_supplies
 

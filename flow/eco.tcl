@@ -56,7 +56,7 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llengt
     # arrival makes up for it, the nearest among those that do. The new
     # wires have no parasitics yet, so there is no second try, and a
     # move is kept for a clock that is really late.
-    set taps [clock_taps]
+    set taps [sram_branch_taps]
     set target [expr {-($sram_early_most + $sram_early_least) / 2.0}]
     set window [expr {($sram_early_most - $sram_early_least) / 2.0}]
     foreach pin $sram_misses {
@@ -89,7 +89,7 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llengt
 
     repair_design
     repair_timing -setup -setup_margin $eco_setup_target
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_floor
+    repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_floor
 
     # New cells by master and by the nearest macro within 15 um
     set macros [lmap inst [[ord::get_db_block] getInsts] {

@@ -37,13 +37,13 @@ report_route_stage global_route_first
 # their window are tuned again before any repair.
 global_route -start_incremental
 set register_means [register_means]
-set taps [clock_taps]
+set taps [sram_branch_taps]
 foreach pin [sram_clock_pins] {
     if {[sram_miss $pin] > 0.0} {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         set buffer [get_cells -of_objects $driver]
         unset_dont_touch $buffer
-        tune_sram_clock $pin $buffer $taps {estimate_parasitics -global_routing}
+        tune_sram_clock $pin $buffer $taps {estimate_parasitics -global_routing} 0
         set_dont_touch $buffer
     }
     puts [format "%-48s %s ps from the mean at %s" [get_full_name $pin] [sram_offsets $pin] $corners]
@@ -55,7 +55,7 @@ foreach pin [sram_clock_pins] {
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repaired.rpt
 connect_supplies

@@ -43,28 +43,45 @@ set balance_tolerance  10.0
 set balance_most_cells 24
 
 # SRAM clock pins
-# Each of the twelve gets a buffer of its own, hung on the tree net and
-# sized so that the pin comes between 20 and 2 ps before the registers'
-# mean arrival at SS and at FF. A late macro clock adds to the 50 ps
-# input hold of the macro. The first cell is the one tried first.
-set sram_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+# The twelve are fed by a branch of their own from the root net, in two
+# groups of six, west and east, and pairs that share a channel; delay
+# stages near the root bring them to the window. Each pin's buffer is then sized so that the pin comes
+# between 20 and 2 ps before the registers' mean arrival at SS and at
+# FF. A late macro clock adds to the 50 ps input hold of the macro. The
+# first cell is the one tried first.
+set sram_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                        BUFx12f_ASAP7_75t_L}
 set sram_clock_pin     clk
 set sram_early_most    20.0
 set sram_early_least   2.0
 set sram_late_limit    0.0
+set sram_branch_trunk  BUFx12f_ASAP7_75t_L
+set sram_branch_group  BUFx12f_ASAP7_75t_L
+set sram_branch_pair   BUFx6f_ASAP7_75t_L
+set sram_branch_stage  BUFx4f_ASAP7_75t_L
+set sram_branch_most   12
 
 # Taps tried for each SRAM buffer, and passes over the twelve pins
 set sram_tap_tries     8
 set sram_tune_passes   4
 
+# Hold repair inserts the smallest buffer only. A larger one gives less
+# delay for more area; in Release 1.1 the tree stage put 1,249 BUFx4 on
+# the port paths.
+set hold_dont_use      {BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_* BUFx8_* BUFx10_* BUFx12_* BUFx12f_*
+                        BUFx16f_* BUFx24_*}
+
 # ------------------------------------------------------------------
 # Repair after the tree
 # ------------------------------------------------------------------
 
-# Hold inside the block reads a few ps worse in a flat top, and the
-# extracted wires differ from the estimate, so hold keeps 10 ps.
+# The tree stage and global routes repair hold to 12 ps on estimated
+# wires, and the routed ECO to the top's margin, 14.1 ps at sign-off
+# (see the ECO below). Each repair mends only the ends that miss its
+# margin: in Release 1.1 the repairs also padded ends that met it
+# narrowly, so that on global routes 78 failing ends took 1,718 cells.
 set setup_margin       5.0
-set hold_margin        10.0
+set hold_margin        12.0
 
 # ------------------------------------------------------------------
 # Global route
@@ -95,11 +112,12 @@ set eco_setup_target   0.0
 set eco_setup_floor    10.0
 set eco_sram_late      [expr {-$sram_early_least}]
 
-# Routed hold is repaired back to the tree stage's margin. The target
-# that starts the ECO lies 1 ps above it, and the repair aims 2 ps
-# above it, for the wires that the ECO's own routing moves.
-set eco_hold_target    [expr {$hold_margin + 1.0}]
-set eco_hold_margin    [expr {$hold_margin + 2.0}]
+# Routed hold is repaired to the margin that the integration notes give
+# the top, 14.1 ps, with 0.9 ps more for the wires that the ECO's own
+# routing moves and for the sign-off's extraction. A routed hold under
+# 14.6 ps starts the ECO.
+set eco_hold_target    14.6
+set eco_hold_margin    15.0
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -289,6 +307,50 @@ proc clock_taps {} {
         }
     }
     return $taps
+}
+
+# The net that the tree's root buffer drives
+proc root_clock_net {} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+    if {[llength $loads] != 1} { error "clk drives [llength $loads] pins, not the tree's root alone" }
+    set root [get_cells -of_objects $loads]
+    if {![get_property [get_lib_cells -of_objects $root] is_buffer]} {
+        error "clk drives [get_full_name $root], which is no buffer"
+    }
+    get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]
+}
+
+# Outputs of the SRAM clock branch's head and stage buffers, as taps
+proc sram_branch_taps {} {
+    set taps {}
+    foreach cell [get_cells -quiet sram_branch*] {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        lappend taps [list [get_full_name [get_nets -of_objects $output]] \
+            [clock_arrival $output func_$::setup_corner] {*}[centre [sta::sta_to_db_inst $cell]]]
+    }
+    if {![llength $taps]} { error "no SRAM clock branch" }
+    return $taps
+}
+
+# Mean offset of some SRAM clock pins from the register mean at a corner
+proc sram_group_offset {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [clock_arrival $pin func_$corner] - [dict get $::register_means $corner]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# Hold repair with the smallest buffer only. The option that limits it
+# to the ends that miss the margin belongs to the layout tool in use,
+# and its make include names it.
+proc repair_hold {args} {
+    set options {}
+    if {[info exists ::env(ROUTE_HOLD_OPTIONS)]} { set options $::env(ROUTE_HOLD_OPTIONS) }
+    set_dont_use $::hold_dont_use
+    repair_timing -hold {*}$options {*}$args
+    unset_dont_use $::hold_dont_use
+    set_dont_use $::layout_dont_use
 }
 
 proc hang {input net} {
