@@ -69,11 +69,11 @@ proc port_registers {} {
         set port
     }]
     set found {}
-    foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
         set cell [get_cells -quiet -of_objects $pin]
         if {[llength $cell]} { dict set found [get_full_name $cell] 1 }
     }
-    foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
         set cell [get_cells -quiet -of_objects $pin]
         if {[llength $cell]} { dict set found [get_full_name $cell] 1 }
     }

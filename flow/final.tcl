@@ -86,8 +86,10 @@ foreach pin [sram_clock_pins] {
 # ------------------------------------------------------------------
 
 # The flow's func mode is the 1.2 GHz grade. The 1.15 GHz grade's SDC
-# is read as a mode of its own, with a scene for its pick of the mean
-# arrival, and written under the plain name.
+# is read as a mode of its own and written under the plain name. It is
+# read twice: the first read makes the mode that its scene needs, and
+# the second, once the scene has parasitics, picks the port budgets'
+# reference register by its real arrival, as for the flow's own modes.
 read_sdc -mode func_base $base_func_sdc
 define_scene func_base_$setup_corner -mode func_base -liberty [corner_library_names $setup_corner]
 read_spef -corner func_base_$setup_corner $route_dir/final.spef
