@@ -129,6 +129,31 @@ S4   The asynchronous assertion of           Serious    Both reset synchronizers
      ``rst_n`` reached ``desc_ready`` and               assertion as well as release, and the   the four-state reset check, and
      ``fill_ready`` through the reset                   array takes its reset through the same  sign-off setup/hold at SS and FF.
      gating on an untimed path.                         kind of synchronizer.
+H1   A hold floor of +12 ps would let a      Serious    Hold at least +14.1 ps at SS and at FF  Sign-off hold at SS and FF in both
+     layout give back 2.1 ps of the +14.1               in both modes. The routed ECO repairs   modes, runs signoff_5 and
+     ps at FF that the integration notes                hold to 15.0 ps.                        signoff_1g2_3.
+     give a flat timing run at the top.
+H2   Two to five buffers on each of 1,656    Serious    A 70 ps bound over registers and SRAM   The skew script with the SRAM
+     macro inputs, and a 50 ps bound with               pins, with an advance allowed in it,    pins, and hold cells by stage and
+     the SRAM pins, left no room to advance             and 40% fewer hold-repair cells and     class (``make tree-study``), runs
+     the SRAM clocks.                                   area. Run tree_1 found two SRAM-input   tree_1 and route_7.
+                                                        cells, so the macros' hold was not the
+                                                        cause.
+H3   The latest register's move from 243 to  Serious    Correlation per register: its offset    ``make tree-study`` on the
+     291 ps is mostly a common shift, and               from the register mean on the tree      sign-off parasitics, runs tree_1
+     new wire values for the estimate would             stage's estimate against the sign-off   and signoff_5.
+     hide it.                                           extraction, at most 15 ps at SS and
+                                                        FF.
+H4   A target on the ECO's cell count would  Serious    No target on the ECO's count.           ``make tree-study``, runs tree_1
+     be met by a higher margin in the                   Hold-repair cells are counted by stage  and route_7.
+     earlier stages, and the ECO adds setup             and class as they stand in the final
+     and fan-out cells too.                             netlist.
+H5   The flow's timer read setup 4.3 ps off  Serious    Every timing and skew target is the     Runs signoff_5 and signoff_1g2_3,
+     the sign-off, and port register skew               sign-off's figure at the named corner   ``make clock-power``, and the skew
+     can also be read as maximum minus                  and mode, and port register skew is     script's port register skew at FF.
+     minimum.                                           its ``port_skew``. Clock power is the
+                                                        clock group of one power report, the
+                                                        same on both layouts.
 ===  ======================================  =========  ======================================  ==================================
 
 Names in literal type in the last column are runs of the testbench. The
@@ -150,4 +175,9 @@ F1   Run study_1g2: the Release 1.0 layout   Flow only. Every stage reads the 1.
      17 endpoints, all launched behind a     the tree and on global routes keeps the  its layout.
      late clock-gate branch, three with a    setup margin. The RTL and the locked
      hold buffer at their head.              bench are unchanged.
+F2   Run tree_1: the Release 1.1 tree        Flow only. An SRAM clock branch from     Runs route_5 to route_7, and the
+     carries eleven SRAM buffers on its two  the root, chains ordered by leaf after   sign-off runs of both grades on
+     trunk nets, scan chains cross leaves,   the tree, and hold repair of missing     the layout of route_7.
+     and hold repair pads ends that meet     ends with BUFx2. The RTL and the locked
+     it.                                     bench are unchanged.
 ===  ======================================  =======================================  ==================================
