@@ -121,10 +121,10 @@ set mouth_y [expr {$macro_row_y - $macro_halo - 1.0}]
 
 # The branch is a small balanced tree: a trunk buffer by the root, a
 # buffer at the middle of each group of six channel mouths, west and
-# east, a head for each pair of macros that share a channel, and a
-# buffer at each pin. Delay stages by the root, in front of the trunk
-# buffer, bring the twelve pins' mean offset at SS closest to the middle
-# of the window.
+# east, and a buffer for each pair of macros that share a channel, which
+# drives both clock pins. Delay stages by the root, in front of the
+# trunk buffer, bring the twelve pins' mean offset at SS closest to the
+# middle of the window.
 proc pin_x {pin} {
     lindex [centre [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm $::sram_clock_pin]] 0
 }
@@ -135,17 +135,14 @@ set trunk [insert_buffer -buffer_cell $sram_branch_trunk -load_pins $ordered \
     -location [list $root_x [expr {$root_y - 2.0}]] -buffer_name sram_branch_trunk -net_name sram_branch_trunk]
 set branch_cells [list $trunk]
 set sram_buffers {}
+set pairs {}
 foreach group [list [lrange $ordered 0 5] [lrange $ordered 6 11]] {
     lappend branch_cells [insert_buffer -buffer_cell $sram_branch_group -load_pins $group \
-        -location [list [mean_x $group] [expr {$mouth_y - 3.0}]] -buffer_name sram_branch_group -net_name sram_branch_group]
+        -location [list [mean_x $group] [expr {$mouth_y - 2.0}]] -buffer_name sram_branch_group -net_name sram_branch_group]
     foreach {first second} $group {
-        lappend branch_cells [insert_buffer -buffer_cell $sram_branch_pair -load_pins [list $first $second] \
-            -location [list [mean_x [list $first $second]] [expr {$mouth_y - 2.0}]] \
-            -buffer_name sram_branch_pair -net_name sram_branch_pair]
-        foreach pin [list $first $second] {
-            lappend sram_buffers [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins $pin \
-                -location [list [pin_x $pin] $mouth_y] -buffer_name sram_clock_buffer -net_name sram_clock]
-        }
+        lappend pairs [list $first $second]
+        lappend sram_buffers [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins [list $first $second] \
+            -location [list [mean_x [list $first $second]] $mouth_y] -buffer_name sram_clock_buffer -net_name sram_clock]
     }
 }
 set sram_pins $ordered
@@ -180,8 +177,8 @@ set register_means [register_means]
 # Each pin's buffer is sized into the window at SS and FF. The branch's
 # taps serve only to time the buffer; no buffer moves.
 set taps [sram_branch_taps]
-foreach pin $sram_pins buffer $sram_buffers {
-    tune_sram_clock $pin $buffer $taps {estimate_parasitics -placement} 0
+foreach pins $pairs buffer $sram_buffers {
+    tune_sram_clock $pins $buffer $taps {estimate_parasitics -placement} 0
 }
 set_dont_touch $sram_buffers
 

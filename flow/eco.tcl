@@ -62,7 +62,8 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llengt
     foreach pin $sram_misses {
         set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
         unset_dont_touch $buffer
-        tune_sram_clock $pin $buffer $taps {} 0
+        tune_sram_clock [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] \
+            $buffer $taps {} 0
         if {[tcl::mathfunc::max {*}[sram_offsets $pin]] > $sram_late_limit} {
             lassign [sram_offsets $pin] offset
             set input [get_pins -of_objects $buffer -filter "direction == input"]

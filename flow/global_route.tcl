@@ -43,7 +43,8 @@ foreach pin [sram_clock_pins] {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         set buffer [get_cells -of_objects $driver]
         unset_dont_touch $buffer
-        tune_sram_clock $pin $buffer $taps {estimate_parasitics -global_routing} 0
+        set pins [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        tune_sram_clock $pins $buffer $taps {estimate_parasitics -global_routing} 0
         set_dont_touch $buffer
     }
     puts [format "%-48s %s ps from the mean at %s" [get_full_name $pin] [sram_offsets $pin] $corners]

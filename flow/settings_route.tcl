@@ -45,7 +45,7 @@ set balance_most_cells 24
 # SRAM clock pins
 # The twelve are fed by a branch of their own from the root net, in two
 # groups of six, west and east, and pairs that share a channel; delay
-# stages near the root bring them to the window. Each pin's buffer is then sized so that the pin comes
+# stages near the root bring them to the window. Each pair's buffer is then sized so that the pin comes
 # between 20 and 2 ps before the registers' mean arrival at SS and at
 # FF. A late macro clock adds to the 50 ps input hold of the macro. The
 # first cell is the one tried first.
@@ -55,10 +55,9 @@ set sram_clock_pin     clk
 set sram_early_most    20.0
 set sram_early_least   2.0
 set sram_late_limit    0.0
-set sram_branch_trunk  BUFx12f_ASAP7_75t_L
-set sram_branch_group  BUFx12f_ASAP7_75t_L
-set sram_branch_pair   BUFx6f_ASAP7_75t_L
-set sram_branch_stage  BUFx4f_ASAP7_75t_L
+set sram_branch_trunk  BUFx6f_ASAP7_75t_L
+set sram_branch_group  BUFx6f_ASAP7_75t_L
+set sram_branch_stage  BUFx2_ASAP7_75t_R
 set sram_branch_most   12
 
 # Taps tried for each SRAM buffer, and passes over the twelve pins
@@ -360,12 +359,12 @@ proc hang {input net} {
     connect_pin $net $input
 }
 
-# Tries an SRAM pin's buffer as each SRAM buffer cell, on its own tap
-# and then on the taps nearest to it whose arrival, with the tap-to-pin
-# delay measured last, lands in the window at SS. The try that misses
-# least is kept. Without moves only the cell changes, which keeps the
-# wires and so needs no new parasitics.
-proc tune_sram_clock {pin buffer taps estimate {moves 1}} {
+# Tries the buffer of one or two SRAM pins as each SRAM buffer cell, on
+# its own tap and then on the taps nearest to it whose arrival, with the
+# tap-to-pin delay measured last, lands in the window at SS. The try
+# that misses least is kept. Without moves only the cell changes, which
+# keeps the wires and so needs no new parasitics.
+proc tune_sram_clock {pins buffer taps estimate {moves 1}} {
     set input [get_pins -of_objects $buffer -filter "direction == input"]
     lassign [centre [sta::sta_to_db_inst $buffer]] x y
     set target [expr {[dict get $::register_means $::setup_corner] -
@@ -379,9 +378,9 @@ proc tune_sram_clock {pin buffer taps estimate {moves 1}} {
         foreach cell $::sram_clock_buffers {
             replace_cell $buffer $cell
             eval $estimate
-            set miss [sram_miss $pin]
+            set miss [tcl::mathop::+ {*}[lmap pin $pins { sram_miss $pin }]]
             if {$cell eq [lindex $::sram_clock_buffers 0]} {
-                set delay [expr {[clock_arrival $pin func_$::setup_corner] - ($at eq "" ? 0.0 : $at)}]
+                set delay [expr {[clock_arrival [lindex $pins 0] func_$::setup_corner] - ($at eq "" ? 0.0 : $at)}]
             }
             if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $cell] }
             if {$miss == 0.0} break
