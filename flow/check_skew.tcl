@@ -53,10 +53,10 @@ proc sinks {clock} {
 }
 
 # Registers on port paths: those that capture from a data input or
-# launch to a data output. Clocks, resets and the scan ports are left
-# out. Their latest arrival's distance from the register mean is the
-# port register skew, reported here at every corner (the sign-off
-# judges it at SS).
+# launch to a data output in func. Clocks, resets and the scan ports are
+# left out. The port register skew is the farthest of their arrivals
+# from the register mean, early or late, as the sign-off measures it; it
+# is reported at every corner and signed.
 proc port_registers {} {
     set skip {clk reg_clk rst_n reg_rst_n scan_en scan_in* scan_out*}
     set inputs [lmap port [all_inputs] {
@@ -111,12 +111,14 @@ foreach scene [lmap scene [get_scenes] { get_name $scene }] {
             continue
         }
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set port_latest {}
+        set port_farthest {}
         foreach {pin time} $timed {
             if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
-            if {$port_latest eq "" || $time > $port_latest} { set port_latest $time }
+            set offset [expr {$time - $mean}]
+            if {$port_farthest eq "" || abs($offset) > abs($port_farthest)} { set port_farthest $offset }
         }
-        set port_text [expr {$port_latest eq "" ? "-" : [format %.1f [expr {$port_latest - $mean}]]}]
+        set port_text -
+        if {$port_farthest ne ""} { set port_text [format %+.1f $port_farthest] }
         set offsets {}
         foreach pin $macros {
             set time [arrival $pin $clock $scene]
