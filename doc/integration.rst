@@ -63,11 +63,11 @@ File                          Contents                                        Co
 ``ir_map_1g2/...``            The same three files at the 1.2 GHz grade       TT, virus load     func   ``make ir-map``
 ============================  ==============================================  =================  =====  ================
 
-The layout, netlist, parasitics, timing views and constraints of Release 1.1
-come from runs signoff_4 and signoff_1g2_2, whose layout was built from clean
-checkouts of commits e807f72 and 98b4687 and is the same in both. The drop
-maps and the voltage files come from runs ir_phases_4 and ir_phases_1g2 on
-that layout at bump phase x0_y0. The Liberty views hold the block's arcs,
+The layout, netlist, parasitics, timing views and constraints of Release 1.2
+come from runs signoff_5 and signoff_1g2_3, whose layout was built from clean
+checkouts of commit 274c02b, one under each grade's configuration, and is
+the same in both. The drop maps and the voltage files come from runs
+ir_phases_5 and ir_phases_1g2_3 on that layout at bump phase x0_y0. The Liberty views hold the block's arcs,
 which do not depend on the period, so they serve both grades. Both use the
 macro's typical Liberty view (section 8).
 
@@ -193,7 +193,7 @@ Stripe  Free region x (um)   First track (um)  Last track (um)
 
 Each stripe is 9.928 um wide and holds 156 tracks at a pitch of 0.064 um. The
 nine stripes hold 1,404 of the 4,232 tracks, which is the 33.2% reserved by
-the floorplan of runs route_4 and signoff_4. The block's M7 power straps stand in the other two thirds of
+the floorplan of runs route_8 and signoff_5. The block's M7 power straps stand in the other two thirds of
 each period (section 6.2).
 
 3 Clocks and timing
@@ -228,10 +228,10 @@ those three crossings alone, and the top must time them with this block's
 shift view.
 
 The top must balance its clock at the array's and the DMA's registers to the
-block's mean register arrival. On the layout of run signoff_4 the mean
-``core_clk`` arrival at the registers was 246.9 ps after ``clk`` at SS and
-142.4 ps at FF, and the latest clock pin was reached at 291.4 and 155.2 ps.
-The ``reg_clk`` registers' mean was 233.6 and 119.9 ps. The arrivals are the
+block's mean register arrival. On the layout of run signoff_5 the mean
+``core_clk`` arrival at the registers was 226.6 ps after ``clk`` at SS and
+132.7 ps at FF, and the latest clock pin was reached at 238.7 and 148.0 ps.
+The ``reg_clk`` registers' mean was 235.0 and 120.8 ps. The arrivals are the
 same at both grades. The Liberty
 views carry the arrival in their arcs. A clock tree built at the top must be
 given it as the insertion delay of the ``clk`` pin.
@@ -244,9 +244,9 @@ except the five handshake outputs that are gated by the core reset after
 their registers (section 4). Budgets count from the mean clock arrival at the
 port registers. In the constraints the reference is the register whose
 arrival lies nearest the mean of all registers at SS and FF, and the port
-registers arrive within 40.7 ps of the reference (runs signoff_4 and
-signoff_1g2_2), against a limit of 5% of the period, 43.5 ps at 1.15 GHz and
-41.7 ps at 1.2 GHz.
+registers arrive within 6.9 ps of the mean at SS and 10.7 ps at FF in
+``func`` (runs signoff_5 and signoff_1g2_3), against a limit of 5% of the
+period, 43.5 ps at 1.15 GHz and 41.7 ps at 1.2 GHz.
 An input budget runs from the reference edge to the input's arrival at the
 pin, and an output budget from the pin to the capturing edge at the top. The
 table below gives the budgets, which are the same for inputs and outputs and
@@ -299,35 +299,40 @@ The table below gives the timing of the signed-off layout at each grade.
 ==============================  ==================  ==================  ===============  ======================
 Figure                          1.15 GHz            1.2 GHz             Limit            Runs
 ==============================  ==================  ==================  ===============  ======================
-Setup slack, SS, ``func``       +65.1 ps            +28.9 ps            0                signoff_4,
-                                                                                         signoff_1g2_2
-Setup slack, SS, ``shift``      +1,586 ps           +1,586 ps           0                both
-Hold slack, FF, both modes      +14.1 ps            +14.1 ps            0                both
-Hold slack, SS, both modes      +23.7 ps            +23.7 ps            0                both
-Clock skew                      70.1 ps             70.1 ps             80 ps            both
-Skew with the SRAM clock pins   71.7 ps at SS       same                80 ps, no        own script, signoff_4
-                                                                        SRAM late
-SRAM clocks before the mean     5.1 to 27.2 ps at   same                none after the   own script, signoff_4
-                                SS, 1.0 to 24.1 ps                      mean
-                                at FF
-Port register skew              40.7 ps             40.7 ps             43.5 / 41.7 ps   both
-Clock slew at TT                40.2 ps             40.2 ps             60 ps            both
+Setup slack, SS, ``func``       +66.1 ps            +29.9 ps            0                signoff_5,
+                                                                                         signoff_1g2_3
+Setup slack, SS, ``shift``      +1,589 ps           +1,589 ps           0                both
+Hold slack, FF, both modes      +15.0 ps            +15.0 ps            0                both
+Hold slack, SS, both modes      +19.2 ps            +19.2 ps            0                both
+Clock skew                      27.5 ps             27.5 ps             80 ps            both
+Skew with the SRAM clock pins   24.1 ps at SS,      same                80 ps, no        own script, signoff_5
+                                34.2 ps at FF                           SRAM late
+SRAM clocks before the mean     1.8 to 4.3 ps at    same                none after the   own script, signoff_5
+                                SS, 17.0 to 18.8                        mean
+                                ps at FF
+Port register skew, ``func``    6.9 ps at SS,       same                43.5 / 41.7 ps   both
+                                10.7 ps at FF
+Clock slew at TT                38.7 ps             38.7 ps             60 ps            both
 ==============================  ==================  ==================  ===============  ======================
 
-Hold inside the block was repaired to 10 ps of margin after the clock tree and
-the global route, and the routed ECO repairs it to 12 ps on parasitics
-extracted as the sign-off extracts them, because hold reads a few ps worse in
-a flat top (run route_4). The worst hold slack at sign-off is +14.1 ps at FF
-in both modes, beyond the 8 ps of hold uncertainty, on a scan path in the
-conflict unit (``step_ready`` to ``step_done``), and it is the same at both
-grades. Those 14.1 ps are the margin that a flat timing run at the top may
-use inside the block before hold fails. The worst path into a macro, the fill
-data into the write-data pins, rests on the macro's typical view.
+Hold inside the block is repaired to 12 ps of margin after the clock tree
+and on global routes, and the routed ECO repairs it to 15.0 ps on
+parasitics extracted as the sign-off extracts them. Each repair mends only
+the ends under its margin. The worst hold slack at sign-off is +15.0 ps at
+FF in both modes, beyond the 8 ps of hold uncertainty, on the crossbar's
+output registers (``u_crossbar.act_data_q``), and it is the same at both
+grades. A flat timing run at the top may use 14.1 ps of it inside the
+block before hold fails, as in Release 1.1; the block keeps the other
+0.9 ps. The worst path into a macro, the fill data into the write-data
+pins, rests on the macro's typical view.
 
-The skew of 70.1 ps is higher than Release 1.0's 42.7 ps. One branch near the
-root of the tree came out slower once routed, and the latest registers hang
-below it (run signoff_4). The top sees this only through the port registers'
-spread of 40.7 ps, which the Liberty views carry in their arcs.
+The skew of 27.5 ps is the spread of the register clock pins at FF. The
+SRAM clocks have a branch of their own from the root (a trunk buffer, a
+buffer for each group of six channels and one for each pair of macros),
+which the register tree sees only as two pins near its root, and they
+come 1.8 to 4.3 ps before the register mean at SS and 17.0 to 18.8 ps at
+FF. The scan chains are ordered by clock leaf, which the top need not
+know: their ends and lengths are those of section 7.
 
 4 Resets
 ========
@@ -393,7 +398,7 @@ leave four more cycles of loop in hand (Platte-AGU specification, section
 4.3), but loops of 13 to 16 cycles were not simulated.
 
 The table below gives the throughput that the testbench measured in run
-signoff_4. The bench counts cycles, and run signoff_1g2_2 gave the same
+signoff_5. The bench counts cycles, and run signoff_1g2_3 gave the same
 figures at 833.333 ps.
 
 =========================================  =======================================  ===========
@@ -474,16 +479,19 @@ at 1.15 GHz and 3.65 mW at 1.2 GHz (section 8).
 ==================  ===========================  ===========================  ========================
 Item                1.15 GHz                     1.2 GHz                      Runs
 ==================  ===========================  ===========================  ========================
-Logic               20.4 mW                      21.2 mW                      ir_phases_4,
-                                                                                  ir_phases_1g2
-SRAMs               42.2 mW (12 x 3.51 mW)       44.1 mW (12 x 3.67 mW)       both
-Total               62.6 mW                      65.3 mW                      both
-Current per rail    89.5 mA at 0.7 V             93.3 mA at 0.7 V             both
-128 instances       8.02 W, 11.5 A per rail      8.36 W, 11.9 A per rail      both
+Logic               19.8 mW                      20.6 mW                      signoff_5,
+                                                                                  signoff_1g2_3
+Clock network       4.58 mW of the logic         4.77 mW of the logic         both
+SRAMs               42.2 mW (12 x 3.52 mW)       44.1 mW (12 x 3.67 mW)       both
+Total               62.0 mW                      64.7 mW                      both
+Current per rail    88.6 mA at 0.7 V             92.4 mA at 0.7 V             both
+128 instances       7.94 W, 11.3 A per rail      8.28 W, 11.8 A per rail      both
 ==================  ===========================  ===========================  ========================
 
-Runs signoff_4 and signoff_1g2_2 gave the same power at the default bump
-phase. The SRAM share is an estimate (section 8).
+The clock network is the clock group of the timer's power report: tree
+buffers, the SRAM clock buffers and the clock gates, without the
+flip-flops' and SRAMs' clock pins (``make clock-power``). The IR runs of
+each phase gave the same power. The SRAM share is an estimate (section 8).
 
 6.2 Grid
 --------
@@ -523,23 +531,23 @@ sign-off's bump files.
 Phase      VDD bump    Bumps,     VDD drop,          VSS drop,          VDD drop,          VSS drop,
            at (um)     VDD / VSS  1.15 GHz           1.15 GHz           1.2 GHz            1.2 GHz
 =========  ==========  =========  =================  =================  =================  =================
-x0_y0      0, 0        12 / 12    1.194% (8.36 mV)   1.468% (10.3 mV)   1.241% (8.68 mV)   1.526% (10.7 mV)
-x25_y0     25, 0       12 / 10    1.377% (9.64 mV)   1.386% (9.70 mV)   1.431% (10.0 mV)   1.440% (10.1 mV)
-x0_y25     0, 25       12 / 12    1.230% (8.61 mV)   1.421% (9.95 mV)   1.278% (8.95 mV)   1.477% (10.3 mV)
-x25_y25    25, 25      12 / 10    1.357% (9.50 mV)   1.344% (9.41 mV)   1.410% (9.87 mV)   1.397% (9.78 mV)
+x0_y0      0, 0        12 / 12    1.173% (8.21 mV)   1.395% (9.76 mV)   1.219% (8.54 mV)   1.449% (10.1 mV)
+x25_y0     25, 0       12 / 10    1.315% (9.21 mV)   1.325% (9.28 mV)   1.367% (9.57 mV)   1.377% (9.64 mV)
+x0_y25     0, 25       12 / 12    1.181% (8.27 mV)   1.352% (9.46 mV)   1.227% (8.59 mV)   1.405% (9.84 mV)
+x25_y25    25, 25      12 / 10    1.297% (9.08 mV)   1.281% (8.97 mV)   1.348% (9.43 mV)   1.332% (9.32 mV)
 =========  ==========  =========  =================  =================  =================  =================
 
-Every phase passes at both grades (runs ir_phases_4 and ir_phases_1g2). The
-worst instance at both grades is the leaf clock buffer
-``clkbuf_leaf_10__13189_`` in the north band at (132.084, 159.84) um, with
-10.7 mV on VSS at phase x0_y0 at 1.2 GHz. The figure below shows the drop of
-every instance at that phase and grade.
+Every phase passes at both grades (runs ir_phases_5 and ir_phases_1g2_3).
+The worst instance at both grades is the clock buffer ``clkbuf_0__13194_``
+behind a clock gate in the north band at (133.92, 159.84) um, with 10.1 mV
+on VSS at phase x0_y0 at 1.2 GHz. The figure below shows the drop of every
+instance at that phase and grade.
 
 .. figure:: ir_map.png
 
    Static drop per 1 um bin under the virus load at 1.2 GHz, worst of both
    rails, phase x0_y0, blue at no drop to red at 2.4%, macro row black (run
-   ir_phases_1g2).
+   ir_phases_1g2_3).
 
 Only these four offsets were run. The chip floorplan must place every
 instance so that its bumps fall at one of them, or run the drop again at the
@@ -556,12 +564,12 @@ puts between a bump and those straps (the pad and its vias, a redistribution
 layer or a chip-level grid) adds its drop to the block's and must fit in the
 margin that is left.
 
-At the worst phase of each rail the block uses, at 1.15 GHz, 10.3 mV of VSS
-(x0_y0) and 9.64 mV of VDD (x25_y0) (run ir_phases_4). That leaves 6.5 mV on
-VSS and 7.2 mV on VDD at the virus power, or 8.1 mV and 9.0 mV of the 21 mV
-that 3% allows at 1.25 times that power. At 1.2 GHz it uses 10.7 mV of VSS
-(x0_y0) and 10.0 mV of VDD (x25_y0) (run ir_phases_1g2), which leaves
-6.1 mV and 6.8 mV at the virus power, or 7.6 mV and 8.5 mV at 1.25
+At the worst phase of each rail the block uses, at 1.15 GHz, 9.76 mV of VSS
+(x0_y0) and 9.21 mV of VDD (x25_y0) (run ir_phases_5). That leaves 7.0 mV on
+VSS and 7.6 mV on VDD at the virus power, or 8.8 mV and 9.5 mV of the 21 mV
+that 3% allows at 1.25 times that power. At 1.2 GHz it uses 10.1 mV of VSS
+(x0_y0) and 9.57 mV of VDD (x25_y0) (run ir_phases_1g2_3), which leaves
+6.7 mV and 7.2 mV at the virus power, or 8.4 mV and 9.0 mV at 1.25
 times it. Once the instances' phases are known, the
 row of each phase in section 6.3 gives its own margin.
 
@@ -573,7 +581,10 @@ row of each phase in section 6.3 gives its own margin.
 
 Every flip-flop is an ``SDFHx1`` scan cell of the same threshold voltage,
 swapped in after the floorplan and stitched by location after global
-placement. The table below gives the chains.
+placement. After the clock tree each chain is ordered again leaf by leaf,
+keeping its flops, its ends, its lockup latch and its synchronizer pairs, so
+that most hops join two flops of one clock leaf. The table below gives the
+chains.
 
 =====================  ==========================================================
 Item                   Value
@@ -584,11 +595,11 @@ Lengths                728 flops on chains 0 to 2, 727 on chains 3 to 15 (run
                        place_1)
 Inversions             Each scan cell has only an inverted output. Chains 0 to 2
                        pass data to ``scan_out`` uninverted and chains 3 to 15
-                       inverted (run signoff_4 netlist)
+                       inverted (run signoff_5 netlist)
 Lockup latches         ``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<chain>``,
                        transparent while ``reg_clk`` is low, where a chain passes
                        from ``reg_clk`` flops to ``core_clk`` flops: one each on
-                       chains 2, 3 and 4 (run signoff_4 netlist)
+                       chains 2, 3 and 4 (run signoff_5 netlist)
 Order in a chain       ``reg_clk`` flops first, then ``core_clk`` flops. A
                        synchronizer's first stage shifts straight into its
                        second stage, and no chain ends on a first stage.
@@ -606,8 +617,9 @@ directly. ``scan_en`` selects the scan input of every flop and is timed in
 ``shift``, fan-out included. In ``func`` both pins are held at 0.
 
 The scan shift simulation passes on the final netlist, 128 bits through each
-chain (runs signoff_4 and signoff_1g2_2). It does not check the capture cycle, and the sign-off
-has no fault-coverage item (run signoff_4 lists it as not applicable). Outside
+chain (runs signoff_5 and signoff_1g2_3). It does not check the capture
+cycle, and the sign-off has no fault-coverage item (run signoff_5 lists it as
+not applicable). Outside
 test mode ``scan_out`` shows the last cell of each chain and has no meaning
 (Platte-AGU interface specification, section 9.3). It is unknown after reset
 in a gate-level simulation.
@@ -641,7 +653,7 @@ with all-zero and all-one lines (Platte-AGU interface specification, section
 The test takes about 2,600 cycles once the engine is idle, 2.3 us at
 1.15 GHz and 2.2 us at 1.2 GHz. The testbench accepts 2,400 to 3,400 cycles,
 and its bist run passes on the RTL and on the final netlist at both periods
-(runs signoff_4 and signoff_1g2_2). ``done`` and the flags are cleared by the next start and by a
+(runs signoff_5 and signoff_1g2_3). ``done`` and the flags are cleared by the next start and by a
 core reset. The table below gives the result bits.
 
 =====================  ==========================================================
@@ -671,7 +683,8 @@ taken as 3.5 mW per macro at full read rate at 1.15 GHz, the estimate given
 in the requirements, and as 3.65 mW at 1.2 GHz, scaled with the clock. Under
 the virus load the Liberty gives 3.311 to 3.333 mW per instance at 1.15 GHz
 and 3.448 to 3.471 mW at 1.2 GHz, and the sign-off adds 0.19 and 0.21 mW to each
-(runs ir_phases_4 and ir_phases_1g2). The
+(runs ir_phases_4 and ir_phases_1g2, on the Release 1.1 layout, whose SRAM
+activity is the same). The
 simulations use the project's own model of the macro, which writes whole
 lines and holds its output when not read.
 
@@ -680,19 +693,20 @@ The table below gives the figures that rest on the fakeram views.
 ==========================  ==========================  ==========================  ============================================
 Figure                      1.15 GHz                    1.2 GHz                     What it rests on
 ==========================  ==========================  ==========================  ============================================
-Setup slack, SS             +65.1 ps                    +28.9 ps                    the SRAM-bound paths, on the typical view
-Hold slack, FF              +14.1 ps                    +14.1 ps                    the macro's 50 ps input hold at ``wd_in``
-Skew, SRAM clock offsets    71.7 ps with the SRAM       same                        the 25 fF macro clock pin
-                            pins, 5.1 to 27.2 ps early
+Setup slack, SS             +66.1 ps                    +29.9 ps                    the SRAM-bound paths, on the typical view
+Hold slack, FF              +15.0 ps                    +15.0 ps                    the macro's 50 ps input hold at ``wd_in``
+Skew, SRAM clock offsets    24.1 ps at SS and 34.2 ps   same                        the 25 fF macro clock pin
+                            at FF with the SRAM pins,
+                            1.8 to 18.8 ps early
 Liberty views               SS and FF                   same                        typical macro view at both corners
-Virus power and current     62.6 mW, 89.5 mA per rail   65.3 mW, 93.3 mA per rail   44.1 mW of estimated SRAM power at
+Virus power and current     62.0 mW, 88.6 mA per rail   64.7 mW, 92.4 mA per rail   44.1 mW of estimated SRAM power at
                                                                                     1.2 GHz, 42.2 mW at 1.15 GHz
-IR drop, four phases        1.468% worst                1.526% worst                the SRAM currents
+IR drop, four phases        1.395% worst                1.449% worst                the SRAM currents
 DRC and LVS                 0 and 0                     0 and 0                     macros as black boxes
 BIST and gate-level runs    pass                        pass                        the project's model of the macro
 ==========================  ==========================  ==========================  ============================================
 
-Runs signoff_4, signoff_1g2_2, ir_phases_4 and ir_phases_1g2 gave these
+Runs signoff_5, signoff_1g2_3, ir_phases_5 and ir_phases_1g2_3 gave these
 figures.
 
 When the real memories replace the fakeram, the following must be signed off
@@ -709,8 +723,9 @@ again.
   the real memory's write and output behaviour.
 * Every view of section 1, and the figures of these notes.
 
-Runs signoff_4 and signoff_1g2_2 also left some sign-off items partly judged.
-The DRC deck ran on 96 of the die's 476 windows in each run, 205 windows
-over four draws (run drc_seeds), and 69,281 markers in 15 rules that stock
-blocks break too were counted and not judged. LVS on ASAP7 traces metal to the cells' pins
+Runs signoff_5 and signoff_1g2_3 also left some sign-off items partly judged.
+The DRC deck ran on 96 of the die's 476 windows in each run (205 windows
+over four draws on the Release 1.1 layout, run drc_seeds), and 66,989
+markers in 15 rules that stock blocks break too were counted and not
+judged. LVS on ASAP7 traces metal to the cells' pins
 without device extraction.

@@ -8,38 +8,50 @@ Platte-AGU runs
 Each row below is one run of the flow or of the sign-off command that
 decided something. Slacks are at the SS corner in mode ``func`` unless the
 record says otherwise, and area is standard-cell area. Setup is at
-869.565 ps up to run release_1 and in run signoff_4, and at 833.333 ps, the
-1.2 GHz grade, in the other runs from study_1g2 on. A record of each run
+869.565 ps up to run release_1 and in runs signoff_4 and signoff_5, and at
+833.333 ps, the 1.2 GHz grade, in the other runs from study_1g2 on. A record of each run
 stands beside this file under the name in the first column.
 
-=============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
-Run            Commit        Stage       WNS (ps)  TNS     Hold (ps)   Overflow                  DRC     Area (um2)
-=============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
-synth_depth    7a8a3b7       synthesis   -         -       -           -                         -       6,071.8
-place_1        97a7405       placement   +30.5     0       +20.1       18 tracks on 18 edges     -       24,383
-route_1        97a7405       route       +84.6     0       +9.3        0                         83      24,846
-route_2        8a6e21c       final       +24.1     0       +8.5        0                         0       24,681
-signoff_1      8a6e21c       sign-off    stopped   -       -           -                         -       -
-signoff_2      a2f0a87       sign-off    +20.9     0       +4.9        0                         0       24,814
-ir_phases      fa23e77       IR drop     -         -       -           -                         -       -
-route_3        c57ed7a       final       +21.3     0       +13.5       0                         0       24,975
-signoff_3      209154b       sign-off    +21.5     0       +13.5       0                         0       24,975
-ir_phases_3    209154b       IR drop     -         -       -           -                         -       -
-release_1      21a2464       sign-off    +21.5     0       +13.5       0                         0       24,975
-study_1g2      209154b       sign-off    -14.8     -98.4   +13.5       0                         0       24,975
-route_4        56e4e66       final       +24.6     0       +14.1       0                         0       25,125
-signoff_4      e807f72       sign-off    +65.1     0       +14.1       0                         0       25,125
-ir_phases_4    e807f72       IR drop     -         -       -           -                         -       -
-signoff_1g2_1  e807f72       sign-off    +28.9     0       +14.1       0                         0       25,125
-signoff_1g2_2  98b4687       sign-off    +28.9     0       +14.1       0                         0       25,125
-ir_phases_1g2  98b4687       IR drop     -         -       -           -                         -       -
-drc_seeds      16cd634       DRC         -         -       -           -                         0       -
-release_2      36b3913       sign-off    +28.9     0       +14.1       0                         0       25,125
-=============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
+===============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
+Run              Commit        Stage       WNS (ps)  TNS     Hold (ps)   Overflow                  DRC     Area (um2)
+===============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
+synth_depth      7a8a3b7       synthesis   -         -       -           -                         -       6,071.8
+place_1          97a7405       placement   +30.5     0       +20.1       18 tracks on 18 edges     -       24,383
+route_1          97a7405       route       +84.6     0       +9.3        0                         83      24,846
+route_2          8a6e21c       final       +24.1     0       +8.5        0                         0       24,681
+signoff_1        8a6e21c       sign-off    stopped   -       -           -                         -       -
+signoff_2        a2f0a87       sign-off    +20.9     0       +4.9        0                         0       24,814
+ir_phases        fa23e77       IR drop     -         -       -           -                         -       -
+route_3          c57ed7a       final       +21.3     0       +13.5       0                         0       24,975
+signoff_3        209154b       sign-off    +21.5     0       +13.5       0                         0       24,975
+ir_phases_3      209154b       IR drop     -         -       -           -                         -       -
+release_1        21a2464       sign-off    +21.5     0       +13.5       0                         0       24,975
+study_1g2        209154b       sign-off    -14.8     -98.4   +13.5       0                         0       24,975
+route_4          56e4e66       final       +24.6     0       +14.1       0                         0       25,125
+signoff_4        e807f72       sign-off    +65.1     0       +14.1       0                         0       25,125
+ir_phases_4      e807f72       IR drop     -         -       -           -                         -       -
+signoff_1g2_1    e807f72       sign-off    +28.9     0       +14.1       0                         0       25,125
+signoff_1g2_2    98b4687       sign-off    +28.9     0       +14.1       0                         0       25,125
+ir_phases_1g2    98b4687       IR drop     -         -       -           -                         -       -
+drc_seeds        16cd634       DRC         -         -       -           -                         0       -
+release_2        36b3913       sign-off    +28.9     0       +14.1       0                         0       25,125
+tree_1           e807f72       study       -         -       -           -                         -       25,125
+route_5          c02de8d       final       +31.3     0       +13.5       0                         0       25,060
+route_6          c02de8d       final       +34.3     0       +14.7       0                         0       24,959
+route_7          c02de8d       final       +28.1     0       +14.7       0                         0       24,695
+route_8          274c02b       final       +29.8     0       +15.1       0                         0       24,660
+signoff_5        274c02b       sign-off    +66.1     0       +15.0       0                         0       24,660
+signoff_1g2_3    274c02b       sign-off    +29.9     0       +15.0       0                         0       24,660
+ir_phases_5      274c02b       IR drop     -         -       -           -                         -       -
+ir_phases_1g2_3  274c02b       IR drop     -         -       -           -                         -       -
+release_3        b69eaa0       sign-off    +29.9     0       +15.0       0                         0       24,660
+===============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it
 is the worst of SS and FF in both modes. Area is the flow's standard-cell
 area without fill and taps. Run route_1 stopped at extraction, so its DRC
 count is the router's. ``signoff.csv`` holds the figures that runs
-signoff_4 (``platte_agu``) and signoff_1g2_2 (``platte_agu_1g2``) recorded.
-Run signoff_4 is timed at 869.565 ps, the 1.15 GHz grade.
+signoff_5 (``platte_agu``) and signoff_1g2_3 (``platte_agu_1g2``) recorded.
+Run signoff_4 is timed at 869.565 ps, the 1.15 GHz grade. Runs route_5
+and route_6 were built from the working tree before commit c02de8d, with
+part of its changes, as their records say.
