@@ -136,7 +136,7 @@ H1   A hold floor of +12 ps would let a      Serious    Hold at least +14.1 ps a
 H2   Two to five buffers on each of 1,656    Serious    A 70 ps bound over registers and SRAM   The skew script with the SRAM
      macro inputs, and a 50 ps bound with               pins, with an advance allowed in it,    pins, and hold cells by stage and
      the SRAM pins, left no room to advance             and 40% fewer hold-repair cells and     class (``make tree-study``), runs
-     the SRAM clocks.                                   area. Run tree_1 found two SRAM-input   tree_1 and route_7.
+     the SRAM clocks.                                   area. Run tree_1 found two SRAM-input   tree_1 and route_8.
                                                         cells, so the macros' hold was not the
                                                         cause.
 H3   The latest register's move from 243 to  Serious    Correlation per register: its offset    ``make tree-study`` on the
@@ -145,7 +145,7 @@ H3   The latest register's move from 243 to  Serious    Correlation per register
      hide it.                                           extraction, at most 15 ps at SS and
                                                         FF.
 H4   A target on the ECO's cell count would  Serious    No target on the ECO's count.           ``make tree-study``, runs tree_1
-     be met by a higher margin in the                   Hold-repair cells are counted by stage  and route_7.
+     be met by a higher margin in the                   Hold-repair cells are counted by stage  and route_8.
      earlier stages, and the ECO adds setup             and class as they stand in the final
      and fan-out cells too.                             netlist.
 H5   The flow's timer read setup 4.3 ps off  Serious    Every timing and skew target is the     Runs signoff_5 and signoff_1g2_3,
@@ -175,9 +175,9 @@ F1   Run study_1g2: the Release 1.0 layout   Flow only. Every stage reads the 1.
      17 endpoints, all launched behind a     the tree and on global routes keeps the  its layout.
      late clock-gate branch, three with a    setup margin. The RTL and the locked
      hold buffer at their head.              bench are unchanged.
-F2   Run tree_1: the Release 1.1 tree        Flow only. An SRAM clock branch from     Runs route_5 to route_7, and the
+F2   Run tree_1: the Release 1.1 tree        Flow only. An SRAM clock branch from     Runs route_5 to route_8, and the
      carries eleven SRAM buffers on its two  the root, chains ordered by leaf after   sign-off runs of both grades on
-     trunk nets, scan chains cross leaves,   the tree, and hold repair of missing     the layout of route_7.
+     trunk nets, scan chains cross leaves,   the tree, and hold repair of missing     the layout of route_8.
      and hold repair pads ends that meet     ends with BUFx2. The RTL and the locked
      it.                                     bench are unchanged.
 ===  ======================================  =======================================  ==================================

@@ -200,4 +200,4 @@ The root and trunk drives, a non-default rule and the wire values were
 left as they are: the estimate and the extraction agreed within 14.6 ps
 per register even with the SRAM load, and the tree builder's own skew
 before the SRAM buffers was 17.9 ps. Runs route_5 to route_7 take the
-changes one at a time.
+changes one at a time, and run route_8 makes the SRAM branch lighter.
