@@ -57,9 +57,9 @@ runs the bench's `bist` run on it from four starts, and the project's
 `scan-shift` script shifts 128 bits through every chain (runs signoff_5
 and signoff_1g2_3).
 
-CI (`make check`) passed in a fresh clone of commit fdd1299 in 15 minutes
-4 seconds, with a whole sign-off running beside it. It has not been timed
-again since; the flow changes of Release 1.2 lie after the placement that
+CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
+e836a6f with an empty `HOME` in 6 minutes 12 seconds, with no other run on
+the machine. The flow changes of Release 1.2 lie after the placement that
 CI runs.
 
 RTL freeze is declared at commit a2f0a87, and the RTL is unchanged since.
