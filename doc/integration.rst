@@ -725,7 +725,7 @@ again.
 
 Runs signoff_5 and signoff_1g2_3 also left some sign-off items partly judged.
 The DRC deck ran on 96 of the die's 476 windows in each run (205 windows
-over four draws on the Release 1.1 layout, run drc_seeds), and 66,989
+over four draws, runs signoff_5 and drc_seeds_2), and 66,989
 markers in 15 rules that stock blocks break too were counted and not
 judged. LVS on ASAP7 traces metal to the cells' pins
 without device extraction.

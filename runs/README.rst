@@ -45,6 +45,7 @@ signoff_1g2_3    274c02b       sign-off    +29.9     0       +15.0       0      
 ir_phases_5      274c02b       IR drop     -         -       -           -                         -       -
 ir_phases_1g2_3  274c02b       IR drop     -         -       -           -                         -       -
 release_3        b69eaa0       sign-off    +29.9     0       +15.0       0                         0       24,660
+drc_seeds_2      d701c9d       DRC         -         -       -           -                         0       -
 ===============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it

@@ -84,10 +84,10 @@ Open items, none of which the sign-off command judges:
 - The SRAM clocks sit 1.8 to 4.3 ps before the register mean at SS and 17.0
   to 18.8 ps at FF, near the window's late edge at SS, since their branch
   scales less with the corner than the register tree (run route_8).
-- The DRC deck judged 205 of the die's 476 windows over four draws on the
-  Release 1.1 layout (run drc_seeds) and 96 windows in each run since,
-  and found no marker. The markers in 15 rules that stock blocks break too
-  are counted, not judged.
+- The DRC deck judged 205 of the die's 476 windows over four draws on
+  this layout (runs signoff_5 and drc_seeds_2) and found no marker. The
+  other 271 windows are unchecked, and the markers in 15 rules that stock
+  blocks break too are counted, not judged.
 - Nothing is pending: the project has no `signoff/pending` file.
 
 ## Targets
@@ -121,7 +121,7 @@ skew script is named.
 | Scan | 16 balanced chains | 16 chains of 727-728 flops, ordered by clock leaf; shift simulation passes on the final netlist | same | signoff_5 (own script) |
 | Memory BIST | all twelve macros | passes on the final netlist | same | signoff_5, signoff_1g2_3 (gatesim) |
 | Cells | fewer than Release 1.1's 53,047 | 38,252 synthesized, 47,389 placed and routed | same | signoff_5 |
-| DRC | no error beyond a stock block's | 0 in the 96 windows of each run | same | signoff_5, signoff_1g2_3 |
+| DRC | no error beyond a stock block's | 0 in the 96 windows of each run; 205 of 476 windows over four draws | same | signoff_5, signoff_1g2_3, drc_seeds_2 |
 | LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_5, signoff_1g2_3 |
 
 ## Release 1.2
