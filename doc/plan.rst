@@ -798,3 +798,176 @@ The level is ``platte_agu``. Its modes are ``func`` and ``shift``, its clocks
 ``desc_``, ``fill_``, ``reg_`` and ``scan_``. The conv3x3 run of the testbench
 prints the throughput as ``FIGURE conv3x3_vectors_per_64 N``, and N must be at
 least 58.
+
+15 Spare cells
+==============
+
+The block is placed 128 times on the die, so a logic fix found after the base
+layers are made must be possible by a change of the metal layers alone. The
+layout carries groups of spare cells spread over the logic for that purpose.
+From Release 1.3 on the base layers (cells, their places and fill) are frozen
+at the release's final database, and a fix may use only these spares and new
+metal.
+
+15.1 Mix of a group
+-------------------
+
+The mix follows from the cells that the design itself uses and from the fixes
+that a metal-only change usually needs. The final netlist of Release 1.2 holds
+47,389 cells, which the table below gives by function.
+
+=====================  ======  ==========================================
+Function               Cells   Most used
+=====================  ======  ==========================================
+Scan flip-flop         11,635  SDFHx1 (11,026)
+Inverter               10,982  INVx1 (9,653), INVx2 (929)
+OR-AND                 7,239   OA332x1, OA331x1, OA22x2, OA211x2
+Buffer                 6,619   BUFx2 (4,685), BUFx3, BUFx4
+AND-OR                 3,946   AO32x1, AO21x1 (1,331), AO33x2
+AND                    1,750   AND2x2, AND3x1
+OR                     1,584   OR2x2, OR5x1
+NAND                   1,256   NAND2x1 (1,253)
+Adder and majority     827     FAx1, MAJx2
+XOR and XNOR           575     XNOR2x2 (287), XOR2x2 (273)
+NOR                    379     NOR2x1 (373)
+OR-AND-invert          277     OAI21x1, OAI22x1
+Clock gate             150     ICGx8DC, ICGx4, ICGx3, ICGx2
+AND-OR-invert          147     AOI211x1, AOI21x1
+Tie, latch, other      23      TIELOx1, DLLx1, CKINVDCx16
+=====================  ======  ==========================================
+
+Of these cells 90.0% are RVT, 7.1% LVT and 2.9% SLVT. The typical fixes map
+onto a group as follows.
+
+=======================================  ===================================
+Fix                                      Spares used
+=======================================  ===================================
+Register bit with its next-state logic   scan flip-flop, AO22 or AO21, INV
+2:1 select                               AO22 with an inverter on the select
+Gate on an enable                        NAND2, NOR2, AO21 or OA21
+Inverted or buffered copy of a signal    INVx1, INVx2, BUFx2, BUFx4
+Hold or slew repair                      BUFx2 (delay), BUFx4 (drive)
+One bit of a compare                     XNOR2 into the NAND2 or NOR2 tree
+=======================================  ===================================
+
+Each group holds the cells below. A metal-only fix cannot change a cell's size
+or threshold voltage, so both are chosen now. All are RVT, as nine tenths of
+the design are, because spares idle for the life of most parts and RVT leaks
+least of the flavours in use. Each gate has the smallest drive that the flow
+allows (the fractional drives are barred for pin access). The second inverter
+and buffer are stronger, for fixes that drive long wires or repair slew. The
+scan flip-flop is the design's own SDFHx1, so that a spare register is scanned
+like the others.
+
+==============  ===================  =====  ==========  ===================
+Spare           Cell                 Count  Area (um2)  Inputs tied
+==============  ===================  =====  ==========  ===================
+Scan flip-flop  SDFHx1_ASAP7_75t_R   2      0.729       D low
+Inverter        INVx1_ASAP7_75t_R    1      0.044       low
+Inverter        INVx2_ASAP7_75t_R    1      0.058       low
+Buffer          BUFx2_ASAP7_75t_R    1      0.073       low
+Buffer          BUFx4_ASAP7_75t_R    1      0.102       low
+NAND2           NAND2x1_ASAP7_75t_R  1      0.087       low
+NOR2            NOR2x1_ASAP7_75t_R   1      0.087       high
+AND-OR          AO21x1_ASAP7_75t_R   1      0.087       low
+OR-AND          OA21x2_ASAP7_75t_R   1      0.102       high
+2:1 select      AO22x1_ASAP7_75t_R   1      0.131       low
+XNOR2           XNOR2x2_ASAP7_75t_R  1      0.160       low
+Tie low         TIELOx1_ASAP7_75t_R  1      0.044       -
+Tie high        TIEHIx1_ASAP7_75t_R  1      0.044       -
+Group                                14     1.750
+==============  ===================  =====  ==========  ===================
+
+OA21 has no drive below x2 that the flow allows, and XNOR2x2 is smaller than
+XNOR2x1 in this library.
+
+15.2 Number and places
+----------------------
+
+Every functional standard cell (taps, fill and tie cells aside) must have a
+complete group within 20 um, so that a fix's nets stay short. The distance to
+a group is the largest Manhattan distance from the cell's centre to the centre
+of any of the group's cells. The rows lie in two bands, 0 to 37.80 um south of
+the macro row and 126.09 to 169.29 um north of it, and cells can only stand
+there. The groups are placed so that every point of both bands, not only the
+cells of one layout, lies within 17 um of a group's centre. A group stands on
+two rows and is 3.3 um wide, so its cells lie within 2 um of its centre, and a
+shift past a tap cell costs at most another 1 um. That leaves every cell within
+20 um of every member of some group.
+
+A staggered lattice covers each band with the fewest centres: two rows of
+centres 20 um apart in the south band and three rows 28 um apart in the north
+band, 29 and 32 groups. The centres are written by a generator script from the
+frozen outline and kept as a generated file of the flow.
+
+The 61 groups take 106.7 um2, and the six spare clock gates of section 15.3
+with their ties 1.9 um2. The clock tree adds a few buffers under the spare
+gates, about 4 um2. The spares' area of about 112 um2 is 1.45% of the design's
+standard-cell area of 7,731.5 um2 in Release 1.2, inside the band of 1% to 2%
+(77 to 155 um2). The spares are counted apart in every record and never toward
+the design's size. The design's own cells and their area, spares apart, stay
+within 2% of Release 1.2's 47,389 cells and 7,731.5 um2.
+
+15.3 Ties and clocks
+--------------------
+
+Every input of a combinational spare is tied to one of its group's two tie
+cells, and every output is left open. The inputs of NOR2 and OR-AND go high,
+all others low, so that each tie has loads and a fix finds both constants in
+the group.
+
+The spare flip-flops are the exception. A flip-flop whose clock is tied is an
+unclocked register, which the timer's setup check reports and the placement
+stages and the sign-off's constraint check fail on. Each spare flip-flop
+therefore takes a clock, its scan enable is the design's, its D input is tied
+low, and it is stitched into the 16 chains like every other flip-flop
+(11,757 flops in chains of 734 and 735). A register added by a fix is thus
+scanned with no change to a chain.
+
+Hung straight on the tree, the 122 spare flip-flops would add about 58 fF of
+clock pin to the leaf nets, about 33 uW of switching at 1.15 GHz before wire,
+against 44 uW of room under the clock group of Release 1.1, which stays the
+bound at 1.15 GHz (46 uW at 1.2 GHz). They are instead clocked
+through six spare clock gates, one for each third of each row band, west to
+east. Each gate is an ICGx2 (LVT, as the tree's cells are) with its functional
+enable tied low by a tie cell of its own, and its test enable on ``scan_en``,
+as every gate of the design has. In ``func`` the gated nets stay still, so the
+spares cost the clock group only the six gates' clock pins (about 14 fF, some
+8 uW) and their internal power. In ``shift`` the spare flops shift with the
+rest. The tree builder hangs each gate on the tree and builds its gated net as
+it builds the design's own, so the spare flops' arrivals count in the skew like
+any register's. Their scan hops are timed for hold in ``shift``.
+
+The layout tool's timer carries the tied enable and the held ``scan_en``
+through the gate and reports the spare flops as unclocked in ``func``; the
+sign-off's timer propagates the clock through the gate. The flow's own setup
+check therefore excuses exactly these clock pins and the scan pins that they
+feed, and still fails on any other.
+
+A metal-only fix brings a spare flip-flop into use by the following changes:
+
+* D leaves the tie net and joins the new next-state logic.
+* CLK leaves the spare gate's net and joins the nearest leaf net of the core
+  tree whose arrival lies near the register mean, which adds one flop's load
+  (0.5 fF) to that leaf.
+* The functional load is added on QN, which keeps driving the next flop of
+  its chain. A spare inverter restores the polarity where needed.
+* SI and SE stay as they are.
+
+15.4 Names and stages
+---------------------
+
+Spare instances are named ``spare_gNN_`` with the group number and the cell's
+role (for example ``spare_g07_flop0``, ``spare_g07_ao22``), and the clock gates
+``spare_clockK_gate`` with their ties ``spare_clockK_tie_lo``. The tree
+builder's cells under a spare gate are renamed ``spare_clockK_bufN`` once the
+tree is built.
+
+The groups are placed after global placement and before the chains are
+stitched, at their lattice centres and clear of the tap cells, and fixed. The
+combinational spares, their ties and the tie nets are marked against change
+when they are placed. The spare flip-flops, the spare gates and the tree cells
+under them are marked once the tree is built and the chains are ordered again,
+before any repair, because the tree builder connects the clock pins and the
+re-order connects the scan inputs. Every stage's log counts the spares, and
+the final netlist and DEF hold all of them.
