@@ -58,5 +58,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 tee -file $reports.congestion.rpt {global_route -allow_congestion -verbose}
 
+report_spares place
 stage_done place
 write_verilog $result_dir/place.v

@@ -38,5 +38,6 @@ check_placement
 
 # Parasitics are extracted from the DEF in a stage of their own, and
 # the ECO stage reports the routed timing.
+report_spares route
 route_stage_done route
 puts "FIGURES route: $violations routing violations, $antennas antenna violations"

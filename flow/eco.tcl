@@ -152,6 +152,7 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llengt
 
 # Parasitics are extracted from the DEF in a stage of their own, and
 # the final stage reports the timing after the ECO.
+report_spares eco
 route_stage_done eco
 puts "FIGURES eco: $violations routing violations"
 

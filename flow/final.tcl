@@ -42,6 +42,7 @@ read_route_design $route_dir/eco.odb
 
 # Extraction drops the router's patches, so the database and DEF are
 # written first.
+report_spares final
 route_stage_done final
 write_verilog -remove_cells $netlist_skip_cells $route_dir/final.v
 
@@ -93,7 +94,7 @@ foreach pin [sram_clock_pins] {
 read_sdc -mode func_base $base_func_sdc
 define_scene func_base_$setup_corner -mode func_base -liberty [corner_library_names $setup_corner]
 read_spef -corner func_base_$setup_corner $route_dir/final.spef
-read_sdc -mode func_base $base_func_sdc
+with_spare_gates_open { read_sdc -mode func_base $base_func_sdc }
 write_sdc -mode func_base $views_dir/${design}_func.sdc
 write_sdc -mode func $views_dir/${design}_func_1g2.sdc
 write_sdc -mode shift $views_dir/${design}_shift.sdc

@@ -22,6 +22,8 @@ foreach port {scan_en test_mode} {
 
 global_placement -timing_driven -density $place_density -random_seed 1
 
+# Spare cells, placed and fixed before the chains take in their flops
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 connect_supplies
 
@@ -40,5 +42,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+report_spares global_place_legal
 stage_done global_place
 write_verilog $result_dir/global_place.v

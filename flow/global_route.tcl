@@ -69,6 +69,7 @@ check_placement
 estimate_parasitics -global_routing
 check_antennas -report_file $route_dir/global_route.antenna.rpt
 report_route_stage global_route
+report_spares global_route
 route_stage_done global_route
 
 # Detailed routing starts only from a route without overflow and with

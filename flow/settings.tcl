@@ -147,3 +147,44 @@ set reset_ports       {rst_n reg_rst_n}
 set lockup_master     DLLx1_ASAP7_75t_R
 set port_buffer       BUFx2_ASAP7_75t_R
 set route_adjustment  0.25
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Groups of spare cells for metal-only fixes (specification, section
+# "Spare cells"). The centres come from flow/spare_lattice.py: each
+# point of the rows lies within 17 um of a centre, which leaves 3 um of
+# the 20 um bound for the group's own extent.
+set spare_sites_file      flow/spare_sites.txt
+set spare_cover_radius    17.0
+set spare_distance_limit  20.0
+
+# One group, as {name master row tie}: RVT at the smallest drive the
+# flow allows, scan flops as the design's own, and a second, stronger
+# inverter and buffer for slew and drive fixes. Flops, ties and the
+# first inverter stand on the lower row, the rest on the upper.
+set spare_group_cells {
+    {flop0  SDFHx1_ASAP7_75t_R  lower -}
+    {flop1  SDFHx1_ASAP7_75t_R  lower -}
+    {tie_lo TIELOx1_ASAP7_75t_R lower -}
+    {tie_hi TIEHIx1_ASAP7_75t_R lower -}
+    {inv0   INVx1_ASAP7_75t_R   lower low}
+    {inv1   INVx2_ASAP7_75t_R   upper low}
+    {buf0   BUFx2_ASAP7_75t_R   upper low}
+    {buf1   BUFx4_ASAP7_75t_R   upper low}
+    {nand2  NAND2x1_ASAP7_75t_R upper low}
+    {nor2   NOR2x1_ASAP7_75t_R  upper high}
+    {ao21   AO21x1_ASAP7_75t_R  upper low}
+    {oa21   OA21x2_ASAP7_75t_R  upper high}
+    {ao22   AO22x1_ASAP7_75t_R  upper low}
+    {xnor2  XNOR2x2_ASAP7_75t_R upper low}
+}
+
+# The spare flops of each band's groups, west to east in three equal
+# runs, are clocked by a spare clock gate of their own, whose enable is
+# tied low and whose test enable is the design's scan enable.
+set spare_gates_per_band  3
+set spare_gate_master     ICGx2_ASAP7_75t_L
+set spare_clock_port      clk
+set spare_scan_enable_port scan_en
