@@ -142,9 +142,9 @@ $(IR_PHASE_RUNS): ir-phase-%: $(IR_DIR)/%.stamp
 # ------------------------------------------------------------------
 
 own-checks:
-	$(MAKE) --no-print-directory -k scan-shift reset-x slvt-share \
+	$(MAKE) --no-print-directory -k scan-shift reset-x slvt-share spare-check \
 	    SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST)
 
 own-checks-bad:
 	$(MAKE) --no-print-directory -k equivalence-bad scan-shift-bad reset-x-bad slvt-share-bad floorplan-check-bad \
-	    views-check-bad
+	    views-check-bad spare-check-bad

@@ -15,7 +15,8 @@ HANDOFF_DIR     ?= build/handoff
 HANDOFF_FILES    = platte_agu.gds platte_agu.lef platte_agu_SS.lib platte_agu_FF.lib platte_agu.v \
                    platte_agu.spef platte_agu_func.sdc platte_agu_func_1g2.sdc platte_agu_shift.sdc \
                    ir_map/drop.png ir_map/VDD.voltage.csv ir_map/VSS.voltage.csv \
-                   ir_map_1g2/drop.png ir_map_1g2/VDD.voltage.csv ir_map_1g2/VSS.voltage.csv
+                   ir_map_1g2/drop.png ir_map_1g2/VDD.voltage.csv ir_map_1g2/VSS.voltage.csv \
+                   platte_agu_spares.csv
 
 .PHONY: views-check views-check-bad handoff
 
@@ -62,7 +63,9 @@ ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 views-check: views
 endif
 
+# The spare list comes from the final DEF, through the spare check.
 handoff: views ir-map-all views-check
+	@$(MAKE) --no-print-directory spare-check SPARE_DEF=$(VIEWS_DEF) SPARE_LIST=$(VIEWS_DIR)/platte_agu_spares.csv
 	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)/ir_map $(HANDOFF_DIR)/ir_map_1g2
 	@for file in $(HANDOFF_FILES); do cp $(VIEWS_DIR)/$$file $(HANDOFF_DIR)/$$file || exit 1; done
 	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > manifest.sha256
