@@ -6,8 +6,10 @@
 # PICTURE_IMAGE       the layout picture
 # PICTURE_RESOLUTION  microns per pixel of all pictures, 0.25 by default
 # PICTURE_DENSITY     optional: also a placement density heat map there
-# PICTURE_CLOCK       optional: also the core clock's tree there; given
-#                     alone, without PICTURE_IMAGE, it is the only picture
+# PICTURE_CLOCK       optional: also the core clock's tree there
+# PICTURE_SPARES      optional: also the spare cells there
+#                     Either of the last two given without PICTURE_IMAGE
+#                     leaves the layout picture out.
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -17,8 +19,12 @@ set density_image ""
 if {[info exists ::env(PICTURE_DENSITY)]} { set density_image $::env(PICTURE_DENSITY) }
 set clock_image ""
 if {[info exists ::env(PICTURE_CLOCK)]} { set clock_image $::env(PICTURE_CLOCK) }
+set spare_image ""
+if {[info exists ::env(PICTURE_SPARES)]} { set spare_image $::env(PICTURE_SPARES) }
 set image ""
-if {$clock_image eq "" || [info exists ::env(PICTURE_IMAGE)]} { set image $::env(PICTURE_IMAGE) }
+if {($clock_image eq "" && $spare_image eq "") || [info exists ::env(PICTURE_IMAGE)]} {
+    set image $::env(PICTURE_IMAGE)
+}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -50,6 +56,24 @@ set picture_clock_gate_colour   "#ff40ff"
 set picture_clock_sram_colour   "#ffff40"
 set picture_clock_dot           "\u25cf"
 set picture_clock_dot_size      8
+
+# The spare picture: a dot on each spare group in green (red when a
+# cell of the group is missing) with its number above, a square on each
+# spare clock gate in magenta and a small dot on each tree buffer under
+# a gate. Every mark and number sits on a black one, a little larger,
+# to stand out from the cells' outlines.
+set picture_spare_group_group    0
+set picture_spare_group_colour   "#40ff40"
+set picture_spare_broken_colour  "#ff4040"
+set picture_spare_gate_group     3
+set picture_spare_gate_colour    "#ff40ff"
+set picture_spare_buffer_colour  "#ffa0ff"
+set picture_spare_dot            "\u25cf"
+set picture_spare_dot_size       12
+set picture_spare_gate_mark      "\u25a0"
+set picture_spare_gate_size      12
+set picture_spare_buffer_size    7
+set picture_spare_number_size    10
 
 # Pixels to microns at the picture's resolution
 proc picture_px {pixels} { return [expr {$pixels * $::resolution}] }
@@ -305,9 +329,129 @@ proc picture_clock {path} {
         ([llength [dict get $network other]] of them not clkbuf_*), $gates clock gates, $sram SRAM clock cells"
 }
 
+# The spare cells as a dict: the groups' cells by group number, the
+# spare clock gates' cells (gate and tie) by gate number, and the tree
+# buffers put under the gates
+proc picture_spare_cells {} {
+    set spares [dict create groups {} gates {} buffers {}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^spare_g(\d+)_} $name -> group]} {
+            dict update spares groups groups { dict lappend groups $group $inst }
+        } elseif {[regexp {^spare_clock\d+_buf\d+$} $name]} {
+            dict lappend spares buffers $inst
+        } elseif {[regexp {^spare_clock(\d+)_} $name -> gate]} {
+            dict update spares gates gates { dict lappend gates $gate $inst }
+        }
+    }
+    return $spares
+}
+
+# The centre of the cells' outline, in microns
+proc picture_centre {insts} {
+    set boxes [lmap inst $insts { $inst getBBox }]
+    set x_min [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set y_min [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set x_max [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set y_max [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    return [list [ord::dbu_to_microns [expr {($x_min + $x_max) / 2}]] \
+                 [ord::dbu_to_microns [expr {($y_min + $y_max) / 2}]]]
+}
+
+# A label drawn over a black one, a mark's own glyph or a bar of block
+# characters about as wide as the text. The labels are drawn in the
+# order they are added.
+proc picture_backed_label {x y text anchor colour size backing backing_size} {
+    if {$backing eq ""} {
+        set backing [string repeat \u2588 [expr {max(1, round(0.8 * [string length $text]))}]]
+    }
+    gui::add_label $x $y $backing $anchor black $backing_size
+    gui::add_label $x $y $text $anchor $colour $size
+}
+
+# The spare cells over the floorplan, the macros filled and the standard
+# cells outlined. A group is only a few pixels wide, so every group and
+# spare clock gate gets a mark and its number over its highlighted cells.
+proc picture_spares {path} {
+    set block [ord::get_db_block]
+    gui::save_display_controls
+    gui::clear_highlights -1
+    gui::clear_selections
+    gui::clear_rulers
+    gui::clear_labels
+
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Blockages/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    foreach macro [picture_macros] { gui::highlight_inst $macro $::picture_macro_group }
+
+    set spares       [picture_spare_cells]
+    set members      [lmap entry $::spare_group_cells { lindex $entry 0 }]
+    set mark_backing [expr {$::picture_spare_dot_size + 5}]
+    set text_backing [expr {$::picture_spare_number_size + 2}]
+    set broken {}
+    foreach group [lsort -dictionary [dict keys [dict get $spares groups]]] {
+        set insts [dict get $spares groups $group]
+        set suffixes [lmap inst $insts { regsub {^spare_g\d+_} [$inst getName] "" }]
+        set colour $::picture_spare_group_colour
+        foreach member $members {
+            if {$member ni $suffixes} { set colour $::picture_spare_broken_colour }
+        }
+        if {$colour eq $::picture_spare_broken_colour} { lappend broken $group }
+        foreach inst $insts { gui::highlight_inst [$inst getName] $::picture_spare_group_group }
+        lassign [picture_centre $insts] x y
+        picture_backed_label $x $y $::picture_spare_dot center $colour $::picture_spare_dot_size \
+            $::picture_spare_dot $mark_backing
+        picture_backed_label $x [expr {$y + [picture_px 9]}] $group "bottom center" $colour \
+            $::picture_spare_number_size "" $text_backing
+    }
+
+    foreach gate [lsort -dictionary [dict keys [dict get $spares gates]]] {
+        set insts [dict get $spares gates $gate]
+        foreach inst $insts { gui::highlight_inst [$inst getName] $::picture_spare_gate_group }
+        lassign [picture_centre $insts] x y
+        picture_backed_label $x $y $::picture_spare_gate_mark center $::picture_spare_gate_colour \
+            $::picture_spare_gate_size $::picture_spare_gate_mark $mark_backing
+        picture_backed_label $x [expr {$y - [picture_px 9]}] "clock$gate" "top center" \
+            $::picture_spare_gate_colour $::picture_spare_number_size "" $text_backing
+    }
+
+    foreach inst [dict get $spares buffers] {
+        lassign [picture_centre [list $inst]] x y
+        picture_backed_label $x $y $::picture_spare_dot center $::picture_spare_buffer_colour \
+            $::picture_spare_buffer_size $::picture_spare_dot [expr {$::picture_spare_buffer_size + 4}]
+    }
+
+    set groups  [dict size [dict get $spares groups]]
+    set gates   [dict size [dict get $spares gates]]
+    set buffers [llength [dict get $spares buffers]]
+    set die     [$block getDieArea]
+    set key [list "Spare cells:" white "spare groups ($groups)" $::picture_spare_group_colour]
+    if {[llength $broken]} { lappend key "incomplete ([llength $broken])" $::picture_spare_broken_colour }
+    lappend key \
+        "spare clock gates ($gates)" $::picture_spare_gate_colour \
+        "spare clock buffers ($buffers)" $::picture_spare_buffer_colour
+    picture_key [expr {[ord::dbu_to_microns [$die yMax]] + [picture_px 30]}] $key
+    picture_key [expr {[ord::dbu_to_microns [$die yMin]] - [picture_px 30]}] [list \
+        "[llength [picture_macros]] SRAM macros" $::picture_macro_colour \
+        "standard cells" "#b0b0b0"]
+
+    save_image -resolution $::resolution -area [picture_area 30 60 30 60] $path
+    gui::clear_labels
+    gui::clear_highlights -1
+    gui::restore_display_controls
+    set cells [tcl::mathop::+ 0 {*}[lmap insts [dict values [dict get $spares groups]] { llength $insts }]]
+    set incomplete [llength $broken]
+    if {$incomplete} { append incomplete " ([join $broken])" }
+    puts "picture: $path, $groups spare groups of $cells cells, $incomplete incomplete,\
+        $gates spare clock gates, $buffers spare clock buffers"
+}
+
 # The GUI's display controls work only inside the GUI, here offscreen
 gui::show {
     if {$image ne ""} { picture_layout $image }
     if {$density_image ne ""} { picture_density $density_image }
     if {$clock_image ne ""} { picture_clock $clock_image }
+    if {$spare_image ne ""} { picture_spares $spare_image }
 } false
