@@ -7,10 +7,18 @@ Platte-AGU runs
 
 Each row below is one run of the flow or of the sign-off command that
 decided something. Slacks are at the SS corner in mode ``func`` unless the
-record says otherwise, and area is standard-cell area. Setup is at
-869.565 ps up to run release_1 and in runs signoff_4 and signoff_5, and at
-833.333 ps, the 1.2 GHz grade, in the other runs from study_1g2 on. A record of each run
-stands beside this file under the name in the first column.
+record says otherwise. Setup is at 869.565 ps up to run release_1 and in
+runs signoff_4 and signoff_5, and at 833.333 ps, the 1.2 GHz grade, in the
+other runs from study_1g2 on. A record of each run stands beside this file
+under the name in the first column.
+
+The area column is the flow's design area report. It counts the twelve
+macros (16,853.8 um2) and the tap cells as well as the standard cells, in
+every row. Up to run route_8 and signoff_5 the table and the route records
+called it standard-cell area, which it is not. The sign-off's standard-cell
+area (``cell_area_um2``, taps, fill and macros left out) was 7,731.5 um2 for
+Release 1.2, and the records from run route_9 on give it with the spares
+apart.
 
 ===============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 Run              Commit        Stage       WNS (ps)  TNS     Hold (ps)   Overflow                  DRC     Area (um2)

@@ -74,7 +74,7 @@ Hold, FF                        +4.98 ps, ``bank_wdata``    +13.50 ps, ``slot_pl
 Hold, SS, func                  +26.70 ps                   +31.99 ps
 Hold, SS, shift                 +24.82 ps (``rst_n`` to     +25.28 ps (same path)
                                 the reset synchronizer)
-Standard-cell area              24,814 um2                  24,975 um2
+Design area                     24,814 um2                  24,975 um2
 Router violations               0                           0
 ==============================  ==========================  ==========================
 

@@ -28,7 +28,7 @@ Detailed route, setup         +20.8 ps             +24.6 ps
 Detailed route, hold          +5.0 ps              +9.1 ps
 ECO hold cells                2,204                2,184
 Final, setup / hold           +21.3 / +13.5 ps     +24.6 / +14.1 ps
-Standard-cell area            24,975 um2           25,125 um2
+Design area                   24,975 um2           25,125 um2
 Cells in the netlist          51,063               53,047
 Hold buffers (all stages)     6,357                6,829
 SLVT share                    2.3%                 2.4%

@@ -39,7 +39,7 @@ Hold, final                          +14.1 ps          +13.5 ps
 Hold cells, tree / route / ECO       2,857 / 1,788 /   2,717 / 1,719 /
                                      2,184             2,232
 Hold cells, all                      6,829             6,668
-Standard-cell area                   25,125 um2        25,060 um2
+Design area                          25,125 um2        25,060 um2
 ===================================  ================  ================
 
 The two halves of the register tree now agree within 6 ps at SS, and

@@ -20,7 +20,7 @@ Hold cell area                       486.2 um2         384.1 um2
 Setup, final                         +31.3 ps          +34.3 ps
 Hold, final                          +13.5 ps          +14.7 ps
 Register skew, SS / FF               25.6 / 28.5 ps    24.3 / 26.4 ps
-Standard-cell area                   25,060 um2        24,959 um2
+Design area                          25,060 um2        24,959 um2
 ===================================  ================  ================
 
 The sign-off's timing group, run on a copy of this layout under the

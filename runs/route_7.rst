@@ -32,7 +32,7 @@ Register skew, SS / FF               24.3 / 26.4 ps    23.4 / 27.9 ps
 Port register skew, SS / FF          -                 7.7 / 8.8 ps
 Correlation, SS / FF                 5.8 / 5.7 ps      6.1 / 4.9 ps
 Cells in the netlist                 -                 47,561
-Standard-cell area                   24,959 um2        24,695 um2
+Design area                          24,959 um2        24,695 um2
 ===================================  ================  ================
 
 The 16 chains keep 727 or 728 flops, and ``make scan-shift`` on the

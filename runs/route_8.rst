@@ -33,7 +33,7 @@ Hold cells, all                 2,119             2,054
 Hold cell area                  154.6 um2         149.9 um2
 Setup, final                    +28.1 ps          +29.8 ps
 Hold, final                     +14.7 ps          +15.1 ps
-Standard-cell area              24,695 um2        24,660 um2
+Design area                     24,695 um2        24,660 um2
 ==============================  ================  =================
 
 Skew and correlation are the flow's, on its own extraction, as read by

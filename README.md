@@ -143,7 +143,7 @@ The table below compares Release 1.2 with Release 1.1 on the same outline.
 | Figure | Release 1.1 (route_4) | Release 1.2 (route_8) |
 |---|---|---|
 | Cells placed and routed | 53,047 | 47,389 |
-| Standard-cell area (flow) | 25,125 um2 | 24,660 um2 |
+| Design area (flow; macros and taps included) | 25,125 um2 | 24,660 um2 |
 | Hold-repair cells, tree / global route / ECO | 2,857 / 1,788 / 2,184 | 1,544 / 57 / 453 |
 | Hold-repair cells by class: scan, port, flop, SRAM, synchronizer | 4,239 / 1,654 / 931 / 2 / 3 | 328 / 1,156 / 569 / 0 / 1 |
 | Hold-repair cell area | 540.7 um2 | 149.9 um2 |
