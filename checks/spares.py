@@ -13,14 +13,13 @@ import re
 import sys
 
 GROUP = re.compile(r"^spare_g(\d+)_(\w+)$")
-CLOCK = re.compile(r"^spare_clock(\d+)_(gate|tie_lo|buf\d+)$")
 VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 NO_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP|TIE|fakeram)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|fakeram)")
 FUNCTIONS = [(r"SDFH", "scan flip-flop"), (r"INV", "inverter"), (r"BUF", "buffer"),
              (r"NAND2x", "NAND2"), (r"NOR2x", "NOR2"), (r"AO22x", "2:1 select"),
              (r"AO\d", "AND-OR"), (r"OA\d", "OR-AND"), (r"XOR2x", "XOR2"), (r"XNOR2x", "XNOR2"),
-             (r"TIELO", "tie low"), (r"TIEHI", "tie high"), (r"ICG", "clock gate")]
+             (r"TIELO", "tie low"), (r"TIEHI", "tie high")]
 MIX = {"scan flip-flop": 2, "inverter": 2, "buffer": 2, "NAND2": 1, "NOR2": 1, "AND-OR": 1,
        "OR-AND": 1, "2:1 select": 1, "XOR2/XNOR2": 1, "tie low": 1, "tie high": 1}
 SWAPPED = {"E", "W", "FE", "FW"}
@@ -32,8 +31,6 @@ class Unusable(Exception):
 
 
 def function_of(name, master):
-    if CLOCK.match(name) and "_buf" in name:
-        return "clock buffer"
     return next((word for pattern, word in FUNCTIONS if re.match(pattern, master)), None)
 
 
@@ -186,19 +183,18 @@ def main():
     groups, stray, rows, kinds = {}, [], [], {}
     for name, (master, status, x, y, orient) in sorted(spares.items()):
         function = function_of(name, master) or "unknown"
-        group, clock = GROUP.match(name), CLOCK.match(name)
+        group = GROUP.match(name)
         if group:
             groups.setdefault(int(group.group(1)), {})[group.group(2)] = name
-        if function == "unknown" or not (group or clock):
+        if function == "unknown" or not group:
             stray.append(f"{name} ({master}): no known function or spare name")
-        where = str(int(group.group(1))) if group else f"clock {clock.group(1)}" if clock else ""
+        where = str(int(group.group(1))) if group else ""
         rows.append([name, master, function, where, f"{x:.3f}", f"{y:.3f}", orient])
         vt = VT.search(master)
         kind = kinds.setdefault((master, function, vt.group(1) if vt else "-"), [0, 0.0])
         kind[0] += 1
         kind[1] += area(master)
-    print(f"spare cells of {args.def_file}: {len(spares)}, in {len(groups)} groups and "
-          f"{sum(1 for n in spares if n.endswith('_gate'))} spare clock gates")
+    print(f"spare cells of {args.def_file}: {len(spares)}, in {len(groups)} groups")
     print(f"{'cell':<24} {'function':<16} {'Vt':<3} {'count':>6} {'area um2':>9}")
     for (master, function, vt), (count, total) in sorted(kinds.items()):
         print(f"{master:<24} {function:<16} {vt:<3} {count:>6} {total:>9.2f}")
@@ -257,10 +253,10 @@ def main():
             if word == "scan flip-flop":
                 if net_of(name, "D") != f"spare_g{group:02d}_lo":
                     faults.append(f"{name} D on {net_of(name, 'D') or 'no net'}, not spare_g{group:02d}_lo")
-                clock = [i for i, p in others(name, "CLK") if CLOCK.match(i) and not i.endswith("_tie_lo")
-                         and i in cells and p in pins_of(cells[i][0], "OUTPUT")]
+                clock = [i for i, p in others(name, "CLK") if i in cells and p in pins_of(cells[i][0], "OUTPUT")
+                         and re.match(r"(BUF|INV|CKINV|ICG)", cells[i][0])]
                 if not clock:
-                    faults.append(f"{name} CLK on {net_of(name, 'CLK') or 'no net'}, driven by no spare clock gate or buffer")
+                    faults.append(f"{name} CLK on {net_of(name, 'CLK') or 'no net'}, driven by no clock tree cell")
                 for pin in ("SE", "SI", "QN"):
                     if not others(name, pin):
                         faults.append(f"{name} {pin} is open")
@@ -271,14 +267,8 @@ def main():
                 for pin in pins_of(master, "OUTPUT"):
                     if others(name, pin):
                         faults.append(f"{name} {pin} drives {len(others(name, pin))} pins of {net_of(name, pin)}")
-    gates = sorted(n for n in spares if n.endswith("_gate") and CLOCK.match(n))
-    for gate in gates:
-        tie = gate.replace("_gate", "_tie_lo")
-        enable = net_of(gate, "ENA")
-        if tie not in spares or not enable or enable != net_of(tie, (pins_of(spares[tie][0], "OUTPUT") or ["?"])[0]):
-            faults.append(f"{gate} ENA on {enable or 'no net'}, not on {tie}")
-    report(verdicts, "ties", not faults, f"{len(faults)} faults in {len(groups)} groups and {len(gates)} clock gates: "
-           "inputs on the group's ties, outputs open, flop D low and CLK from a spare gate, gate enables tied", faults)
+    report(verdicts, "ties", not faults, f"{len(faults)} faults in {len(groups)} groups: "
+           "inputs on the group's ties, outputs open, flop D low and CLK on the clock tree", faults)
 
     # 3. Placement status
     loose = [f"{n} is {c[1]}" for n, c in sorted(spares.items()) if c[1] != "FIXED"]

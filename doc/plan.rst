@@ -900,11 +900,8 @@ centres 20 um apart in the south band and three rows 28 um apart in the north
 band, 29 and 32 groups. The centres are written by a generator script from the
 frozen outline and kept as a generated file of the flow.
 
-The 61 groups take 106.7 um2, and the six spare clock gates of section 15.3
-with their ties 1.9 um2. The clock tree adds a few buffers under the spare
-gates, about 4 um2. The spares' area of about 112 um2 is 1.45% of the design's
-standard-cell area of 7,731.5 um2 in Release 1.2, inside the band of 1% to 2%
-(77 to 155 um2). The spares are counted apart in every record and never toward
+The 61 groups take 106.7 um2, 1.38% of the design's standard-cell area of
+7,731.5 um2 in Release 1.2, inside the band of 1% to 2% (77 to 155 um2). The spares are counted apart in every record and never toward
 the design's size. The design's own cells and their area, spares apart, stay
 within 2% of Release 1.2's 47,389 cells and 7,731.5 um2.
 
@@ -924,50 +921,43 @@ low, and it is stitched into the 16 chains like every other flip-flop
 (11,757 flops in chains of 734 and 735). A register added by a fix is thus
 scanned with no change to a chain.
 
-Hung straight on the tree, the 122 spare flip-flops would add about 58 fF of
-clock pin to the leaf nets, about 33 uW of switching at 1.15 GHz before wire,
-against 44 uW of room under the clock group of Release 1.1, which stays the
-bound at 1.15 GHz (46 uW at 1.2 GHz). They are instead clocked
-through six spare clock gates, one for each third of each row band, west to
-east. Each gate is an ICGx2 (LVT, as the tree's cells are) with its functional
-enable tied low by a tie cell of its own, and its test enable on ``scan_en``,
-as every gate of the design has. In ``func`` the gated nets stay still, so the
-spares cost the clock group only the six gates' clock pins (about 14 fF, some
-8 uW) and their internal power. In ``shift`` the spare flops shift with the
-rest. The tree builder hangs each gate on the tree and builds its gated net as
-it builds the design's own, so the spare flops' arrivals count in the skew like
-any register's. Their scan hops are timed for hold in ``shift``.
+The spare flip-flops hang straight on the core clock tree, which the tree
+builder balances with the design's own registers. A spare clock gate with a
+tied enable was tried first and does not serve. The sign-off's timer carries
+the tied enable through the gate in both modes, although ``scan_en`` is free
+in ``shift``, and the layout tool's timer does so in ``func``. The spare flops
+are then unclocked registers. Every scan input
+or scan output that a spare flop feeds is then an unconstrained endpoint,
+which the sign-off's constraint check fails on. No order of the chains avoids
+that, since each run of spares must end at a design flop or a scan output.
 
-The layout tool's timer carries the tied enable and the held ``scan_en``
-through the gate and reports the spare flops as unclocked in ``func``; the
-sign-off's timer propagates the clock through the gate. The flow's own setup
-check therefore excuses exactly these clock pins and the scan pins that they
-feed, and still fails on any other.
+The clock pins cost the clock group switching power. The 122 pins of 0.48 fF
+make 58 fF, about 33 uW at 1.15 GHz and 34 uW at 1.2 GHz before wire, against
+44 uW and 46 uW of room under the clock group of Release 1.1, which stays the
+bound at each grade. The wire that the tree adds for them and the measured
+figure are in the run records. In ``func`` the spare flops load their tied D
+in every cycle and hold 0. Their scan hops are timed for hold in ``shift``
+like the others.
 
 A metal-only fix brings a spare flip-flop into use by the following changes:
 
 * D leaves the tie net and joins the new next-state logic.
-* CLK leaves the spare gate's net and joins the nearest leaf net of the core
-  tree whose arrival lies near the register mean, which adds one flop's load
-  (0.5 fF) to that leaf.
 * The functional load is added on QN, which keeps driving the next flop of
   its chain. A spare inverter restores the polarity where needed.
-* SI and SE stay as they are.
+* CLK, SI and SE stay as they are, so the register is clocked and scanned
+  with no change to the tree or to a chain.
 
 15.4 Names and stages
 ---------------------
 
 Spare instances are named ``spare_gNN_`` with the group number and the cell's
-role (for example ``spare_g07_flop0``, ``spare_g07_ao22``), and the clock gates
-``spare_clockK_gate`` with their ties ``spare_clockK_tie_lo``. The tree
-builder's cells under a spare gate are renamed ``spare_clockK_bufN`` once the
-tree is built.
+role (for example ``spare_g07_flop0``, ``spare_g07_ao22``), and the tie nets
+``spare_gNN_lo`` and ``spare_gNN_hi``.
 
 The groups are placed after global placement and before the chains are
 stitched, at their lattice centres and clear of the tap cells, and fixed. The
 combinational spares, their ties and the tie nets are marked against change
-when they are placed. The spare flip-flops, the spare gates and the tree cells
-under them are marked once the tree is built and the chains are ordered again,
-before any repair, because the tree builder connects the clock pins and the
-re-order connects the scan inputs. Every stage's log counts the spares, and
+when they are placed. The spare flip-flops are marked once the tree is built and
+the chains are ordered again, before any repair, because the tree builder
+connects their clock pins and the re-order connects their scan inputs. Every stage's log counts the spares, and
 the final netlist and DEF hold all of them.

@@ -22,60 +22,10 @@ proc read_constraints {sdc} {
     }
 }
 
-# Every endpoint and port timed, no loop and no unclocked register.
-# One exception, for the spare flip-flops alone: their clock gate's
-# enable is tied low, and in func its test enable is held at 0 by the
-# SDC. The layout tool's timer carries those constants through the gate
-# and reports the spare flops' clock pins as unclocked, and the scan-in
-# pins and scan outputs that they feed, and their own scan-in pins, as
-# unconstrained. The sign-off's
-# timer propagates the clock through the gate and times them. Every
-# other unclocked pin or unconstrained endpoint still stops the stage.
+# Every endpoint and port timed, no loop and no unclocked register
 proc check_constraints {} {
     tee -variable text {check_setup -verbose}
-    set excused 0
-    set others {}
-    set kind ""
-    foreach line [split $text \n] {
-        if {[string trim $line] eq ""} continue
-        if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> kind]} continue
-        set name [string trim $line]
-        if {$kind eq "unclocked register/latch pins" || $kind eq "unclocked register/latch pin"} {
-            if {[regexp {^spare_g\d+_flop\d+/CLK$} $name]} { incr excused; continue }
-        } elseif {[string match "unconstrained endpoint*" $kind]} {
-            if {[regexp {^spare_g\d+_flop\d+/} $name] || [behind_spare_flop $name]} { incr excused; continue }
-        }
-        lappend others "$kind: $name"
-    }
-    if {[llength $others]} {
-        puts [join [lrange $others 0 19] \n]
-        error "check_setup is not clean: [llength $others] items"
-    }
-    if {$excused} {
-        puts "check_setup: $excused spare flop clock pins and endpoints that they feed, unclocked in func by the gate's tied enable"
-    }
-}
-
-# Whether a pin or port's net is driven, through buffers at most, by a
-# spare flip-flop
-proc behind_spare_flop {name} {
-    set block [ord::get_db_block]
-    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
-        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    } elseif {[$block findBTerm $name] ne "NULL"} {
-        set net [[$block findBTerm $name] getNet]
-    } else {
-        return 0
-    }
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {$driver eq ""} { return 0 }
-        if {[regexp {^spare_g\d+_flop\d+$} [$driver getName]]} { return 1 }
-        if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
+    if {[string trim $text] ne ""} { error "check_setup is not clean" }
 }
 
 proc set_layers {} {
@@ -129,7 +79,8 @@ proc m7_stripes {} {
 # fixed and how many marked against change. A stage that has lost a
 # spare stops.
 proc report_spares {stage} {
-    set counts [dict create flop 0 gate 0 tie 0 clock 0 logic 0]
+    set flops 0
+    set ties 0
     set total 0
     set fixed 0
     set marked 0
@@ -137,33 +88,21 @@ proc report_spares {stage} {
     set groups {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![string match spare_* $name]} continue
+        if {![regexp {^spare_g(\d+)_} $name -> group]} continue
         set master [$inst getMaster]
-        set cell [$master getName]
-        if {[string match SDFH* $cell]} {
-            dict incr counts flop
-        } elseif {[string match ICG* $cell]} {
-            dict incr counts gate
-        } elseif {[string match TIE* $cell]} {
-            dict incr counts tie
-        } elseif {[string match spare_clock*_buf* $name]} {
-            dict incr counts clock
-        } else {
-            dict incr counts logic
-        }
-        if {[regexp {^spare_g(\d+)_} $name -> group]} { dict incr groups $group }
+        if {[string match SDFH* [$master getName]]} { incr flops }
+        if {[string match TIE* [$master getName]]} { incr ties }
+        dict incr groups $group
         incr total
         if {[$inst isFixed]} { incr fixed }
         if {[$inst isDoNotTouch]} { incr marked }
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
+    puts [format "FIGURES spares %s: %d cells in %d groups (%d flip-flops, %d ties, %d logic), %d fixed, %d marked, %.2f um2" \
+        $stage $total [dict size $groups] $flops $ties [expr {$total - $flops - $ties}] $fixed $marked $area]
     set expected [expr {[dict size $groups] * [llength $::spare_group_cells]}]
-    puts [format "FIGURES spares %s: %d cells in %d groups (%d flip-flops, %d gates, %d ties, %d logic, %d clock buffers), %d fixed, %d marked, %.2f um2" \
-        $stage $total [dict size $groups] [dict get $counts flop] [dict get $counts gate] [dict get $counts tie] \
-        [dict get $counts logic] [dict get $counts clock] $fixed $marked $area]
-    set in_groups [tcl::mathop::+ 0 {*}[dict values $groups]]
-    if {$total == 0 || $in_groups != $expected} {
-        error "spares $stage: $in_groups cells in groups, [dict size $groups] groups need $expected"
+    if {$total == 0 || $total != $expected} {
+        error "spares $stage: $total cells in groups, [dict size $groups] groups need $expected"
     }
 }
 

@@ -339,40 +339,15 @@ estimate_parasitics -placement
 # Spare flip-flops and gates
 # ------------------------------------------------------------------
 
-# The tree builder has hung the spare flops on their gates' nets and the
-# re-order has connected their scan inputs, so they are marked now,
-# before any repair. The tree's cells under each spare gate take the
-# gate's name, so that every record counts them with the spares, and
-# are marked too.
-set spare_marked {}
-set spare_buffers 0
+# The tree builder has hung the spare flops on the tree and the re-order
+# has connected their scan inputs, so they are marked now, before any
+# repair.
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {![regexp {^spare_clock(\d+)_gate$} [$inst getName] -> gate]} continue
-    lappend spare_marked [$inst getName]
-    set nets [list [[$inst findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set load [$iterm getInst]
-            set name [$load getName]
-            if {[regexp {^spare_g\d+_flop\d+$} $name]} { lappend spare_marked $name; continue }
-            if {![regexp {^(BUF|INV|CKINV)} [[$load getMaster] getName]]} {
-                error "spare gate $gate drives [$load getName], which is no spare flop or buffer"
-            }
-            set new spare_clock${gate}_buf$spare_buffers
-            if {![$load rename $new]} { error "could not rename $name to $new" }
-            incr spare_buffers
-            lappend spare_marked $new
-            foreach output [$load getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-            }
-        }
-    }
+    if {[regexp {^spare_g\d+_flop\d+$} [$inst getName]]} { lappend spare_flops [$inst getName] }
 }
-set_dont_touch [get_cells $spare_marked]
-puts "spares: [llength $spare_marked] flops, gates and tree cells marked, $spare_buffers tree cells under the spare gates"
+set_dont_touch [get_cells $spare_flops]
+puts "spares: [llength $spare_flops] flops marked"
 report_spares cts_tree
 
 # ------------------------------------------------------------------
@@ -386,12 +361,6 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 connect_supplies
-
-# The tree cells under the spare gates are fixed where they now stand,
-# as the spares themselves are.
-foreach inst [$block getInsts] {
-    if {[string match spare_clock*_buf* [$inst getName]]} { $inst setPlacementStatus FIRM }
-}
 
 # ------------------------------------------------------------------
 # Checks and reports

@@ -94,7 +94,7 @@ foreach pin [sram_clock_pins] {
 read_sdc -mode func_base $base_func_sdc
 define_scene func_base_$setup_corner -mode func_base -liberty [corner_library_names $setup_corner]
 read_spef -corner func_base_$setup_corner $route_dir/final.spef
-with_spare_gates_open { read_sdc -mode func_base $base_func_sdc }
+read_sdc -mode func_base $base_func_sdc
 write_sdc -mode func_base $views_dir/${design}_func.sdc
 write_sdc -mode func $views_dir/${design}_func_1g2.sdc
 write_sdc -mode shift $views_dir/${design}_shift.sdc

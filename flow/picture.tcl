@@ -429,9 +429,8 @@ proc picture_spares {path} {
     set die     [$block getDieArea]
     set key [list "Spare cells:" white "spare groups ($groups)" $::picture_spare_group_colour]
     if {[llength $broken]} { lappend key "incomplete ([llength $broken])" $::picture_spare_broken_colour }
-    lappend key \
-        "spare clock gates ($gates)" $::picture_spare_gate_colour \
-        "spare clock buffers ($buffers)" $::picture_spare_buffer_colour
+    if {$gates} { lappend key "spare clock gates ($gates)" $::picture_spare_gate_colour }
+    if {$buffers} { lappend key "spare clock buffers ($buffers)" $::picture_spare_buffer_colour }
     picture_key [expr {[ord::dbu_to_microns [$die yMax]] + [picture_px 30]}] $key
     picture_key [expr {[ord::dbu_to_microns [$die yMin]] - [picture_px 30]}] [list \
         "[llength [picture_macros]] SRAM macros" $::picture_macro_colour \

@@ -181,10 +181,6 @@ set spare_group_cells {
     {xnor2  XNOR2x2_ASAP7_75t_R upper low}
 }
 
-# The spare flops of each band's groups, west to east in three equal
-# runs, are clocked by a spare clock gate of their own, whose enable is
-# tied low and whose test enable is the design's scan enable.
-set spare_gates_per_band  3
-set spare_gate_master     ICGx2_ASAP7_75t_L
+# The spare flops hang on the core clock tree like the design's own.
 set spare_clock_port      clk
 set spare_scan_enable_port scan_en

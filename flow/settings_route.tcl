@@ -182,37 +182,7 @@ proc read_route_design {db} {
 # delays and lands far from the mean.
 proc read_tree_constraints {} {
     set ::clock_tree_built 1
-    with_spare_gates_open { foreach {mode sdc} $::modes { read_sdc -mode $mode $sdc } }
-}
-
-# The spare clock gates' enables are tied low. In func this session's
-# timer then takes the spare flops as unclocked, while in shift they
-# have arrivals, so the pick of the reference register, made over every
-# scene, can fall on a spare flop that has no latency in func. That put
-# the port budgets 225 ps early. While constraints with that pick are
-# read, the enables are left open, so that every register is timed in
-# every scene, and they are tied again after.
-proc with_spare_gates_open {script} {
-    set block [ord::get_db_block]
-    set opened {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^spare_clock\d+_gate$} [$inst getName]]} continue
-        set enable [$inst findITerm ENA]
-        set net [$enable getNet]
-        if {$net eq "NULL"} continue
-        lappend opened [list $inst $net [$inst isDoNotTouch] [$net isDoNotTouch]]
-        $inst setDoNotTouch 0
-        $net setDoNotTouch 0
-        $enable disconnect
-    }
-    set status [catch {uplevel 1 $script} result options]
-    foreach entry $opened {
-        lassign $entry inst net inst_marked net_marked
-        [$inst findITerm ENA] connect $net
-        $inst setDoNotTouch $inst_marked
-        $net setDoNotTouch $net_marked
-    }
-    return -options $options $result
+    foreach {mode sdc} $::modes { read_sdc -mode $mode $sdc }
 }
 
 proc worst_slack {side} {
@@ -262,14 +232,11 @@ proc clock_arrival {pin scene {clock core_clk}} {
     expr {($early + $late) / 2.0}
 }
 
-# The spare flops are left out: the layout tool's timer takes their
-# gate as off in func and gives them no arrival there.
 proc mean_arrival {clock scene} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] ref_name] eq $::macro_master} continue
-        if {[string match spare_* [get_full_name $pin]]} continue
         set total [expr {$total + [clock_arrival $pin $scene $clock]}]
         incr count
     }

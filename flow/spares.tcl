@@ -6,12 +6,12 @@
 # cells") is placed on two rows at a centre of flow/spare_sites.txt,
 # clear of the taps, and fixed. Every input is tied to one of the
 # group's two tie cells, and every output is left open, except the
-# spare flip-flops: their scan enable is the design's, their clock comes
-# from a spare clock gate, and the stitching that follows puts them on
-# the chains. The combinational spares, the ties and the tie nets are
-# marked against change here; the flip-flops and gates only after the
-# tree and the chains' new order, since the tree builder and the
-# re-order connect their pins.
+# spare flip-flops: their scan enable is the design's, their clock pin
+# joins the core clock for the tree builder, and the stitching that
+# follows puts them on the chains. The combinational spares, the ties
+# and the tie nets are marked against change here; the flip-flops only
+# after the tree and the chains' new order, since the tree builder and
+# the re-order connect their pins.
 
 set block [ord::get_db_block]
 set db    [$block getDataBase]
@@ -136,55 +136,6 @@ if {$clock_net eq "NULL" || $enable_net eq "NULL"} {
     error "spares: no net on $spare_clock_port, or $spare_scan_enable_port has no buffer of its own"
 }
 
-# Spare clock gates: the groups of each row band, west to east, in
-# equal runs, one gate to a run at the run's middle
-set group_gate {}
-set gate_sites {}
-set gate 0
-set index 0
-foreach band {south north} {
-    set members {}
-    for {set group 0} {$group < [llength $sites]} {incr group} {
-        lassign [lindex $sites $group] x y
-        if {($y < $macro_row_y) == ($band eq "south")} { lappend members [list $group $x $y] }
-    }
-    if {![llength $members]} continue
-    set members [lsort -real -index 1 $members]
-    set count [llength $members]
-    for {set run 0} {$run < $spare_gates_per_band} {incr run} {
-        set first [expr {($run * $count) / $spare_gates_per_band}]
-        set last  [expr {(($run + 1) * $count) / $spare_gates_per_band - 1}]
-        set xs {}
-        set ys {}
-        foreach member [lrange $members $first $last] {
-            lassign $member group x y
-            dict set group_gate $group $gate
-            lappend xs $x
-            lappend ys $y
-        }
-        set mid_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        lappend gate_sites [list $mid_x [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
-        incr gate
-    }
-}
-
-set gate_count [llength $gate_sites]
-for {set gate 0} {$gate < $gate_count} {incr gate} {
-    set prefix spare_clock$gate
-    set icg [spare_inst ${prefix}_gate $spare_gate_master]
-    set tie [spare_inst ${prefix}_tie_lo [lindex $tie_low 0]]
-    set enable [spare_net ${prefix}_enable]
-    [$tie findITerm [lindex $tie_low 1]] connect $enable
-    [$icg findITerm ENA] connect $enable
-    [$icg findITerm SE] connect $enable_net
-    [$icg findITerm CLK] connect $clock_net
-    [$icg findITerm GCLK] connect [spare_net ${prefix}_gclk]
-    lassign [lindex $gate_sites $gate] x y
-    place_row [expr {round($y / $row_height)}] $x [list $tie $icg]
-    set_dont_touch [get_cells ${prefix}_tie_lo]
-    set_dont_touch [get_nets ${prefix}_enable]
-}
-
 # Groups: the flip-flops, ties and the first inverter on the lower row,
 # the other gates on the upper row
 set flops 0
@@ -205,7 +156,7 @@ for {set group 0} {$group < [llength $sites]} {incr group} {
         } elseif {[string match SDFH* $master]} {
             [$inst findITerm D] connect $low
             [$inst findITerm SE] connect $enable_net
-            [$inst findITerm CLK] connect [spare_net spare_clock[dict get $group_gate $group]_gclk]
+            [$inst findITerm CLK] connect $clock_net
             incr flops
         } else {
             tie_inputs $inst [expr {$tie eq "high" ? $high : $low}]
@@ -225,6 +176,6 @@ for {set group 0} {$group < [llength $sites]} {incr group} {
     set_dont_touch [get_nets [list ${prefix}_lo ${prefix}_hi]]
 }
 
-puts [format "spares: %d groups of %d cells, %d flip-flops on %d spare clock gates" \
-    [llength $sites] [llength $spare_group_cells] $flops $gate_count]
+puts [format "spares: %d groups of %d cells, %d flip-flops on the clock tree" \
+    [llength $sites] [llength $spare_group_cells] $flops]
 report_spares global_place

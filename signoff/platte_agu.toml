@@ -56,16 +56,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The spare flip-flops have no counterpart in the synthesized netlist.
-# With their gates off each holds its own state, which the comparison
-# cannot decide where a spare feeds a design flop's scan input. Taken
-# open, the gates let them load their tied-low D. Design flops see them
-# only at scan inputs, which scan_en = 0 deselects.
-[[inserted]]
-hold   = { "spare_clock*_gate/ENA" = 1 }
-stage  = "layout"
-reason = "spare flops and their clock gates are placed after global placement; the comparison takes the gates open so that the spares load their tied D, and they reach design flops only at scan inputs"
-
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
