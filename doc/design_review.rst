@@ -156,29 +156,30 @@ H5   The flow's timer read setup 4.3 ps off  Serious    Every timing and skew ta
      minimum.                                           its ``port_skew``. Clock power is the
                                                         clock group of one power report, the
                                                         same on both layouts.
-J1   A spare flip-flop with its clock on a   Serious    Spare flops are clocked through six     Runs route_9 and signoff_6, and
-     tie cell is an unclocked register for              spare clock gates whose enable is tied  the flow's setup check in each
-     the timer's setup check, which stops               low and whose test enable is            placement stage's log.
-     the placement stages and the                       ``scan_en``. The layout tool's timer
-     sign-off's constraint check.                       still reports them unclocked in
-                                                        ``func``, with both enables constant,
-                                                        so the flow's setup check excuses
-                                                        exactly those pins and the scan pins
-                                                        that they feed.
+J1   A spare flip-flop with its clock on a   Serious    Spare flops take a clock. A spare       Runs route_9, route_11, signoff_6
+     tie cell is an unclocked register for              clock gate with a tied enable was       and signoff_1g2_4 (constraint
+     the timer's setup check, which stops               tried first (run route_9), but the      check).
+     the placement stages and the                       sign-off's timer carries the tied
+     sign-off's constraint check.                       enable through it in both modes, and
+                                                        every scan input or output that a
+                                                        spare flop fed was unconstrained. The
+                                                        spare flops hang on the core clock
+                                                        tree instead (run route_11).
 J2   Spares marked against change before     Serious    Combinational spares and ties are       Each stage's spare count (fixed
-     the tree stop the tree builder on the              marked when placed. Spare flops, gates  and marked) in the flow's logs,
-     clock pin, and the chain re-order                  and the tree cells under the gates are  run route_9.
-     connects SI pins again.                            marked after the tree and the
-                                                        re-order, before repair.
+     the tree stop the tree builder on the              marked when placed. Spare flops are     and marked) in the flow's logs,
+     clock pin, and the chain re-order                  marked after the tree and the           run route_11.
+     connects SI pins again.                            re-order, before repair.
 J3   With SI tied and the output open, the   Serious    Spare flops are stitched into the 16    The floorplan check in CI, and the
      spare flops are on no chain, which the             chains (734 and 735 flops). Their       scan shift simulation on the final
      floorplan check and the scan check of              clock, scan and output pins are exempt  netlist of run signoff_6.
      the final netlist fail.                            from the tie rule.
-J4   A power bound of 1% over Release 1.2    Serious    Virus power and the clock group stay    Runs signoff_6 and signoff_1g2_4
-     lets the clock group pass Release                  at or below Release 1.1's figures at    with ``make clock-power``, and the
-     1.1's 4.627 mW, which stays a target.              each grade. Six shared spare gates      spares' share from the sign-off's
-                                                        whose gated nets stay still in          power by instance.
-                                                        ``func``, not a gate per group.
+J4   A power bound of 1% over Release 1.2    Serious    Virus power and the clock group are     Runs route_9, route_11, route_12,
+     lets the clock group pass Release                  held to Release 1.1's figures at each   signoff_6 and signoff_1g2_4 with
+     1.1's 4.627 mW, which stays a target.              grade, with the spares' share stated.   ``make clock-power``, and the
+                                                        The clock group was missed after three  pending list.
+                                                        attempts (spare gates, core tree,
+                                                        reg_clk tree) and is listed with its
+                                                        best figure.
 J5   A target missed after three attempts    Serious    Release 1.3 is then cut from the best   The README's release section.
      would leave the metal-only job without             routed database with spares, and the
      a frozen start.                                    README says what is not signed off.
@@ -208,9 +209,9 @@ F2   Run tree_1: the Release 1.1 tree        Flow only. An SRAM clock branch fro
      trunk nets, scan chains cross leaves,   the tree, and hold repair of missing     the layout of route_8.
      and hold repair pads ends that meet     ends with BUFx2. The RTL and the locked
      it.                                     bench are unchanged.
-F3   Spare cells for metal-only fixes        Flow only. 61 spare groups and six       Runs route_9, signoff_6 and
-     (specification, section "Spare          spare clock gates, placed after global   signoff_1g2_4, and the spare check
-     cells").                                placement and stitched into the chains.  on the final layout.
-                                             The RTL and the locked bench are
-                                             unchanged.
+F3   Spare cells for metal-only fixes        Flow only. 61 spare groups placed after  Runs route_9 to route_12,
+     (specification, section "Spare          global placement, their flops hung on    signoff_6 and signoff_1g2_4, and
+     cells").                                the core clock tree and stitched into    the spare check on the final
+                                             the chains. The RTL and the locked       layout.
+                                             bench are unchanged.
 ===  ======================================  =======================================  ==================================

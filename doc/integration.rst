@@ -671,6 +671,48 @@ Bits                   Meaning
 The testbench has seen every fail flag only at 0, since it cannot corrupt a
 macro from the ports.
 
+7.4 Spare cells
+---------------
+
+The layout carries 61 groups of spare cells for metal-only fixes (Platte-AGU
+specification, section 15). Every functional cell has a complete group within
+20 um, measured from the cell's centre to the centre of the group's farthest
+cell. The groups stand on a lattice over both row bands, 29 south and 32 north
+of the macro row, and are fixed in place. The table below gives one group.
+
+==============  ===================  =====  ======================================
+Spare           Cell                 Count  Inputs
+==============  ===================  =====  ======================================
+Scan flip-flop  SDFHx1_ASAP7_75t_R   2      D on the low tie, CLK on the core tree
+Inverter        INVx1, INVx2 (RVT)   2      low tie
+Buffer          BUFx2, BUFx4 (RVT)   2      low tie
+NAND2           NAND2x1_ASAP7_75t_R  1      low tie
+NOR2            NOR2x1_ASAP7_75t_R   1      high tie
+AND-OR          AO21x1_ASAP7_75t_R   1      low tie
+OR-AND          OA21x2_ASAP7_75t_R   1      high tie
+2:1 select      AO22x1_ASAP7_75t_R   1      low tie
+XNOR2           XNOR2x2_ASAP7_75t_R  1      low tie
+Ties            TIELOx1, TIEHIx1     2      -
+==============  ===================  =====  ======================================
+
+Instances are named ``spare_gNN_<role>`` (``spare_g07_ao22``), and the tie
+nets ``spare_gNN_lo`` and ``spare_gNN_hi``. Every combinational output is
+open. The spare flip-flops hang on the core clock tree, with ``scan_en`` on
+SE, and are stitched into the chains among the other flops. In ``func`` they
+load 0 in every cycle. ``make handoff`` writes ``platte_agu_spares.csv`` with
+every spare's cell, function, group and place.
+
+A metal-only fix that needs a register takes a spare flip-flop as follows.
+
+#. Move D from the tie net to the new next-state logic.
+#. Take the register's value from QN, which keeps driving the next flop of
+   its chain, through a spare inverter where the polarity matters.
+#. Leave CLK, SI and SE as they are, so the register is clocked and scanned
+   with no change to the tree or to a chain.
+
+Gates are used by moving their inputs from the tie nets to the new logic. The
+timing of every fix must be signed off again.
+
 8 Caveats
 =========
 
