@@ -590,9 +590,9 @@ chains.
 Item                   Value
 =====================  ==========================================================
 Chains                 16, from ``scan_in[i]`` to ``scan_out[i]``
-Scan cells             11,635 (runs synth_depth and place_1)
-Lengths                728 flops on chains 0 to 2, 727 on chains 3 to 15 (run
-                       place_1)
+Scan cells             11,757, of which 122 are spare flops (run route_11)
+Lengths                735 flops on chains 0 to 12, 734 on chains 13 to 15
+                       (run route_11)
 Inversions             Each scan cell has only an inverted output. Chains 0 to 2
                        pass data to ``scan_out`` uninverted and chains 3 to 15
                        inverted (run signoff_5 netlist)
@@ -605,7 +605,7 @@ Order in a chain       ``reg_clk`` flops first, then ``core_clk`` flops. A
                        second stage, and no chain ends on a first stage.
 Shift                  100 MHz, ``clk`` and ``reg_clk`` in phase from the tester,
                        port budgets 4 ns each way
-Shift time             728 cycles (7.28 us) per load
+Shift time             735 cycles (7.35 us) per load
 Port buffers           ``BUFx2_ASAP7_75t_R`` on every ``scan_in`` and
                        ``scan_out``
 =====================  ==========================================================
