@@ -36,19 +36,19 @@ platte_agu,bench_wide_c96_w14_conflict_cycles,0
 platte_agu,bench_wide_c96_w14_vectors_per_64,64
 platte_agu,bench_wide_c96_w16_conflict_cycles,0
 platte_agu,bench_wide_c96_w16_vectors_per_64,64
-platte_agu,cell_area_um2,7731.48
+platte_agu,cell_area_um2,7916.72
 platte_agu,core_area_um2,45854.6
 platte_agu,die_area_um2,45854.6
 platte_agu,excepted_endpoints,116
 platte_agu,exceptions,9
-platte_agu,hold_slack_ns,0.015038
+platte_agu,hold_slack_ns,0.015026
 platte_agu,max_delays_ns,5.869
 platte_agu,period_ns,0.869565
-platte_agu,power_mw,62.008
-platte_agu,setup_slack_ns,0.066141
+platte_agu,power_mw,62.4881
+platte_agu,setup_slack_ns,0.064934
 platte_agu,synth_cells,38252
-platte_agu,timed_endpoints,65093
-platte_agu,wire_length_um,551680
+platte_agu,timed_endpoints,65459
+platte_agu,wire_length_um,559970
 platte_agu_1g2,bench_both0_c64_vectors_per_64,64
 platte_agu_1g2,bench_both0_c8_vectors_per_64,64
 platte_agu_1g2,bench_conv3x3_c16_vectors_per_64,64
@@ -86,16 +86,16 @@ platte_agu_1g2,bench_wide_c96_w14_conflict_cycles,0
 platte_agu_1g2,bench_wide_c96_w14_vectors_per_64,64
 platte_agu_1g2,bench_wide_c96_w16_conflict_cycles,0
 platte_agu_1g2,bench_wide_c96_w16_vectors_per_64,64
-platte_agu_1g2,cell_area_um2,7731.48
+platte_agu_1g2,cell_area_um2,7916.72
 platte_agu_1g2,core_area_um2,45854.6
 platte_agu_1g2,die_area_um2,45854.6
 platte_agu_1g2,excepted_endpoints,116
 platte_agu_1g2,exceptions,9
-platte_agu_1g2,hold_slack_ns,0.015038
+platte_agu_1g2,hold_slack_ns,0.015026
 platte_agu_1g2,max_delays_ns,5.833
 platte_agu_1g2,period_ns,0.833333
-platte_agu_1g2,power_mw,64.6652
-platte_agu_1g2,setup_slack_ns,0.029909
+platte_agu_1g2,power_mw,65.1659
+platte_agu_1g2,setup_slack_ns,0.028702
 platte_agu_1g2,synth_cells,38252
-platte_agu_1g2,timed_endpoints,65093
-platte_agu_1g2,wire_length_um,551680
+platte_agu_1g2,timed_endpoints,65459
+platte_agu_1g2,wire_length_um,559970
