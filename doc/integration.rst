@@ -61,13 +61,15 @@ File                          Contents                                        Co
 ``ir_map/VDD.voltage.csv``    Voltage and location of each instance on VDD    TT, virus load     func   ``make ir-map``
 ``ir_map/VSS.voltage.csv``    Voltage and location of each instance on VSS    TT, virus load     func   ``make ir-map``
 ``ir_map_1g2/...``            The same three files at the 1.2 GHz grade       TT, virus load     func   ``make ir-map``
+``platte_agu_spares.csv``     Every spare cell with its cell, function,       -                  -      ``make handoff``
+                              group and place (section 7.4)
 ============================  ==============================================  =================  =====  ================
 
-The layout, netlist, parasitics, timing views and constraints of Release 1.2
-come from runs signoff_5 and signoff_1g2_3, whose layout was built from clean
-checkouts of commit 274c02b, one under each grade's configuration, and is
-the same in both. The drop maps and the voltage files come from runs
-ir_phases_5 and ir_phases_1g2_3 on that layout at bump phase x0_y0. The Liberty views hold the block's arcs,
+The layout, netlist, parasitics, timing views and constraints of Release 1.3
+come from runs signoff_6 and signoff_1g2_4, whose layout was built from a
+clean checkout of commit 0633d72 and is the same under both grades'
+configurations. The drop maps and the voltage files come from runs
+ir_phases_6 and ir_phases_1g2_4 on that layout at bump phase x0_y0. The Liberty views hold the block's arcs,
 which do not depend on the period, so they serve both grades. Both use the
 macro's typical Liberty view (section 8).
 
@@ -193,7 +195,7 @@ Stripe  Free region x (um)   First track (um)  Last track (um)
 
 Each stripe is 9.928 um wide and holds 156 tracks at a pitch of 0.064 um. The
 nine stripes hold 1,404 of the 4,232 tracks, which is the 33.2% reserved by
-the floorplan of runs route_8 and signoff_5. The block's M7 power straps stand in the other two thirds of
+the floorplan of runs route_11 and signoff_6. The block's M7 power straps stand in the other two thirds of
 each period (section 6.2).
 
 3 Clocks and timing
@@ -228,10 +230,10 @@ those three crossings alone, and the top must time them with this block's
 shift view.
 
 The top must balance its clock at the array's and the DMA's registers to the
-block's mean register arrival. On the layout of run signoff_5 the mean
-``core_clk`` arrival at the registers was 226.6 ps after ``clk`` at SS and
-132.7 ps at FF, and the latest clock pin was reached at 238.7 and 148.0 ps.
-The ``reg_clk`` registers' mean was 235.0 and 120.8 ps. The arrivals are the
+block's mean register arrival. On the layout of run signoff_6 the mean
+``core_clk`` arrival at the registers was 232.8 ps after ``clk`` at SS and
+137.6 ps at FF, and the latest clock pin was reached at 254.1 and 160.1 ps.
+The ``reg_clk`` registers' mean was 234.5 and 120.6 ps. The arrivals are the
 same at both grades. The Liberty
 views carry the arrival in their arcs. A clock tree built at the top must be
 given it as the insertion delay of the ``clk`` pin.
@@ -244,9 +246,10 @@ except the five handshake outputs that are gated by the core reset after
 their registers (section 4). Budgets count from the mean clock arrival at the
 port registers. In the constraints the reference is the register whose
 arrival lies nearest the mean of all registers at SS and FF, and the port
-registers arrive within 6.9 ps of the mean at SS and 10.7 ps at FF in
-``func`` (runs signoff_5 and signoff_1g2_3), against a limit of 5% of the
-period, 43.5 ps at 1.15 GHz and 41.7 ps at 1.2 GHz.
+registers arrive within 10.4 ps of the mean at SS and 9.1 ps at FF in
+``func`` by the skew script, and within 22.5 ps over every mode and corner
+by the sign-off (runs signoff_6 and signoff_1g2_4), against a limit of 5% of
+the period, 43.5 ps at 1.15 GHz and 41.7 ps at 1.2 GHz.
 An input budget runs from the reference edge to the input's arrival at the
 pin, and an output budget from the pin to the capturing edge at the top. The
 table below gives the budgets, which are the same for inputs and outputs and
@@ -299,38 +302,39 @@ The table below gives the timing of the signed-off layout at each grade.
 ==============================  ==================  ==================  ===============  ======================
 Figure                          1.15 GHz            1.2 GHz             Limit            Runs
 ==============================  ==================  ==================  ===============  ======================
-Setup slack, SS, ``func``       +66.1 ps            +29.9 ps            0                signoff_5,
-                                                                                         signoff_1g2_3
-Setup slack, SS, ``shift``      +1,589 ps           +1,589 ps           0                both
+Setup slack, SS, ``func``       +64.9 ps            +28.7 ps            0                signoff_6,
+                                                                                         signoff_1g2_4
+Setup slack, SS, ``shift``      +1,598 ps           +1,598 ps           0                both
 Hold slack, FF, both modes      +15.0 ps            +15.0 ps            0                both
-Hold slack, SS, both modes      +19.2 ps            +19.2 ps            0                both
-Clock skew                      27.5 ps             27.5 ps             80 ps            both
-Skew with the SRAM clock pins   24.1 ps at SS,      same                80 ps, no        own script, signoff_5
-                                34.2 ps at FF                           SRAM late
-SRAM clocks before the mean     1.8 to 4.3 ps at    same                none after the   own script, signoff_5
-                                SS, 17.0 to 18.8                        mean
+Hold slack, SS, both modes      +27.2 ps            +27.2 ps            0                both
+Clock skew                      35.2 ps             35.2 ps             80 ps            both
+Skew with the SRAM clock pins   37.8 ps at SS,      same                80 ps, no        own script, signoff_6
+                                48.4 ps at FF                           SRAM late
+SRAM clocks before the mean     11.3 to 16.4 ps at  same                none after the   own script, signoff_6
+                                SS, 21.2 to 26.0                        mean
                                 ps at FF
-Port register skew, ``func``    6.9 ps at SS,       same                43.5 / 41.7 ps   both
-                                10.7 ps at FF
-Clock slew at TT                38.7 ps             38.7 ps             60 ps            both
+Port register skew              10.4 ps at SS in    same                43.5 / 41.7 ps   both
+                                ``func``, 22.5 ps
+                                in every mode
+Clock slew at TT                35.4 ps             35.4 ps             60 ps            both
 ==============================  ==================  ==================  ===============  ======================
 
 Hold inside the block is repaired to 12 ps of margin after the clock tree
 and on global routes, and the routed ECO repairs it to 15.0 ps on
 parasitics extracted as the sign-off extracts them. Each repair mends only
 the ends under its margin. The worst hold slack at sign-off is +15.0 ps at
-FF in both modes, beyond the 8 ps of hold uncertainty, on the crossbar's
-output registers (``u_crossbar.act_data_q``), and it is the same at both
-grades. A flat timing run at the top may use 14.1 ps of it inside the
+FF in both modes, beyond the 8 ps of hold uncertainty, between registers
+of the conflict unit (``u_conflict_unit.held_lane`` to ``lane_bank``), and
+it is the same at both grades. A flat timing run at the top may use 14.1 ps of it inside the
 block before hold fails, as in Release 1.1; the block keeps the other
 0.9 ps. The worst path into a macro, the fill data into the write-data
 pins, rests on the macro's typical view.
 
-The skew of 27.5 ps is the spread of the register clock pins at FF. The
+The skew of 35.2 ps is the spread of the register clock pins at FF. The
 SRAM clocks have a branch of their own from the root (a trunk buffer, a
 buffer for each group of six channels and one for each pair of macros),
 which the register tree sees only as two pins near its root, and they
-come 1.8 to 4.3 ps before the register mean at SS and 17.0 to 18.8 ps at
+come 11.3 to 16.4 ps before the register mean at SS and 21.2 to 26.0 ps at
 FF. The scan chains are ordered by clock leaf, which the top need not
 know: their ends and lengths are those of section 7.
 
@@ -398,7 +402,7 @@ leave four more cycles of loop in hand (Platte-AGU specification, section
 4.3), but loops of 13 to 16 cycles were not simulated.
 
 The table below gives the throughput that the testbench measured in run
-signoff_5. The bench counts cycles, and run signoff_1g2_3 gave the same
+signoff_6. The bench counts cycles, and run signoff_1g2_4 gave the same
 figures at 833.333 ps.
 
 =========================================  =======================================  ===========
@@ -479,13 +483,13 @@ at 1.15 GHz and 3.65 mW at 1.2 GHz (section 8).
 ==================  ===========================  ===========================  ========================
 Item                1.15 GHz                     1.2 GHz                      Runs
 ==================  ===========================  ===========================  ========================
-Logic               19.8 mW                      20.6 mW                      signoff_5,
-                                                                                  signoff_1g2_3
-Clock network       4.58 mW of the logic         4.77 mW of the logic         both
+Logic               20.3 mW                      21.1 mW                      signoff_6,
+                                                                                  signoff_1g2_4
+Clock network       4.79 mW of the logic         4.98 mW of the logic         both
 SRAMs               42.2 mW (12 x 3.52 mW)       44.1 mW (12 x 3.67 mW)       both
-Total               62.0 mW                      64.7 mW                      both
-Current per rail    88.6 mA at 0.7 V             92.4 mA at 0.7 V             both
-128 instances       7.94 W, 11.3 A per rail      8.28 W, 11.8 A per rail      both
+Total               62.5 mW                      65.2 mW                      both
+Current per rail    89.3 mA at 0.7 V             93.1 mA at 0.7 V             both
+128 instances       8.00 W, 11.4 A per rail      8.34 W, 11.9 A per rail      both
 ==================  ===========================  ===========================  ========================
 
 The clock network is the clock group of the timer's power report: tree
@@ -531,23 +535,23 @@ sign-off's bump files.
 Phase      VDD bump    Bumps,     VDD drop,          VSS drop,          VDD drop,          VSS drop,
            at (um)     VDD / VSS  1.15 GHz           1.15 GHz           1.2 GHz            1.2 GHz
 =========  ==========  =========  =================  =================  =================  =================
-x0_y0      0, 0        12 / 12    1.173% (8.21 mV)   1.395% (9.76 mV)   1.219% (8.54 mV)   1.449% (10.1 mV)
-x25_y0     25, 0       12 / 10    1.315% (9.21 mV)   1.325% (9.28 mV)   1.367% (9.57 mV)   1.377% (9.64 mV)
-x0_y25     0, 25       12 / 12    1.181% (8.27 mV)   1.352% (9.46 mV)   1.227% (8.59 mV)   1.405% (9.84 mV)
-x25_y25    25, 25      12 / 10    1.297% (9.08 mV)   1.281% (8.97 mV)   1.348% (9.43 mV)   1.332% (9.32 mV)
+x0_y0      0, 0        12 / 12    1.176% (8.23 mV)   1.397% (9.78 mV)   1.222% (8.56 mV)   1.452% (10.2 mV)
+x25_y0     25, 0       12 / 10    1.271% (8.90 mV)   1.285% (8.99 mV)   1.321% (9.25 mV)   1.335% (9.35 mV)
+x0_y25     0, 25       12 / 12    1.186% (8.30 mV)   1.299% (9.09 mV)   1.232% (8.63 mV)   1.350% (9.45 mV)
+x25_y25    25, 25      12 / 10    1.268% (8.88 mV)   1.251% (8.76 mV)   1.318% (9.23 mV)   1.301% (9.10 mV)
 =========  ==========  =========  =================  =================  =================  =================
 
-Every phase passes at both grades (runs ir_phases_5 and ir_phases_1g2_3).
-The worst instance at both grades is the clock buffer ``clkbuf_0__13194_``
-behind a clock gate in the north band at (133.92, 159.84) um, with 10.1 mV
-on VSS at phase x0_y0 at 1.2 GHz. The figure below shows the drop of every
+Every phase passes at both grades (runs ir_phases_6 and ir_phases_1g2_4).
+The worst instance at both grades is the leaf clock buffer
+``clkbuf_leaf_2__13191_`` in the north band at (137.754, 157.14) um, with
+10.2 mV on VSS at phase x0_y0 at 1.2 GHz. The figure below shows the drop of every
 instance at that phase and grade.
 
 .. figure:: ir_map.png
 
    Static drop per 1 um bin under the virus load at 1.2 GHz, worst of both
    rails, phase x0_y0, blue at no drop to red at 2.4%, macro row black (run
-   ir_phases_1g2_3).
+   ir_phases_1g2_4).
 
 Only these four offsets were run. The chip floorplan must place every
 instance so that its bumps fall at one of them, or run the drop again at the
@@ -564,12 +568,12 @@ puts between a bump and those straps (the pad and its vias, a redistribution
 layer or a chip-level grid) adds its drop to the block's and must fit in the
 margin that is left.
 
-At the worst phase of each rail the block uses, at 1.15 GHz, 9.76 mV of VSS
-(x0_y0) and 9.21 mV of VDD (x25_y0) (run ir_phases_5). That leaves 7.0 mV on
-VSS and 7.6 mV on VDD at the virus power, or 8.8 mV and 9.5 mV of the 21 mV
-that 3% allows at 1.25 times that power. At 1.2 GHz it uses 10.1 mV of VSS
-(x0_y0) and 9.57 mV of VDD (x25_y0) (run ir_phases_1g2_3), which leaves
-6.7 mV and 7.2 mV at the virus power, or 8.4 mV and 9.0 mV at 1.25
+At the worst phase of each rail the block uses, at 1.15 GHz, 9.78 mV of VSS
+(x0_y0) and 8.90 mV of VDD (x25_y0) (run ir_phases_6). That leaves 7.0 mV on
+VSS and 7.9 mV on VDD at the virus power, or 8.8 mV and 9.9 mV of the 21 mV
+that 3% allows at 1.25 times that power. At 1.2 GHz it uses 10.2 mV of VSS
+(x0_y0) and 9.25 mV of VDD (x25_y0) (run ir_phases_1g2_4), which leaves
+6.6 mV and 7.5 mV at the virus power, or 8.3 mV and 9.4 mV at 1.25
 times it. Once the instances' phases are known, the
 row of each phase in section 6.3 gives its own margin.
 
@@ -593,13 +597,13 @@ Chains                 16, from ``scan_in[i]`` to ``scan_out[i]``
 Scan cells             11,757, of which 122 are spare flops (run route_11)
 Lengths                735 flops on chains 0 to 12, 734 on chains 13 to 15
                        (run route_11)
-Inversions             Each scan cell has only an inverted output. Chains 0 to 2
-                       pass data to ``scan_out`` uninverted and chains 3 to 15
-                       inverted (run signoff_5 netlist)
+Inversions             Each scan cell has only an inverted output. Chains 0 to 12
+                       pass data to ``scan_out`` inverted and chains 13 to 15
+                       uninverted (run signoff_6 netlist)
 Lockup latches         ``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<chain>``,
                        transparent while ``reg_clk`` is low, where a chain passes
                        from ``reg_clk`` flops to ``core_clk`` flops: one each on
-                       chains 2, 3 and 4 (run signoff_5 netlist)
+                       chains 2, 3 and 4 (run signoff_6 netlist)
 Order in a chain       ``reg_clk`` flops first, then ``core_clk`` flops. A
                        synchronizer's first stage shifts straight into its
                        second stage, and no chain ends on a first stage.
@@ -617,8 +621,8 @@ directly. ``scan_en`` selects the scan input of every flop and is timed in
 ``shift``, fan-out included. In ``func`` both pins are held at 0.
 
 The scan shift simulation passes on the final netlist, 128 bits through each
-chain (runs signoff_5 and signoff_1g2_3). It does not check the capture
-cycle, and the sign-off has no fault-coverage item (run signoff_5 lists it as
+chain (runs signoff_6 and signoff_1g2_4). It does not check the capture
+cycle, and the sign-off has no fault-coverage item (run signoff_6 lists it as
 not applicable). Outside
 test mode ``scan_out`` shows the last cell of each chain and has no meaning
 (Platte-AGU interface specification, section 9.3). It is unknown after reset
@@ -653,7 +657,7 @@ with all-zero and all-one lines (Platte-AGU interface specification, section
 The test takes about 2,600 cycles once the engine is idle, 2.3 us at
 1.15 GHz and 2.2 us at 1.2 GHz. The testbench accepts 2,400 to 3,400 cycles,
 and its bist run passes on the RTL and on the final netlist at both periods
-(runs signoff_5 and signoff_1g2_3). ``done`` and the flags are cleared by the next start and by a
+(runs signoff_6 and signoff_1g2_4). ``done`` and the flags are cleared by the next start and by a
 core reset. The table below gives the result bits.
 
 =====================  ==========================================================
@@ -735,20 +739,20 @@ The table below gives the figures that rest on the fakeram views.
 ==========================  ==========================  ==========================  ============================================
 Figure                      1.15 GHz                    1.2 GHz                     What it rests on
 ==========================  ==========================  ==========================  ============================================
-Setup slack, SS             +66.1 ps                    +29.9 ps                    the SRAM-bound paths, on the typical view
+Setup slack, SS             +64.9 ps                    +28.7 ps                    the SRAM-bound paths, on the typical view
 Hold slack, FF              +15.0 ps                    +15.0 ps                    the macro's 50 ps input hold at ``wd_in``
-Skew, SRAM clock offsets    24.1 ps at SS and 34.2 ps   same                        the 25 fF macro clock pin
+Skew, SRAM clock offsets    37.8 ps at SS and 48.4 ps   same                        the 25 fF macro clock pin
                             at FF with the SRAM pins,
-                            1.8 to 18.8 ps early
+                            11.3 to 26.0 ps early
 Liberty views               SS and FF                   same                        typical macro view at both corners
-Virus power and current     62.0 mW, 88.6 mA per rail   64.7 mW, 92.4 mA per rail   44.1 mW of estimated SRAM power at
+Virus power and current     62.5 mW, 89.3 mA per rail   65.2 mW, 93.1 mA per rail   44.1 mW of estimated SRAM power at
                                                                                     1.2 GHz, 42.2 mW at 1.15 GHz
-IR drop, four phases        1.395% worst                1.449% worst                the SRAM currents
+IR drop, four phases        1.397% worst                1.452% worst                the SRAM currents
 DRC and LVS                 0 and 0                     0 and 0                     macros as black boxes
 BIST and gate-level runs    pass                        pass                        the project's model of the macro
 ==========================  ==========================  ==========================  ============================================
 
-Runs signoff_5, signoff_1g2_3, ir_phases_5 and ir_phases_1g2_3 gave these
+Runs signoff_6, signoff_1g2_4, ir_phases_6 and ir_phases_1g2_4 gave these
 figures.
 
 When the real memories replace the fakeram, the following must be signed off
@@ -765,9 +769,8 @@ again.
   the real memory's write and output behaviour.
 * Every view of section 1, and the figures of these notes.
 
-Runs signoff_5 and signoff_1g2_3 also left some sign-off items partly judged.
-The DRC deck ran on 96 of the die's 476 windows in each run (205 windows
-over four draws, runs signoff_5 and drc_seeds_2), and 66,989
-markers in 15 rules that stock blocks break too were counted and not
+Runs signoff_6 and signoff_1g2_4 also left some sign-off items partly judged.
+The DRC deck ran on 96 of the die's 476 windows in each run, and 69,360
+markers in the rules that stock blocks break too were counted and not
 judged. LVS on ASAP7 traces metal to the cells' pins
 without device extraction.

@@ -54,13 +54,23 @@ ir_phases_5      274c02b       IR drop     -         -       -           -      
 ir_phases_1g2_3  274c02b       IR drop     -         -       -           -                         -       -
 release_3        b69eaa0       sign-off    +29.9     0       +15.0       0                         0       24,660
 drc_seeds_2      d701c9d       DRC         -         -       -           -                         0       -
+route_9          49b4066       final       +31.4     0       +15.1       0                         0       24,778
+route_10         (not kept)    final       +26.6     0       +15.1       0                         0       24,908
+route_11         0633d72       final       +28.3     0       +15.0       0                         0       24,846
+route_12         (not kept)    final       +42.2     0       +15.1       0                         0       24,813
+signoff_6        0633d72       sign-off    +64.9     0       +15.0       0                         0       24,846
+signoff_1g2_4    0633d72       sign-off    +28.7     0       +15.0       0                         0       24,846
+ir_phases_6      0633d72       IR drop     -         -       -           -                         -       -
+ir_phases_1g2_4  0633d72       IR drop     -         -       -           -                         -       -
 ===============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it
-is the worst of SS and FF in both modes. Area is the flow's standard-cell
-area without fill and taps. Run route_1 stopped at extraction, so its DRC
-count is the router's. ``signoff.csv`` holds the figures that runs
-signoff_5 (``platte_agu``) and signoff_1g2_3 (``platte_agu_1g2``) recorded.
+is the worst of SS and FF in both modes. Area is the flow's design area
+report, as above. Run route_1 stopped at extraction, so its DRC count is
+the router's. ``signoff.csv`` holds the figures that runs signoff_6
+(``platte_agu``) and signoff_1g2_4 (``platte_agu_1g2``) recorded. Runs
+route_10 and route_12 were built from the working tree of the commit that
+their records name, and their changes were not kept.
 Run signoff_4 is timed at 869.565 ps, the 1.15 GHz grade. Runs route_5
 and route_6 were built from the working tree before commit c02de8d, with
 part of its changes, as their records say.
