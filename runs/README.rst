@@ -62,6 +62,7 @@ signoff_6        0633d72       sign-off    +64.9     0       +15.0       0      
 signoff_1g2_4    0633d72       sign-off    +28.7     0       +15.0       0                         0       24,846
 ir_phases_6      0633d72       IR drop     -         -       -           -                         -       -
 ir_phases_1g2_4  0633d72       IR drop     -         -       -           -                         -       -
+release_4        df8a02c       sign-off    +28.7     0       +15.0       0                         0       24,846
 ===============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it

@@ -15,28 +15,41 @@ an eighth of the memory fabric's 9.2 and 9.6 Gb/s pin rates.
 
 ## Status
 
-Release 1.2 is **signed off at both grades** on the layout of commit
-274c02b (run route_8). A clean checkout of that commit ran `make signoff`,
-which rebuilt every stage from synthesis to GDS, once under each grade's
-configuration, one after the other: SIGNOFF PASS for the 1.15 GHz grade (run signoff_5) and for
-the 1.2 GHz grade (run signoff_1g2_3), with nothing pending. The
-project's own scan shift, reset, SLVT and skew scripts passed on the same
-final netlist, and the IR drop passes at each of the four bump-grid phases
-at both grades (runs ir_phases_5 and ir_phases_1g2_3). The release runs
-of both configurations are in the Release 1.2 section below. Later commits
-change documents, records and scripts that only read the layout. The
-figures in this file come from those runs.
+Release 1.3 adds 61 groups of spare cells for metal-only fixes to the
+layout, on the same outline, floorplan, RTL and netlist function as
+Release 1.2 (commit 0633d72, run route_11). A clean checkout of that commit
+ran `make signoff`, which rebuilt every stage from synthesis to GDS, once
+under each grade's configuration: SIGNOFF PASS for the 1.15 GHz grade (run
+signoff_6) and for the 1.2 GHz grade (run signoff_1g2_4), with no
+exception, allowance or entry added for the spares. The project's own scan
+shift, reset, SLVT, skew and spare scripts passed on the same final netlist
+and DEF, and the IR drop passes at each of the four bump-grid phases at
+both grades (runs ir_phases_6 and ir_phases_1g2_4). Later commits change
+records, documents and the pending list only. The figures in this file come
+from those runs.
 
-Release 1.2 recovers the clock tree and the hold cells of Release 1.1 on the
-same outline, netlist function and floorplan (runs tree_1 and route_5 to
-route_8). The SRAM clocks have a branch of their own from the root, the
-scan chains are ordered by clock leaf after the tree, and hold repair
-mends only the ends under its margin with the smallest buffer. Skew fell
-from 70.1 to 27.5 ps, the hold-repair cells from 6,829 to 2,054, and every
-target of Release 1.1 still holds.
+**Release 1.3 is not signed off in full.** The clock group of the power
+report under the virus load, a target of this release that the sign-off
+command does not judge, is 4.786 mW at 1.15 GHz and 4.978 mW at 1.2 GHz,
+over Release 1.1's 4.627 and 4.811 mW, after three attempts (runs route_9,
+route_11 and route_12). It stands in `signoff/pending`. Release 1.2 is the
+last release signed off in full. Release 1.3 is cut from the route_11
+database all the same, since the metal-only job starts from it.
 
-The clock tree of the core clock is drawn below over the floorplan, with
-the trunk and the SRAM branch in orange (`make clock-picture`).
+Each group holds two scan flip-flops, two inverters, two buffers, NAND2,
+NOR2, AO21, OA21, AO22 and XNOR2, all RVT and at the smallest drive but
+for the second inverter and buffer, with a low and a high tie shared by the
+group's inputs. Every functional cell has a
+complete group within 20 um (worst 18.55 um). The spares take 106.7 um2,
+1.37% of the design's own 7,810.0 um2, and are counted apart everywhere
+below. The spare flip-flops hang on the core clock tree and sit in the 16
+scan chains. The picture below shows the groups over the floorplan (`make
+spare-picture`).
+
+![Spare groups over the floorplan](doc/spares.png)
+
+The clock tree of the core clock is drawn below, with the trunk and the
+SRAM branch in orange (`make clock-picture`).
 
 ![Core clock tree: trunk, SRAM branch, tree buffers and clock gates](doc/clock_tree.png)
 
@@ -54,20 +67,31 @@ outlined, is below (`make doc-picture`).
 The memory BIST over all twelve macros and the scan shift through all 16
 chains pass on the final routed netlist: the sign-off's `gatesim` item
 runs the bench's `bist` run on it from four starts, and the project's
-`scan-shift` script shifts 128 bits through every chain (runs signoff_5
-and signoff_1g2_3).
+`scan-shift` script shifts 128 bits through every chain (runs signoff_6
+and signoff_1g2_4).
 
 CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
-e836a6f with an empty `HOME` in 6 minutes 12 seconds, with no other run on
-the machine. The flow changes of Release 1.2 lie after the placement that
-CI runs.
+df8a02c with an empty `HOME` in 15 minutes 29 seconds, with a whole
+sign-off, two IR phases and a flow running beside it. It now also places
+the spares, checks them on the global placement, and sees the spare check
+fail with a group removed.
 
 RTL freeze is declared at commit a2f0a87, and the RTL is unchanged since.
-The layouts of Releases 1.1 and 1.2 came from the flow alone, and the
-design review's table of changes after freeze lists both.
+The layouts of Releases 1.1 to 1.3 came from the flow alone, and the
+design review's table of changes after freeze lists them.
 
-Open items, none of which the sign-off command judges:
+Open items:
 
+- The clock group misses Release 1.1's figure at both grades, as above.
+  A spare clock gate with a tied enable cost the clock group only 2.8 uW,
+  but the sign-off's timer carries the tied enable through the gate in both
+  modes, so every scan input and output that a spare flop fed was
+  unconstrained (run route_9). Hung on the core tree, the 122 spare flops
+  cost the tree about 120 uW, since each stands apart and needs a wire of
+  its own (run route_11). On the reg_clk tree their own cost fell to 30 uW,
+  but the core tree came out 55 uW dearer (run route_12). The tree
+  builder's answer to a small change of placement moves the clock group by
+  more than the 44 uW of room.
 - One drawn mutant survives (the register bridge's `access_valid` without
   reset). No legal sequence at the ports tells it apart: the one case found
   moves by one core cycle the point at which a withdrawn register request is
@@ -76,53 +100,141 @@ Open items, none of which the sign-off command judges:
 - Power, IR drop and the paths into and out of the SRAMs are estimates,
   since the SRAM macros have typical views only and their power is the
   specification's estimate (3.5 mW each at 1.15 GHz, 3.65 mW at 1.2 GHz).
-- The port paths keep 1,156 of the 2,054 hold-repair cells. An input's
+- The port paths keep 1,389 of the 2,468 hold-repair cells. An input's
   minimum delay counts from the reference register, and the timer gives
   no credit for the clock path that this register shares with the capture
-  register, so the 5% derates on about 225 ps of insertion cost about 22 ps
-  at SS. That cause was left as it is (run tree_1).
-- The SRAM clocks sit 1.8 to 4.3 ps before the register mean at SS and 17.0
-  to 18.8 ps at FF, near the window's late edge at SS, since their branch
-  scales less with the corner than the register tree (run route_8).
-- The DRC deck judged 205 of the die's 476 windows over four draws on
-  this layout (runs signoff_5 and drc_seeds_2) and found no marker. The
-  other 271 windows are unchecked, and the markers in 15 rules that stock
-  blocks break too are counted, not judged.
-- Nothing is pending: the project has no `signoff/pending` file.
+  register, so the 5% derates on the insertion cost about 22 ps at SS, as
+  run tree_1 measured on Release 1.1.
+- The SRAM clocks sit 11.3 to 16.4 ps before the register mean at SS and
+  21.2 to 26.0 ps at FF, up to 6 ps earlier than the flow's window, since
+  the tree with the spare flops came out later than the SRAM branch (run
+  route_11). No SRAM clock is after the mean.
+- The correlation between the tree stage's estimate and the sign-off's
+  extraction is 13.8 ps at SS, near its 15 ps limit: one way of activation
+  bank 3 came out 14 ps later routed than estimated (run route_11).
+- The worst setup path at 1.2 GHz is still a skew path into the step
+  walker, 38 ps of skew against it (run signoff_1g2_4).
+- The DRC deck judged 96 of the die's 476 windows in each run on this
+  layout and found no marker. The markers in the rules that stock blocks
+  break too are counted, not judged.
 
 ## Targets
 
-The table below gives each target of the specification and of the clock
-tree and hold recovery with the measured result at each grade and the run
-that gave it. Both grades are measured on the one layout of run route_8.
-Timing and skew figures are the sign-off command's unless the project's
-skew script is named.
+The table below gives each target of the specification, of the clock tree
+and hold recovery and of the spare plan, with the measured result at each
+grade and the run that gave it. Both grades are measured on the one layout
+of run route_11. Timing and skew figures are the sign-off command's unless
+the project's skew script is named. Spares are counted apart.
 
 | Target | Limit | 1.15 GHz grade | 1.2 GHz grade | Run |
 |---|---|---|---|---|
-| Core clock | 869.565 / 833.333 ps | setup +66.1 ps at SS | setup +29.9 ps at SS (at least +25 ps) | signoff_5, signoff_1g2_3 |
-| Shift mode | 10 ns | setup +1,589 ps at SS | same | signoff_5, signoff_1g2_3 |
-| Hold, SS and FF, both modes | at least +14.1 ps, the top's margin | +15.0 ps at FF, +19.2 ps at SS | same | signoff_5, signoff_1g2_3 |
-| Clock skew | 45 ps (80 ps limit) | 27.5 ps | same | signoff_5, signoff_1g2_3 |
-| Skew with the SRAM pins | 70 ps, no SRAM clock after the register mean | 24.1 ps at SS, 34.2 ps at FF; SRAM clocks 1.8 to 4.3 ps early at SS, 17.0 to 18.8 ps at FF | same | own skew script |
-| Port register skew | 25 ps at SS (5% of the period) | 6.9 ps at SS in `func` (own script: 10.7 ps at FF) | same | signoff_5, signoff_1g2_3 |
-| Correlation, estimate to extraction | 15 ps per register | 6.2 ps at SS, 5.8 ps at FF | same | `make tree-study` on signoff_5's parasitics |
-| Clock slew | 60 ps | 38.7 ps at TT | same | signoff_5, signoff_1g2_3 |
-| Clock power, virus load | at most Release 1.1's | 4.583 mW (4.627 mW) | 4.765 mW (4.811 mW) | `make clock-power`, signoff_5, signoff_1g2_3 |
-| Hold-repair cells | 4,100 and 40% less area than 6,829 cells, 540.7 um2 | 2,054 cells, 149.9 um2 | same | `make tree-study`, route_8 |
-| Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_5, signoff_1g2_3 |
+| Core clock | 869.565 / 833.333 ps | setup +64.9 ps at SS | setup +28.7 ps at SS (at least +25 ps) | signoff_6, signoff_1g2_4 |
+| Shift mode | 10 ns | setup +1,598 ps at SS | same | signoff_6, signoff_1g2_4 |
+| Hold, SS and FF, both modes | at least +14.1 ps, the top's margin | +15.0 ps at FF, +27.2 ps at SS | same | signoff_6, signoff_1g2_4 |
+| Clock skew | 45 ps (80 ps limit) | 35.2 ps | same | signoff_6, signoff_1g2_4 |
+| Skew with the SRAM pins | 70 ps, no SRAM clock after the register mean | 37.8 ps at SS, 48.4 ps at FF; SRAM clocks 11.3 to 16.4 ps early at SS, 21.2 to 26.0 ps at FF | same | own skew script |
+| Port register skew | 25 ps at SS | 10.4 ps at SS in `func` (own script); 22.5 ps over every mode and corner | same | signoff_6, signoff_1g2_4 |
+| Correlation, estimate to extraction | 15 ps per register | 13.8 ps at SS, 12.9 ps at FF | same | `make tree-study` on signoff_6's parasitics |
+| Clock slew | 60 ps | 35.4 ps at TT | same | signoff_6, signoff_1g2_4 |
+| Clock group, virus load | at most Release 1.1's (4.627 / 4.811 mW) | **4.786 mW, missed** | **4.978 mW, missed** | `make clock-power`, signoff_6, signoff_1g2_4 |
+| Hold-repair cells | 4,100 and at most 60% of Release 1.1's 540.7 um2 | 2,468 cells, 180.0 um2 | same | `make tree-study`, route_11 |
+| Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_6, signoff_1g2_4 |
 | Throughput, 3x3 stride 1 | 58 vectors / 64 cycles | 64.0 at window depths 1, 2 and 3 (also 64.0 at 8, 16, 32 channels) | same | bench runs, `make bench-depths` |
 | Lane request to vector | 9 cycles | 6 cycles (assertion) | same | bench runs |
-| Virus power | at most Release 1.1's (62.6 / 65.3 mW) | 62.0 mW (SRAMs 42.2 mW) | 64.7 mW (SRAMs 44.1 mW) | signoff_5, signoff_1g2_3 |
-| IR drop per rail, virus load | 2.4% (3% at 1.25x) | 1.395% (9.76 mV, VSS) at the worst of four bump phases | 1.449% (10.1 mV, VSS) at the worst of four bump phases | ir_phases_5, ir_phases_1g2_3 |
-| SLVT share | 25% of cells | 2.9% | same | own script, final netlist |
-| Outline | 1.6:1, 50% start, at most 45,855 um2 | 270.864 x 169.290 um (45,854.6 um2), 49.99% | same | place_1, signoff_5 |
-| Routing layers | M1-M7, one third of M7 free | M7 33.2% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | signoff_5 (routing), floorplan check in CI |
-| Scan | 16 balanced chains | 16 chains of 727-728 flops, ordered by clock leaf; shift simulation passes on the final netlist | same | signoff_5 (own script) |
-| Memory BIST | all twelve macros | passes on the final netlist | same | signoff_5, signoff_1g2_3 (gatesim) |
-| Cells | fewer than Release 1.1's 53,047 | 38,252 synthesized, 47,389 placed and routed | same | signoff_5 |
-| DRC | no error beyond a stock block's | 0 in the 96 windows of each run; 205 of 476 windows over four draws | same | signoff_5, signoff_1g2_3, drc_seeds_2 |
-| LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_5, signoff_1g2_3 |
+| Virus power | at most Release 1.1's (62.6 / 65.3 mW) | 62.5 mW (SRAMs 42.2 mW) | 65.2 mW | signoff_6, signoff_1g2_4 |
+| IR drop per rail, virus load | 2.4% (3% at 1.25x) | 1.397% (9.78 mV, VSS) at the worst of four bump phases | 1.452% (10.2 mV, VSS) at the worst of four bump phases | ir_phases_6, ir_phases_1g2_4 |
+| SLVT share | 25% of cells | 4.1% | same | own script, final netlist |
+| Outline | 1.6:1, 50% start, at most 45,855 um2 | 270.864 x 169.290 um (45,854.6 um2), 49.99% | same | place_1, signoff_6 |
+| Routing layers | M1-M7, one third of M7 free | M7 33.2% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | signoff_6 (routing), floorplan check |
+| Scan | 16 balanced chains | 16 chains of 734-735 flops with the 122 spare flops; shift simulation passes on the final netlist | same | signoff_6 (own script) |
+| Memory BIST | all twelve macros | passes on the final netlist | same | signoff_6, signoff_1g2_4 (gatesim) |
+| Design size, spares apart | within 2% of Release 1.2's 47,389 cells and 7,731.5 um2 | 48,166 cells (+1.64%), 7,810.0 um2 (+1.02%) | same | spare check, signoff_6 |
+| Spare mix | two scan flops, two inverters, two buffers, NAND2, NOR2, AND-OR, OR-AND, 2:1 select, XOR2 or XNOR2 | 61 of 61 groups complete, as planned | same | spare check, signoff_6 |
+| Spare spread | a complete group within 20 um of every functional cell | worst 18.55 um | same | spare check, signoff_6 |
+| Spare area | 1% to 2% of 7,731.5 um2 (77.3 to 154.6 um2) | 106.7 um2 | same | spare check, signoff_6 |
+| Entries for the spares | none unless a check asks | none | none | signoff_6, signoff_1g2_4 |
+| DRC | no error beyond a stock block's | 0 in the 96 windows of each run | same | signoff_6, signoff_1g2_4 |
+| LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_6, signoff_1g2_4 |
+
+## Release 1.3
+
+Release 1.3 is the layout of run route_11 (commit 0633d72), with 61 spare
+groups for metal-only fixes. Both configurations give SIGNOFF PASS on it
+(runs signoff_6 and signoff_1g2_4). The sign-off command's release runs,
+`signoff run signoff/platte_agu.toml --release` and `signoff run
+signoff/platte_agu_1g2.toml --release`, gave SIGNOFF PASS under both, 29
+items passed each and the record's 52 figures equal, at commit df8a02c
+(run release_4). The pending list's two rows use the project's own keys,
+which the command does not judge, so the release is not signed off in
+full.
+
+Closed: every target of Release 1.2 at both grades except the clock group,
+the spare targets (mix, spread, area, ties and clocks, chains, design size
+spares apart), SIGNOFF PASS under both configurations, the BIST and scan
+simulations on the final netlist, and the hand-off views with their
+read-back check and the spare list. Open: the clock group at both grades,
+listed in `signoff/pending`, and the items under Status.
+
+The table below compares Release 1.3 with Release 1.2 on the same outline.
+
+| Figure | Release 1.2 (route_8) | Release 1.3 (route_11) |
+|---|---|---|
+| Spare cells | none | 854 in 61 groups, 106.7 um2 |
+| Cells placed and routed, spares apart | 47,389 | 48,166 |
+| Standard-cell area, spares apart | 7,731.5 um2 | 7,810.0 um2 |
+| Scan chains | 16 of 727-728 flops | 16 of 734-735 flops |
+| Hold-repair cells, tree / global route / ECO | 1,544 / 57 / 453 | 1,665 / 57 / 746 |
+| Hold-repair cell area | 149.9 um2 | 180.0 um2 |
+| Setup at SS, 1.15 / 1.2 GHz | +66.1 / +29.9 ps | +64.9 / +28.7 ps |
+| Hold at FF / SS | +15.0 / +19.2 ps | +15.0 / +27.2 ps |
+| Clock skew (sign-off) | 27.5 ps | 35.2 ps |
+| Skew with the SRAM pins, SS / FF | 24.1 / 34.2 ps | 37.8 / 48.4 ps |
+| Port register skew, every mode | 15.4 ps | 22.5 ps |
+| Correlation, SS / FF | 6.2 / 5.8 ps | 13.8 / 12.9 ps |
+| Virus power, 1.15 / 1.2 GHz | 62.0 / 64.7 mW | 62.5 / 65.2 mW |
+| Clock group, 1.15 / 1.2 GHz | 4.583 / 4.765 mW | 4.786 / 4.978 mW |
+| IR drop, worst phase, 1.15 / 1.2 GHz | 1.395 / 1.449% | 1.397 / 1.452% |
+| SLVT share | 2.9% | 4.1% |
+
+The clock group is that of the timer's power report under the sign-off's
+virus activity (`make clock-power`): clock buffers, the SRAM clock
+buffers and the clock gates, without the flip-flops' and SRAMs' clock pins,
+which count in the sequential and macro groups. The spare flops' own clock
+pins draw 169.6 uW at 1.15 GHz in the sequential group. Their share of the
+clock group cannot be read apart from the tree's; the tree's cells drew
+118.7 uW more than with the spare gates of run route_9, whose gated nets
+stayed still.
+
+From a clean checkout, with `build/` a link to an empty folder outside it,
+`make` rebuilds this release's final database byte for byte: the final DEF
+and netlist of the clean checkout's runs equal those of the working build.
+`make handoff` builds the views into `build/handoff/`: GDS, LEF abstract,
+Liberty at SS and FF (each corner written in a session of its own; the arcs
+serve both grades), the netlist, SPEF, the functional SDC of each grade
+(`platte_agu_func.sdc` at 1.15 GHz, `platte_agu_func_1g2.sdc` at 1.2 GHz),
+the shift SDC, the drop map with the per-instance voltages at the worst
+bump phase of each grade, and the spare list (`platte_agu_spares.csv`:
+each spare's cell, function, group and place), with a SHA-256 manifest. It
+runs `make views`, `make ir-map-all`, the spare check and
+`checks/check_views.py`, which reads the views back as the chip top would.
+`doc/integration.rst` is the chip team's datasheet for the block, and
+`tools/README.rst` gives the tools, their versions and the step each one
+runs.
+
+Release 1.2 stays buildable from its commit, and is the last release
+signed off in full:
+
+    git worktree add ../platte-agu-1.2 9d57a7d
+    mkdir -p /var/cache/platte-agu-1.2
+    cd ../platte-agu-1.2 && ln -s /var/cache/platte-agu-1.2 build
+    make views        # or make signoff
+
+A clean checkout of commit 9d57a7d ran `make views` during this release
+and gave the figures of run route_8 again: +29.8 ps of setup and +15.1 ps
+of hold on the flow's extraction, 47,389 cells and a design area of 24,660
+um2. No checksum of the Release 1.2 DEF was kept, so the rebuild is
+compared by these figures. Its final DEF has MD5 sum
+01eb7a45efaf6142a2f44e9cb3d6cdce.
 
 ## Release 1.2
 
@@ -135,8 +247,10 @@ with nothing pending (run release_3).
 
 Closed: every target above at both grades, SIGNOFF PASS under both
 configurations, the BIST and scan simulations on the final netlist, and the
-hand-off views with their read-back check. Open: the items listed under
-Status, which the sign-off does not judge.
+hand-off views with their read-back check. Open: the surviving mutant, the
+estimated SRAM views and power, the port-path hold cells, the SRAM clocks
+near the window's late edge at SS and the unjudged DRC windows, none of
+which the sign-off judges.
 
 The table below compares Release 1.2 with Release 1.1 on the same outline.
 
@@ -164,18 +278,8 @@ virus activity (`make clock-power`): clock buffers, the SRAM clock
 buffers and the clock gates, without the flip-flops' and SRAMs' clock pins,
 which count in the sequential and macro groups.
 
-From a clean checkout, with `build/` a link to an empty folder outside it,
-`make handoff` builds the views into `build/handoff/`: GDS, LEF abstract,
-Liberty at SS and FF (each corner written in a session of its own; the arcs
-serve both grades), the netlist, SPEF, the functional SDC of each grade
-(`platte_agu_func.sdc` at 1.15 GHz, `platte_agu_func_1g2.sdc` at 1.2 GHz),
-the shift SDC, and the drop map with the per-instance voltages at the worst
-bump phase of each grade, with a SHA-256 manifest. It runs `make views`,
-`make ir-map-all` and `checks/check_views.py`, which reads the views back as
-the chip top would. An IR phase runs again only when what it reads has
-changed. `doc/integration.rst` is the chip team's datasheet for the block,
-and `tools/README.rst` gives the tools, their versions and the step each
-one runs.
+Its hand-off views were built by `make handoff` as those of Release 1.3
+are, without the spare list.
 
 ## Release 1.1
 
@@ -225,7 +329,7 @@ The test command, which CI runs, is:
 
 It runs the design, testbench and mutant checks of the sign-off command,
 the bench again at the 1.2 GHz period, the throughput runs at window depths
-1 and 2, the flow through global placement with its floorplan checks,
+1 and 2, the flow through global placement with its floorplan and spare checks,
 equivalence of the placed netlist with the RTL, and the early sign-off of
 constraints and taps under the 1.2 GHz grade, which drives the flow. Other
 targets:
@@ -244,6 +348,9 @@ targets:
 | `make clock-power` | the timer's power by group under a whole sign-off run's virus activity (`POWER_RUN`) |
 | `make doc-picture` | the layout and density pictures of `doc/` |
 | `make clock-picture` | the clock tree picture of `doc/` |
+| `make spare-picture` | the picture of the spare groups over the floorplan in `doc/` |
+| `make spare-check` | the spares of a DEF (`SPARE_DEF`, the final one by default): mix, ties, spread, area and the design's size; `SPARE_LIST` writes the spare list |
+| `make spare-sites` | writes the spare groups' centres again with their generator (about five minutes) |
 | `make handoff` | the hand-off views, drop maps, read-back check and manifest in `build/handoff/` |
 | `make own-checks-bad` | every own check on its bad input, which must fail |
 
