@@ -58,21 +58,14 @@ set picture_clock_dot           "\u25cf"
 set picture_clock_dot_size      8
 
 # The spare picture: a dot on each spare group in green (red when a
-# cell of the group is missing) with its number above, a square on each
-# spare clock gate in magenta and a small dot on each tree buffer under
-# a gate. Every mark and number sits on a black one, a little larger,
-# to stand out from the cells' outlines.
+# cell of the group is missing) with its number above. Every mark and
+# number sits on a black one, a little larger, to stand out from the
+# cells' outlines.
 set picture_spare_group_group    0
 set picture_spare_group_colour   "#40ff40"
 set picture_spare_broken_colour  "#ff4040"
-set picture_spare_gate_group     3
-set picture_spare_gate_colour    "#ff40ff"
-set picture_spare_buffer_colour  "#ffa0ff"
 set picture_spare_dot            "\u25cf"
 set picture_spare_dot_size       12
-set picture_spare_gate_mark      "\u25a0"
-set picture_spare_gate_size      12
-set picture_spare_buffer_size    7
 set picture_spare_number_size    10
 
 # Pixels to microns at the picture's resolution
@@ -329,22 +322,13 @@ proc picture_clock {path} {
         ([llength [dict get $network other]] of them not clkbuf_*), $gates clock gates, $sram SRAM clock cells"
 }
 
-# The spare cells as a dict: the groups' cells by group number, the
-# spare clock gates' cells (gate and tie) by gate number, and the tree
-# buffers put under the gates
+# The spare groups' cells by group number
 proc picture_spare_cells {} {
-    set spares [dict create groups {} gates {} buffers {}]
+    set groups {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[regexp {^spare_g(\d+)_} $name -> group]} {
-            dict update spares groups groups { dict lappend groups $group $inst }
-        } elseif {[regexp {^spare_clock\d+_buf\d+$} $name]} {
-            dict lappend spares buffers $inst
-        } elseif {[regexp {^spare_clock(\d+)_} $name -> gate]} {
-            dict update spares gates gates { dict lappend gates $gate $inst }
-        }
+        if {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} { dict lappend groups $group $inst }
     }
-    return $spares
+    return $groups
 }
 
 # The centre of the cells' outline, in microns
@@ -369,9 +353,9 @@ proc picture_backed_label {x y text anchor colour size backing backing_size} {
     gui::add_label $x $y $text $anchor $colour $size
 }
 
-# The spare cells over the floorplan, the macros filled and the standard
-# cells outlined. A group is only a few pixels wide, so every group and
-# spare clock gate gets a mark and its number over its highlighted cells.
+# The spare groups over the floorplan, the macros filled and the standard
+# cells outlined. A group is only a few pixels wide, so every group gets a
+# mark and its number over its highlighted cells.
 proc picture_spares {path} {
     set block [ord::get_db_block]
     gui::save_display_controls
@@ -386,13 +370,13 @@ proc picture_spares {path} {
     gui::set_display_controls "Instances/Physical/*" visible false
     foreach macro [picture_macros] { gui::highlight_inst $macro $::picture_macro_group }
 
-    set spares       [picture_spare_cells]
+    set spare_groups [picture_spare_cells]
     set members      [lmap entry $::spare_group_cells { lindex $entry 0 }]
     set mark_backing [expr {$::picture_spare_dot_size + 5}]
     set text_backing [expr {$::picture_spare_number_size + 2}]
     set broken {}
-    foreach group [lsort -dictionary [dict keys [dict get $spares groups]]] {
-        set insts [dict get $spares groups $group]
+    foreach group [lsort -dictionary [dict keys $spare_groups]] {
+        set insts [dict get $spare_groups $group]
         set suffixes [lmap inst $insts { regsub {^spare_g\d+_} [$inst getName] "" }]
         set colour $::picture_spare_group_colour
         foreach member $members {
@@ -407,30 +391,10 @@ proc picture_spares {path} {
             $::picture_spare_number_size "" $text_backing
     }
 
-    foreach gate [lsort -dictionary [dict keys [dict get $spares gates]]] {
-        set insts [dict get $spares gates $gate]
-        foreach inst $insts { gui::highlight_inst [$inst getName] $::picture_spare_gate_group }
-        lassign [picture_centre $insts] x y
-        picture_backed_label $x $y $::picture_spare_gate_mark center $::picture_spare_gate_colour \
-            $::picture_spare_gate_size $::picture_spare_gate_mark $mark_backing
-        picture_backed_label $x [expr {$y - [picture_px 9]}] "clock$gate" "top center" \
-            $::picture_spare_gate_colour $::picture_spare_number_size "" $text_backing
-    }
-
-    foreach inst [dict get $spares buffers] {
-        lassign [picture_centre [list $inst]] x y
-        picture_backed_label $x $y $::picture_spare_dot center $::picture_spare_buffer_colour \
-            $::picture_spare_buffer_size $::picture_spare_dot [expr {$::picture_spare_buffer_size + 4}]
-    }
-
-    set groups  [dict size [dict get $spares groups]]
-    set gates   [dict size [dict get $spares gates]]
-    set buffers [llength [dict get $spares buffers]]
+    set groups  [dict size $spare_groups]
     set die     [$block getDieArea]
     set key [list "Spare cells:" white "spare groups ($groups)" $::picture_spare_group_colour]
     if {[llength $broken]} { lappend key "incomplete ([llength $broken])" $::picture_spare_broken_colour }
-    if {$gates} { lappend key "spare clock gates ($gates)" $::picture_spare_gate_colour }
-    if {$buffers} { lappend key "spare clock buffers ($buffers)" $::picture_spare_buffer_colour }
     picture_key [expr {[ord::dbu_to_microns [$die yMax]] + [picture_px 30]}] $key
     picture_key [expr {[ord::dbu_to_microns [$die yMin]] - [picture_px 30]}] [list \
         "[llength [picture_macros]] SRAM macros" $::picture_macro_colour \
@@ -440,11 +404,10 @@ proc picture_spares {path} {
     gui::clear_labels
     gui::clear_highlights -1
     gui::restore_display_controls
-    set cells [tcl::mathop::+ 0 {*}[lmap insts [dict values [dict get $spares groups]] { llength $insts }]]
+    set cells [tcl::mathop::+ 0 {*}[lmap insts [dict values $spare_groups] { llength $insts }]]
     set incomplete [llength $broken]
     if {$incomplete} { append incomplete " ([join $broken])" }
-    puts "picture: $path, $groups spare groups of $cells cells, $incomplete incomplete,\
-        $gates spare clock gates, $buffers spare clock buffers"
+    puts "picture: $path, $groups spare groups of $cells cells, $incomplete incomplete"
 }
 
 # The GUI's display controls work only inside the GUI, here offscreen
