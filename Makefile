@@ -35,6 +35,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include checks/checks.mk
 include checks/views.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------
 # Function
