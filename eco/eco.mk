@@ -5,7 +5,7 @@
 ECO_DIR      := build/eco
 ECO_TREE     := $(ECO_DIR)/tree
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES   = $(sort $(wildcard rtl/*.sv rtl/*/*.sv rtl/files.f tb/* model/*.py tests/cases/*/*))
+ECO_SOURCES   = $(sort $(wildcard rtl/*.sv rtl/*/*.sv rtl/files.f tb/* model/*.py checks/*.sv tests/cases/*/*))
 
 .PHONY: eco-tree eco-synth eco-force
 
@@ -26,7 +26,7 @@ $(ECO_DIR)/tree.inputs: eco-force
 $(ECO_DIR)/tree.stamp: $(ECO_DIR)/tree.inputs
 	@rm -rf $(ECO_TREE) $@
 	@mkdir -p $(ECO_TREE)/tests
-	@cp -r rtl tb model $(ECO_TREE)/
+	@cp -r rtl tb model checks $(ECO_TREE)/
 	@cp -r tests/cases $(ECO_TREE)/tests/
 	@for patch in $(ECO_PATCHES); do \
 	    patch -p1 -d $(ECO_TREE) --batch --forward --fuzz=0 --no-backup-if-mismatch \
