@@ -47,7 +47,7 @@ eco-tree: $(ECO_DIR)/tree.stamp
 # output folder relative to its working folder, so it runs in a copy of
 # its own. Release 1.3's build/flow is neither read nor written.
 ECO_SYNTH    := $(ECO_DIR)/synth
-ECO_NETLIST  := $(ECO_SYNTH)/build/flow/synth.v
+ECO_SYNTH_V  := $(ECO_SYNTH)/build/flow/synth.v
 
 $(ECO_DIR)/synth.inputs: $(ECO_DIR)/tree.stamp eco-force
 	@{ sha256sum $(ECO_DIR)/tree.inputs tools/synth.tcl flow/settings.tcl flow/netlist_summary.tcl \
@@ -62,9 +62,96 @@ $(ECO_DIR)/synth.stamp: $(ECO_DIR)/synth.inputs
 	@cp tools/synth.tcl $(ECO_SYNTH)/tools/
 	@cp -r constraints $(ECO_TREE)/rtl $(ECO_SYNTH)/
 	@cd $(ECO_SYNTH) && $(SYNTHESIZE) rtl/files.f > synth.log 2>&1 || { tail -30 synth.log; exit 1; }
-	@grep -q 'u_register_file\.window_disable' $(ECO_NETLIST) \
-	    || { echo "eco: $(ECO_NETLIST) holds no window_disable register"; exit 1; }
-	@tclsh flow/netlist_summary.tcl $(ECO_NETLIST) $(ECO_SYNTH)/synth_summary.rpt
+	@grep -q 'u_register_file\.window_disable' $(ECO_SYNTH_V) \
+	    || { echo "eco: $(ECO_SYNTH_V) holds no window_disable register"; exit 1; }
+	@tclsh flow/netlist_summary.tcl $(ECO_SYNTH_V) $(ECO_SYNTH)/synth_summary.rpt
 	@touch $@
 
 eco-synth: $(ECO_DIR)/synth.stamp
+
+# ------------------------------------------------------------------
+# The change on the routed layout
+# ------------------------------------------------------------------
+
+# Start: Release 1.3's final database, rebuilt by the frozen flow. The
+# change routes on M2 to M5 and cuts back wires up to M6; every layer
+# above stays as it is.
+ECO_ROUTE        := $(ECO_DIR)/route
+ECO_TOP_LAYER    := M5
+ECO_CUT_LAYER    := M6
+ECO_ROUTE_RUNS   := 3
+ECO_COMMON        = flow/settings.tcl flow/settings_route.tcl flow/common.tcl $(FUNC_SDC)
+
+.PHONY: eco-change eco-route eco-gds eco-views
+
+$(ECO_DIR)/change.inputs: $(ROUTE_DIR)/final.stamp eco-force
+	@mkdir -p $(@D)
+	@{ sha256sum $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef \
+	    eco/slack.tcl eco/plan.py eco/change.tcl eco/prune.py $(ECO_COMMON) && echo '$(ROUTE_TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Slack of the frozen layout, spare choice, connections, and the wires
+# of the nets that only lost pins cut back
+$(ECO_DIR)/change.stamp: $(ECO_DIR)/change.inputs
+	@echo "eco: slack, plan and connections"
+	@rm -f $@ $(ECO_DIR)/released_nets.txt
+	@ECO_SLACK=$(ECO_DIR)/slack.tsv $(LAYOUT) eco/slack.tcl > $(ECO_DIR)/slack.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/slack.log; exit 1; }
+	@python3 eco/plan.py --netlist $(ROUTE_DIR)/final.v --def $(ROUTE_DIR)/final.def \
+	    --slack $(ECO_DIR)/slack.tsv --liberty $$(echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh) \
+	    --tcl $(ECO_DIR)/plan.tcl --report $(ECO_DIR)/plan.rpt
+	@ECO_DIR=$(ECO_DIR) $(LAYOUT) eco/change.tcl > $(ECO_DIR)/change.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/change.log; exit 1; }
+	@grep '^FIGURES' $(ECO_DIR)/change.log | sed 's/^FIGURES /  /'
+	@python3 eco/prune.py --change $(ECO_DIR)/change.def --pins $(ECO_DIR)/pruned_nets.tsv \
+	    --lef $$(echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh) \
+	    --cell-lef $$(echo 'source flow/settings.tcl; puts $$cell_lefs' | tclsh) \
+	    --top-layer $(ECO_CUT_LAYER) --output $(ECO_DIR)/change_pruned.def --report $(ECO_DIR)/prune.rpt
+	@touch $@
+
+# Routing of the changed nets with every other wire held. A held net
+# that the router finds in the way is routed again in the next run, up
+# to ECO_ROUTE_RUNS runs; what is left then stops the build.
+$(ECO_DIR)/route.stamp: $(ECO_DIR)/change.stamp eco/route.tcl eco/splice.py
+	@echo "eco: routing of the changed nets"
+	@rm -f $@ $(ECO_DIR)/released_nets.txt; touch $(ECO_DIR)/released_nets.txt
+	@run=1; while :; do \
+	    ECO_DIR=$(ECO_DIR) ECO_TOP_LAYER=$(ECO_TOP_LAYER) $(LAYOUT) eco/route.tcl > $(ECO_DIR)/route_$$run.log 2>&1 \
+	        || { tail -20 $(ECO_DIR)/route_$$run.log; exit 1; }; \
+	    grep '^FIGURES' $(ECO_DIR)/route_$$run.log | sed "s/^FIGURES /  run $$run: /"; \
+	    if grep -q 'FIGURES eco route: 0 routing violations' $(ECO_DIR)/route_$$run.log; then break; fi; \
+	    if [ $$run -ge $(ECO_ROUTE_RUNS) ] || [ ! -s $(ECO_DIR)/blocking_nets.txt ]; then \
+	        echo "eco: routing violations left after run $$run"; exit 1; fi; \
+	    cat $(ECO_DIR)/blocking_nets.txt >> $(ECO_DIR)/released_nets.txt; run=$$((run + 1)); \
+	done
+	@mkdir -p $(ECO_ROUTE)
+	@python3 eco/splice.py --change $(ECO_DIR)/change_pruned.def --routed $(ECO_DIR)/routed_scratch.def \
+	    --nets $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/released_nets.txt --output $(ECO_ROUTE)/final.def
+	@touch $@
+
+eco-change: $(ECO_DIR)/change.stamp
+eco-route:  $(ECO_DIR)/route.stamp
+
+# ------------------------------------------------------------------
+# Stream and netlist of the changed layout
+# ------------------------------------------------------------------
+
+$(ECO_ROUTE)/final.stream: $(ECO_DIR)/route.stamp $(ROUTE_DIR)/final.stamp
+	@sed 's|^def .*|def $(ECO_ROUTE)/final.def|' $(ROUTE_DIR)/final.stream > $@
+
+$(ECO_DIR)/gds.stamp: $(ECO_DIR)/route.stamp $(ECO_ROUTE)/final.stream flow/gds_merge.py
+	@echo "eco: gds"
+	@rm -f $@
+	@$(GDS_MERGE) -rd stream_list=$(ECO_ROUTE)/final.stream -rd out=$(ECO_ROUTE)/final.gds \
+	    > $(ECO_ROUTE)/gds.log 2>&1 || { tail -30 $(ECO_ROUTE)/gds.log; exit 1; }
+	@grep '^gds_merge' $(ECO_ROUTE)/gds.log
+	@touch $@
+
+$(ECO_DIR)/netlist.stamp: $(ECO_DIR)/route.stamp eco/netlist.tcl
+	@rm -f $@
+	@ECO_DIR=$(ECO_DIR) $(LAYOUT) eco/netlist.tcl > $(ECO_ROUTE)/netlist.log 2>&1 \
+	    || { tail -20 $(ECO_ROUTE)/netlist.log; exit 1; }
+	@touch $@
+
+eco-gds:   $(ECO_DIR)/gds.stamp
+eco-views: $(ECO_DIR)/gds.stamp $(ECO_DIR)/netlist.stamp
