@@ -419,3 +419,149 @@ acknowledged after the reset, and a write and a memory-test start withdrawn
 well inside a core reset. ``signoff run signoff/platte_agu.toml --only
 mutants`` still reports 29 of 30 caught and the same survivor. Its log of
 ``register_reset`` on the mutant shows both new parts passing.
+
+9 Window disable of Release 1.4
+===============================
+
+Release 1.4 adds ``WINDOW_CONTROL`` at address 0x11 in metal alone. Its bit
+0, ``window_disable``, clears every window tag one cycle after the register
+takes the write and keeps reads from entering new tags, so that every lane
+is served by a read and ``WINDOW_HITS`` stands still. ``ID`` reads
+0x50410101. The RTL, bench, model and cases of Release 1.3 stay as they are,
+and every change to them is a patch in ``eco/``, which ``make eco-tree``
+applies to a copy in ``build/eco/tree``. The table below lists the patches.
+
+=====================  =======================================================
+Patch                  Content
+=====================  =======================================================
+``eco/rtl.patch``      The register, its reset, and the tag reset that it
+                       drives in the conflict unit
+``eco/model.patch``    The model's windows with the bit, the new ID, and the
+                       ``window_control`` case of the generator
+``eco/cases.patch``    ``registers`` and ``register_reset`` with the new ID
+                       and no other change, and the ``window_control`` case
+``eco/tb.patch``       Cases read from ``build/eco/tree/tests/cases``,
+                       ``+then``, and a read that must exceed the one before
+``eco/checks.patch``   The reset check expects the new ID and a
+                       ``WINDOW_CONTROL`` of exactly 0
+=====================  =======================================================
+
+9.1 Runs and model
+------------------
+
+The sign-off allows twelve runs, so the new case runs in the simulation of
+``registers``. With ``+then=NAME`` the bench starts a second case once the
+first has ended, on the core as the first left it, and the design files
+``eco/design.json`` and ``eco/design_1g2.json`` give ``+test=registers
++then=window_control``. The eleven other runs, and ``registers`` alone, print
+the same log as with the frozen bench. ``window_control`` also runs alone.
+
+In the model a set bit empties every way, and a read then moves the pointer
+without entering its tag. A write of the bit during traffic, or one that the
+program does not wait for, lands at a point that the model cannot place
+against the steps. ``WINDOW_HITS`` is then printed unchecked until the next
+``count_clear``, and after a write of 0 the windows are not predicted until
+the next write of 1, reset or memory test.
+
+9.2 Content of window_control
+-----------------------------
+
+The table below lists the parts of the case. Every vector of every part is
+checked against the model as in every other run.
+
+==============================  ===============================================
+Part                            Content and check
+==============================  ===============================================
+Register                        0 after power-up and after a core reset.
+                                Writes of 1, 0, 0xFFFFFFFF and 0xFFFFFFFE read
+                                back 1, 0, 1 and 0. The addresses one bit away
+                                from 0x11 read 0 after a write of all ones.
+Set during traffic              Six descriptors of an 8-channel 3x3 layer on a
+                                12x12 tile with a row pitch of 19. The bit is
+                                set after 200 vectors.
+                                Two reads of ``WINDOW_HITS`` 100 cycles apart
+                                must be equal while ``ACT_VECTORS`` grows, and
+                                a read after the bit is cleared must be larger.
+Windows disabled                The layer of ``conv3x3_c8_vectors_per_64``
+                                with the gated array, which prints
+                                ``conv3x3_c8_window_off_per_64``, then a
+                                dilation-0 layer whose lanes merge on reads,
+                                a stride-0 pixel read in 16 steps and a single
+                                pixel. ``WINDOW_HITS`` stays 0 and every other
+                                counter equals the model's.
+Windows enabled again           The single pixel twice, then the stride-0
+                                pixel. The first read after the clear must
+                                miss, and ``WINDOW_HITS`` equals the model's
+                                count at each depth (136 at depth 3).
+Writes on hit grants            24 passes of an 8-channel 3x3 layer on an 8x8
+                                tile with a row pitch of 8, whose steps take
+                                three cycles with hits and reads in one bank.
+                                The write reaches the core about one cycle
+                                earlier in the layer on each pass. Counts are
+                                checked again after the last pass.
+Core reset with the bit set     The write is acknowledged before ``rst_n``
+                                falls, so it is not carried out again. The
+                                bit then reads 0, and two layers count the
+                                model's hits.
+==============================  ===============================================
+
+The bench cannot see a grant at the ports. A separate build of the bench with
+a monitor on the conflict unit's grant signals, which the sign-off rules keep
+out of the bench, gave the landing of the 24 writes in the table below. C is
+the cycle in which the register file takes the write.
+
+================================================  ========  ========
+Outcome of the 24 passes                          1.15 GHz  1.2 GHz
+================================================  ========  ========
+C, cycles after the layer's descriptor is taken   25 to 50  28 to 52
+Hit granted in C                                  23        24
+Hit granted in C+1                                23        24
+Lane with a valid tag in C+1, read in C+2         17        15
+Hit granted while the bit is set, from C+2 on     0         0
+================================================  ========  ========
+
+9.3 Results
+-----------
+
+``signoff run signoff/platte_agu_eco.toml --only lock,design,bench`` (run
+eco_bench) and the same under ``platte_agu_eco_1g2.toml`` (run
+eco_bench_1g2) passed with twelve runs, ``registers`` taking 27,765 cycles.
+Every run and ``window_control`` passed at window depths 1, 2 and 3, and at
+depth 3 in the four-state simulator. With the bit set the 3x3 layer gives
+``conv3x3_c8_window_off_per_64`` at 64.00 (432 vectors in 432 cycles) at both
+grades, the same as ``conv3x3_c8_vectors_per_64``, because a hit takes its
+bank for a cycle as a read does.
+
+The table below compares the mutant and coverage checks of the patched
+design (run eco_mut) with those of Release 1.3 (run base_mut).
+
+==========================  ======================  ======================
+Figure                      Release 1.3, base_mut   Release 1.4, eco_mut
+==========================  ======================  ======================
+Lines covered               740 of 740 (100%)       743 of 743 (100%)
+Branches covered            221 of 222 (99.55%)     224 of 225 (99.556%)
+Mutants caught              29 of 30                29 of 30
+Control mutants caught      20 of 20                20 of 20
+==========================  ======================  ======================
+
+The branch not reached is line 22 of ``reset_sync.sv`` in both, and the
+survivor is mutant 26 in both (section 8). The draw differs from Release
+1.3's only in mutant 23, ``window_disable`` stuck at 1 in the tag reset, which
+``packed_layers`` catches. Nine variants of the new logic in a copy of the
+patched RTL also fail ``registers`` with ``window_control``: the tag reset
+without the bit, the bit below a tag write, the bit without reset, its write
+decoded at 0x10 or on reads, its read-back held at 0 or inverted, the bit
+taken from write-data bit 1, and the bit cleared in the cycle after its write.
+A second draw (``--seed 2``, runs eco_mut_seed2 and base_mut_seed2) gives
+28 of 30 and 20 of 20 for both designs, with the same two survivors, in
+``descriptor_queue.sv`` line 134 and ``step_walker.sv`` line 63, which the
+change leaves alone.
+
+The patched reset check passes on the patched RTL and on a netlist
+synthesized from it. It fails with ``act_last`` unknown on the patched RTL
+with ``tests/cases/reset_x/act_last_unreset.patch``, with ``WINDOW_CONTROL``
+reading 0x0000000X on RTL whose bit has no reset, and with ``ID`` reading
+0x50410100 on the frozen RTL.
+
+A write of the bit that reaches the core before a core reset may be carried
+out again after it, so no test resets the core during such a write.
