@@ -68,3 +68,59 @@ spare-check-bad:
 	    grep -h -E '^(PASS|FAIL)  spares-(input|groups|spread) ' $(SPARE_BAD_DIR)/whole.log $(SPARE_BAD_DIR)/removed.log; \
 	    echo "FAIL  spare-check-bad  the DEF without group $(SPARE_BAD_GROUP) was not judged as expected"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------
+# Reach of the spare lattice
+# ------------------------------------------------------------------
+
+REACH_DIR        := build/checks/spare_reach
+REACH_BAD_DIR    := build/checks/spare_reach_bad
+REACH_BAD_GROUP  := 00
+REACH_BAD_NET    := clknet_leaf_74_clk
+REACH_FLOP_POWER := $(REACH_DIR)/flop_power.tsv
+REACH_LINES      := '^(flops  |isolated groups|groups alone|all spare flops|PASS|FAIL)'
+
+# The spare flops' internal power with every input but the clock held
+# still, from the sign-off run's own power set-up
+define spare_power
+	@mkdir -p $(REACH_DIR)
+	@POWER_RUN=$(POWER_RUN) SPARE_DEF=$(SPARE_DEF) SPARE_POWER=$(REACH_FLOP_POWER) \
+	    $(ROUTE_LAYOUT) checks/spare_power.tcl > $(REACH_DIR)/flop_power.log 2>&1 \
+	    || { rm -f $(REACH_FLOP_POWER); tail -20 $(REACH_DIR)/flop_power.log; \
+	         echo "FAIL  spare-reach  the timer stopped on $(SPARE_DEF) and $(POWER_RUN)"; exit 1; }
+	@grep '^FIGURES' $(REACH_DIR)/flop_power.log | sed 's/^FIGURES /  /'
+endef
+
+spare_reach = python3 checks/spare_reach.py $(1) --run $(POWER_RUN) --flop-power $(REACH_FLOP_POWER) \
+	$(SPARE_LEFS) --settings flow/settings.tcl --sites flow/spare_sites.txt --limit 20
+
+.PHONY: spare-reach spare-reach-bad
+
+# Groups with no functional cell within 20 um of their centre, and the
+# clock power of the spare flops, in build/checks/spare_reach/report.txt
+spare-reach:
+	$(spare_power)
+	@$(call spare_reach,$(SPARE_DEF)) --report $(REACH_DIR)/report.txt > $(REACH_DIR)/spare_reach.log; \
+	status=$$?; grep -E $(REACH_LINES) $(REACH_DIR)/spare_reach.log; exit $$status
+
+# A DEF without one group and a SPEF without one spare clock net must
+# each fail, where the whole inputs pass.
+spare-reach-bad:
+	@test -f $(REACH_FLOP_POWER) || { echo "FAIL  spare-reach-bad  no $(REACH_FLOP_POWER): run make spare-reach first"; exit 1; }
+	@rm -rf $(REACH_BAD_DIR); mkdir -p $(REACH_BAD_DIR)
+	@python3 tests/cases/spare_check/remove_group.py $(SPARE_DEF) $(REACH_BAD_DIR)/removed.def \
+	    --group $(REACH_BAD_GROUP) > $(REACH_BAD_DIR)/cases.log || { cat $(REACH_BAD_DIR)/cases.log; exit 1; }
+	@python3 tests/cases/spare_reach/drop_net.py $(POWER_RUN)/parasitics/TT.spef $(REACH_BAD_DIR)/dropped.spef \
+	    --net $(REACH_BAD_NET) >> $(REACH_BAD_DIR)/cases.log || { cat $(REACH_BAD_DIR)/cases.log; exit 1; }
+	@$(call spare_reach,$(SPARE_DEF)) > $(REACH_BAD_DIR)/whole.log; whole=$$?; \
+	$(call spare_reach,$(REACH_BAD_DIR)/removed.def) > $(REACH_BAD_DIR)/removed.log; removed=$$?; \
+	$(call spare_reach,$(SPARE_DEF)) --spef $(REACH_BAD_DIR)/dropped.spef > $(REACH_BAD_DIR)/dropped.log; dropped=$$?; \
+	grep -h -E '^(PASS|FAIL)' $(REACH_BAD_DIR)/whole.log $(REACH_BAD_DIR)/removed.log $(REACH_BAD_DIR)/dropped.log; \
+	if [ $$whole = 0 ] && [ $$removed = 1 ] && [ $$dropped = 1 ] \
+	    && grep -q '^FAIL  spare-reach .*missing or incomplete: $(REACH_BAD_GROUP)$$' $(REACH_BAD_DIR)/removed.log \
+	    && grep -q '^FAIL  spare-reach .*no \*D_NET for $(REACH_BAD_NET)$$' $(REACH_BAD_DIR)/dropped.log; then \
+	    echo "PASS  spare-reach-bad  group $(REACH_BAD_GROUP) removed and $(REACH_BAD_NET) dropped: both failed"; \
+	else \
+	    echo "FAIL  spare-reach-bad  the DEF without group $(REACH_BAD_GROUP) or the SPEF without $(REACH_BAD_NET) was not judged as expected"; \
+	    exit 1; \
+	fi
