@@ -63,6 +63,7 @@ signoff_1g2_4    0633d72       sign-off    +28.7     0       +15.0       0      
 ir_phases_6      0633d72       IR drop     -         -       -           -                         -       -
 ir_phases_1g2_4  0633d72       IR drop     -         -       -           -                         -       -
 release_4        df8a02c       sign-off    +28.7     0       +15.0       0                         0       24,846
+spare_reach      9756fb1       study       -         -       -           -                         -       24,846
 ===============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it
@@ -74,4 +75,5 @@ route_10 and route_12 were built from the working tree of the commit that
 their records name, and their changes were not kept.
 Run signoff_4 is timed at 869.565 ps, the 1.15 GHz grade. Runs route_5
 and route_6 were built from the working tree before commit c02de8d, with
-part of its changes, as their records say.
+part of its changes, as their records say. Run spare_reach measured the
+layout and power set-up of run signoff_6 and built nothing.
