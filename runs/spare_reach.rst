@@ -94,7 +94,7 @@ Group  Centre (um)       Nearest functional cell                          um    
 In the picture of the spare groups these cells are lone dots, or lie under
 a group's mark, so the corner groups look bare. Several of them exist only
 because of the spares. ``load_slew9381`` drives the scan enable of the
-spare flops of groups 00 to 02, and ``rebuffer9887`` and ``rebuffer9889``
+spare flops of groups 00 to 03, and ``rebuffer9887`` and ``rebuffer9889``
 carry the scan outputs of group 14's flops. Near groups 13 and 14 every
 functional cell is of that kind, and the nearest other cell is 20.89 um
 (``input531``) and 29.60 um (``_42736_``) away. Near group 00 the nearest
@@ -129,18 +129,20 @@ The lines below are from ``build/checks/spare_reach/report.txt``::
 The pin charge, the wire and the tree buffers are switching and internal
 power of the clock network's cells, so they fall in the clock group:
 134.7 uW of its 4,785.9 uW (``make clock-power`` on the same run). The
-clock pins' internal power falls in the sequential group, as runs route_11
-and route_12 found (169.6 uW). The plan's 33 uW matches the measured pin
+clock pins' internal power falls in the sequential group, where run
+route_11 found the same 169.6 uW. The plan's 33 uW matches the measured pin
 charge. The wire and the buffers add 102.0 uW, and the tree builder gave
-the spare flops 13 buffers of their own, six at level 5 that each feed one
-of seven leaf buffers (``clkbuf_leaf_74_clk``, for example, clocks the nine
-flops of groups 12, 13, 14, 27 and 28).
+the spare flops 13 buffers of their own: seven leaf buffers, and six
+level-5 buffers that each feed one of those leaves alone. The seventh leaf,
+``clkbuf_leaf_86_clk``, hangs from a level-5 buffer shared with the design.
+``clkbuf_leaf_74_clk``, for example, clocks the nine flops of groups 12,
+13, 14, 27 and 28.
 
 Of the 63.0 uW of wire, 41.4 uW lie on branches that lead to one group's
 flops alone, and the rest on branches shared by several groups. A group's
 two flops alone cost from 3.32 uW, where they share nearly all their wire
-with other groups (nine groups, 01 among them), to 5.76 uW (group 12, 2.45
-uW of it wire). The report lists every group and every clock net.
+with other groups (nine groups, 01 among them), to 5.76 uW (group 12,
+2.45 uW of it wire). The report lists every group and every clock net.
 
 4 Bad inputs
 ============
