@@ -961,3 +961,43 @@ when they are placed. The spare flip-flops are marked once the tree is built and
 the chains are ordered again, before any repair, because the tree builder
 connects their clock pins and the re-order connects their scan inputs. Every stage's log counts the spares, and
 the final netlist and DEF hold all of them.
+
+15.5 Reach of the lattice
+-------------------------
+
+The lattice of section 15.2 covers the whole of both bands, not only the
+logic of one layout, so some groups stand in corners and channel ends. A
+group is isolated when no functional cell (a standard cell of the design
+netlist other than a spare, filler, tap, decap or tie cell) lies within
+20 um of its centre. The centre is the mean place of the group's cells, and
+the distance is the straight line to the cell's centre. These figures were
+measured on the layout of Release 1.3 under the sign-off's virus activity
+(run spare_reach, ``make spare-reach``), and they are the first that a
+later release with new base layers would change.
+
+No group is isolated. The farthest nearest cell is 15.02 um from group 02,
+and the corner groups 00, 14, 29, 39, 50 and 60 have 4 to 395 functional
+cells within 20 um. Near groups 13 and 14 every such cell exists for the
+spares themselves (a tree buffer that clocks only spare flops, or a buffer
+on a spare flop's scan path), and the nearest other cell lies 20.9 and
+29.6 um away.
+
+The spare flops' cost on the core clock is given below in uW, at 0.7 V,
+the TT corner and 1.15 GHz. The wire is the clock net capacitance that
+leads to the flops alone, and the tree buffers are the 13 that clock only
+spare flops.
+
+=======================  =====  ==============  ===========  =====  ============  =====
+Flops                    Count  Clock pins,     Clock pins,  Wire   Tree buffers  Total
+                                internal power  charge
+=======================  =====  ==============  ===========  =====  ============  =====
+Isolated groups          0      0               0            0      0             0
+Groups 13 and 14         4      5.6             1.1          0.6    0             7.2
+All spare flops          122    169.6           32.7         63.0   39.0          304.3
+=======================  =====  ==============  ===========  =====  ============  =====
+
+The estimate of section 15.3 holds for the pin charge alone. With the wire
+and the tree buffers the spares take 134.7 uW of the clock group, and
+their clock pins' internal power, 169.6 uW, counts in the sequential group.
+The cost is spread over every group. The two flops of one group cost 3.3 to
+5.8 uW of their own, and 21.6 uW of the wire is shared by several groups.

@@ -92,6 +92,15 @@ Open items:
   but the core tree came out 55 uW dearer (run route_12). The tree
   builder's answer to a small change of placement moves the clock group by
   more than the 44 uW of room.
+- The spare lattice covers the bands, not the logic. Measured on this
+  layout at 1.15 GHz (run spare_reach, specification section 15.5), every
+  spare group has a functional cell within 20 um of its centre, so the
+  clock power of isolated groups is 0 uW. All 122 spare flops cost
+  304.3 uW: 169.6 uW of clock-pin internal power in the
+  sequential group, and 134.7 uW of the clock group in pin charge
+  (32.7 uW), wire that leads to them alone (63.0 uW) and the 13 tree
+  buffers that clock only spare flops (39.0 uW). These are the first
+  figures that a later release with new base layers would change.
 - One drawn mutant survives (the register bridge's `access_valid` without
   reset). No legal sequence at the ports tells it apart: the one case found
   moves by one core cycle the point at which a withdrawn register request is
@@ -201,9 +210,9 @@ virus activity (`make clock-power`): clock buffers, the SRAM clock
 buffers and the clock gates, without the flip-flops' and SRAMs' clock pins,
 which count in the sequential and macro groups. The spare flops' own clock
 pins draw 169.6 uW at 1.15 GHz in the sequential group. Their share of the
-clock group cannot be read apart from the tree's; the tree's cells drew
-118.7 uW more than with the spare gates of run route_9, whose gated nets
-stayed still.
+clock group, read from the sign-off's parasitics, is 134.7 uW (run
+spare_reach). The tree's cells drew 118.7 uW more than with the spare gates
+of run route_9, whose gated nets stayed still.
 
 From a clean checkout, with `build/` a link to an empty folder outside it,
 `make` rebuilds this release's final database byte for byte: the final DEF
@@ -350,6 +359,7 @@ targets:
 | `make clock-picture` | the clock tree picture of `doc/` |
 | `make spare-picture` | the picture of the spare groups over the floorplan in `doc/` |
 | `make spare-check` | the spares of a DEF (`SPARE_DEF`, the final one by default): mix, ties, spread, area and the design's size; `SPARE_LIST` writes the spare list |
+| `make spare-reach` | the spare groups with no functional cell within 20 um, and the spare flops' clock power under a whole sign-off run's virus activity (`POWER_RUN`, `SPARE_DEF`), in `build/checks/spare_reach/`; `make spare-reach-bad` sees it fail on a DEF without a group and a SPEF without a spare clock net |
 | `make spare-sites` | writes the spare groups' centres again with their generator (about five minutes) |
 | `make handoff` | the hand-off views, drop maps, read-back check and manifest in `build/handoff/` |
 | `make own-checks-bad` | every own check on its bad input, which must fail |
