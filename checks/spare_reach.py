@@ -396,8 +396,9 @@ def measure(args):
             groups.setdefault(int(match.group(1)), {})[match.group(2)] = name
     lacking = [g for g in range(expected) if set(groups.get(g, {})) != set(plan)]
     if lacking or len(groups) != expected:
-        raise Unusable(f"{args.def_file}: {len(groups)} spare groups, {expected} of {len(plan)} cells expected "
-                       f"from {args.sites}; missing or incomplete: {' '.join(f'{g:02d}' for g in lacking) or 'none'}")
+        raise Unusable(f"{args.def_file}: {len(groups)} spare groups, {expected} of {len(plan)} cells each "
+                       f"expected from {args.sites}; missing or incomplete: "
+                       f"{' '.join(f'{g:02d}' for g in lacking) or 'none'}")
     flops = {g: sorted(n for r, n in m.items() if FLOP_ROLE.match(r)) for g, m in groups.items()}
     clock_pin = {}
     for name in (n for members in flops.values() for n in members):

@@ -65,10 +65,11 @@ summed whole, wire and pins, and must give its driver's switching power in
 =======
 
 No group is isolated. The table below gives the groups whose nearest
-functional cell is more than 5 um away, and groups 13, 14 and 29, which the
-review named with 00, 39, 50 and 60. The last columns count the functional
-cells within 20 um and those of them that exist for the spares (every load
-a spare or such a cell, or one input fed by one).
+functional cell is more than 5 um away, and groups 13, 14 and 29, which
+also stand where the picture of the spare groups shows no logic. The last
+columns count the functional cells within 20 um and those of them that
+exist for the spares (every load a spare or such a cell, or one input fed
+by one).
 
 =====  ================  ===============================================  =====  ======  ========
 Group  Centre (um)       Nearest functional cell                          um     Within  For the
@@ -151,7 +152,7 @@ with other groups (nine groups, 01 among them), to 5.76 uW (group 12,
 the DEF without group 00 and on a copy of ``TT.spef`` without the net
 ``clknet_leaf_74_clk``. The two copies failed and the whole inputs passed::
 
-    FAIL  spare-reach  build/checks/spare_reach_bad/removed.def: 60 spare groups, 61 of 14 cells expected from flow/spare_sites.txt; missing or incomplete: 00
+    FAIL  spare-reach  build/checks/spare_reach_bad/removed.def: 60 spare groups, 61 of 14 cells each expected from flow/spare_sites.txt; missing or incomplete: 00
     FAIL  spare-reach  build/checks/spare_reach_bad/dropped.spef: no *D_NET for clknet_leaf_74_clk
     PASS  spare-reach-bad  group 00 removed and clknet_leaf_74_clk dropped: both failed
 
