@@ -36,6 +36,7 @@ include tools/checks.mk
 include checks/checks.mk
 include checks/views.mk
 include eco/eco.mk
+include tools/eco_diff.mk
 
 # ------------------------------------------------------------------
 # Function

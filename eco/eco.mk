@@ -99,7 +99,7 @@ $(ECO_DIR)/change.stamp: $(ECO_DIR)/change.inputs
 	    || { tail -20 $(ECO_DIR)/slack.log; exit 1; }
 	@python3 eco/plan.py --netlist $(ROUTE_DIR)/final.v --def $(ROUTE_DIR)/final.def \
 	    --slack $(ECO_DIR)/slack.tsv --liberty $$(echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh) \
-	    --tcl $(ECO_DIR)/plan.tcl --report $(ECO_DIR)/plan.rpt
+	    --tcl $(ECO_DIR)/plan.tcl --report $(ECO_DIR)/plan.rpt --in-use $(ECO_DIR)/spares_in_use.tsv
 	@ECO_DIR=$(ECO_DIR) $(LAYOUT) eco/change.tcl > $(ECO_DIR)/change.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/change.log; exit 1; }
 	@grep '^FIGURES' $(ECO_DIR)/change.log | sed 's/^FIGURES /  /'
