@@ -13,6 +13,7 @@ import re
 import sys
 
 GROUP = re.compile(r"^spare_g(\d+)_(\w+)$")
+TIE_NET = re.compile(r"^spare_g(\d+)_(lo|hi)$")
 VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 NO_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP|TIE|fakeram)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|fakeram)")
@@ -131,6 +132,24 @@ def read_plan(settings, sites):
     return dict(entries), len(lines)
 
 
+def read_in_use(path):
+    """instance -> (group, use)"""
+    lines = [l for l in read(path).splitlines() if l.strip() and not l.startswith("#")]
+    if not lines or lines[0].split("\t") != ["instance", "group", "use"]:
+        raise Unusable(f"{path}: no header instance, group, use")
+    in_use = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 3 or not re.fullmatch(r"\d+", fields[1]) or not fields[0] or not fields[2].strip():
+            raise Unusable(f"{path}: unreadable line: {line}")
+        if fields[0] in in_use:
+            raise Unusable(f"{path}: {fields[0]} is listed twice")
+        in_use[fields[0]] = (int(fields[1]), fields[2].strip())
+    if not in_use:
+        raise Unusable(f"{path}: no spares listed")
+    return in_use
+
+
 def report(verdicts, item, passed, detail, faults=()):
     for fault in list(faults)[:LISTED]:
         print(f"    {fault}")
@@ -153,6 +172,7 @@ def main():
     parser.add_argument("--ref-area", type=float, required=True, help="um2")
     parser.add_argument("--tolerance", type=float, default=0.02, help="share, 0 to 1")
     parser.add_argument("--list", help="CSV of the spare instances")
+    parser.add_argument("--in-use", help="TSV of the spares that a metal-only change has connected")
     args = parser.parse_args()
 
     try:
@@ -162,6 +182,7 @@ def main():
         spares = {name: cell for name, cell in cells.items() if name.startswith("spare_")}
         if not spares:
             raise Unusable(f"{args.def_file}: no spare cells")
+        in_use = read_in_use(args.in_use) if args.in_use else {}
     except Unusable as error:
         print(f"FAIL  spares-input  {error}")
         sys.exit(1)
@@ -178,6 +199,49 @@ def main():
     def pins_of(master, direction):
         return [p for p, (d, use) in macros[master][2].items()
                 if d == direction and use not in ("POWER", "GROUND")]
+
+    def clocked(name):
+        return [i for i, p in others(name, "CLK") if i in cells and p in pins_of(cells[i][0], "OUTPUT")
+                and re.match(r"(BUF|INV|CKINV|ICG)", cells[i][0])]
+
+    # A spare flop's QN reaches the next scan input straight or through
+    # the hold and slew buffers of the chain, so a load whose single-load
+    # buffer path ends at an SI pin or a port counts as the chain.
+    def scan_path(inst, pin, depth=0):
+        if inst == "PIN" or pin == "SI":
+            return True
+        master = cells[inst][0]
+        outputs = pins_of(master, "OUTPUT")
+        if depth < 8 and re.match(r"(BUF|INV|HB)", master) and len(outputs) == 1:
+            loads = others(inst, outputs[0])
+            return len(loads) == 1 and scan_path(*loads[0], depth + 1)
+        return False
+
+    def wiring(name):
+        master = spares[name][0]
+        word = function_of(name, master)
+        group = GROUP.match(name)
+        own = {f"spare_g{int(group.group(1)):02d}_{level}" for level in ("lo", "hi")} if group else set()
+        kept = ("CLK", "SE", "SI") if word == "scan flip-flop" else ()
+        wires = {"tied": [], "design": [], "kept": [], "open": [], "foreign": [], "outputs": [], "loads": 0}
+        for pin in pins_of(master, "INPUT"):
+            net = net_of(name, pin)
+            kind = ("kept" if pin in kept else "open" if net is None else "tied" if net in own
+                    else "foreign" if TIE_NET.match(net) else "design")
+            wires[kind].append((pin, net))
+        for pin in pins_of(master, "OUTPUT"):
+            loads = others(name, pin)
+            if word == "scan flip-flop":
+                planned = [load for load in loads if scan_path(*load)]
+            elif word in ("tie low", "tie high") and group:
+                planned = [load for load in loads if GROUP.match(load[0]) and load[0] in spares
+                           and GROUP.match(load[0]).group(1) == group.group(1)]
+            else:
+                planned = []
+            wires["outputs"].append((pin, net_of(name, pin), len(loads), len(planned)))
+            wires["loads"] += len(loads) - len(planned)
+        wires["connected"] = bool(wires["design"]) or wires["loads"] > 0
+        return wires
 
     # Groups and the summary, with each cell's Vt
     groups, stray, rows, kinds = {}, [], [], {}
@@ -204,7 +268,11 @@ def main():
         try:
             with open(args.list, "w", newline="") as handle:
                 writer = csv.writer(handle)
-                writer.writerow(["instance", "cell", "function", "group", "x_um", "y_um", "orientation"])
+                header = ["instance", "cell", "function", "group", "x_um", "y_um", "orientation"]
+                if args.in_use:
+                    header += ["in_use", "use"]
+                    rows = [row + (["yes", in_use[row[0]][1]] if row[0] in in_use else ["no", ""]) for row in rows]
+                writer.writerow(header)
                 writer.writerows(rows)
             report(verdicts, "list", True, f"{len(rows)} spares written to {args.list}")
         except OSError as error:
@@ -248,14 +316,14 @@ def main():
             if len(drivers) != 1:
                 faults.append(f"{net} is not driven by its group's {word} cell")
         for name in members.values():
+            if name in in_use:
+                continue
             master = spares[name][0]
             word = function_of(name, master)
             if word == "scan flip-flop":
                 if net_of(name, "D") != f"spare_g{group:02d}_lo":
                     faults.append(f"{name} D on {net_of(name, 'D') or 'no net'}, not spare_g{group:02d}_lo")
-                clock = [i for i, p in others(name, "CLK") if i in cells and p in pins_of(cells[i][0], "OUTPUT")
-                         and re.match(r"(BUF|INV|CKINV|ICG)", cells[i][0])]
-                if not clock:
+                if not clocked(name):
                     faults.append(f"{name} CLK on {net_of(name, 'CLK') or 'no net'}, driven by no clock tree cell")
                 for pin in ("SE", "SI", "QN"):
                     if not others(name, pin):
@@ -267,12 +335,73 @@ def main():
                 for pin in pins_of(master, "OUTPUT"):
                     if others(name, pin):
                         faults.append(f"{name} {pin} drives {len(others(name, pin))} pins of {net_of(name, pin)}")
+    apart = sum(name in spares for name in in_use)
     report(verdicts, "ties", not faults, f"{len(faults)} faults in {len(groups)} groups: "
-           "inputs on the group's ties, outputs open, flop D low and CLK on the clock tree", faults)
+           "inputs on the group's ties, outputs open, flop D low and CLK on the clock tree"
+           + (f"; the {apart} spares in use are judged under spares-in-use" if args.in_use else ""), faults)
+
+    # 2a. Spares in use
+    if args.in_use:
+        used_groups = sorted({int(GROUP.match(n).group(1)) for n in in_use if n in spares and GROUP.match(n)})
+        print(f"spares in use, from {args.in_use}: {len(in_use)}, in groups {' '.join(f'{g:02d}' for g in used_groups)}")
+        faults, table, good = [], [], 0
+        for name, (group, use) in sorted(in_use.items()):
+            if name not in spares:
+                faults.append(f"{name} is listed in use but is no spare of the DEF")
+                continue
+            master, status = spares[name][0], spares[name][1]
+            word = function_of(name, master)
+            wires = wiring(name)
+            own = []
+            if not GROUP.match(name) or int(GROUP.match(name).group(1)) != group:
+                own.append(f"{name} is listed in group {group:02d}")
+            if not wires["connected"]:
+                own.append(f"{name} is listed in use but still fully tied")
+            if status != "FIXED":
+                own.append(f"{name} is {status}")
+            own += [f"{name} {pin} is open" for pin, net in wires["open"]]
+            own += [f"{name} {pin} on {net}, the tie of another group" for pin, net in wires["foreign"]]
+            if word == "scan flip-flop":
+                if not clocked(name):
+                    own.append(f"{name} CLK on {net_of(name, 'CLK') or 'no net'}, driven by no clock tree cell")
+                own += [f"{name} {pin} is open" for pin in ("SE", "SI") if not others(name, pin)]
+                if [scan for pin, net, loads, scan in wires["outputs"]] != [1]:
+                    own.append(f"{name} QN no longer drives exactly one scan input")
+            elif wires["connected"] and wires["loads"] == 0:
+                own.append(f"{name} drives no pin")
+            faults += own
+            good += not own
+
+            # Loads of the chain (flop) or of the own group (tie) shown apart
+            outputs = ", ".join(f"{pin} open" if net is None else f"{pin} {net} ({loads} load{'s' * (loads != 1)}"
+                                + (f", {kept} {'scan' if word == 'scan flip-flop' else 'spare'})" if kept else ")")
+                                for pin, net, loads, kept in wires["outputs"])
+            table.append([name, master.split("_")[0],
+                          ", ".join(f"{pin} {TIE_NET.match(net).group(2)}" for pin, net in wires["tied"]) or "-",
+                          ", ".join(f"{pin} {net}" for pin, net in wires["design"] + wires["kept"]) or "-",
+                          outputs, use])
+
+        unlisted = 0
+        for name in sorted(set(spares) - set(in_use)):
+            wires = wiring(name)
+            if wires["connected"]:
+                unlisted += 1
+                reached = [f"{pin} on {net}" for pin, net in wires["design"]]
+                reached += [f"{wires['loads']} load{'s' * (wires['loads'] != 1)} on its output"] if wires["loads"] else []
+                faults.append(f"{name} is connected to the design but not listed in use: {', '.join(reached)}")
+
+        heads = ["instance", "cell", "on ties", "on design nets", "output", "use"]
+        widths = [max(len(row[i]) for row in table + [heads]) for i in range(len(heads) - 1)]
+        for row in [heads] + table:
+            print("  " + "  ".join(f"{field:<{width}}" for field, width in zip(row, widths)) + "  " + row[-1])
+        report(verdicts, "in-use", not faults, f"{good} of {len(in_use)} spares of {args.in_use} connected and FIXED, "
+               f"flops clocked and on their chains; {unlisted} other spare{'s' * (unlisted != 1)} connected to the design",
+               faults)
 
     # 3. Placement status
     loose = [f"{n} is {c[1]}" for n, c in sorted(spares.items()) if c[1] != "FIXED"]
-    report(verdicts, "fixed", not loose, f"{len(spares) - len(loose)} of {len(spares)} spares FIXED", loose)
+    report(verdicts, "fixed", not loose, f"{len(spares) - len(loose)} of {len(spares)} spares FIXED"
+           + (f", {apart} of them in use" if args.in_use else ""), loose)
 
     # 4. Spread: the largest Manhattan distance from a cell's centre to
     # a member's is max(s - smin, smax - s, d - dmin, dmax - d), s = x + y
@@ -300,14 +429,17 @@ def main():
     spare_area = sum(area(c[0]) for c in spares.values())
     design = [c[0] for n, c in cells.items() if not n.startswith("spare_") and not PHYSICAL.match(c[0])]
     design_area = sum(area(m) for m in design)
+    used_area = sum(area(spares[n][0]) for n in in_use if n in spares)
     report(verdicts, "area", args.area_min <= spare_area <= args.area_max,
            f"{spare_area:.2f} um2 of {len(spares)} spares, bounds {args.area_min:g}-{args.area_max:g} um2; "
-           f"{100 * spare_area / max(design_area, 1e-9):.2f}% of the design's {design_area:.1f} um2 on this DEF")
+           f"{100 * spare_area / max(design_area, 1e-9):.2f}% of the design's {design_area:.1f} um2 on this DEF"
+           + (f"; {used_area:.2f} um2 of it in the {apart} spares in use" if args.in_use else ""))
     cells_off = len(design) / args.ref_cells - 1
     area_off = design_area / args.ref_area - 1
     report(verdicts, "design", abs(cells_off) <= args.tolerance and abs(area_off) <= args.tolerance,
            f"{len(design)} cells ({100 * cells_off:+.2f}% of {args.ref_cells}), {design_area:.1f} um2 "
-           f"({100 * area_off:+.2f}% of {args.ref_area:g}), tolerance {100 * args.tolerance:g}%")
+           f"({100 * area_off:+.2f}% of {args.ref_area:g}), tolerance {100 * args.tolerance:g}%"
+           + (f"; the {apart} spares in use count with the spares, not with these cells" if args.in_use else ""))
     sys.exit(0 if all(verdicts) else 1)
 
 
