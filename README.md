@@ -358,7 +358,7 @@ targets:
 | `make doc-picture` | the layout and density pictures of `doc/` |
 | `make clock-picture` | the clock tree picture of `doc/` |
 | `make spare-picture` | the picture of the spare groups over the floorplan in `doc/` |
-| `make spare-check` | the spares of a DEF (`SPARE_DEF`, the final one by default): mix, ties, spread, area and the design's size; `SPARE_LIST` writes the spare list |
+| `make spare-check` | the spares of a DEF (`SPARE_DEF`, the final one by default): mix, ties, spread, area and the design's size; `SPARE_LIST` writes the spare list. After a metal-only change, `SPARE_IN_USE` names the list of spares brought into use (`build/eco/spares_in_use.tsv`), whose connections are then listed and judged apart from the tied spares; `make spare-check-in-use-bad` sees the check fail on a list without one of them and on a DEF with an unused spare wired to a design net |
 | `make spare-reach` | the spare groups with no functional cell within 20 um, and the spare flops' clock power under a whole sign-off run's virus activity (`POWER_RUN`, `SPARE_DEF`), in `build/checks/spare_reach/`; `make spare-reach-bad` sees it fail on a DEF without a group and a SPEF without a spare clock net |
 | `make spare-sites` | writes the spare groups' centres again with their generator (about five minutes) |
 | `make handoff` | the hand-off views, drop maps, read-back check and manifest in `build/handoff/` |
