@@ -81,13 +81,15 @@ scan-shift-bad:
 
 RESET_NETLIST   ?= build/flow/global_place.v
 RESET_CASE      := tests/cases/reset_x
+RESET_TB        ?= checks/reset_x_tb.sv
+RESET_LIST      ?= rtl/files.f
 
 # Arguments: file list, folder, netlist or empty for the RTL
 define reset_x_run
 	@mkdir -p $(2); \
 	$(if $(3),test -f $(3) || { echo "FAIL  reset-x  $(3) is missing"; exit 1; };) \
 	$(if $(3),$(GATE_MODELS) $(2)/cells.v > $(2)/cells.log 2>&1 || { cat $(2)/cells.log; exit 1; };) \
-	$(SIMULATE) --top reset_x_tb checks/reset_x_tb.sv $(SRAM_MODEL) \
+	$(SIMULATE) --top reset_x_tb $(RESET_TB) $(SRAM_MODEL) \
 	    $(if $(3),$(2)/cells.v $(3),-f $(1) $(dir $(1))sim/ICGx1_ASAP7_75t_R.sv) > $(2)/sim.log 2>&1; \
 	echo $$? > $(2)/status
 endef
@@ -104,7 +106,7 @@ reset_x_verdict = \
 
 reset-x:
 	@rm -rf $(CHECKS_DIR)/reset_x
-	$(call reset_x_run,rtl/files.f,$(CHECKS_DIR)/reset_x/rtl)
+	$(call reset_x_run,$(RESET_LIST),$(CHECKS_DIR)/reset_x/rtl)
 	$(call reset_x_run,,$(CHECKS_DIR)/reset_x/netlist,$(RESET_NETLIST))
 	@status=0; \
 	$(call reset_x_verdict,$(CHECKS_DIR)/reset_x/rtl,RTL) \
