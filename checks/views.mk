@@ -12,6 +12,8 @@ VIEWS_BAD_DIR   := build/checks/views_check_bad
 VIEWS_CASE      := tests/cases/views_check
 
 HANDOFF_DIR     ?= build/handoff
+HANDOFF_VIEWS   ?= views
+HANDOFF_SPARES  ?=
 HANDOFF_FILES    = platte_agu.gds platte_agu.lef platte_agu_SS.lib platte_agu_FF.lib platte_agu.v \
                    platte_agu.spef platte_agu_func.sdc platte_agu_func_1g2.sdc platte_agu_shift.sdc \
                    ir_map/drop.png ir_map/VDD.voltage.csv ir_map/VSS.voltage.csv \
@@ -60,12 +62,13 @@ views-check-bad:
 
 # Under make -j the check must wait for the views it reads.
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
-views-check: views
+views-check: $(HANDOFF_VIEWS)
 endif
 
 # The spare list comes from the final DEF, through the spare check.
-handoff: views ir-map-all views-check
-	@$(MAKE) --no-print-directory spare-check SPARE_DEF=$(VIEWS_DEF) SPARE_LIST=$(VIEWS_DIR)/platte_agu_spares.csv
+handoff: $(HANDOFF_VIEWS) ir-map-all views-check
+	@$(MAKE) --no-print-directory spare-check SPARE_DEF=$(VIEWS_DEF) SPARE_LIST=$(VIEWS_DIR)/platte_agu_spares.csv \
+	    $(if $(HANDOFF_SPARES),SPARE_IN_USE=$(HANDOFF_SPARES))
 	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)/ir_map $(HANDOFF_DIR)/ir_map_1g2
 	@for file in $(HANDOFF_FILES); do cp $(VIEWS_DIR)/$$file $(HANDOFF_DIR)/$$file || exit 1; done
 	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > manifest.sha256

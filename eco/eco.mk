@@ -34,6 +34,7 @@ $(ECO_DIR)/tree.stamp: $(ECO_DIR)/tree.inputs
 	        || { cat $(ECO_DIR)/patch.log; echo "eco: $$patch does not apply"; rm -rf $(ECO_TREE); exit 1; }; \
 	done
 	@sed "s,^,$(ECO_TREE)/," $(ECO_TREE)/rtl/files.f > $(ECO_TREE)/files.f
+	@cp $(ECO_TREE)/files.f $(ECO_TREE)/rtl/tree.f
 	@echo "eco: patched sources in $(ECO_TREE) ($(words $(ECO_PATCHES)) patches)"
 	@touch $@
 
@@ -153,5 +154,46 @@ $(ECO_DIR)/netlist.stamp: $(ECO_DIR)/route.stamp eco/netlist.tcl
 	    || { tail -20 $(ECO_ROUTE)/netlist.log; exit 1; }
 	@touch $@
 
+# Parasitics by the flow's extraction, and the hand-off views: the
+# abstract and the constraints are Release 1.3's, since pins, outline
+# and clock tree are frozen; GDS, netlist, parasitics and timing views
+# are the changed layout's.
+ECO_VIEWS := $(ECO_ROUTE)/views
+
+$(ECO_DIR)/views.stamp: $(ECO_DIR)/gds.stamp $(ECO_DIR)/netlist.stamp eco/views.tcl $(ROUTE_DIR)/final.stamp
+	@echo "eco: extraction and views"
+	@rm -f $@; mkdir -p $(ECO_VIEWS)
+	@EXTRACT_DEF=$(ECO_ROUTE)/final.def EXTRACT_SPEF=$(ECO_ROUTE)/final.spef \
+	    $(ROUTE_EXTRACT) flow/extract.tcl > $(ECO_ROUTE)/extract.log 2>&1 \
+	    || { tail -20 $(ECO_ROUTE)/extract.log; exit 1; }
+	@for corner in $(ROUTE_CORNERS); do \
+	    ECO_ROUTE=$(ECO_ROUTE) VIEW_CORNER=$$corner $(LAYOUT) eco/views.tcl > $(ECO_ROUTE)/view_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_ROUTE)/view_$$corner.log; exit 1; }; \
+	done
+	@cp $(ROUTE_DIR)/views/platte_agu.lef $(ROUTE_DIR)/views/platte_agu_func.sdc \
+	    $(ROUTE_DIR)/views/platte_agu_func_1g2.sdc $(ROUTE_DIR)/views/platte_agu_shift.sdc $(ECO_VIEWS)/
+	@cp $(ECO_ROUTE)/final.gds $(ECO_VIEWS)/platte_agu.gds
+	@cp $(ECO_ROUTE)/final.v $(ECO_VIEWS)/platte_agu.v
+	@cp $(ECO_ROUTE)/final.spef $(ECO_VIEWS)/platte_agu.spef
+	@touch $@
+
 eco-gds:   $(ECO_DIR)/gds.stamp
-eco-views: $(ECO_DIR)/gds.stamp $(ECO_DIR)/netlist.stamp
+eco-views: $(ECO_DIR)/views.stamp
+
+# ------------------------------------------------------------------
+# Own checks of the changed netlist and layout
+# ------------------------------------------------------------------
+
+# The scan chains against the flow's chain report (order and length
+# unchanged), the four-state reset with the patched check on the
+# patched RTL and the changed netlist, the SLVT share, and the spares
+# with those in use listed.
+ECO_NETLIST := $(ECO_ROUTE)/final.v
+
+.PHONY: eco-own-checks
+
+eco-own-checks: $(ECO_DIR)/netlist.stamp $(ECO_DIR)/tree.stamp
+	$(MAKE) --no-print-directory -k scan-shift reset-x slvt-share spare-check \
+	    SCAN_NETLIST=$(ECO_NETLIST) RESET_NETLIST=$(ECO_NETLIST) SLVT_NETLIST=$(ECO_NETLIST) \
+	    RESET_TB=$(ECO_TREE)/checks/reset_x_tb.sv RESET_LIST=$(ECO_TREE)/rtl/tree.f \
+	    SPARE_DEF=$(ECO_ROUTE)/final.def SPARE_IN_USE=$(ECO_DIR)/spares_in_use.tsv

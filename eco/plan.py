@@ -265,7 +265,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--in-use", required=True)
     parser.add_argument("--margin", type=float, default=60.0)
-    parser.add_argument("--per-group", type=int, default=4)
+    parser.add_argument("--per-group", type=int, default=8)
     parser.add_argument("--box", type=float, default=12.0)
     parser.add_argument("--max-cells", type=int, default=600)
     parser.add_argument("--min-cells", type=int, default=50)
@@ -289,6 +289,12 @@ def main():
     valid_n = design.register_output(bridge.format("access_valid"))
     write_n = design.register_output(bridge.format("access_write"))
     wdata_n = design.register_output(bridge.format("access_wdata[0]"))
+    inverted = [design.output(name) for name, _pin in design.loads.get(wdata_n, [])
+                if cells[name][0].startswith("INV")]
+    if not inverted:
+        raise Unusable(f"no inverter on {wdata_n}")
+    wdata = inverted[0]
+    notes.append(f"query  access_wdata[0]                    {wdata}")
     leaves = {}
     for bit, net in enumerate(address):
         leaves[net] = address_table(lambda a, bit=bit: not a[bit])
@@ -431,7 +437,9 @@ def main():
         return sum(1 for name in used if int(SPARE.match(name).group(1)) == group) >= args.per_group
 
     def choose(role, target, ranking=None):
-        options = [(name, group) for name, group in spares.get(role, []) if name not in used and not crowded(group)]
+        roles = role if isinstance(role, tuple) else (role,)
+        options = [(name, group) for kind in roles for name, group in spares.get(kind, [])
+                   if name not in used and not crowded(group)]
         if not options:
             raise Unusable(f"no spare {role} left")
         key = (lambda option: distance(places[option[0]], target)) if ranking is None else ranking
@@ -440,24 +448,27 @@ def main():
         return name, group
 
     # Gates: name, spare role, {pin: net or gate}, new net name
+    # An AND2 is an AO21 with B on its tie low, or an AO22 with B1 and
+    # B2 on theirs; an OR2 is an OA21 with B on its tie high; an XNOR2
+    # with B on its tie low is an inverter.
     gates = [
-        ("write_enable_raw", "nor2", {"A": valid_n, "B": write_n}, "window_access_write"),
-        ("address_32_clear", "nor2", {"A": a3, "B": a2}, "window_addr_32_clear"),
-        ("address_low", "ao21", {"A1": low, "A2": address[5]}, "window_addr_low"),
-        ("address_match_n", "nand2", {"A": "address_low", "B": "address_32_clear"}, "window_addr_match_n"),
-        ("address_match", "nor2", {"A": address[4], "B": "address_match_n"}, "window_addr_match"),
-        ("write_n", "nand2", {"A": "address_match", "B": "write_enable_raw"}, "window_write_n"),
-        ("write", "inv", {"A": "write_n"}, "window_write"),
-        ("select_n", "ao22", {"A1": "write", "A2": wdata_n, "B1": "write_n", "B2": "flop"}, "window_select_n"),
-        ("next", "nor2", {"A": "select_n", "B": None}, "window_disable_next"),
-        ("flop_buffer", "buf1", {"A": "flop"}, "window_disable_n_far"),
-        ("tag_reset_raw", "ao21", {"A1": root, "A2": "flop_buffer"}, "window_tag_reset_pre"),
-        ("tag_reset", "buf1", {"A": "tag_reset_raw"}, "window_tag_reset_n"),
-        ("address_32_any", "oa21", {"A1": a3, "A2": a2}, "window_addr_32_any"),
-        ("address_zero", "nor2", {"A": not_zero, "B": "address_32_any"}, "window_addr_zero"),
-        ("state", "inv", {"A": "flop_buffer"}, "window_disable_q"),
-        ("read_bit", "ao21", {"A1": "address_match", "A2": "state", "B": "address_zero"}, "window_read_bit"),
-        ("read_next", "oa21", {"A1": read_next, "A2": "read_bit"}, "window_read_next"),
+        ("write_enable_raw", ("nor2",), {"A": valid_n, "B": write_n}, "window_access_write"),
+        ("address_32_clear", ("ao21", "ao22"), {"A1": address[3], "A2": address[2]}, "window_addr_32_clear"),
+        ("address_low", ("ao21", "ao22"), {"A1": low, "A2": address[5]}, "window_addr_low"),
+        ("address_match_n", ("nand2",), {"A": "address_low", "B": "address_32_clear"}, "window_addr_match_n"),
+        ("address_match", ("nor2",), {"A": address[4], "B": "address_match_n"}, "window_addr_match"),
+        ("write_n", ("nand2",), {"A": "address_match", "B": "write_enable_raw"}, "window_write_n"),
+        ("write", ("inv", "xnor2"), {"A": "write_n"}, "window_write"),
+        ("state", ("inv", "xnor2"), {"A": "flop"}, "window_disable_q"),
+        ("select", ("ao22",), {"A1": "write", "A2": wdata, "B1": "write_n", "B2": "state"}, "window_select"),
+        ("next", ("ao21", "ao22"), {"A1": "select", "A2": None}, "window_disable_next"),
+        ("flop_buffer", ("buf1",), {"A": "flop"}, "window_disable_n_far"),
+        ("tag_reset_raw", ("ao21",), {"A1": root, "A2": "flop_buffer"}, "window_tag_reset_pre"),
+        ("tag_reset", ("buf1",), {"A": "tag_reset_raw"}, "window_tag_reset_n"),
+        ("address_32_any", ("oa21",), {"A1": a3, "A2": a2}, "window_addr_32_any"),
+        ("address_zero", ("nor2",), {"A": not_zero, "B": "address_32_any"}, "window_addr_zero"),
+        ("read_bit", ("ao21",), {"A1": "address_match", "A2": "state", "B": "address_zero"}, "window_read_bit"),
+        ("read_next", ("oa21",), {"A1": read_next, "A2": "read_bit"}, "window_read_next"),
     ]
     roles = {gate[0]: gate[1] for gate in gates}
 
@@ -467,7 +478,6 @@ def main():
     anchor = {
         "tag_reset": centroid(tag_loads),
         "read_next": places[rdata],
-        "state": places[rdata],
         "flop": centroid([places[bridge.format("access_wdata[0]")], places[bridge.format("access_valid")]]),
     }
 
@@ -547,8 +557,9 @@ def main():
     notes.append(f"source tag reset from {tag_source}, driver slack {driver_slack(tag_source):.1f} ps, "
                  f"{distance(places[design.driver[tag_source][0]], spot):.1f} um from the gate")
     # Asserted-high net for the flop's own reset, nearest to its gate
-    asserted = [net for net, value in deasserted.items() if value == 0 and net in design.driver]
-    next_source = min(asserted, key=lambda net: distance(places[design.driver[net][0]], position["next"]))
+    # Deasserted-high reset net for the flop's own next state, nearest
+    released = [net for net, value in deasserted.items() if value == 1 and net in design.driver]
+    next_source = min(released, key=lambda net: distance(places[design.driver[net][0]], position["next"]))
 
     # Plan
     lines, table = [], []
@@ -569,7 +580,7 @@ def main():
         out_pin = "Y"
         connect(inst, out_pin, new_net, name)
         for pin, source in inputs.items():
-            if name == "next" and pin == "B":
+            if name == "next" and pin == "A2":
                 source = next_source
             if name == "tag_reset_raw" and pin == "A1":
                 source = tag_source
@@ -594,22 +605,22 @@ def main():
 
     uses = {
         "write_enable_raw": "NOR2, access_valid AND access_write",
-        "address_32_clear": "NOR2, NOT a[3] AND NOT a[2]",
-        "address_low": "AND2 (B tied low), part of address 0x11",
+        "address_32_clear": "AND2, NOT a[3] AND NOT a[2]",
+        "address_low": "AND2, part of address 0x11",
         "address_match_n": "NAND2, part of address 0x11",
         "address_match": "NOR2, address 0x11",
         "write_n": "NAND2, write to 0x11, inverted",
         "write": "inverter, write to 0x11",
-        "select_n": "2:1 select of the next state, inverted",
-        "next": "NOR2, next state with the core reset",
+        "select": "2:1 select of the next state",
+        "next": "AND2, next state with the core reset",
         "flop_buffer": "buffer of NOT window_disable to the far loads",
-        "tag_reset_raw": "AND2 (B tied low), core reset AND NOT window_disable",
+        "tag_reset_raw": "AND2, core reset AND NOT window_disable",
         "tag_reset": "buffer of the tag reset to 25 pins",
-        "address_32_any": "OR2 (B tied high), a[3] OR a[2]",
+        "address_32_any": "OR2, a[3] OR a[2]",
         "address_zero": "NOR2, address 0x00",
         "state": "inverter, window_disable",
         "read_bit": "AND-OR, read data bit 0 of 0x00 and 0x11",
-        "read_next": "OR2 (B tied high), read data bit 0",
+        "read_next": "OR2, read data bit 0",
         "flop": "flip-flop window_disable (QN is NOT window_disable)",
     }
     with open(args.in_use, "w") as handle:
