@@ -183,6 +183,28 @@ J4   A power bound of 1% over Release 1.2    Serious    Virus power and the cloc
 J5   A target missed after three attempts    Serious    Release 1.3 is then cut from the best   The README's release section.
      would leave the metal-only job without             routed database with spares, and the
      a frozen start.                                    README says what is not signed off.
+K1   The write data of ``CONTROL[3]`` never  Serious    The bit is bit 0 of a new register,     ``make eco-difference`` (26
+     reaches the core: synthesis removed                ``WINDOW_CONTROL`` at 0x11, whose       compare points), runs eco_3 and
+     the unread write-data registers on                 write data bit 0 already reaches the    signoff_eco_1.
+     both sides of the bridge, and no spare             core.
+     flop sits on ``reg_clk``.
+K2   A tag write outranks a clear, so        Serious    The bit resets ``tag_valid`` alone.     ``registers +then=window_control``
+     folding the bit into the window clear              The 25 pins that take the core reset    (the sweep of the write's cycle),
+     lets a way just written serve a hit in             in the tags' next-state gates move to   runs eco_3 and signoff_eco_1.
+     the next cycle; gating the tag write               one new net, core reset AND NOT
+     changes 24 clock-gate enables.                     ``window_disable``.
+K3   The frozen table's ``layers`` lists     Serious    ``layers`` lists V6 to M9. The change   Frozen check of runs eco_2, eco_3
+     what must not change, so listing the               routes on M2 to M5 and cuts back wires  and signoff_eco_1.
+     change's layers fails every new wire.              up to M6.
+K4   The locked cases expect the old         Serious    The patched bench reads patched copies  ``registers``, ``register_reset``
+     ``ID``.                                            of ``registers`` and                    on the patched bench, run
+                                                        ``register_reset`` in which only the    signoff_eco_1.
+                                                        ``ID`` value changes.
+K5   The frozen synthesis script writes      Serious    The patched RTL is synthesized in a     ``make eco-synth``; Release 1.3's
+     Release 1.3's own files when run from              copy under ``build/eco/synth`` with     netlist unchanged byte for byte.
+     the project root.                                  its own settings and constraints, and
+                                                        the netlist must hold the new
+                                                        register.
 ===  ======================================  =========  ======================================  ==================================
 
 Names in literal type in the last column are runs of the testbench. The
@@ -194,7 +216,8 @@ Changes after freeze
 
 The RTL is frozen at commit a2f0a87. The table below lists each report that
 asked for a change after the freeze, with the change and the runs that
-cover it. No report so far has asked for an RTL change.
+cover it. Release 1.4's change is carried by patches, so the frozen RTL
+stays as it is.
 
 ===  ======================================  =======================================  ==================================
 ID   Report                                  Change                                   Covered by
@@ -214,4 +237,9 @@ F3   Spare cells for metal-only fixes        Flow only. 61 spare groups placed a
      cells").                                the core clock tree and stitched into    the spare check on the final
                                              the chains. The RTL and the locked       layout.
                                              bench are unchanged.
+F4   Release 1.4: a window-disable bit and   A metal-only change of the frozen        Runs eco_1 to eco_3, signoff_eco_1
+     ``ID`` 0x50410101 (specification,       layout: the RTL, model, bench and cases  and signoff_eco_1g2_1, and the
+     section "Metal-only change of Release   change by patches in ``eco/``, which     patched bench.
+     1.4").                                  the build applies to a copy. The frozen
+                                             sources and locked cases are unchanged.
 ===  ======================================  =======================================  ==================================

@@ -282,7 +282,7 @@ writes. The table below gives the registers.
 =======  ===================  ======  ============================================
 Address  Register             Access  Contents
 =======  ===================  ======  ============================================
-0x00     ``ID``               RO      0x50410100
+0x00     ``ID``               RO      0x50410101 (0x50410100 before Release 1.4)
 0x01     ``CONTROL``          RW      [0] ``count_enable`` (reset 1), [1]
                                       ``filter_clear`` (write 1, reads 0), [2]
                                       ``count_clear`` (write 1, reads 0)
@@ -302,6 +302,8 @@ Address  Register             Access  Contents
 0x0D     ``WINDOW_HITS``      RO      lanes served from a reuse window
 0x0E     ``MERGED_LANES``     RO      lanes served by another lane's read or hit
 0x0F     ``FILL_BEATS``       RO      fill beats written
+0x11     ``WINDOW_CONTROL``   RW      [0] ``window_disable`` (reset 0), from
+                                      Release 1.4
 =======  ===================  ======  ============================================
 
 The counters at 0x08 to 0x0F are 32 bits wide and wrap. They count while
@@ -310,7 +312,8 @@ The counters at 0x08 to 0x0F are 32 bits wide and wrap. They count while
 flight, the fill port holds no beat and the BIST is not busy. The descriptor
 count in ``STATUS`` saturates at 3. ``filter_clear`` clears every filter row's
 full flag, which releases a waiting filter beat. A conflict cycle counts once
-however many lanes were held.
+however many lanes were held. The low byte of ``ID`` counts the metal-only
+revisions of the block.
 
 8.3 Memory BIST
 ---------------
@@ -327,6 +330,28 @@ are flags 0 to 7, filter banks 0 to 3 are flags 8 to 11). ``done`` and the
 flags are cleared by the next start and by a core reset. After the test the
 contents of every bank are undefined, every window is empty and every filter
 row's full flag is clear.
+
+8.4 Window disable
+------------------
+
+While ``WINDOW_CONTROL.window_disable`` is 1, no lane is served from a reuse
+window. Every tag of every window is invalid, as after a core reset, and no
+read makes one valid. Lanes are then served by reads, merged as before, and
+``WINDOW_HITS`` does not count. Writing 0 lets the windows fill again from the
+next read. The data at the ports are the same in both states, and throughput
+may fall while the bit is 1.
+
+The bit acts at a fixed cycle. Let cycle C be the core cycle in which the
+write reaches the register file. The register holds the new value from cycle
+C+1. A set bit clears every tag at the end of cycle C+1, so no grant from cycle
+C+2 on is a hit. A grant in cycle C+1 may still be a hit and is served from
+its window, whose line is still held. A step that is held across cycle C+2
+gets every lane that it had not been served by C+1 from a read. After a write
+of 0 in cycle C, a read granted in cycle C+1 or later writes its tag, and a
+hit on it can be granted from the next cycle on. A core reset clears the bit.
+A write that reaches the core before a core reset may be carried out again
+after it (section 8.1), so software that sets the bit and then resets the core
+must wait for the write's ``reg_ack`` first.
 
 9 Resets
 ========

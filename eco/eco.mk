@@ -83,7 +83,7 @@ ECO_CUT_LAYER    := M6
 ECO_ROUTE_RUNS   := 3
 ECO_COMMON        = flow/settings.tcl flow/settings_route.tcl flow/common.tcl $(FUNC_SDC)
 
-.PHONY: eco-change eco-route eco-gds eco-views
+.PHONY: eco-change eco-route eco-gds eco-views eco-compare
 
 $(ECO_DIR)/change.inputs: $(ROUTE_DIR)/final.stamp eco-force
 	@mkdir -p $(@D)
@@ -197,3 +197,15 @@ eco-own-checks: $(ECO_DIR)/netlist.stamp $(ECO_DIR)/tree.stamp
 	    SCAN_NETLIST=$(ECO_NETLIST) RESET_NETLIST=$(ECO_NETLIST) SLVT_NETLIST=$(ECO_NETLIST) \
 	    RESET_TB=$(ECO_TREE)/checks/reset_x_tb.sv RESET_LIST=$(ECO_TREE)/rtl/tree.f \
 	    SPARE_DEF=$(ECO_ROUTE)/final.def SPARE_IN_USE=$(ECO_DIR)/spares_in_use.tsv
+
+# ------------------------------------------------------------------
+# Record of the change
+# ------------------------------------------------------------------
+
+# Nets whose wires differ from the start, by kind, and the layers that
+# the change touched
+eco-compare: $(ECO_DIR)/route.stamp
+	@{ cat $(ECO_DIR)/changed_nets.txt; tail -n +2 $(ECO_DIR)/pruned_nets.tsv | cut -f1; } | sort -u \
+	    > $(ECO_DIR)/connected_nets.txt
+	@python3 eco/compare.py --start $(ROUTE_DIR)/final.def --final $(ECO_ROUTE)/final.def \
+	    --connected $(ECO_DIR)/connected_nets.txt --output $(ECO_DIR)/compare.tsv

@@ -460,7 +460,7 @@ def main():
         ("write_n", ("nand2",), {"A": "address_match", "B": "write_enable_raw"}, "window_write_n"),
         ("write", ("inv", "xnor2"), {"A": "write_n"}, "window_write"),
         ("state", ("inv", "xnor2"), {"A": "flop"}, "window_disable_q"),
-        ("select", ("ao22",), {"A1": "write", "A2": wdata, "B1": "write_n", "B2": "state"}, "window_select"),
+        ("select", ("ao22",), {"A1": "write", "A2": wdata, "B1": "state", "B2": "write_n"}, "window_select"),
         ("next", ("ao21", "ao22"), {"A1": "select", "A2": None}, "window_disable_next"),
         ("flop_buffer", ("buf1",), {"A": "flop"}, "window_disable_n_far"),
         ("tag_reset_raw", ("ao21",), {"A1": root, "A2": "flop_buffer"}, "window_tag_reset_pre"),

@@ -7,6 +7,7 @@ set_thread_count $route_threads
 
 set eco_dir $::env(ECO_DIR)
 set top_layer $::env(ECO_TOP_LAYER)
+set seed [expr {[info exists ::env(ECO_SEED)] ? $::env(ECO_SEED) : $route_seed}]
 
 # The router moves the wires of neighbouring nets, even fixed ones, so
 # this scratch session holds every unchanged net as a special net with
@@ -110,16 +111,52 @@ proc blocking_nets {report} {
 # A further call starts from the last call's wires
 for {set call 1} {$call <= 2} {incr call} {
     detailed_route -output_drc $eco_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
-        -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
+        -droute_end_iter $route_iterations -or_seed $seed -verbose 1
     set violations [detailed_route_num_drvs]
     puts "FIGURES eco route call $call: $violations routing violations"
     if {$violations == 0} break
 }
 set blocking [blocking_nets $eco_dir/route.drc.rpt]
+
+# Violations between changed nets alone: the held nets with shapes on
+# M1 to M3 within a micron of them are listed instead, since they take
+# the room that the router lacks there.
+proc nearby_nets {report margin} {
+    set boxes {}
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [list [expr {round(($x1 - $margin) * 1000)}] [expr {round(($y1 - $margin) * 1000)}] \
+                               [expr {round(($x2 + $margin) * 1000)}] [expr {round(($y2 + $margin) * 1000)}]]
+        }
+    }
+    close $handle
+    set names {}
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getRoutingLevel] > 3} continue
+                foreach area $boxes {
+                    if {[$box xMin] <= [lindex $area 2] && [lindex $area 0] <= [$box xMax] &&
+                        [$box yMin] <= [lindex $area 3] && [lindex $area 1] <= [$box yMax]} {
+                        if {[$net getName] ni $names} { lappend names [$net getName] }
+                    }
+                }
+            }
+        }
+    }
+    return $names
+}
+
+if {$violations > 0 && $blocking eq {}} {
+    set blocking [nearby_nets $eco_dir/route.drc.rpt 1.0]
+}
 set handle [open $eco_dir/blocking_nets.txt w]
 foreach name $blocking { puts $handle $name }
 close $handle
 if {$blocking ne {}} { puts "FIGURES eco route: held nets in the way: $blocking" }
 
-puts "FIGURES eco route: $violations routing violations, top layer $top_layer"
+puts "FIGURES eco route: $violations routing violations, top layer $top_layer, seed $seed"
 write_def $eco_dir/routed_scratch.def

@@ -122,7 +122,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Twice the nets that the change connects or disconnects, tie nets included
+# Twice the 43 nets that the change connects or disconnects, tie nets
+# included (make eco-compare)
 [[goal]]
 figure = "nets_rerouted"
-max    = 100
+max    = 86
