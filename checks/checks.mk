@@ -78,7 +78,7 @@ spare-check-bad:
 USE_DEF         ?= build/eco/route/final.def
 USE_LIST        ?= build/eco/spares_in_use.tsv
 USE_BAD_DIR     := build/checks/spare_check_in_use_bad
-USE_DROPPED     := spare_g18_inv1
+USE_DROPPED     := spare_g17_inv1
 USE_ADDED       := spare_g21_nand2
 USE_MOVED       := spare_g19_nand2 A
 USE_MOVED_NET   := window_disable_next

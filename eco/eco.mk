@@ -83,7 +83,7 @@ ECO_CUT_LAYER    := M6
 ECO_ROUTE_RUNS   := 3
 ECO_COMMON        = flow/settings.tcl flow/settings_route.tcl flow/common.tcl $(FUNC_SDC)
 
-.PHONY: eco-change eco-route eco-gds eco-views eco-compare
+.PHONY: eco-change eco-route eco-gds eco-views eco-compare eco-timing
 
 $(ECO_DIR)/change.inputs: $(ROUTE_DIR)/final.stamp eco-force
 	@mkdir -p $(@D)
@@ -209,3 +209,12 @@ eco-compare: $(ECO_DIR)/route.stamp
 	    > $(ECO_DIR)/connected_nets.txt
 	@python3 eco/compare.py --start $(ROUTE_DIR)/final.def --final $(ECO_ROUTE)/final.def \
 	    --connected $(ECO_DIR)/connected_nets.txt --output $(ECO_DIR)/compare.tsv
+
+# Slack through each spare in use on the change's own extraction, under
+# the flow's constraints (1.2 GHz grade), at both corners
+eco-timing: $(ECO_DIR)/views.stamp
+	@for corner in $(ROUTE_CORNERS); do \
+	    ECO_DIR=$(ECO_DIR) ECO_CORNER=$$corner $(LAYOUT) eco/timing.tcl > $(ECO_DIR)/timing_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_DIR)/timing_$$corner.log; exit 1; }; \
+	    grep '^FIGURES' $(ECO_DIR)/timing_$$corner.log | sed 's/^FIGURES /  /'; \
+	done
