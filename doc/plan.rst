@@ -1001,3 +1001,126 @@ and the tree buffers the spares take 134.7 uW of the clock group, and
 their clock pins' internal power, 169.6 uW, counts in the sequential group.
 The cost is spread over every group. The two flops of one group cost 3.3 to
 5.8 uW of their own, and 21.6 uW of the wire is shared by several groups.
+
+16 Metal-only change of Release 1.4
+===================================
+
+Release 1.4 adds a window-disable bit and a new ``ID`` value (Platte-AGU
+interface specification, sections 8.2 and 8.4) by a change of the metal
+layers alone. The start is Release 1.3's final database, which the frozen
+flow rebuilds byte for byte. Cells, their places and the fill stay as they
+are, and the change uses spare cells of section 15 and new metal only.
+
+16.1 RTL change
+---------------
+
+The frozen RTL, model, bench and cases stay as they are. The change lives as
+patches in ``eco/``, which ``make eco-tree`` applies to a copy under
+``build/eco/tree``. A patch that no longer applies stops the build. The RTL
+patch makes three edits.
+
+- The register file decodes address 0x11. Bit 0 of its write data loads
+  ``window_disable``, which the core reset clears, and a read of 0x11
+  returns it. ``ID`` becomes 0x50410101.
+- Each window tag takes the bit as a reset of its own, ``if (!rst_n ||
+  window_disable) tag_valid <= 0``. The tag write, the 24 tag clock gates and
+  the way pointers are left as they are. A tag write outranks a clear in the
+  frozen RTL, so the bit is not folded into the clear, where a way just
+  written could serve a hit in the next cycle.
+- The top connects the two.
+
+The bit goes on a new address because the frozen netlist keeps only bits
+2:0 of the write data. Bit 3 of ``CONTROL`` would need a new ``reg_clk``
+register on both sides of the register bridge, and no spare flip-flop is on
+that clock.
+
+16.2 Gate-level change
+----------------------
+
+The patched RTL is synthesized by the frozen script in a copy of its own
+(``make eco-synth``), and that netlist is the reference of the equivalence
+check. Against the frozen netlist, with the new register given a stand-in,
+26 compare points differ (``make eco-difference``): the next state of the new
+register, of the 24 ``tag_valid`` registers and of ``access_rdata[0]``. The
+change carries exactly those functions, as listed below.
+
+- ``window_disable`` is held in a spare flip-flop, whose QN is NOT
+  ``window_disable``. Its next state is the core reset AND (write ? write
+  data bit 0 : ``window_disable``), where write is ``access_valid`` AND
+  ``access_write`` AND an address of 0x11. The address decode reuses the
+  frozen netlist's AND of NOT a[7], NOT a[6], NOT a[1] and a[0], and the
+  register bridge's outputs.
+- In the next-state gates of the 24 tags the core reset enters on 25 pins of
+  their own: one on each tag's AND-OR gate, and the B input of the AND that
+  joins the core reset with NOT ``bist_clear`` for all 24. These move to one
+  new net, ``window_tag_reset_n``, the core reset AND NOT
+  ``window_disable``. The new AND sits on the reset path, which had 226 ps
+  of slack at 1.2 GHz, and stays off the one-cycle grant loop.
+- Read data bit 0 becomes its frozen value OR (address 0x00) OR (address
+  0x11 AND ``window_disable``). The frozen value at both addresses is 0.
+
+``eco/plan.py`` finds every net that it taps by query: the register bridge's
+outputs and the core reset synchronizer by instance name, the address
+decodes by their function over the address bits, and the core reset tree by
+tracing buffers and inverters from the synchronizer. It checks that the 25
+reset pins reach no register but the 24 tags.
+
+16.3 Spares in use
+------------------
+
+The spares were chosen by slack, then by distance. The tag reset's AND had to
+leave at least 60 ps on the moved pins by an estimate of its gate and wire
+delay, and took the nearest spare that did. Its core reset comes from the
+nearest deasserted-high net of the reset tree with no less slack. Groups in
+the densest logic (more than 600 cells within 6 um) and in empty channels
+(fewer than 50) were left out, since the router could not reach their pins
+with every other wire held, and eight spares at most were taken from one
+group. The table below lists the 18 spares in use, with the distance from
+each to the pins that it serves (``build/eco/plan.rpt``).
+
+===============  =====  ===========================================  ========
+Spare            Group  Use                                          Distance
+===============  =====  ===========================================  ========
+spare_g17_flop0  17     ``window_disable`` (QN is its complement)    4.5 um
+spare_g16_nor2   16     ``access_valid`` AND ``access_write``        9.8 um
+spare_g17_ao21   17     AND2: NOT a[3] AND NOT a[2]                  4.6 um
+spare_g17_ao22   17     AND2: part of address 0x11                   5.9 um
+spare_g17_nand2  17     NAND2: part of address 0x11                  0.8 um
+spare_g17_nor2   17     NOR2: address 0x11                           2.1 um
+spare_g16_nand2  16     NAND2: write to 0x11, inverted               6.0 um
+spare_g16_xnor2  16     inverter: write to 0x11                      1.2 um
+spare_g17_inv1   17     inverter: ``window_disable``                 1.2 um
+spare_g16_ao22   16     select of the next state                     8.9 um
+spare_g16_ao21   16     AND2: next state with the core reset         0.7 um
+spare_g17_buf1   17     buffer of NOT ``window_disable``             0.5 um
+spare_g20_ao21   20     AND2: core reset AND NOT ``window_disable``  21.4 um
+spare_g20_buf1   20     buffer of ``window_tag_reset_n``, 25 pins    7.7 um
+spare_g17_oa21   17     OR2: a[3] OR a[2]                            6.4 um
+spare_g18_nor2   18     NOR2: address 0x00                           12.0 um
+spare_g18_ao21   18     read data bit 0 of 0x00 and 0x11             10.4 um
+spare_g18_oa21   18     OR2: read data bit 0                         11.5 um
+===============  =====  ===========================================  ========
+
+An AND2 is an AO21 with B on its group's tie low, or an AO22 with B1 and B2
+there. An OR2 is an OA21 with B on its tie high, and an XNOR2 with B on its
+tie low is an inverter. The flip-flop's D moved off its tie, and its QN
+drives logic besides the next scan cell. Its CLK, SI and SE are unchanged, so
+the scan chains keep their order and length.
+
+16.4 Connections, routing and layers
+------------------------------------
+
+``eco/change.tcl`` makes 77 connections and breaks 60 on the routed
+database, and 43 nets change. The 11 nets that only lost pins keep their
+wires, and ``eco/prune.py`` cuts off the branches that led to the lost pins
+and checks that the rest still joins every kept pin. The other 32 nets are
+routed again on M2 to M5. The router moves the wires of neighbouring nets,
+so ``eco/route.tcl`` routes in a scratch session in which every other net
+is held as special wiring. A held net that the router finds in the way is
+routed again in a further run, and ``eco/splice.py`` puts the new routes into
+the DEF. Nine nets were moved so, and the run record names them.
+
+The change touches M1 to M6 and V1 to V5 (new wires up to M5, and the wires
+that were cut back or removed up to M6). V6, M7, V7, M8, V8 and M9 are
+unchanged, which keeps the nine M7 stripes of the top level and the supply
+layers as they were.
