@@ -218,3 +218,46 @@ eco-timing: $(ECO_DIR)/views.stamp
 	        || { tail -20 $(ECO_DIR)/timing_$$corner.log; exit 1; }; \
 	    grep '^FIGURES' $(ECO_DIR)/timing_$$corner.log | sed 's/^FIGURES /  /'; \
 	done
+
+# ------------------------------------------------------------------
+# Picture of the change
+# ------------------------------------------------------------------
+
+# The change over the whole block at the resolution of doc/spares.png,
+# and a close view of the region of the used spares and the new wires
+ECO_PICTURE_LISTS = ECO_PICTURE_SPARES=$(ECO_DIR)/spares_in_use.tsv \
+                    ECO_PICTURE_CHANGED=$(ECO_DIR)/changed_nets.txt \
+                    ECO_PICTURE_RELEASED=$(ECO_DIR)/released_nets.txt \
+                    ECO_PICTURE_PRUNED=$(ECO_DIR)/pruned_nets.tsv
+ECO_PICTURE_BAD   := $(ECO_DIR)/picture_bad
+
+.PHONY: eco-picture eco-picture-bad
+
+eco-picture: $(ECO_DIR)/route.stamp
+	@ECO_PICTURE_DEF=$(ECO_ROUTE)/final.def $(ECO_PICTURE_LISTS) \
+	    ECO_PICTURE_IMAGE=doc/eco_change.png ECO_PICTURE_ZOOM=doc/eco_change_zoom.png \
+	    $(ROUTE_PICTURE) eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	@grep '^picture:' $(ECO_DIR)/picture.log
+
+# The picture must fail on lists that name a spare, a changed net and a
+# cut-back net that the DEF lacks, and must name all three.
+eco-picture-bad: $(ECO_DIR)/route.stamp
+	@rm -rf $(ECO_PICTURE_BAD); mkdir -p $(ECO_PICTURE_BAD)
+	@{ cat $(ECO_DIR)/spares_in_use.tsv; printf 'spare_g99_nor2\t99\tnot placed\n'; } \
+	    > $(ECO_PICTURE_BAD)/spares_in_use.tsv
+	@{ cat $(ECO_DIR)/changed_nets.txt; echo window_not_routed; } > $(ECO_PICTURE_BAD)/changed_nets.txt
+	@{ cat $(ECO_DIR)/pruned_nets.tsv; printf 'net_not_cut\t_00000_\tA\tlost\t0\t0\t100\t100\n'; } \
+	    > $(ECO_PICTURE_BAD)/pruned_nets.tsv
+	@if ECO_PICTURE_DEF=$(ECO_ROUTE)/final.def ECO_PICTURE_SPARES=$(ECO_PICTURE_BAD)/spares_in_use.tsv \
+	    ECO_PICTURE_CHANGED=$(ECO_PICTURE_BAD)/changed_nets.txt ECO_PICTURE_RELEASED=$(ECO_DIR)/released_nets.txt \
+	    ECO_PICTURE_PRUNED=$(ECO_PICTURE_BAD)/pruned_nets.tsv ECO_PICTURE_IMAGE=$(ECO_PICTURE_BAD)/eco_change.png \
+	    $(ROUTE_PICTURE) eco/picture.tcl > $(ECO_PICTURE_BAD)/picture.log 2>&1; then \
+	    echo "eco-picture-bad: the picture was drawn from lists with names that the DEF lacks"; exit 1; fi
+	@for name in 'spare spare_g99_nor2' 'net window_not_routed' 'net net_not_cut'; do \
+	    grep -q "^picture: missing from .*: $$name\$$" $(ECO_PICTURE_BAD)/picture.log \
+	        || { tail -20 $(ECO_PICTURE_BAD)/picture.log; echo "eco-picture-bad: $$name not reported"; exit 1; }; \
+	done
+	@grep '^picture: missing' $(ECO_PICTURE_BAD)/picture.log
+	@test ! -e $(ECO_PICTURE_BAD)/eco_change.png || { echo "eco-picture-bad: a picture was written"; exit 1; }
+	@echo "eco-picture-bad: the picture fails as it must"
