@@ -241,23 +241,29 @@ eco-picture: $(ECO_DIR)/route.stamp
 	@grep '^picture:' $(ECO_DIR)/picture.log
 
 # The picture must fail on lists that name a spare, a changed net and a
-# cut-back net that the DEF lacks, and must name all three.
+# cut-back net that the DEF lacks, and a spare of a group out of use
+# that is tied in the DEF, and must name all four.
 eco-picture-bad: $(ECO_DIR)/route.stamp
 	@rm -rf $(ECO_PICTURE_BAD); mkdir -p $(ECO_PICTURE_BAD)
-	@{ cat $(ECO_DIR)/spares_in_use.tsv; printf 'spare_g99_nor2\t99\tnot placed\n'; } \
-	    > $(ECO_PICTURE_BAD)/spares_in_use.tsv
+	@group=$$(for group in $$(seq -w 0 60); do \
+	    grep -q "^spare_g$${group}_" $(ECO_DIR)/spares_in_use.tsv || { echo $$group; break; }; done); \
+	    { cat $(ECO_DIR)/spares_in_use.tsv; printf 'spare_g99_nor2\t99\tnot placed\n'; \
+	      printf "spare_g$${group}_xnor2\t$$group\tstill tied\n"; } > $(ECO_PICTURE_BAD)/spares_in_use.tsv; \
+	    echo "listed in use but tied in .*: spare_g$${group}_xnor2" > $(ECO_PICTURE_BAD)/expected.txt
 	@{ cat $(ECO_DIR)/changed_nets.txt; echo window_not_routed; } > $(ECO_PICTURE_BAD)/changed_nets.txt
 	@{ cat $(ECO_DIR)/pruned_nets.tsv; printf 'net_not_cut\t_00000_\tA\tlost\t0\t0\t100\t100\n'; } \
 	    > $(ECO_PICTURE_BAD)/pruned_nets.tsv
+	@printf '%s\n' 'missing from .*: spare spare_g99_nor2' 'missing from .*: net window_not_routed' \
+	    'missing from .*: net net_not_cut' >> $(ECO_PICTURE_BAD)/expected.txt
 	@if ECO_PICTURE_DEF=$(ECO_ROUTE)/final.def ECO_PICTURE_SPARES=$(ECO_PICTURE_BAD)/spares_in_use.tsv \
 	    ECO_PICTURE_CHANGED=$(ECO_PICTURE_BAD)/changed_nets.txt ECO_PICTURE_RELEASED=$(ECO_DIR)/released_nets.txt \
 	    ECO_PICTURE_PRUNED=$(ECO_PICTURE_BAD)/pruned_nets.tsv ECO_PICTURE_IMAGE=$(ECO_PICTURE_BAD)/eco_change.png \
 	    $(ROUTE_PICTURE) eco/picture.tcl > $(ECO_PICTURE_BAD)/picture.log 2>&1; then \
-	    echo "eco-picture-bad: the picture was drawn from lists with names that the DEF lacks"; exit 1; fi
-	@for name in 'spare spare_g99_nor2' 'net window_not_routed' 'net net_not_cut'; do \
-	    grep -q "^picture: missing from .*: $$name\$$" $(ECO_PICTURE_BAD)/picture.log \
-	        || { tail -20 $(ECO_PICTURE_BAD)/picture.log; echo "eco-picture-bad: $$name not reported"; exit 1; }; \
-	done
-	@grep '^picture: missing' $(ECO_PICTURE_BAD)/picture.log
+	    echo "eco-picture-bad: the picture was drawn from lists that do not fit the DEF"; exit 1; fi
+	@while read -r pattern; do \
+	    grep -q "^picture: $$pattern\$$" $(ECO_PICTURE_BAD)/picture.log \
+	        || { tail -20 $(ECO_PICTURE_BAD)/picture.log; echo "eco-picture-bad: not reported: $$pattern"; exit 1; }; \
+	done < $(ECO_PICTURE_BAD)/expected.txt
+	@grep -E '^picture: (missing|listed)' $(ECO_PICTURE_BAD)/picture.log
 	@test ! -e $(ECO_PICTURE_BAD)/eco_change.png || { echo "eco-picture-bad: a picture was written"; exit 1; }
 	@echo "eco-picture-bad: the picture fails as it must"

@@ -97,10 +97,26 @@ read_def $def
 set block [ord::get_db_block]
 
 # Every listed name must be in the DEF, and every net routed again
-# must have wires
+# must have wires. Every spare in use must also have an input off its
+# group's tie nets (D for a flip-flop, whose clock and scan pins are
+# always connected), or the lists belong to another layout.
 set missing {}
-foreach name [dict keys $spares] {
-    if {[$block findInst $name] eq "NULL"} { lappend missing "spare $name" }
+set tied {}
+dict for {name kind} $spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend missing "spare $name"
+        continue
+    }
+    regexp {^spare_g(\d+)_} $name -> group
+    set ties [list spare_g${group}_lo spare_g${group}_hi]
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {$kind eq "flop" && [[$iterm getMTerm] getName] ne "D"} continue
+        if {[[$iterm getNet] getName] ni $ties} { set used 1 }
+    }
+    if {!$used} { lappend tied $name }
 }
 foreach name [concat $routed $pruned] {
     set net [$block findNet $name]
@@ -110,9 +126,11 @@ foreach name [concat $routed $pruned] {
         lappend missing "wires of net $name"
     }
 }
-if {[llength $missing]} {
-    foreach item $missing { puts "picture: missing from $def: $item" }
-    error "[llength $missing] of the change's spares, nets and wires are missing from $def"
+foreach item $missing { puts "picture: missing from $def: $item" }
+foreach name $tied { puts "picture: listed in use but tied in $def: $name" }
+if {[llength $missing] || [llength $tied]} {
+    error "$def lacks [llength $missing] of the change's spares, nets and wires\
+        and leaves [llength $tied] listed spares tied"
 }
 
 # ------------------------------------------------------------------
