@@ -159,6 +159,7 @@ set cross_size       12
 set label_size       11
 set zoom_width       1752
 set zoom_side        120
+set zoom_reach       25.0
 
 proc px {pixels} { return [expr {$pixels * $::drawing_resolution}] }
 
@@ -207,26 +208,31 @@ dict for {name kind} $spares {
 set flops [llength [lsearch -all [dict values $spares] flop]]
 set gates [expr {[dict size $spares] - $flops}]
 
-# The region of the used spares and of the new wires, from the wires'
-# path points, in DBU
-set region [list 1e18 1e18 -1e18 -1e18]
-proc grow_region {x_min y_min x_max y_max} {
-    lassign $::region left bottom right top
-    set ::region [list [expr {min($left, $x_min)}] [expr {min($bottom, $y_min)}] \
-                       [expr {max($right, $x_max)}] [expr {max($top, $y_max)}]]
-}
-foreach name [dict keys $spares] {
-    set box [[$block findInst $name] getBBox]
-    grow_region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
+# The close view holds the used spares and every point of the new
+# wires within zoom_reach of them. A net routed again that runs farther,
+# to a pin across the macros for one, leaves the view.
+set spare_boxes [lmap name [dict keys $spares] { [$block findInst $name] getBBox }]
+set spare_left   [tcl::mathfunc::min {*}[lmap box $spare_boxes { $box xMin }]]
+set spare_bottom [tcl::mathfunc::min {*}[lmap box $spare_boxes { $box yMin }]]
+set spare_right  [tcl::mathfunc::max {*}[lmap box $spare_boxes { $box xMax }]]
+set spare_top    [tcl::mathfunc::max {*}[lmap box $spare_boxes { $box yMax }]]
+set reach [ord::microns_to_dbu $zoom_reach]
+set region [list $spare_left $spare_bottom $spare_right $spare_top]
+set leaving {}
 set decoder [odb::dbWireDecoder]
 foreach name $routed {
     $decoder begin [[$block findNet $name] getWire]
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-            lassign [$decoder getPoint] x y
-            grow_region $x $y $x $y
+        if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] x y
+        if {$x < $spare_left - $reach || $x > $spare_right + $reach
+            || $y < $spare_bottom - $reach || $y > $spare_top + $reach} {
+            if {$name ni $leaving} { lappend leaving $name }
+            continue
         }
+        lassign $region left bottom right top
+        set region [list [expr {min($left, $x)}] [expr {min($bottom, $y)}] \
+                         [expr {max($right, $x)}] [expr {max($top, $y)}]]
     }
 }
 
@@ -286,12 +292,20 @@ proc draw_change {path area detail} {
     }
 
     # Each group in use, its number or, in the close view, its number
-    # and the roles in use above the group
-    dict for {group roles} $::groups_in_use {
+    # and the roles in use. Neighbouring groups' labels take turns in
+    # two rows above the groups, as a list of roles is wider than the
+    # 20 um between groups in the close view.
+    set row 0
+    foreach group [lsort -dictionary [dict keys $::groups_in_use]] {
         lassign [cells_place [dict get $::spare_groups $group]] x y top
         set text $group
-        if {$detail} { set text "$group: [join [lsort $roles]]" }
-        backed_label $x [expr {$top + [px 8]}] $text "bottom center" white $::label_size
+        set lift 8
+        if {$detail} {
+            set text "$group: [join [lsort [dict get $::groups_in_use $group]]]"
+            set lift [expr {8 + 16 * ($row % 2)}]
+            incr row
+        }
+        backed_label $x [expr {$top + [px $lift]}] $text "bottom center" white $::label_size
     }
 
     lassign $area left bottom right top
@@ -354,7 +368,12 @@ set used_groups [lsort -dictionary [dict keys $groups_in_use]]
 set released_only [lmap name $released { if {$name in $changed} continue; set name }]
 set macros [llength [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]]
 puts "picture: $image, the whole block at $resolution um a pixel"
-if {$zoom_image ne ""} { puts "picture: $zoom_image, $zoom_text" }
+if {$zoom_image ne ""} {
+    puts "picture: $zoom_image, $zoom_text"
+    if {![llength $leaving]} { set leaving none }
+    puts "picture: nets routed again that run more than $zoom_reach um from the spares\
+        and leave the close view: [join $leaving]"
+}
 puts "picture: cyan $routed_colour wires: [llength $routed] nets routed again,\
     [llength $changed] changed and [llength $released_only] released by the router"
 puts "picture: magenta $cut_colour wires: [llength $cut_back] nets cut back,\
