@@ -48,6 +48,19 @@ spare-picture`).
 
 ![Spare groups over the floorplan](doc/spares.png)
 
+The metal-only change of Release 1.4 is drawn below over the whole block,
+and again over the region of the spares in use at a finer scale (`make
+eco-picture`). Nets routed again are cyan and nets cut back are magenta,
+with a magenta cross on every pin that a net lost. A red dot marks the spare
+flip-flop in use, yellow dots the spare gates in use and dim green dots the
+other spare groups. In the close view each group in use is labelled with the
+roles of its spares in use, and a net that runs on across the macros leaves
+the view at its edge.
+
+![Metal-only change of Release 1.4 over the whole block](doc/eco_change.png)
+
+![Spares in use and the changed wires around them](doc/eco_change_zoom.png)
+
 The clock tree of the core clock is drawn below, with the trunk and the
 SRAM branch in orange (`make clock-picture`).
 
@@ -359,6 +372,7 @@ targets:
 | `make clock-picture` | the clock tree picture of `doc/` |
 | `make spare-picture` | the picture of the spare groups over the floorplan in `doc/` |
 | `make spare-check` | the spares of a DEF (`SPARE_DEF`, the final one by default): mix, ties, spread, area and the design's size; `SPARE_LIST` writes the spare list. After a metal-only change, `SPARE_IN_USE` names the list of spares brought into use (`build/eco/spares_in_use.tsv`), whose connections are then listed and judged apart from the tied spares; `make spare-check-in-use-bad` sees the check fail on a list without one of them and on a DEF with an unused spare wired to a design net |
+| `make eco-picture` | the metal-only change in `doc/eco_change.png` and the region of the spares in use in `doc/eco_change_zoom.png`, from the changed DEF and the lists under `build/eco`; `make eco-picture-bad` sees it fail on lists that name a spare, a changed net and a cut-back net that the DEF lacks, and a spare in use that the DEF leaves tied |
 | `make spare-reach` | the spare groups with no functional cell within 20 um, and the spare flops' clock power under a whole sign-off run's virus activity (`POWER_RUN`, `SPARE_DEF`), in `build/checks/spare_reach/`; `make spare-reach-bad` sees it fail on a DEF without a group and a SPEF without a spare clock net |
 | `make spare-sites` | writes the spare groups' centres again with their generator (about five minutes) |
 | `make handoff` | the hand-off views, drop maps, read-back check and manifest in `build/handoff/` |
