@@ -1124,3 +1124,10 @@ The change touches M1 to M6 and V1 to V5 (new wires up to M5, and the wires
 that were cut back or removed up to M6). V6, M7, V7, M8, V8 and M9 are
 unchanged, which keeps the nine M7 stripes of the top level and the supply
 layers as they were.
+
+The change is drawn over the whole block in ``doc/eco_change.png`` and over
+the region of the spares in use in ``doc/eco_change_zoom.png`` (``make
+eco-picture``). Nets routed again, the nine moved ones included, are cyan,
+and nets cut back are magenta, with a magenta cross on every pin that a net
+lost. A red dot marks the spare flip-flop in use, yellow dots the spare gates
+in use and dim green dots the other spare groups.
