@@ -774,3 +774,65 @@ The DRC deck ran on 96 of the die's 476 windows in each run, and 69,360
 markers in the rules that stock blocks break too were counted and not
 judged. LVS on ASAP7 traces metal to the cells' pins
 without device extraction.
+
+9 Release 1.4: a metal-only change
+==================================
+
+Release 1.4 adds the window-disable bit and ``ID`` 0x50410101 (Platte-AGU
+interface specification, sections 8.2 and 8.4) by a change of the metal
+layers of Release 1.3. The base layers, that is the cells, their places and
+the fill, are those of Release 1.3, and so are the outline, the pins, the
+abstract and the clock tree. The change uses 18 of the 854 spare cells
+(Platte-AGU specification, section 16) and adds no cell.
+
+9.1 Mask layers
+---------------
+
+The chip team orders the masks of the layers below again, and only those.
+Every other layer of the GDS equals Release 1.3's, as the sign-off's frozen
+check confirms for V6, M7, V7, M8, V8 and M9.
+
+=====  =========================================================
+Layer  Change
+=====  =========================================================
+M1     via enclosures of new pin connections, removed ones
+V1     new and removed pin vias
+M2     new wires, wires cut back or routed again
+V2     new and removed vias
+M3     new wires, wires cut back or routed again
+V3     new and removed vias
+M4     new wires, wires cut back or routed again
+V4     new and removed vias
+M5     new wires, wires removed from nets routed again
+V5     vias removed from nets routed again
+M6     wires removed from nets routed again
+=====  =========================================================
+
+The front-end layers and the cells' own layers are unchanged. So are the nine
+M7 stripes left to the top level and the supply grid on M7 to M9.
+
+9.2 How the change was proved
+-----------------------------
+
+The patched RTL was synthesized by the frozen synthesis script in a copy of
+its own, and that netlist is the reference of the sign-off's equivalence
+check, which proved the changed netlist equal to it with no point undecided.
+The sign-off's RTL check compared the changed netlist with the patched RTL.
+The frozen check confirmed that no cell was added, removed, resized or moved,
+that ports, pins, pin order, outline, clock tree and base layers are
+Release 1.3's, and that the layers of section 9.1 alone changed. The patched
+testbench ran on the RTL, on the resynthesized netlist and on the changed
+netlist, and checks the new register, the new ``ID`` and the window-disable
+rules against the model (Platte-AGU verification plan, section 9). The
+project's own scripts passed on the changed netlist and DEF: the scan shift
+through the 16 chains, which keep their order and length, the four-state
+reset check with the new bit, the SLVT share and the spare check, which lists
+the spares in use.
+
+9.3 Views
+---------
+
+``make handoff`` builds Release 1.4's views from the changed layout into
+``build/handoff/``. The abstract, the pins and the constraints are Release
+1.3's. The GDS, the netlist, the SPEF and both timing views are the changed
+layout's, and the spare list marks the spares in use with their new function.

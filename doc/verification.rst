@@ -508,7 +508,8 @@ Core reset with the bit set     The write is acknowledged before ``rst_n``
 The bench cannot see a grant at the ports. A separate build of the bench with
 a monitor on the conflict unit's grant signals, which the sign-off rules keep
 out of the bench, gave the landing of the 24 writes in the table below. C is
-the cycle in which the register file takes the write.
+the cycle in which the register file takes the write. That build is not
+committed, so these figures cannot be rebuilt from the repository.
 
 ================================================  ========  ========
 Outcome of the 24 passes                          1.15 GHz  1.2 GHz

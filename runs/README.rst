@@ -63,7 +63,7 @@ signoff_1g2_4    0633d72       sign-off    +28.7     0       +15.0       0      
 ir_phases_6      0633d72       IR drop     -         -       -           -                         -       -
 ir_phases_1g2_4  0633d72       IR drop     -         -       -           -                         -       -
 release_4        df8a02c       sign-off    +28.7     0       +15.0       0                         0       24,846
-spare_reach      9756fb1       study       -         -       -           -                         -       24,846
+spare_reach      1f1aa50       study       -         -       -           -                         -       24,846
 ===============  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it

@@ -7,7 +7,7 @@ in corners and channel ends, and the spare flops cost clock power wherever
 they stand. This run measured, on the Release 1.3 layout, how many groups
 have no functional cell within 20 um, and what the spare flops cost on the
 core clock under the sign-off's virus activity. ``make spare-reach`` at
-commit 9756fb1 read the build folder of run signoff_6 (clean checkout of
+commit 1f1aa50 read the build folder of run signoff_6 (clean checkout of
 commit 0633d72, layout of run route_11), with ``SPARE_DEF`` at its
 ``route/final.def`` (MD5 ade35cc190d9e4ea995e725b1ced2ca9, the same file as
 the sign-off's ``layout/final.def``) and ``POWER_RUN`` at its
