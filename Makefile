@@ -131,7 +131,7 @@ IR_PHASE_RUNS := $(addprefix ir-phase-,$(BUMP_PHASES))
 IR_LAYOUT      = $(if $(IS_ECO),build/eco/route/final.def build/eco/route/final.gds \
                  build/eco/synth/build/flow/synth.v,build/route/final.def build/route/final.gds build/flow/synth.v)
 IR_INPUTS      = $(IR_LAYOUT) $(FINAL_NETLIST) \
-                 $(SIGNOFF_CONFIG) signoff/$(IR_NAME).limits.toml \
+                 $(SIGNOFF_CONFIG) signoff/$(subst _eco,,$(IR_NAME)).limits.toml \
                  $(sort $(wildcard signoff/bumps_*.toml design*.json constraints/*.sdc rtl/*.sv rtl/*/*.sv \
                  rtl/files.f tb/* tests/cases/*/* eco/*.patch eco/*.json))
 
