@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Run eco_1: first layout of the window-disable change
-===================================================
+====================================================
 
 The first complete run of the change on Release 1.3's final database
 (working tree after commit e1080fb, not kept). The plan took 16 gates and one
