@@ -198,6 +198,16 @@ eco-own-checks: $(ECO_DIR)/netlist.stamp $(ECO_DIR)/tree.stamp
 	    RESET_TB=$(ECO_TREE)/checks/reset_x_tb.sv RESET_LIST=$(ECO_TREE)/rtl/tree.f \
 	    SPARE_DEF=$(ECO_ROUTE)/final.def SPARE_IN_USE=$(ECO_DIR)/spares_in_use.tsv
 
+# The checks of the change on their bad inputs, each of which must fail:
+# the spare check on a list of spares in use with one left out and one
+# added and on a DEF with a tied spare wired to a design net, and the
+# picture of the change on lists that do not fit the DEF. They need the
+# routed change, so CI, which stops at global placement, does not run them.
+.PHONY: eco-own-checks-bad
+
+eco-own-checks-bad: $(ECO_DIR)/route.stamp
+	$(MAKE) --no-print-directory -k spare-check-in-use-bad eco-picture-bad
+
 # ------------------------------------------------------------------
 # Record of the change
 # ------------------------------------------------------------------
