@@ -69,7 +69,8 @@ The layout, netlist, parasitics, timing views and constraints of Release 1.3
 come from runs signoff_6 and signoff_1g2_4, whose layout was built from a
 clean checkout of commit 0633d72 and is the same under both grades'
 configurations. The drop maps and the voltage files come from runs
-ir_phases_6 and ir_phases_1g2_4 on that layout at bump phase x0_y0. The Liberty views hold the block's arcs,
+ir_phases_6 and ir_phases_1g2_4 on that layout at bump phase x0_y0. Release
+1.4's set comes from its changed layout (section 9.3). The Liberty views hold the block's arcs,
 which do not depend on the period, so they serve both grades. Both use the
 macro's typical Liberty view (section 8).
 
@@ -836,3 +837,13 @@ the spares in use.
 ``build/handoff/``. The abstract, the pins and the constraints are Release
 1.3's. The GDS, the netlist, the SPEF and both timing views are the changed
 layout's, and the spare list marks the spares in use with their new function.
+
+In the clean checkout of run release_5 (commit ab0f5bc), ``make -j2
+handoff`` wrote the 16 files of the table in section 1 and their manifest.
+It drew the drop maps from the phases of run ir_phases_eco without running
+them again (worst drop 1.397% at 1.15 GHz and 1.452% at 1.2 GHz, phase
+x0_y0, on VSS). The read-back check passed its 9 comparisons, and the spare
+check marked 18 of the 854 spares in use, in groups 16, 17, 18 and 20,
+with every other spare tied and fixed. Each timing view was written in a
+session of its own with one corner loaded, from a functional SDC without
+its ``set_driving_cell`` lines, as for Release 1.3.

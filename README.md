@@ -15,38 +15,34 @@ an eighth of the memory fabric's 9.2 and 9.6 Gb/s pin rates.
 
 ## Status
 
-Release 1.3 adds 61 groups of spare cells for metal-only fixes to the
-layout, on the same outline, floorplan, RTL and netlist function as
-Release 1.2 (commit 0633d72, run route_11). A clean checkout of that commit
-ran `make signoff`, which rebuilt every stage from synthesis to GDS, once
-under each grade's configuration: SIGNOFF PASS for the 1.15 GHz grade (run
-signoff_6) and for the 1.2 GHz grade (run signoff_1g2_4), with no
-exception, allowance or entry added for the spares. The project's own scan
-shift, reset, SLVT, skew and spare scripts passed on the same final netlist
-and DEF, and the IR drop passes at each of the four bump-grid phases at
-both grades (runs ir_phases_6 and ir_phases_1g2_4). Later commits change
-records, documents and the pending list only. The figures in this file come
-from those runs.
+Release 1.4 makes the block's first functional change after the base
+layers were frozen: a window-disable bit (`WINDOW_CONTROL` at 0x11) and
+`ID` 0x50410101, by a change of the metal layers of Release 1.3 alone. Its
+18 gates and flip-flop are spare cells, and no cell was added, removed,
+resized or moved. The change touches M1 to M6 and V1 to V5, and V6 to M9
+are as they were. A clean checkout of commit ad3f37b ran `make signoff`,
+which rebuilt Release 1.3's final database byte for byte, applied the
+change and ran the change's configuration, once for each grade: SIGNOFF
+PASS for the 1.15 GHz grade (run signoff_eco_1) and for the 1.2 GHz grade
+(run signoff_eco_1g2_1). The sign-off proved the changed netlist equal to
+the resynthesized patched RTL with no point undecided, and ran the patched
+bench on the RTL and both netlists. The project's own scan shift, reset,
+SLVT and spare scripts passed on the changed netlist and DEF, and the IR
+drop passes at each of the four bump-grid phases at both grades (run
+ir_phases_eco). The figures in this file come from those runs.
 
-**Release 1.3 is not signed off in full.** The clock group of the power
-report under the virus load, a target of this release that the sign-off
-command does not judge, is 4.786 mW at 1.15 GHz and 4.978 mW at 1.2 GHz,
-over Release 1.1's 4.627 and 4.811 mW, after three attempts (runs route_9,
-route_11 and route_12). It stands in `signoff/pending`. Release 1.2 is the
-last release signed off in full. Release 1.3 is cut from the route_11
-database all the same, since the metal-only job starts from it.
+**Release 1.4 is not signed off in full**, as Release 1.3 is not. The clock
+tree is frozen, so the clock group of the power report stays at Release
+1.3's 4.786 mW at 1.15 GHz (`make clock-power` on run signoff_eco_1) and
+4.978 mW at 1.2 GHz, over Release 1.1's 4.627 and 4.811 mW. The two rows
+stand in `signoff/pending` as before. Release 1.2 is the last release
+signed off in full.
 
-Each group holds two scan flip-flops, two inverters, two buffers, NAND2,
-NOR2, AO21, OA21, AO22 and XNOR2, all RVT and at the smallest drive but
-for the second inverter and buffer, with a low and a high tie shared by the
-group's inputs. Every functional cell has a
-complete group within 20 um (worst 18.55 um). The spares take 106.7 um2,
-1.37% of the design's own 7,810.0 um2, and are counted apart everywhere
-below. The spare flip-flops hang on the core clock tree and sit in the 16
-scan chains. The picture below shows the groups over the floorplan (`make
-spare-picture`).
-
-![Spare groups over the floorplan](doc/spares.png)
+Release 1.3's final database, the start of the change, has these MD5 sums
+in the clean checkout's build: final DEF ade35cc190d9e4ea995e725b1ced2ca9,
+final netlist 3346795171a4121f0dce30ee5eef94db. The changed DEF is
+b4918028eb52f09c0824323a948acd6d and its netlist
+01762800b20a4785193f90b93fa6e5ec. Both equal the working build's.
 
 The metal-only change of Release 1.4 is drawn below over the whole block,
 and again over the region of the spares in use at a finer scale (`make
@@ -67,8 +63,10 @@ SRAM branch in orange (`make clock-picture`).
 ![Core clock tree: trunk, SRAM branch, tree buffers and clock gates](doc/clock_tree.png)
 
 The map below gives the drop of every instance at the worst bump phase of
-the 1.2 GHz grade, whose virus load is the larger (`make ir-map-all`; blue
-is no drop, red the 2.4% limit).
+the 1.2 GHz grade, whose virus load is the larger, on Release 1.4's changed
+layout (`make ir-map-all` in the clean checkout of commit ab0f5bc, from run
+ir_phases_eco; blue is no drop, red the 2.4% limit). Every phase's drop
+equals Release 1.3's to the third decimal.
 
 ![Static IR drop under the virus load at 1.2 GHz](doc/ir_map.png)
 
@@ -78,10 +76,10 @@ outlined, is below (`make doc-picture`).
 ![Placement density](doc/density.png)
 
 The memory BIST over all twelve macros and the scan shift through all 16
-chains pass on the final routed netlist: the sign-off's `gatesim` item
-runs the bench's `bist` run on it from four starts, and the project's
-`scan-shift` script shifts 128 bits through every chain (runs signoff_6
-and signoff_1g2_4).
+chains, which keep their order and length, pass on the changed netlist:
+the sign-off's `gatesim` item runs the patched bench's `bist` run on it
+from four starts, and the project's `scan-shift` script shifts 128 bits
+through every chain (runs signoff_eco_1 and signoff_eco_1g2_1).
 
 CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
 df8a02c with an empty `HOME` in 15 minutes 29 seconds, with a whole
@@ -90,11 +88,33 @@ the spares, checks them on the global placement, and sees the spare check
 fail with a group removed.
 
 RTL freeze is declared at commit a2f0a87, and the RTL is unchanged since.
-The layouts of Releases 1.1 to 1.3 came from the flow alone, and the
-design review's table of changes after freeze lists them.
+The layouts of Releases 1.1 to 1.3 came from the flow alone. Release 1.4's
+change to the RTL, model, bench and cases stands as patches in `eco/`,
+which the build applies to a copy. The design review's table of changes
+after freeze lists them.
 
 Open items:
 
+- The change routes new wires on M2 to M5, but the nets that it routes
+  again lost their old wires up to M6, so M5, V5 and M6 are among the
+  changed masks (specification section 16.4). Nine held nets that the
+  router found in the way were routed again as well; run eco_3 names them.
+- The equivalence check proves the changed netlist against the
+  resynthesized patched RTL in full, but the RTL check rests 7 of 38,195
+  compare points (rows of the descriptor queue) on random cycles, as for
+  Release 1.3.
+- Where a write of `WINDOW_CONTROL` lands against the grants comes from a
+  build of the bench with a monitor inside the design, which is not
+  committed. The committed bench sweeps the write over 24 cycles and checks
+  every vector and the hit counts that the model predicts. A core reset
+  during the write of the bit is not tested, and the exact `WINDOW_HITS`
+  count across a change of the bit in traffic is only checked to stand still
+  or to grow.
+- A second draw of mutants (`--seed 2`) leaves two more survivors, in the
+  descriptor queue and the step walker, in Release 1.3's design as well
+  (run eco_bench).
+- The spare check reads the DEF, which does not carry the mark against
+  change that the flow gives the spares; it checks that they are fixed.
 - The clock group misses Release 1.1's figure at both grades, as above.
   A spare clock gate with a tied enable cost the clock group only 2.8 uW,
   but the sign-off's timer carries the tied enable through the gate in both
@@ -143,48 +163,149 @@ Open items:
 ## Targets
 
 The table below gives each target of the specification, of the clock tree
-and hold recovery and of the spare plan, with the measured result at each
-grade and the run that gave it. Both grades are measured on the one layout
-of run route_11. Timing and skew figures are the sign-off command's unless
-the project's skew script is named. Spares are counted apart.
+and hold recovery, of the spare plan and of the metal-only change, with the
+measured result at each grade and the run that gave it. Both grades are
+measured on the one changed layout of run eco_3. Timing and skew figures
+are the sign-off command's unless the project's skew script is named, which
+runs on Release 1.3's layout, whose clock tree the change keeps. Spares are
+counted apart.
 
 | Target | Limit | 1.15 GHz grade | 1.2 GHz grade | Run |
 |---|---|---|---|---|
-| Core clock | 869.565 / 833.333 ps | setup +64.9 ps at SS | setup +28.7 ps at SS (at least +25 ps) | signoff_6, signoff_1g2_4 |
-| Shift mode | 10 ns | setup +1,598 ps at SS | same | signoff_6, signoff_1g2_4 |
-| Hold, SS and FF, both modes | at least +14.1 ps, the top's margin | +15.0 ps at FF, +27.2 ps at SS | same | signoff_6, signoff_1g2_4 |
-| Clock skew | 45 ps (80 ps limit) | 35.2 ps | same | signoff_6, signoff_1g2_4 |
+| Core clock | 869.565 / 833.333 ps | setup +64.9 ps at SS | setup +28.7 ps at SS (at least +25 ps) | signoff_eco_1, signoff_eco_1g2_1 |
+| Shift mode | 10 ns | setup +1,598 ps at SS | same | signoff_eco_1, signoff_eco_1g2_1 |
+| Hold, SS and FF, both modes | at least +14.1 ps, the top's margin | +14.9 ps at FF, +27.2 ps at SS | same | signoff_eco_1, signoff_eco_1g2_1 |
+| Clock skew | 45 ps (80 ps limit) | 35.2 ps | same | signoff_eco_1, signoff_eco_1g2_1 |
 | Skew with the SRAM pins | 70 ps, no SRAM clock after the register mean | 37.8 ps at SS, 48.4 ps at FF; SRAM clocks 11.3 to 16.4 ps early at SS, 21.2 to 26.0 ps at FF | same | own skew script |
-| Port register skew | 25 ps at SS | 10.4 ps at SS in `func` (own script); 22.5 ps over every mode and corner | same | signoff_6, signoff_1g2_4 |
+| Port register skew | 25 ps at SS | 10.4 ps at SS in `func` (own script); 22.5 ps over every mode and corner | same | signoff_eco_1, signoff_eco_1g2_1 |
 | Correlation, estimate to extraction | 15 ps per register | 13.8 ps at SS, 12.9 ps at FF | same | `make tree-study` on signoff_6's parasitics |
-| Clock slew | 60 ps | 35.4 ps at TT | same | signoff_6, signoff_1g2_4 |
-| Clock group, virus load | at most Release 1.1's (4.627 / 4.811 mW) | **4.786 mW, missed** | **4.978 mW, missed** | `make clock-power`, signoff_6, signoff_1g2_4 |
+| Clock slew | 60 ps | 35.4 ps at TT | same | signoff_eco_1, signoff_eco_1g2_1 |
+| Clock group, virus load | at most Release 1.1's (4.627 / 4.811 mW) | **4.786 mW, missed** (frozen tree) | **4.978 mW, missed** (Release 1.3's, frozen tree) | `make clock-power`, signoff_eco_1, signoff_6, signoff_1g2_4 |
 | Hold-repair cells | 4,100 and at most 60% of Release 1.1's 540.7 um2 | 2,468 cells, 180.0 um2 | same | `make tree-study`, route_11 |
-| Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_6, signoff_1g2_4 |
-| Throughput, 3x3 stride 1 | 58 vectors / 64 cycles | 64.0 at window depths 1, 2 and 3 (also 64.0 at 8, 16, 32 channels) | same | bench runs, `make bench-depths` |
+| Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_eco_1, signoff_eco_1g2_1 |
+| Throughput, 3x3 stride 1 | 58 vectors / 64 cycles | 64.0 at window depths 1, 2 and 3 (also 64.0 at 8, 16, 32 channels); 64.0 with `window_disable` at 1 (no target) | same | bench runs, `make bench-depths`, signoff_eco_1 |
 | Lane request to vector | 9 cycles | 6 cycles (assertion) | same | bench runs |
-| Virus power | at most Release 1.1's (62.6 / 65.3 mW) | 62.5 mW (SRAMs 42.2 mW) | 65.2 mW | signoff_6, signoff_1g2_4 |
-| IR drop per rail, virus load | 2.4% (3% at 1.25x) | 1.397% (9.78 mV, VSS) at the worst of four bump phases | 1.452% (10.2 mV, VSS) at the worst of four bump phases | ir_phases_6, ir_phases_1g2_4 |
+| Virus power | within 0.1 mW of Release 1.3's 62.5 / 65.2 mW | 62.489 mW (62.488 in Release 1.3) | 65.167 mW (65.166) | signoff_eco_1, signoff_eco_1g2_1 |
+| IR drop per rail, virus load | 2.4% (3% at 1.25x) | 1.397% (9.78 mV, VSS) at the worst of four bump phases | 1.452% (10.2 mV, VSS) at the worst of four bump phases | ir_phases_eco |
 | SLVT share | 25% of cells | 4.1% | same | own script, final netlist |
 | Outline | 1.6:1, 50% start, at most 45,855 um2 | 270.864 x 169.290 um (45,854.6 um2), 49.99% | same | place_1, signoff_6 |
 | Routing layers | M1-M7, one third of M7 free | M7 33.2% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | signoff_6 (routing), floorplan check |
-| Scan | 16 balanced chains | 16 chains of 734-735 flops with the 122 spare flops; shift simulation passes on the final netlist | same | signoff_6 (own script) |
-| Memory BIST | all twelve macros | passes on the final netlist | same | signoff_6, signoff_1g2_4 (gatesim) |
+| Scan | 16 balanced chains, order and length kept by the change | 16 chains of 734-735 flops with the 122 spare flops, as in Release 1.3; shift simulation passes on the changed netlist | same | signoff_eco_1 (own script) |
+| Memory BIST | all twelve macros | passes on the changed netlist | same | signoff_eco_1, signoff_eco_1g2_1 (gatesim) |
 | Design size, spares apart | within 2% of Release 1.2's 47,389 cells and 7,731.5 um2 | 48,166 cells (+1.64%), 7,810.0 um2 (+1.02%) | same | spare check, signoff_6 |
 | Spare mix | two scan flops, two inverters, two buffers, NAND2, NOR2, AND-OR, OR-AND, 2:1 select, XOR2 or XNOR2 | 61 of 61 groups complete, as planned | same | spare check, signoff_6 |
 | Spare spread | a complete group within 20 um of every functional cell | worst 18.55 um | same | spare check, signoff_6 |
 | Spare area | 1% to 2% of 7,731.5 um2 (77.3 to 154.6 um2) | 106.7 um2 | same | spare check, signoff_6 |
 | Entries for the spares | none unless a check asks | none | none | signoff_6, signoff_1g2_4 |
-| DRC | no error beyond a stock block's | 0 in the 96 windows of each run | same | signoff_6, signoff_1g2_4 |
-| LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_6, signoff_1g2_4 |
+| DRC | no error beyond a stock block's | 0 in the 96 windows of each run | same | signoff_eco_1, signoff_eco_1g2_1 |
+| LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_eco_1, signoff_eco_1g2_1 |
+| Change: equivalence | the resynthesized patched RTL, no point undecided | proved | proved | signoff_eco_1, signoff_eco_1g2_1 (equiv) |
+| Change: frozen base layers | no cell added, removed, resized or moved; ports, clock tree, base layers, pins, pin order, outline kept; V6 to M9 unchanged | met (0, 0, 0, 0) | met | signoff_eco_1, signoff_eco_1g2_1 (frozen, goals) |
+| Change: nets routed again | at most 86, twice the 43 nets connected or disconnected | 52 | 52 | signoff_eco_1, signoff_eco_1g2_1 |
+| Change: layers | M1 to M6 at most | M1 to M6, V1 to V5 (new wires on M2 to M4) | same | eco_3 |
+| Change: spares in use | spares of the plan only, the rest tied, fixed and marked | 18 in use, the other 836 tied and fixed | same | spare check, signoff_eco_1 |
+| Antennas | - | not judged: the kit has no antenna rules | same | signoff_eco_1 |
+
+## Release 1.4
+
+Release 1.4 is Release 1.3's layout with a metal-only functional change:
+`WINDOW_CONTROL` at 0x11, whose bit 0 `window_disable` turns the reuse
+windows off, and `ID` 0x50410101 (interface specification, sections 8.2 and
+8.4; specification, section 16). The layout is that of run eco_3, built at
+commit ad3f37b. Both of the change's configurations, `platte_agu_eco.toml`
+and `platte_agu_eco_1g2.toml`, give SIGNOFF PASS on it (runs signoff_eco_1
+and signoff_eco_1g2_1). Each includes its grade's locked limits and nothing
+else locked, and holds a `[frozen]` table that starts from Release 1.3's
+final DEF. The sign-off command's release runs under both, `signoff run
+signoff/platte_agu_eco.toml --release` and `signoff run
+signoff/platte_agu_eco_1g2.toml --release`, gave SIGNOFF PASS, 30 items
+passed each and the record's 53 figures equal, on the layout rebuilt in a
+clean checkout of commit ab0f5bc (run release_5). The pending list's two
+rows use the project's own keys, which the command does not judge. In the
+same checkout the IR drop passed at each of the four bump phases at both
+grades (run ir_phases_eco), and `make -j2 handoff` wrote Release 1.4's 16
+views with their manifest; its read-back check (9 comparisons) and its
+spare check, which marks the 18 spares in use, passed.
+
+Closed: SIGNOFF PASS under both of the change's configurations, with the
+equivalence to the resynthesized patched RTL, the RTL check, the frozen
+table and its goals and the patched bench; every figure of Release 1.3 at
+both grades but the clock group; the tests of the change on the patched
+bench; mutants and coverage on the patched RTL (no new survivor, coverage
+up); the scan chains' order and length, the shift simulation, the
+four-state reset with the new bit and the BIST on the changed netlist; the
+spare check with the spares in use; DRC and LVS; and the hand-off views of
+the changed layout. Open: the clock group at both grades, which the frozen
+tree keeps at Release 1.3's figures and `signoff/pending` lists, and the
+items under Status.
+
+The table below gives what changed against Release 1.3.
+
+| Figure | Release 1.3 (route_11) | Release 1.4 (eco_3) |
+|---|---|---|
+| `ID` | 0x50410100 | 0x50410101 |
+| `WINDOW_CONTROL` | none (reads 0) | bit 0 `window_disable`, reset 0 |
+| Spares in use | 0 | 18 of 854 (one flip-flop, 17 gates in groups 16, 17, 18 and 20) |
+| Cells added, removed, resized, moved | - | 0, 0, 0, 0 |
+| Nets connected or disconnected | - | 43 (17 new), 77 connections made, 60 broken |
+| Nets routed again | - | 52 (nine moved for room) |
+| Mask layers changed | - | M1 to M6, V1 to V5 |
+| Wire length, vias | 559,970 um, 550,989 | 560,738 um, 551,390 |
+| Setup at SS, 1.15 / 1.2 GHz | +64.9 / +28.7 ps | +64.9 / +28.7 ps |
+| Hold at FF / SS | +15.0 / +27.2 ps | +14.9 / +27.2 ps |
+| Virus power, 1.15 / 1.2 GHz | 62.488 / 65.166 mW | 62.489 / 65.167 mW |
+| IR drop, worst phase, 1.15 / 1.2 GHz | 1.397 / 1.452% | 1.397 / 1.452% |
+| Coverage, lines / branches | 740 / 221 of 222 | 743 / 224 of 225 |
+| Mutants caught, control mutants | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| 3x3 layer, bit at 0 / 1 | 64.0 / - | 64.0 / 64.0 vectors per 64 cycles |
+
+`make signoff` rebuilds Release 1.3's final database from a clean checkout
+with the frozen flow, byte for byte, applies the change (`eco/`: patched sources, resynthesis
+in a copy, spare plan, connections, routing with every other wire held,
+GDS, netlist and views) and runs the change's configuration, then the own
+checks on the changed netlist. `make signoff SIGNOFF_CONFIG=$(GRADE_CONFIG)`
+does the same at 1.2 GHz. `make handoff` builds Release 1.4's views from
+the changed layout: the LEF, pins and constraints are Release 1.3's, and
+the GDS, netlist, SPEF, timing views, drop maps and the spare list, which
+marks the spares in use, are the change's. `doc/integration.rst`, section 9,
+lists the mask layers to order again and how the change was proved.
+
+Release 1.3's own configurations still judge the unchanged base in the
+same build: `make signoff SIGNOFF_CONFIG=signoff/platte_agu.toml` (and
+`signoff/platte_agu_1g2.toml`). Release 1.3 also stays buildable from its
+commit:
+
+    git worktree add ../platte-agu-1.3 fc92b15
+    mkdir -p /var/cache/platte-agu-1.3
+    ln -s /var/cache/platte-agu-1.3 ../platte-agu-1.3/build
+    cd ../platte-agu-1.3 && make signoff
 
 ## Release 1.3
 
 Release 1.3 is the layout of run route_11 (commit 0633d72), with 61 spare
 groups for metal-only fixes. Both configurations give SIGNOFF PASS on it
-(runs signoff_6 and signoff_1g2_4). The sign-off command's release runs,
-`signoff run signoff/platte_agu.toml --release` and `signoff run
-signoff/platte_agu_1g2.toml --release`, gave SIGNOFF PASS under both, 29
+(runs signoff_6 and signoff_1g2_4). A clean checkout of that commit ran `make
+signoff`, which rebuilt every stage from synthesis to GDS, once under each
+grade's configuration, with no exception, allowance or entry added for the
+spares, and the IR drop passed at each of the four bump-grid phases at both
+grades (runs ir_phases_6 and ir_phases_1g2_4). The clock group, 4.786 mW
+at 1.15 GHz and 4.978 mW at 1.2 GHz, missed Release 1.1's figure after
+three attempts (runs route_9, route_11 and route_12).
+
+Each group holds two scan flip-flops, two inverters, two buffers, NAND2,
+NOR2, AO21, OA21, AO22 and XNOR2, all RVT and at the smallest drive but
+for the second inverter and buffer, with a low and a high tie shared by the
+group's inputs. Every functional cell has a
+complete group within 20 um (worst 18.55 um). The spares take 106.7 um2,
+1.37% of the design's own 7,810.0 um2, and are counted apart everywhere
+below. The spare flip-flops hang on the core clock tree and sit in the 16
+scan chains. The picture below shows the groups over the floorplan (`make
+spare-picture`).
+
+![Spare groups over the floorplan](doc/spares.png)
+
+The sign-off command's release runs, `signoff run signoff/platte_agu.toml
+--release` and `signoff run signoff/platte_agu_1g2.toml --release`, gave SIGNOFF PASS under both, 29
 items passed each and the record's 52 figures equal, at commit df8a02c
 (run release_4). The pending list's two rows use the project's own keys,
 which the command does not judge, so the release is not signed off in
@@ -195,7 +316,8 @@ the spare targets (mix, spread, area, ties and clocks, chains, design size
 spares apart), SIGNOFF PASS under both configurations, the BIST and scan
 simulations on the final netlist, and the hand-off views with their
 read-back check and the spare list. Open: the clock group at both grades,
-listed in `signoff/pending`, and the items under Status.
+listed in `signoff/pending`, and the open items that Release 1.4 still
+lists under Status.
 
 The table below compares Release 1.3 with Release 1.2 on the same outline.
 
@@ -377,6 +499,7 @@ targets:
 | `make spare-sites` | writes the spare groups' centres again with their generator (about five minutes) |
 | `make handoff` | the hand-off views, drop maps, read-back check and manifest in `build/handoff/` |
 | `make own-checks-bad` | every own check on its bad input, which must fail |
+| `make eco-own-checks-bad` | the checks of the metal-only change on their bad inputs, which must fail: `spare-check-in-use-bad` and `eco-picture-bad`; they need the routed change, so CI does not run them |
 
 ## Contents
 
