@@ -82,10 +82,12 @@ from four starts, and the project's `scan-shift` script shifts 128 bits
 through every chain (runs signoff_eco_1 and signoff_eco_1g2_1).
 
 CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
-df8a02c with an empty `HOME` in 15 minutes 29 seconds, with a whole
-sign-off, two IR phases and a flow running beside it. It now also places
-the spares, checks them on the global placement, and sees the spare check
-fail with a group removed.
+0dd1075 with an empty `HOME` in 10 minutes 58 seconds, alone on the
+machine. It runs the design, bench, mutant and coverage items under the
+change's configuration, the bench under the 1.2 GHz grade's, the runs at
+window depths 1 and 2, the flow to global placement with the spares and
+their check (which it also sees fail with a group removed), equivalence at
+global placement and the early sign-off.
 
 RTL freeze is declared at commit a2f0a87, and the RTL is unchanged since.
 The layouts of Releases 1.1 to 1.3 came from the flow alone. Release 1.4's
