@@ -206,7 +206,40 @@ eco-own-checks: $(ECO_DIR)/netlist.stamp $(ECO_DIR)/tree.stamp
 .PHONY: eco-own-checks-bad
 
 eco-own-checks-bad: $(ECO_DIR)/route.stamp
-	$(MAKE) --no-print-directory -k spare-check-in-use-bad eco-picture-bad
+	$(MAKE) --no-print-directory -k spare-check-in-use-bad eco-picture-bad eco-drc-reach-bad
+
+# ------------------------------------------------------------------
+# Reach of the DRC draws over the change
+# ------------------------------------------------------------------
+
+# The sign-off's DRC deck judges a draw of the die's windows in each run.
+# eco-drc-reach lists the windows that the change's wires and spares
+# touch and counts those that the runs in DRC_RUNS judged (each a
+# sign-off output folder with its window clips): make eco-drc-reach
+# DRC_RUNS="build/signoff/platte_agu_eco build/drc_seed_1 ...".
+DRC_RUNS       ?= build/signoff/platte_agu_eco
+DRC_REACH_BAD  := $(ECO_DIR)/drc_reach_bad
+DRC_REACH_ARGS  = --start $(ROUTE_DIR)/final.def --spares $(ECO_DIR)/spares_in_use.tsv
+
+.PHONY: eco-drc-reach eco-drc-reach-bad
+
+eco-drc-reach: $(ECO_DIR)/route.stamp
+	$(VIEWS_PYTHON) eco/drc_reach.py $(DRC_REACH_ARGS) --final $(ECO_ROUTE)/final.def $(DRC_RUNS)
+
+# A changed DEF with one routing point cut to a single number must stop
+# the count with the point named.
+eco-drc-reach-bad: $(ECO_DIR)/route.stamp
+	@rm -rf $(DRC_REACH_BAD); mkdir -p $(DRC_REACH_BAD)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    nets = text.index("\nNETS "); match = re.compile(r"\( (\d+) (\d+) \)").search(text, text.index("+ ROUTED", nets)); \
+	    open(sys.argv[2], "w").write(text[:match.start()] + "( " + match.group(1) + " )" + text[match.end():])' \
+	    $(ECO_ROUTE)/final.def $(DRC_REACH_BAD)/final.def
+	@if $(VIEWS_PYTHON) eco/drc_reach.py $(DRC_REACH_ARGS) --final $(DRC_REACH_BAD)/final.def \
+	    $(firstword $(DRC_RUNS)) > $(DRC_REACH_BAD)/log 2>&1; then \
+	    echo "FAIL  eco-drc-reach-bad  a DEF with a cut routing point was counted"; exit 1; fi
+	@grep -q "^drc_reach: unparsed point" $(DRC_REACH_BAD)/log \
+	    || { cat $(DRC_REACH_BAD)/log; echo "FAIL  eco-drc-reach-bad  stopped, but not on the cut point"; exit 1; }
+	@echo "PASS  eco-drc-reach-bad  $$(cat $(DRC_REACH_BAD)/log)"
 
 # ------------------------------------------------------------------
 # Record of the change
