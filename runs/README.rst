@@ -72,6 +72,7 @@ signoff_eco_1      ad3f37b       sign-off    +64.9     0       +14.9       0    
 signoff_eco_1g2_1  ad3f37b       sign-off    +28.7     0       +14.9       0                         0       24,846
 ir_phases_eco      ab0f5bc       IR drop     -         -       -           -                         -       -
 release_5          ab0f5bc       sign-off    +28.7     0       +14.9       0                         0       24,846
+drc_seeds_eco      ab0f5bc       DRC         -         -       -           -                         0       -
 =================  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run route_1: first routing, pins on straps
-=========================================
+==========================================
 
 The first placement was taken through the clock tree, global and
 detailed routing and the ECO stage (``Makefile.route``). Timing was met,
@@ -11,8 +11,10 @@ Stage        WNS (ps)  TNS   Hold     Overflow  Violations
 ===========  ========  ====  =======  ========  ==========
 cts          +15.7     0     +10.0    -         -
 route        +84.6     0     +9.3     0         83
-final        stopped: RCX-0577, 53 faults of the layout
+final        stopped   -     -        -         -
 ===========  ========  ====  =======  ========  ==========
+
+The final stage stopped at extraction (RCX-0577) on 53 faults of the layout.
 
 The violations were 53 shorts, 20 end-of-line keep-outs and 10 spacing
 faults, all on M3 at the north and south edges (y 169.27 to 169.31 and

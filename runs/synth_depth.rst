@@ -1,6 +1,6 @@
-==========================================
+================================================
 Run synth_depth: window depth at first synthesis
-==========================================
+================================================
 
 The whole design was synthesized at the slow corner (SS, 0.63 V, 100 C)
 with every register kept, at each window depth the specification allows

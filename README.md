@@ -158,9 +158,13 @@ Open items:
   bank 3 came out 14 ps later routed than estimated (run route_11).
 - The worst setup path at 1.2 GHz is still a skew path into the step
   walker, 38 ps of skew against it (run signoff_1g2_4).
-- The DRC deck judged 96 of the die's 476 windows in each run on this
-  layout and found no marker. The markers in the rules that stock blocks
-  break too are counted, not judged.
+- The DRC deck judges 96 of the die's 476 windows in a run. Seven draws on
+  the changed layout (the default and seeds 1 to 6, run drc_seeds_eco)
+  judged 245 windows and found no marker. The change touches 33 windows,
+  of which 23 were judged; the other 10, 8 of them in the macro band where
+  the moved core reset net runs up a channel, were never drawn (`make
+  eco-drc-reach`). The markers in the rules that stock blocks break too are
+  counted, not judged.
 
 ## Targets
 
@@ -199,7 +203,7 @@ counted apart.
 | Spare spread | a complete group within 20 um of every functional cell | worst 18.55 um | same | spare check, signoff_6 |
 | Spare area | 1% to 2% of 7,731.5 um2 (77.3 to 154.6 um2) | 106.7 um2 | same | spare check, signoff_6 |
 | Entries for the spares | none unless a check asks | none | none | signoff_6, signoff_1g2_4 |
-| DRC | no error beyond a stock block's | 0 in the 96 windows of each run | same | signoff_eco_1, signoff_eco_1g2_1 |
+| DRC | no error beyond a stock block's | 0 in the 96 windows of each run; 0 in 245 windows over seven draws, 23 of the change's 33 windows among them | same | signoff_eco_1, signoff_eco_1g2_1, drc_seeds_eco |
 | LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_eco_1, signoff_eco_1g2_1 |
 | Change: equivalence | the resynthesized patched RTL, no point undecided | proved | proved | signoff_eco_1, signoff_eco_1g2_1 (equiv) |
 | Change: frozen base layers | no cell added, removed, resized or moved; ports, clock tree, base layers, pins, pin order, outline kept; V6 to M9 unchanged | met (0, 0, 0, 0) | met | signoff_eco_1, signoff_eco_1g2_1 (frozen, goals) |
@@ -501,7 +505,8 @@ targets:
 | `make spare-sites` | writes the spare groups' centres again with their generator (about five minutes) |
 | `make handoff` | the hand-off views, drop maps, read-back check and manifest in `build/handoff/` |
 | `make own-checks-bad` | every own check on its bad input, which must fail |
-| `make eco-own-checks-bad` | the checks of the metal-only change on their bad inputs, which must fail: `spare-check-in-use-bad` and `eco-picture-bad`; they need the routed change, so CI does not run them |
+| `make eco-own-checks-bad` | the checks of the metal-only change on their bad inputs, which must fail: `spare-check-in-use-bad`, `eco-picture-bad` and `eco-drc-reach-bad`; they need the routed change, so CI does not run them |
+| `make eco-drc-reach` | the windows of the die that the change's wires and spares touch, and how many of them the sign-off's DRC runs named in `DRC_RUNS` judged (`eco/drc_reach.py`, with `flow/drc_windows.py`'s windows) |
 
 ## Contents
 
