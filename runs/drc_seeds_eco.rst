@@ -18,9 +18,9 @@ default draw of the 1.2 GHz release run judged the same 96 windows as the
 ``make eco-drc-reach`` (``eco/drc_reach.py``) those of them that hold a wire
 or via that the change added or removed, on any of the 52 nets whose wires
 differ from Release 1.3's, or one of the 18 spares in use. The change
-touches 33 windows. Seeds 1 to 3 ran at commit ab0f5bc, and the checkout
-was brought to commit dfd8a5d, which adds ``eco/drc_reach.py``, before
-seeds 4 to 6 and the counts; the layout is the same.
+touches 33 windows. Seeds 1 to 4 started at commit ab0f5bc, and the
+checkout was brought to commit dfd8a5d, which adds ``eco/drc_reach.py``,
+while seed 4 ran; the layout and the configuration are the same.
 
 ===============  ==========  ================  ===============  ======================
 Draw             Verdict     Windows new to    Windows of the   Stock markers, rules
