@@ -82,8 +82,8 @@ from four starts, and the project's `scan-shift` script shifts 128 bits
 through every chain (runs signoff_eco_1 and signoff_eco_1g2_1).
 
 CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
-0dd1075 with an empty `HOME` in 10 minutes 58 seconds, alone on the
-machine. It runs the design, bench, mutant and coverage items under the
+a626ee1 with an empty `HOME` in 8 minutes 51 seconds, alone on the
+machine (and at commit 0dd1075 in 10 minutes 58 seconds). It runs the design, bench, mutant and coverage items under the
 change's configuration, the bench under the 1.2 GHz grade's, the runs at
 window depths 1 and 2, the flow to global placement with the spares and
 their check (which it also sees fail with a group removed), equivalence at
