@@ -2,17 +2,11 @@
 # Makefile  Build, test and sign-off of platte_agu
 # ------------------------------------------------------------------
 
-# Release 1.4, the metal-only change on Release 1.3's layout, at the
-# 1.15 GHz grade by default; make signoff SIGNOFF_CONFIG=$(GRADE_CONFIG)
-# signs off the 1.2 GHz grade on the same layout. Release 1.3's own
-# configurations (BASE_CONFIG, BASE_GRADE_CONFIG) judge the unchanged
-# base: make signoff SIGNOFF_CONFIG=$(BASE_CONFIG).
-SIGNOFF_CONFIG    ?= signoff/platte_agu_eco.toml
-GRADE_CONFIG      := signoff/platte_agu_eco_1g2.toml
-BASE_CONFIG       := signoff/platte_agu.toml
-BASE_GRADE_CONFIG := signoff/platte_agu_1g2.toml
-IS_ECO             = $(findstring _eco,$(SIGNOFF_CONFIG))
-FINAL_NETLIST      = $(if $(IS_ECO),build/eco/route/final.v,build/route/final.v)
+# The 1.15 GHz grade by default; make signoff SIGNOFF_CONFIG=$(GRADE_CONFIG)
+# signs off the 1.2 GHz grade on the same layout.
+SIGNOFF_CONFIG ?= signoff/platte_agu.toml
+GRADE_CONFIG   := signoff/platte_agu_1g2.toml
+FINAL_NETLIST  := build/route/final.v
 
 .PHONY: help check bench bench-depths bench-four-state cases signoff-design \
         signoff-design-grade signoff-early signoff ir-phases ir-map own-checks own-checks-bad \
@@ -34,12 +28,6 @@ help:
 # Layout flow
 # ------------------------------------------------------------------
 
-# The hand-off views are Release 1.4's, from the changed layout.
-VIEWS_DIR      := build/eco/route/views
-VIEWS_DEF      := build/eco/route/final.def
-HANDOFF_VIEWS  := eco-views
-HANDOFF_SPARES := build/eco/spares_in_use.tsv
-
 include Makefile.flow
 include Makefile.route
 include models/model.mk
@@ -47,8 +35,6 @@ include tools/equiv.mk
 include tools/checks.mk
 include checks/checks.mk
 include checks/views.mk
-include eco/eco.mk
-include tools/eco_diff.mk
 
 # ------------------------------------------------------------------
 # Function
@@ -71,16 +57,16 @@ bench-four-state:
 # Sign-off
 # ------------------------------------------------------------------
 
-signoff-design: $(if $(IS_ECO),eco-tree)
+signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # The bench at the 1.2 GHz grade's period, with its own design file
-signoff-design-grade: eco-tree
-	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/platte_agu_eco_1g2_design
+signoff-design-grade:
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/platte_agu_1g2_design
 
 # The flow is driven by the 1.2 GHz grade, so its placement is judged there.
 signoff-early: $(FLOW_DIR)/global_place.stamp
-	signoff run $(BASE_GRADE_CONFIG) --early $(FLOW_DIR)/global_place.def
+	signoff run $(GRADE_CONFIG) --early $(FLOW_DIR)/global_place.def
 
 check: signoff-design signoff-design-grade bench-depths ci-flow equivalence signoff-early
 
@@ -89,9 +75,9 @@ check: signoff-design signoff-design-grade bench-depths ci-flow equivalence sign
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-signoff: views skew-check $(if $(IS_ECO),eco-views eco-tree eco-synth)
+signoff: views skew-check
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory $(if $(IS_ECO),eco-own-checks,own-checks)
+	$(MAKE) --no-print-directory own-checks
 
 # Static IR drop at each phase of the bump grid against the block, for
 # the configuration given (make ir-phases SIGNOFF_CONFIG=$(GRADE_CONFIG)
@@ -104,8 +90,7 @@ WORST_PHASE := x0_y0
 
 IR_NAME     = $(basename $(notdir $(SIGNOFF_CONFIG)))
 IR_DIR      = build/signoff_ir/$(IR_NAME)
-IR_VIEWS    = $(if $(IS_ECO),build/eco/route/views,build/route/views)
-IR_MAP_DIR  = $(IR_VIEWS)/ir_map$(patsubst platte_agu%,%,$(subst _eco,,$(IR_NAME)))
+IR_MAP_DIR  = build/route/views/ir_map$(patsubst platte_agu%,%,$(IR_NAME))
 
 .PHONY: ir-phases-all ir-map-all ir-force
 
@@ -119,8 +104,8 @@ ir-map: ir-phases
 
 # The views are built first, so that the two runs of make below do not
 # hash the stage inputs at the same time as this one under -j.
-ir-phases-all ir-map-all: %-all: views eco-views eco-synth
-	$(MAKE) --no-print-directory $* SIGNOFF_CONFIG=signoff/platte_agu_eco.toml
+ir-phases-all ir-map-all: %-all: views
+	$(MAKE) --no-print-directory $* SIGNOFF_CONFIG=signoff/platte_agu.toml
 	$(MAKE) --no-print-directory $* SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
 # Each phase is a run of its own, so make -j runs them side by side. A
@@ -128,19 +113,17 @@ ir-phases-all ir-map-all: %-all: views eco-views eco-synth
 # layout and netlists, the design and bench files, the configuration,
 # limits and constraints, and the sign-off's version.
 IR_PHASE_RUNS := $(addprefix ir-phase-,$(BUMP_PHASES))
-IR_LAYOUT      = $(if $(IS_ECO),build/eco/route/final.def build/eco/route/final.gds \
-                 build/eco/synth/build/flow/synth.v,build/route/final.def build/route/final.gds build/flow/synth.v)
-IR_INPUTS      = $(IR_LAYOUT) $(FINAL_NETLIST) \
-                 $(SIGNOFF_CONFIG) signoff/$(subst _eco,,$(IR_NAME)).limits.toml \
+IR_INPUTS      = build/route/final.def build/route/final.gds $(FINAL_NETLIST) build/flow/synth.v \
+                 $(SIGNOFF_CONFIG) signoff/$(IR_NAME).limits.toml \
                  $(sort $(wildcard signoff/bumps_*.toml design*.json constraints/*.sdc rtl/*.sv rtl/*/*.sv \
-                 rtl/files.f tb/* tests/cases/*/* eco/*.patch eco/*.json))
+                 rtl/files.f tb/* tests/cases/*/*))
 
 .PHONY: $(IR_PHASE_RUNS)
 .PRECIOUS: $(IR_DIR)/%.inputs $(IR_DIR)/%.stamp
 
 ir-phases: $(IR_PHASE_RUNS)
 
-$(IR_DIR)/%.inputs: views $(if $(IS_ECO),eco-views eco-tree eco-synth) ir-force
+$(IR_DIR)/%.inputs: views ir-force
 	@mkdir -p $(@D)
 	@{ sha256sum $(IR_INPUTS) && signoff --version; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi

@@ -65,7 +65,7 @@
       "+test=bist",
       "+test=core_reset",
       "+test=register_reset",
-      "+test=registers",
+      "+test=registers +then=window_control",
       "+test=fill_order",
       "+test=protocol"
     ]

@@ -47,7 +47,7 @@ spares_check = python3 checks/spares.py $(1) $(SPARE_LEFS) --settings flow/setti
 	--sites flow/spare_sites.txt --limit 20 --area-min 77.3 --area-max 154.6 \
 	--ref-cells 47389 --ref-area 7731.5 --tolerance 0.02
 
-.PHONY: spare-check spare-check-bad spare-check-in-use-bad
+.PHONY: spare-check spare-check-bad
 
 spare-check:
 	@$(call spares_check,$(SPARE_DEF)) $(if $(SPARE_LIST),--list $(SPARE_LIST)) \
@@ -69,46 +69,6 @@ spare-check-bad:
 	else \
 	    grep -h -E '^(PASS|FAIL)  spares-(input|groups|spread) ' $(SPARE_BAD_DIR)/whole.log $(SPARE_BAD_DIR)/removed.log; \
 	    echo "FAIL  spare-check-bad  the DEF without group $(SPARE_BAD_GROUP) was not judged as expected"; exit 1; \
-	fi
-
-# ------------------------------------------------------------------
-# Spares in use after a metal-only change
-# ------------------------------------------------------------------
-
-USE_DEF         ?= build/eco/route/final.def
-USE_LIST        ?= build/eco/spares_in_use.tsv
-USE_BAD_DIR     := build/checks/spare_check_in_use_bad
-USE_DROPPED     := spare_g17_inv1
-USE_ADDED       := spare_g21_nand2
-USE_MOVED       := spare_g19_nand2 A
-USE_MOVED_NET   := window_disable_next
-
-# The changed DEF passes with its list. A list without one spare in use
-# and with one tied spare must fail, and so must a DEF in which an
-# unused spare's input sits on a design net.
-spare-check-in-use-bad:
-	@for input in $(USE_DEF) $(USE_LIST); do \
-	    test -f $$input || { echo "FAIL  spare-check-in-use-bad  no $$input"; exit 1; }; \
-	done
-	@rm -rf $(USE_BAD_DIR); mkdir -p $(USE_BAD_DIR)
-	@python3 tests/cases/spare_check/edit_in_use.py $(USE_LIST) $(USE_BAD_DIR)/edited.tsv \
-	    --drop $(USE_DROPPED) --add $(USE_ADDED) > $(USE_BAD_DIR)/cases.log \
-	    && python3 tests/cases/spare_check/move_pin.py $(USE_DEF) $(USE_BAD_DIR)/moved.def \
-	    --pin $(USE_MOVED) --net $(USE_MOVED_NET) >> $(USE_BAD_DIR)/cases.log || { cat $(USE_BAD_DIR)/cases.log; exit 1; }
-	@$(call spares_check,$(USE_DEF)) --in-use $(USE_LIST) > $(USE_BAD_DIR)/whole.log; whole=$$?; \
-	$(call spares_check,$(USE_DEF)) --in-use $(USE_BAD_DIR)/edited.tsv > $(USE_BAD_DIR)/edited.log; edited=$$?; \
-	$(call spares_check,$(USE_BAD_DIR)/moved.def) --in-use $(USE_LIST) > $(USE_BAD_DIR)/moved.log; moved=$$?; \
-	grep -h -E '^(PASS|FAIL)  spares-(input|ties|in-use) ' $(USE_BAD_DIR)/whole.log $(USE_BAD_DIR)/edited.log $(USE_BAD_DIR)/moved.log; \
-	if [ $$whole = 0 ] && [ $$edited = 1 ] && [ $$moved = 1 ] \
-	    && grep -q '^FAIL  spares-in-use ' $(USE_BAD_DIR)/edited.log \
-	    && grep -q '^    $(USE_DROPPED) is connected to the design but not listed in use' $(USE_BAD_DIR)/edited.log \
-	    && grep -q '^    $(USE_ADDED) is listed in use but still fully tied' $(USE_BAD_DIR)/edited.log \
-	    && grep -q '^    $(USE_MOVED) on $(USE_MOVED_NET), not on its group' $(USE_BAD_DIR)/moved.log \
-	    && grep -q '^    $(word 1,$(USE_MOVED)) is connected to the design but not listed in use' $(USE_BAD_DIR)/moved.log \
-	    && grep -q '^FAIL  spares-ties ' $(USE_BAD_DIR)/moved.log && grep -q '^FAIL  spares-in-use ' $(USE_BAD_DIR)/moved.log; then \
-	    echo "PASS  spare-check-in-use-bad  $(USE_DROPPED) left out of the list and $(USE_ADDED) added, $(USE_MOVED) on $(USE_MOVED_NET): both failed"; \
-	else \
-	    echo "FAIL  spare-check-in-use-bad  the edited list or the DEF with $(USE_MOVED) moved was not judged as expected"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------

@@ -11,7 +11,7 @@ LANES = 8
 FILTER_ROWS = 256
 BLOCK_ROWS = 64
 CREDITS = 16
-ID_VALUE = 0x50410100
+ID_VALUE = 0x50410101
 
 # Built depth of the reuse window (Platte-AGU specification, section 1). The
 # cases must be written again if the default of the design changes. Counts
@@ -245,22 +245,33 @@ class Window:
     emptied by a fill is refilled when the pointer comes round to it. A tag
     is entered at the grant of its read, and in every cycle the lowest
     pending lane of a bank chooses the one source of that bank.
+
+    While WINDOW_CONTROL.window_disable is 1 every way is empty and a read
+    enters no tag, but it still moves the pointer. Every lane is then a read,
+    so no lane counts in WINDOW_HITS.
     """
 
     def __init__(self, depth=WINDOW_DEPTH):
         self.depth = depth
+        self.disabled = False
         self.flush()
 
     def flush(self):
         self.ways = [[None] * self.depth for _ in range(BANKS)]
         self.pointer = [0] * BANKS
 
+    def set_disabled(self, disabled):
+        if disabled:
+            self.ways = [[None] * self.depth for _ in range(BANKS)]
+        self.disabled = disabled
+
     def holds(self, line):
         return line in self.ways[line % BANKS]
 
     def insert(self, line):
         bank = line % BANKS
-        self.ways[bank][self.pointer[bank]] = line
+        if not self.disabled:
+            self.ways[bank][self.pointer[bank]] = line
         self.pointer[bank] = (self.pointer[bank] + 1) % self.depth
 
     def clear_line(self, line):

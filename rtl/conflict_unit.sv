@@ -21,6 +21,7 @@ module conflict_unit
   input  logic [BANK_ADDR_BITS-1:0]                     fill_act_addr,
   input  logic [FILTER_BANKS*LINE_BITS-1:0]             fill_act_data,
   input  logic                                          bist_clear,
+  input  logic                                          window_disable,
 
   output logic [BANKS-1:0]                              bank_enable,
   output logic [BANKS-1:0]                              bank_write,
@@ -239,8 +240,10 @@ module conflict_unit
       assign tag_write = bank_read[b] && pointer[b] == WAY_BITS'(w);
       assign tag_clear = bist_clear || (fill_bank[b] && tag_line == fill_act_addr);
 
+      // The disable bit acts as a reset of the tag alone, so that it
+      // outranks a tag write in the same cycle.
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || window_disable) begin
           tag_valid[b][w] <= 1'b0;
         end else if (tag_write) begin
           tag_valid[b][w] <= 1'b1;

@@ -257,6 +257,7 @@ module platte_agu
   logic                                 conflict_cycle;
   logic [3:0]                           hit_lanes;
   logic [3:0]                           merged_lanes;
+  logic                                 window_disable;
 
   conflict_unit #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
@@ -272,6 +273,7 @@ module platte_agu
     .fill_act_addr  (fill_act_addr),
     .fill_act_data  (fill_act_data),
     .bist_clear     (bist_clear),
+    .window_disable (window_disable),
     .bank_enable    (bank_enable),
     .bank_write     (bank_write),
     .bank_addr      (bank_addr),
@@ -436,7 +438,8 @@ module platte_agu
     .merged_lanes     (merged_lanes),
     .fill_beat        (fill_beat),
     .filter_clear     (filter_clear),
-    .bist_start       (bist_start)
+    .bist_start       (bist_start),
+    .window_disable   (window_disable)
   );
 
   // --------------------------------------------------------------------------

@@ -15,6 +15,13 @@ an eighth of the memory fabric's 9.2 and 9.6 Gb/s pin rates.
 
 ## Status
 
+Release 1.5 is under way: the window-disable change of Release 1.4 now
+stands in the RTL, bench, model, cases and reset check, and the default
+configurations are `signoff/platte_agu.toml` and
+`signoff/platte_agu_1g2.toml` again. No layout of Release 1.5 is signed
+off yet. Every figure below is Release 1.4's (commit fc3c71a) or older, and
+the metal-only change's scripts stay at that commit.
+
 Release 1.4 makes the block's first functional change after the base
 layers were frozen: a window-disable bit (`WINDOW_CONTROL` at 0x11) and
 `ID` 0x50410101, by a change of the metal layers of Release 1.3 alone. Its
