@@ -35,6 +35,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include checks/checks.mk
 include checks/views.mk
+include tb/checks.mk
 
 # ------------------------------------------------------------------
 # Function
@@ -68,7 +69,7 @@ signoff-design-grade:
 signoff-early: $(FLOW_DIR)/global_place.stamp
 	signoff run $(GRADE_CONFIG) --early $(FLOW_DIR)/global_place.def
 
-check: signoff-design signoff-design-grade bench-depths ci-flow equivalence signoff-early
+check: signoff-design signoff-design-grade bench-depths bench-checks-bad ci-flow equivalence signoff-early
 
 # Every stage to GDS and the views, the whole sign-off, the skew script
 # and the project's own checks on the final netlist
@@ -147,4 +148,4 @@ own-checks:
 
 own-checks-bad:
 	$(MAKE) --no-print-directory -k equivalence-bad scan-shift-bad reset-x-bad slvt-share-bad floorplan-check-bad \
-	    views-check-bad spare-check-bad
+	    views-check-bad spare-check-bad spare-gates-bad

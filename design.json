@@ -59,12 +59,12 @@
       "+test=conv3x3",
       "+test=power_virus",
       "+test=wide_layers",
-      "+test=packed_layers",
-      "+test=broadcast",
+      "+test=packed_layers +then=kernel_widths",
+      "+test=broadcast +then=window_counts",
       "+test=back_to_back",
       "+test=bist",
       "+test=core_reset",
-      "+test=register_reset",
+      "+test=register_reset +then=window_reset",
       "+test=registers +then=window_control",
       "+test=fill_order",
       "+test=protocol"

@@ -24,12 +24,17 @@ design and selects the expected counts of that depth (section 5).
 Each run is a program of operations that the reference model writes under
 ``tests/cases/NAME/``, together with the descriptors, the fill beats and the
 expected streams. The bench executes the program and checks every vector
-against the expected stream as it arrives. It drives every core-side input on
-the falling edge of ``clk`` and every register-port input on the falling
+against the expected stream as it arrives. It drives every core-side input
+on the falling edge of ``clk`` and every register-port input on the falling
 edge of ``reg_clk``, half a cycle away from the edges on which the design
 samples them, and it samples the outputs at the same falling edges.
 ``rst_n`` changes between 5% and 45% of a cycle after a rising edge of
 ``clk``, at a point that the run sets.
+
+The bench opens every file of a case before reading it and ends the run with
+``BENCH FAIL`` when one cannot be opened. ``$readmemh`` only warns about a
+missing file, and the empty program would otherwise end the run at once with
+``BENCH PASS``.
 
 The bench contains the following models of the engine's neighbours.
 
@@ -74,8 +79,8 @@ a step, the merged lanes and ``CONFLICT_CYCLES`` are the same at every depth.
 Only ``WINDOW_HITS`` depends on the depth, and every read of it carries the
 count of each depth.
 
-``model/make_cases.py`` builds the twelve runs and writes their files, which
-are the following.
+``model/make_cases.py`` builds the cases of every run and writes their
+files, which are the following.
 
 ==============  ============================================================
 File            Contents, one entry per line in hexadecimal
@@ -109,6 +114,7 @@ are those of the interface specification.
 =========  ===================================================================
 Section    Check
 =========  ===================================================================
+\-         Every file of the case opens before it is read
 4.1 to 5   Every activation vector with ``act_last`` and ``desc_done``, and
            every filter vector with ``flt_last``, equals the model's, in
            order, with none missing or extra
@@ -152,17 +158,29 @@ Command                             Result
                                     logs in ``build/verif/depthN/logs``
 ``make -f tb/Makefile four-state``  The same runs in the four-state simulator,
                                     whose command line ``tools/bench.mk`` sets
+``make window-check-bad``           The window disable checks of the RTL on two
+                                    bad copies of it, which must stop, and on
+                                    the RTL, which must pass (section 9.3)
+``make case-files-bad``             A run of a case that has no files, which
+                                    must stop because they cannot be opened
+``make bench-checks-bad``           Both of the above
 ==================================  ===========================================
 
 ``make bench-depths`` runs the ``depths`` target, and ``make check`` runs it
-in CI.
+in CI. The last three targets are in ``tb/checks.mk`` and run the bench in
+the four-state simulator with the command line ``BENCH_CHECK_RUN`` of
+``tools/bench.mk``, with output in ``build/tests/bench_checks``.
 
 4 Runs
 ======
 
 The table below lists the runs and what each covers. Findings are those of
 the Platte-AGU design review, and numbers are sections of the interface
-specification.
+specification. Four runs go on with a second case through ``+then``
+(section 9.1): ``packed_layers`` with ``kernel_widths``, ``broadcast`` with
+``window_counts``, ``register_reset`` with ``window_reset`` and
+``registers`` with ``window_control``. The last three are described in
+section 9.
 
 ==================  ======================  ====================================================
 Run                 Answers                 Content
@@ -243,6 +261,10 @@ Run                 Answers                 Content
                                             and 15 taps at a dilation of 10 along a row and
                                             down a column, whose offsets reach 140 pixels with
                                             padding on both sides.
+``kernel_widths``   4.1, section 8          Packed two-row kernels of widths 4, 6 to 11 and 13
+                                            to 15 at 8, 16 and 32 channels, after a core reset,
+                                            so that every slot of a block starts at its own
+                                            column of the kernel. Every counter is read back.
 ==================  ======================  ====================================================
 
 Every counter except ``BUSY_CYCLES`` is checked against the model, and
@@ -345,7 +367,9 @@ The following are not covered by the testbench.
 * A failing BIST: every fail flag is only seen at 0, since the bench cannot
   corrupt a macro from the ports.
 * Descriptors with fields out of range, whose vectors are undefined.
-* Window depths 1 and 2 in the seven runs outside section 5.
+* Window depths 1 and 2 in the seven runs outside section 5 and in the cases
+  that follow a run with ``+then``, which passed at both depths when started
+  by hand.
 * Reads of a line while its fill is pending during traffic, other than through
   a reset.
 * Credit loops longer than 12 cycles, except the recorded 64-channel figure,
@@ -356,18 +380,41 @@ The following are not covered by the testbench.
 * The register value after a write that reached the core before a core
   reset, which may be carried out again, and register requests that break the
   four-phase protocol.
+* The exact ``WINDOW_HITS`` when a write of ``WINDOW_CONTROL`` lands among
+  grants that hit (section 9.5).
 * Whether a request withdrawn by a register-port reset shortly before the core
   leaves reset is carried out. The outcome turns on the phase of the two
   resets to within one core cycle, which the interface does not fix.
 * Timing: every run is zero-delay.
 
-8 Surviving mutant
-==================
+8 Mutants
+=========
 
 The mutant check of sign-off runs the twelve runs on each mutant in
 Verilator, from a start of all ones (``+verilator+rand+reset+1``) where a run
-passes from it and from zeros otherwise. It catches 29 of 30 mutants. The
-survivor is ``access_valid`` of ``register_bridge`` without its reset
+passes from it and from zeros otherwise. It simulates the RTL as Yosys reads
+it, with ``SYNTHESIS`` defined, so the assertions of section 9.3 take no
+part.
+The default draw and a second draw (``--seed 2``) are judged. The table
+below gives both, before and after the cases ``kernel_widths``,
+``window_reset`` and ``window_counts`` and the assertions of section 9.3
+were added. Each draw held the same mutants before and after.
+
+==================  ======================  ======================  ===========
+Draw                Before                  After                   Survivors
+==================  ======================  ======================  ===========
+Default             29 of 30, 20 of 20      29 of 30, 20 of 20      26
+``--seed 2``        28 of 30, 20 of 20      29 of 30, 20 of 20      6
+==================  ======================  ======================  ===========
+
+The second figure of each cell counts the control mutants. ``kernel_widths``
+catches mutant 7 of the second draw. Mutants 26 and 6 stay, because no legal
+sequence at the ports tells them from the design (sections 8.1 and 8.2).
+
+8.1 Mutant 26 of the default draw
+---------------------------------
+
+The survivor is ``access_valid`` of ``register_bridge`` without its reset
 (``rst_n`` stuck at 1 in the logic of ``u_register_bridge.access_valid``). No
 legal sequence at the ports tells it from the design as the specifications
 define the behaviour, so it stays a survivor, and the RTL is not changed for
@@ -416,52 +463,98 @@ a zero-delay simulation rather than the specification.
 9.1 and 9.2 that no run reached before. They are the core reset at 16
 offsets around a write, with the value checked whenever the write was
 acknowledged after the reset, and a write and a memory-test start withdrawn
-well inside a core reset. ``signoff run signoff/platte_agu.toml --only
-mutants`` still reports 29 of 30 caught and the same survivor. Its log of
-``register_reset`` on the mutant shows both new parts passing.
+well inside a core reset.
 
-9 Window disable of Release 1.4
-===============================
+A ``WINDOW_CONTROL`` write adds no way to tell the two apart. Carried out
+twice it is a second write of the same value, and carried out one cycle
+early it acts while the windows are still empty from the reset and before
+the first descriptor can be taken. ``window_reset`` resets the core at 30
+points of such writes and passes on the mutant.
 
-Release 1.4 adds ``WINDOW_CONTROL`` at address 0x11 in metal alone. Its bit
-0, ``window_disable``, clears every window tag one cycle after the register
-takes the write and keeps reads from entering new tags, so that every lane
-is served by a read and ``WINDOW_HITS`` stands still. ``ID`` reads
-0x50410101. The RTL, bench, model and cases of Release 1.3 stay as they are,
-and every change to them is a patch in ``eco/``, which ``make eco-tree``
-applies to a copy in ``build/eco/tree``. The table below lists the patches.
+8.2 Mutants 6 and 7 of the second draw
+--------------------------------------
 
-=====================  =======================================================
-Patch                  Content
-=====================  =======================================================
-``eco/rtl.patch``      The register, its reset, and the tag reset that it
-                       drives in the conflict unit
-``eco/model.patch``    The model's windows with the bit, the new ID, and the
-                       ``window_control`` case of the generator
-``eco/cases.patch``    ``registers`` and ``register_reset`` with the new ID
-                       and no other change, and the ``window_control`` case
-``eco/tb.patch``       Cases read from ``build/eco/tree/tests/cases``,
-                       ``+then``, and a read that must exceed the one before
-``eco/checks.patch``   The reset check expects the new ID and a
-                       ``WINDOW_CONTROL`` of exactly 0
-=====================  =======================================================
+Mutant 7 inverts bit 1 of the constant 6 in the comparison ``width ==
+4'(n)`` of ``tap_column`` for slot 4 of the step walker, so that the
+comparison matches a kernel width of 4 instead of 6. Slot 4 then starts at
+column 4 for a width of 4, where the design starts it at column 0, and a
+width of 6 no longer selects its column. No packed layer of another run has
+either width. ``kernel_widths`` (section 4) stops it at its first layer,
+whose width is 4: lane 4 of the second vector reads zeros where line 6 is
+expected.
+
+Mutant 6 holds ``!port_age[1]`` at 1 in the enable of the descriptor
+queue's decode clock gate, so both decode stages load in every cycle in
+which the port register holds a descriptor, where the design loads them in
+the first two. It changes no output under any legal input, for these
+reasons:
+
+* The port register loads only when a descriptor is taken, and a take needs
+  ``desc_ready_q``, which is 1 only if the port register was to be empty
+  after the edge before. The port register therefore holds its descriptor
+  unchanged for as long as ``port_valid`` is 1.
+* The first stage is a function of the port register alone, and the second
+  of the port register and the first stage. Both designs load them in the
+  two cycles after a take, which leaves both stages at their final values,
+  so every later load of the mutant writes the value that is already held.
+* An entry is written only from ``port_age`` 2 on, after both loads. While
+  ``port_valid`` is 0 neither design loads the stages, and a core reset
+  clears ``port_valid`` and ``desc_ready_q`` together.
+
+Only the clock gate's activity differs. The sign-off's proof of the mutant
+ended at its time limit without a verdict, since the equality rests on the
+invariant of the first point, which a proof from a start of zeros must find
+by induction.
+
+9 Window disable
+================
+
+``WINDOW_CONTROL`` at address 0x11 came with Release 1.4 as a metal-only
+change, whose RTL, bench, model and cases stood as patches in ``eco/`` until
+they were folded into the sources. Its bit 0, ``window_disable``, clears
+every window tag one cycle after the register takes the write and keeps
+reads from entering new tags, so that every lane is served by a read and
+``WINDOW_HITS`` stands still. ``ID`` reads 0x50410101. The table below gives
+what tests each rule of section 8.4 of the interface specification.
+
+===================================  ==========================================
+Rule                                 Tested by
+===================================  ==========================================
+Register, reset value, decode and    ``window_control`` (section 9.2)
+read-back
+The same vectors in both states      Every vector of every window case
+The cycle of the clear and of the    Assertions in the RTL, in every run
+last hit, tags after a write of 0,   (section 9.3)
+the bit after a core reset
+Core reset during a write of the     ``window_reset`` (section 9.4)
+bit
+Exact ``WINDOW_HITS`` across a set   ``window_counts`` (section 9.5)
+and a clear during traffic
+===================================  ==========================================
 
 9.1 Runs and model
 ------------------
 
-The sign-off allows twelve runs, so the new case runs in the simulation of
-``registers``. With ``+then=NAME`` the bench starts a second case once the
-first has ended, on the core as the first left it, and the design files
-``eco/design.json`` and ``eco/design_1g2.json`` give ``+test=registers
-+then=window_control``. The eleven other runs, and ``registers`` alone, print
-the same log as with the frozen bench. ``window_control`` also runs alone.
+The sign-off allows twelve runs, so the window cases run in the simulations
+of other runs. With ``+then=NAME`` the bench starts a second case once the
+first has ended, on the core as the first left it. ``design.json`` and
+``design_1g2.json`` give ``+test=registers +then=window_control``,
+``+test=register_reset +then=window_reset`` and ``+test=broadcast
++then=window_counts``. ``window_reset`` and ``window_counts`` start with a
+core reset, which empties the windows and the filter rows, and
+``window_control`` resets the core after its first reads. Each case also
+runs alone. ``tb/Makefile`` runs the first cases alone.
 
 In the model a set bit empties every way, and a read then moves the pointer
 without entering its tag. A write of the bit during traffic, or one that the
 program does not wait for, lands at a point that the model cannot place
 against the steps. ``WINDOW_HITS`` is then printed unchecked until the next
 ``count_clear``, and after a write of 0 the windows are not predicted until
-the next write of 1, reset or memory test.
+the next write of 1, reset or memory test. A write that lands among the
+steps of a descriptor that cannot hit is the exception (section 9.5). A
+write of 1 still in flight when a core reset is asserted leaves the bit
+open after the reset, and the windows are not predicted until the bit is
+written again.
 
 9.2 Content of window_control
 -----------------------------
@@ -505,11 +598,12 @@ Core reset with the bit set     The write is acknowledged before ``rst_n``
                                 model's hits.
 ==============================  ===============================================
 
-The bench cannot see a grant at the ports. A separate build of the bench with
-a monitor on the conflict unit's grant signals, which the sign-off rules keep
-out of the bench, gave the landing of the 24 writes in the table below. C is
-the cycle in which the register file takes the write. That build is not
-committed, so these figures cannot be rebuilt from the repository.
+The bench cannot see a grant at the ports. For Release 1.4 a separate build
+of the bench with a monitor on the conflict unit's grant signals gave the
+landing of the 24 writes in the table below. C is the cycle in which the
+register file takes the write. That build is not committed, so these figures
+cannot be rebuilt from the repository. The assertions of section 9.3 now
+hold the same rules in every run.
 
 ================================================  ========  ========
 Outcome of the 24 passes                          1.15 GHz  1.2 GHz
@@ -521,48 +615,188 @@ Lane with a valid tag in C+1, read in C+2         17        15
 Hit granted while the bit is set, from C+2 on     0         0
 ================================================  ========  ========
 
-9.3 Results
+9.3 Cycle rules in the RTL
+--------------------------
+
+``register_file.sv`` and ``conflict_unit.sv`` end with immediate assertions
+on the rules of section 8.4, in a block that ```ifndef SYNTHESIS`` keeps
+from synthesis. Every rule is judged at a rising edge of ``clk`` against the
+cycle before it, and the assertions start at the first core reset, so that
+neither an unknown start in the four-state simulator nor a random one in
+Verilator is judged. A failed assertion calls ``$error`` with a message that
+begins ``window check:``. Verilator stops the run there, and the four-state
+simulator ends it with exit code 1. C is the core cycle in which the write
+reaches the register file. The table below lists the assertions.
+
+========================  ==============  ======================================
+Assertion                 Module          Rule
+========================  ==============  ======================================
+``a_window_write``        register file   After a write in cycle C the bit holds
+                                          bit 0 of the written data in C+1
+``a_window_hold``         register file   Without a write the bit keeps its
+                                          value
+``a_window_reset``        register file   The bit is 0 after a cycle in core
+                                          reset
+``a_disable_clears_tag``  conflict unit   Every tag is invalid after a cycle in
+                                          which the bit was 1, so the tags are
+                                          clear at the end of C+1 and no read
+                                          makes one valid
+``a_no_hit_disabled``     conflict unit   No grant hits after a cycle in which
+                                          the bit was 1, so none from C+2 on
+``a_tag_kept``            conflict unit   A valid tag stays valid after a cycle
+                                          in which the bit was 0 unless a fill
+                                          of its line, a memory test or a reset
+                                          clears it, so the bit clears nothing
+                                          before the end of C+1
+``a_read_writes_tag``     conflict unit   A read granted while the bit is 0
+                                          enters its line in the way that the
+                                          pointer names, so after a write of 0
+                                          in C a read from C+1 on can be hit
+                                          from the next cycle
+``a_reset_clears_tag``    conflict unit   Every tag is invalid after a cycle in
+                                          core reset
+========================  ==============  ======================================
+
+A grant in cycle C+1 may still hit, so no assertion forbids it. The
+assertions held in every run of the sign-off's bench at both grades, at
+window depths 1 and 2 and in the four-state simulator.
+
+``make window-check-bad`` copies the RTL twice, applies one patch of
+``tests/cases/window_check`` to each copy and runs ``registers`` with
+``window_control`` on each in the four-state simulator. With
+``late_clear.patch`` the tag reset takes a copy of the bit delayed by one
+cycle, and the run stops with ``bank 0 way 0 tag valid after a cycle with
+window_disable 1`` from the conflict unit. With ``late_register.patch`` the
+register takes the write one cycle late, and the run stops with
+``window_disable 0 in the cycle after a write of 1`` from the register file.
+The RTL as it stands passes the same run without a message, and the target
+passes only when all three outcomes hold. The bench alone passes both
+copies, since the ports show neither. Built by hand in Verilator, both
+copies stop on the same assertions.
+
+Synthesis does not see the assertions. The RTL with them and without them,
+each synthesized in a folder of its own with the same settings,
+constraints and script, gave netlists that are identical byte for byte. The
+coverage check counts the assertions' blocks as four more lines, all
+reached, and no branch, and the mutant draw is unchanged (section 8).
+
+9.4 Core reset during a write
+-----------------------------
+
+Sections 8.4 and 9.1 of the interface specification fix what follows a core
+reset during a ``WINDOW_CONTROL`` write only in part. A write that reached
+the core before the reset may be carried out again after it, so the bit
+after the reset is open. A write that was still waiting when the core
+entered the reset is carried out after it. The bench takes a write
+acknowledged only after the core left the reset as carried out after it
+(section 6), so it checks the bit at 1 then and prints it otherwise. The
+counters read 0 after the reset, no tag from before the reset may be hit
+after it, and a read-back after a later write is exact in every case.
+``window_reset`` tests these rules with a stride-0 pixel of 64 channels,
+whose four steps read eight lines once and then hit 24 times from empty
+windows. A tag left by the reset would add 8 hits. The table below lists its
+parts.
+
+===============================  ==============================================
+Part                             Content and check
+===============================  ==============================================
+Write of 1 across a reset        20 resets, ``rst_n`` falling 0 to 38 cycles
+                                 after the write is queued, with the pixel's
+                                 tags valid. The bit reads 1 when the write
+                                 was acknowledged after the reset, and
+                                 ``WINDOW_HITS`` reads 0. The pixel then hits
+                                 24 times if the bit read 0 and never if it
+                                 read 1. A write of 0 reads back 0.
+Write of 0 across a reset        8 resets at 0 to 35 cycles, half with the bit
+                                 set before the write and half with the
+                                 pixel's tags valid. The bit reads 0 and the
+                                 pixel hits 24 times.
+Write of 1 raised in reset       2 writes raised 0 and 12 cycles after the core
+                                 entered the reset. The bit reads 1 and the
+                                 pixel never hits.
+===============================  ==============================================
+
+A read of ``WINDOW_HITS`` flagged in the program expects 0 instead of its
+value whenever the last read of ``WINDOW_CONTROL`` returned 1. In the
+sign-off's runs the bit was checked at 5 of the 20 resets of the first part
+at both grades, those at which the write was acknowledged only after the
+core left the reset. At the other 15 the write was acknowledged earlier and
+the bit read 0, which is printed. The bit after such a write stays open, as the
+specification leaves it. With the tag reset taken out of a copy of the RTL,
+and the assertions of section 9.3 left out by defining ``SYNTHESIS``, the
+second part fails with 32 hits where 24 are expected.
+
+9.5 WINDOW_HITS across a change of the bit
+------------------------------------------
+
+The count before a write lands depends on how many hits are granted before
+cycle C+2. The interface fixes the rules from cycle C on, but not C itself
+against the ports, since the request crosses into the core clock through a
+synchronizer, and the bench cannot place a grant in time from the ports
+either. Where the write lands among grants that hit, as in the parts "Set
+during traffic" and "Writes on hit grants" of ``window_control``, the count
+is therefore open, and the bench checks that it stands still while the bit
+is 1 and grows after a clear. The assertions of section 9.3 hold the cycle
+rules at every such landing.
+
+Where the write lands among the steps of a descriptor that cannot hit, the
+count is exact. Such a descriptor reads each of its lines once, and none of
+them is in a window when it starts, so none of its lanes hits in either
+state of the bit. After a set the windows are empty wherever the write
+landed, and after a clear they hold only lines of that descriptor, which no
+later descriptor may read. The model checks both conditions, applies the
+write after the descriptor, and asks for at least 128 steps. The bench raises
+the write once every earlier vector has arrived, so every earlier grant has
+been made, and the write reaches the core within about 20 cycles.
+
+``window_counts`` runs, after a core reset, a packed 3x3 layer that hits its
+windows (8 channels on a 12x12 tile with a row pitch of 19), a one-lane layer
+of 256 steps during which the bit is set, the 3x3 layer on another tile
+region, which must not hit, a second one-lane layer during which the bit is
+cleared, and the 3x3 layer on a third region. ``WINDOW_HITS`` is read after
+each write while the traffic goes on, and must equal the first layer's count
+at each depth (674 at depth 3, 627 at depths 1 and 2). After the last layer
+it must equal twice that, and every other counter is checked.
+
+9.6 Results
 -----------
 
-``signoff run signoff/platte_agu_eco.toml --only lock,design,bench`` (run
-eco_bench) and the same under ``platte_agu_eco_1g2.toml`` (run
-eco_bench_1g2) passed with twelve runs, ``registers`` taking 27,765 cycles.
-Every run and ``window_control`` passed at window depths 1, 2 and 3, and at
-depth 3 in the four-state simulator. With the bit set the 3x3 layer gives
-``conv3x3_c8_window_off_per_64`` at 64.00 (432 vectors in 432 cycles) at both
-grades, the same as ``conv3x3_c8_vectors_per_64``, because a hit takes its
-bank for a cycle as a read does.
+The table below gives the sign-off's function checks on the sources as they
+stand (``signoff run signoff/platte_agu.toml --only lock,design,bench``, the
+same under ``platte_agu_1g2.toml``, and ``--only coverage`` and ``--only
+mutants``), against the same checks before the cases and assertions of
+sections 8 and 9 were added.
 
-The table below compares the mutant and coverage checks of the patched
-design (run eco_mut) with those of Release 1.3 (run base_mut).
+==============================  ======================  ======================
+Figure                          Before                  After
+==============================  ======================  ======================
+Runs passed, 1.15 / 1.2 GHz     12 / 12                 12 / 12
+Longest run, cycles at 1.15     27,765 (``registers``)  27,765 (``registers``)
+GHz
+Run time, 1.15 / 1.2 GHz        2.5 / 2.2 s             3.3 / 3.2 s
+Lines covered                   743 of 743              747 of 747
+Branches covered                224 of 225              224 of 225
+Mutants caught, default draw    29 of 30, 20 of 20      29 of 30, 20 of 20
+Mutants caught, ``--seed 2``    28 of 30, 20 of 20      29 of 30, 20 of 20
+==============================  ======================  ======================
 
-==========================  ======================  ======================
-Figure                      Release 1.3, base_mut   Release 1.4, eco_mut
-==========================  ======================  ======================
-Lines covered               740 of 740 (100%)       743 of 743 (100%)
-Branches covered            221 of 222 (99.55%)     224 of 225 (99.556%)
-Mutants caught              29 of 30                29 of 30
-Control mutants caught      20 of 20                20 of 20
-==========================  ======================  ======================
+The run time is the sum of the twelve runs' wall times in the sign-off's
+logs. ``register_reset`` with ``window_reset`` takes 24,656 cycles,
+``packed_layers`` with ``kernel_widths`` 18,443 and ``broadcast`` with
+``window_counts`` 9,064. The branch not reached is line 22 of
+``reset_sync.sv``, the test-mode bypass. Every run also passed at window
+depths 1 and 2 and in the four-state simulator. With the bit set the 3x3
+layer of ``window_control`` gives ``conv3x3_c8_window_off_per_64`` at 64.00
+(432 vectors in 432 cycles) at both grades, the same as
+``conv3x3_c8_vectors_per_64``, because a hit takes its bank for a cycle as a
+read does.
 
-The branch not reached is line 22 of ``reset_sync.sv`` in both, and the
-survivor is mutant 26 in both (section 8). The draw differs from Release
-1.3's only in mutant 23, ``window_disable`` stuck at 1 in the tag reset, which
-``packed_layers`` catches. Nine variants of the new logic in a copy of the
-patched RTL also fail ``registers`` with ``window_control``: the tag reset
-without the bit, the bit below a tag write, the bit without reset, its write
-decoded at 0x10 or on reads, its read-back held at 0 or inverted, the bit
-taken from write-data bit 1, and the bit cleared in the cycle after its write.
-A second draw (``--seed 2``, runs eco_mut_seed2 and base_mut_seed2) gives
-28 of 30 and 20 of 20 for both designs, with the same two survivors, in
-``descriptor_queue.sv`` line 134 and ``step_walker.sv`` line 63, which the
-change leaves alone.
-
-The patched reset check passes on the patched RTL and on a netlist
-synthesized from it. It fails with ``act_last`` unknown on the patched RTL
-with ``tests/cases/reset_x/act_last_unreset.patch``, with ``WINDOW_CONTROL``
-reading 0x0000000X on RTL whose bit has no reset, and with ``ID`` reading
-0x50410100 on the frozen RTL.
-
-A write of the bit that reaches the core before a core reset may be carried
-out again after it, so no test resets the core during such a write.
+For Release 1.4, nine variants of the new logic in a copy of the RTL failed
+``registers`` with ``window_control``: the tag reset without the bit, the bit
+below a tag write, the bit without reset, its write decoded at 0x10 or on
+reads, its read-back held at 0 or inverted, the bit taken from write-data bit
+1, and the bit cleared in the cycle after its write. The reset check passed
+on the RTL and on a netlist synthesized from it. It failed with ``act_last``
+unknown with ``tests/cases/reset_x/act_last_unreset.patch``, with
+``WINDOW_CONTROL`` reading 0x0000000X on RTL whose bit has no reset, and with
+``ID`` reading 0x50410100 on the RTL of Release 1.3.

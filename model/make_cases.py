@@ -46,6 +46,7 @@ REG_SAME = 0x4
 REG_DEPTH = 0x10
 REG_ACROSS = 0x20
 REG_GREATER = 0x40
+REG_UNLESS_DISABLED = 0x80
 
 # Array model
 ARRAY_FREE = 0
@@ -89,6 +90,10 @@ MAX_DEPTH = 64
 # Filter token of a vector that a reset cuts off before it can be sent
 NO_BEAT = 0xFFFF
 
+# Steps of a descriptor that a WINDOW_CONTROL write lands among. The write
+# reaches the core within about 20 cycles of the wait that raises it.
+LANDING_STEPS = 128
+
 
 class Case:
     """One bench run: its program, data and expected streams."""
@@ -109,6 +114,9 @@ class Case:
         self.flt_resolved = {}
         self.windows = {depth: Window(depth) for depth in WINDOW_DEPTHS}
         self.windows_known = True
+        self.window_bit_known = True
+        self.window_write_pending = None
+        self.landing_lines = set()
         self.conflicts_known = True
         self.busy = False
         self.count_enable = True
@@ -224,10 +232,14 @@ class Case:
         conflicts = 0
         merged = 0
         hits = dict.fromkeys(WINDOW_DEPTHS, 0)
+        if not self.window_bit_known:
+            self.windows_known = False
         for _, lines, last, done in desc.steps():
             for line in lines:
                 if line is not None and not self.readable[line]:
                     raise ValueError(f"{self.name}: line {line} read before it is filled")
+                if line in self.landing_lines:
+                    raise ValueError(f"{self.name}: line {line} may still be in a window after a clear")
             self.act.append((lines, last, done))
             cycles = step_cycles(lines)
             conflicts += cycles - 1
@@ -330,10 +342,53 @@ class Case:
                 self.count(f"hits{depth}", None)
             if not disable:
                 self.windows_known = False
+        if nowait:
+            self.window_write_pending = int(disable)
+        self.set_window_bit(disable)
+
+    def set_window_bit(self, disable):
         if disable:
             self.windows_known = True
+            self.landing_lines = set()
+        self.window_bit_known = True
         for window in self.windows.values():
             window.set_disabled(disable)
+
+    def issue_landing(self, desc, data, comment="descriptor under a window control write"):
+        """A descriptor whose steps a WINDOW_CONTROL write lands among.
+
+        The write is raised once every earlier vector has arrived, so every
+        earlier grant is made, and it reaches the core within about 20
+        cycles, long before the last of LANDING_STEPS steps. The descriptor
+        reads each of its lines once, and none is in a window when it starts,
+        so none of its lanes hits in either state of the bit. WINDOW_HITS is
+        then the same wherever the write lands, and the model applies it
+        after the descriptor. A clear may leave any of its lines in a window,
+        so no later descriptor may read them until the windows are emptied.
+        """
+        seen = set()
+        for _, lines, _, _ in desc.steps():
+            distinct = {line for line in lines if line is not None}
+            if distinct & seen:
+                raise ValueError(f"{self.name}: a landing descriptor reads a line twice")
+            seen |= distinct
+        for window in self.windows.values():
+            if any(window.holds(line) for line in seen):
+                raise ValueError(f"{self.name}: a landing descriptor reads a line held by a window")
+        if desc.act_count < LANDING_STEPS:
+            raise ValueError(f"{self.name}: a landing descriptor needs {LANDING_STEPS} steps")
+
+        before = {depth: self.counters[f"hits{depth}"] for depth in WINDOW_DEPTHS}
+        first = len(self.act)
+        self.issue([desc], comment)
+        assert all(self.counters[f"hits{depth}"] == before[depth] for depth in WINDOW_DEPTHS)
+        self.wait_vectors(first)
+        disable = bool(data & 1)
+        self.reg_write(WINDOW_CONTROL, data, nowait=True)
+        self.window_write_pending = int(disable)
+        self.set_window_bit(disable)
+        if not disable:
+            self.landing_lines = seen
 
     # ------------------------------------------------------------------------
     # Waits, registers, array
@@ -366,18 +421,24 @@ class Case:
         self.op(OP_WAIT_CYCLES, cycles, comment=f"wait {cycles} cycles")
 
     def reg_write(self, address, data, nowait=False):
+        if not nowait:
+            self.window_write_pending = None
         self.op(OP_REG_WRITE, address, data, 0, REG_NOWAIT if nowait else 0,
                 comment=f"write 0x{address:02x} = 0x{data:08x}")
 
     def reg_read(self, address, expect, mask=0xFFFFFFFF, nowait=False, figure=None, same=False,
-                 by_depth=None, across=False, greater=False):
+                 by_depth=None, across=False, greater=False, unless_disabled=False):
         """by_depth lists the expected value at window depths 1, 2 and 3.
 
         With across, the value is checked only when the last write was
         acknowledged after the core left a reset. With greater, the value
-        must exceed the previous read of the address, and mask is 0.
+        must exceed the previous read of the address, and mask is 0. With
+        unless_disabled, the value must be 0 instead when the last read of
+        WINDOW_CONTROL returned 1.
         """
         flags = REG_NOWAIT if nowait else 0
+        if not nowait:
+            self.window_write_pending = None
         if same:
             flags |= REG_SAME
         if across:
@@ -385,6 +446,8 @@ class Case:
         if greater:
             assert mask == 0
             flags |= REG_GREATER
+        if unless_disabled:
+            flags |= REG_UNLESS_DISABLED
         if figure is not None:
             flags |= REG_FIGURE | (self.name_index(figure) << 8)
         if by_depth is not None:
@@ -401,10 +464,12 @@ class Case:
                 comment=f"register port reset {delay} cycles into an access")
 
     def reg_sync(self):
+        self.window_write_pending = None
         self.op(OP_REG_SYNC, comment="wait for register accesses")
 
     def status(self, expect, mask):
         """STATUS with the credit and descriptor fields taken from the bench."""
+        self.window_write_pending = None
         self.op(OP_STATUS, mask, expect, comment=f"status 0x{expect:08x} mask 0x{mask:08x}")
 
     def array(self, mode, low=1, high=3):
@@ -440,6 +505,10 @@ class Case:
             window.flush()
             window.set_disabled(False)
         self.windows_known = True
+        self.landing_lines = set()
+
+        # A write of 1 still in flight may be carried out after the reset
+        self.window_bit_known = not self.window_write_pending
         self.conflicts_known = True
         self.busy = False
         self.count_enable = True
@@ -466,6 +535,7 @@ class Case:
         for window in self.windows.values():
             window.flush()
         self.windows_known = True
+        self.landing_lines = set()
 
     def wait_bist(self, low=2400, high=3400):
         self.op(OP_WAIT_BIST, 20000 + 4 * self.cycles, low, high, comment="wait for memory test")
@@ -554,6 +624,15 @@ def conv(channels, height, width, kernel=3, stride=1, pad=None, pitch=None,
                       stride_y=stride, stride_x=stride,
                       dilation_y=dilation, dilation_x=dilation,
                       pad_top=pad, pad_left=pad)
+
+
+def hits_from_empty(descs):
+    """WINDOW_HITS of descriptors from empty windows, at each depth."""
+    counts = []
+    for depth in WINDOW_DEPTHS:
+        window = Window(depth)
+        counts.append(sum(window.step(lines) for desc in descs for _, lines, _, _ in desc.steps()))
+    return counts
 
 
 def copy(desc, **changes):
@@ -1425,10 +1504,166 @@ def run_window_control():
     return case
 
 
+def run_window_reset():
+    case = Case("window_reset", 114)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(0, 0)
+
+    # Each step reads one pixel, so that the first step reads eight lines and
+    # the three after it hit: 24 hits from empty windows, 32 with stale tags.
+    keep = dict(flt_base=0, flt_keep=1)
+    pixel = copy(conv(64, 2, 2, kernel=1, stride=0, pad=0, base=640), **keep)
+
+    case.note("window control and core reset")
+    case.core_reset()
+    case.reg_read(WINDOW_CONTROL, 0)
+    case.fill_for([pixel])
+    case.fill_blocks(0, 1, "filter block 0")
+    case.wait_fill()
+    case.count_clear()
+    case.issue([pixel])
+    case.wait_idle()
+    case.read_counters([WINDOW_HITS])
+
+    # Write of 1 with valid tags, from before its raise to after its
+    # acknowledge. Only a write acknowledged after the core left the reset is
+    # known to be carried out after it, and the bit is then checked at 1.
+    # Whatever the bit reads, the reset must have left no tag: the pixel then
+    # hits 24 times with the bit clear and never with it set.
+    case.note("core reset across a write of 1")
+    empty = hits_from_empty([pixel])
+    for offset in range(0, 40, 2):
+        case.window_control(1, nowait=True)
+        case.wait_cycles(offset)
+        case.reset_assert(150 + 50 * (offset % 6))
+        case.wait_cycles(30)
+        case.reset_release(300)
+        case.reg_sync()
+        case.reg_read(WINDOW_CONTROL, 1, across=True)
+        case.reg_read(WINDOW_HITS, 0)
+        case.fill_blocks(0, 1, "filter block after reset")
+        case.wait_fill()
+        case.issue([copy(pixel)])
+        case.wait_idle()
+        case.reg_read(WINDOW_HITS, empty[-1], by_depth=empty, unless_disabled=True)
+        case.window_control(0)
+        case.reg_read(WINDOW_CONTROL, 0)
+
+    # Write of 0, with the bit set before it or with the tags of the last
+    # pixel still valid. The bit reads 0 after the reset whether the write
+    # is carried out before it, after it or both.
+    case.note("core reset across a write of 0")
+    for offset in range(0, 40, 5):
+        if offset % 2:
+            case.window_control(1)
+        case.window_control(0, nowait=True)
+        case.wait_cycles(offset)
+        case.reset_assert(100 + 50 * (offset % 7))
+        case.wait_cycles(30)
+        case.reset_release(250)
+        case.reg_sync()
+        case.reg_read(WINDOW_CONTROL, 0)
+        case.reg_read(WINDOW_HITS, 0)
+        case.fill_blocks(0, 1, "filter block after reset")
+        case.wait_fill()
+        case.issue([copy(pixel)])
+        case.wait_idle()
+        case.read_counters([WINDOW_HITS, ACT_VECTORS])
+
+    # Write of 1 raised while the core is in reset, so it is carried out
+    # after the reset and the windows stay empty
+    case.note("write of 1 raised in reset")
+    for delay in (0, 12):
+        case.reset_assert(250)
+        case.wait_cycles(delay)
+        case.window_control(1, nowait=True)
+        case.wait_cycles(30)
+        case.reset_release(300)
+        case.reg_sync()
+        case.reg_read(WINDOW_CONTROL, 1)
+        case.count_clear()
+        case.fill_blocks(0, 1, "filter block after reset")
+        case.wait_fill()
+        case.issue([copy(pixel)])
+        case.wait_idle()
+        case.read_counters([WINDOW_HITS, ACT_VECTORS])
+        case.window_control(0)
+    case.status(0x1, 0x01000009)
+    return case
+
+
+def run_window_counts():
+    case = Case("window_counts", 115)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(0, 0)
+
+    # Packed 3x3 layers that hit their windows, on separate tile regions, and
+    # two one-lane layers that read each of their lines once. The set lands
+    # among the steps of the first one-lane layer and the clear among those
+    # of the second, so that no lane served while the bit changes can hit.
+    keep = dict(flt_base=0, flt_keep=1)
+    before = copy(conv(8, 12, 12, pitch=19), **keep)
+    disabled = copy(before, act_base=256)
+    after = copy(before, act_base=512)
+    once = Descriptor(act_base=768, groups=1, in_height=8, in_width=32, row_pitch=32,
+                      out_height=8, out_width=32, **keep)
+    once_more = copy(once, act_base=1024)
+
+    case.note("hits across a set and a clear")
+    case.core_reset()
+    case.fill_for([before, disabled, after, once, once_more])
+    case.fill_blocks(0, 2, "filter ring for reuse")
+    case.wait_fill()
+    case.count_clear()
+    case.issue([before])
+    case.issue_landing(once, 1)
+    hits = [case.counters[f"hits{depth}"] for depth in WINDOW_DEPTHS]
+    case.reg_read(WINDOW_HITS, hits[-1], nowait=True, by_depth=hits)
+    case.issue([disabled])
+    case.issue_landing(once_more, 0)
+    case.reg_read(WINDOW_HITS, hits[-1], nowait=True, by_depth=hits)
+    case.reg_read(WINDOW_CONTROL, 0, nowait=True)
+    case.issue([after])
+    case.wait_idle()
+    case.read_counters()
+    case.status(0x1, 0x01000009)
+    return case
+
+
+def run_kernel_widths():
+    case = Case("kernel_widths", 116)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(0, 0)
+    case.core_reset()
+    case.fill_blocks(0, 4, "filter ring for reuse")
+    case.wait_fill()
+
+    # Packed two-row kernels at the widths that no other run uses, so that
+    # every slot of a block starts at its own row and column of the kernel.
+    # Four pixels a block leave the filter stream to pace the layers, so its
+    # vectors count in the time-outs.
+    keep = dict(flt_base=0, flt_keep=1)
+    for groups in (1, 2, 4):
+        descs = []
+        for width in (4, 6, 7, 8, 9, 10, 11, 13, 14, 15):
+            descs.append(Descriptor(groups=groups, in_height=3, in_width=width + 1,
+                                    row_pitch=width + 1, out_height=2, out_width=2,
+                                    kernel_h=2, kernel_w=width, **keep))
+        case.note(f"kernel widths at {8 * groups} channels")
+        case.fill_for(descs)
+        case.wait_fill()
+        case.count_clear()
+        case.issue(descs)
+        case.cycles += sum(desc.flt_count for desc in descs)
+        case.wait_idle()
+        case.read_counters()
+    return case
+
+
 RUNS = [run_conv3x3, run_power_virus, run_wide_layers, run_packed_layers,
         run_broadcast, run_back_to_back, run_bist, run_core_reset,
         run_register_reset, run_registers, run_fill_order, run_protocol,
-        run_window_control]
+        run_window_control, run_window_reset, run_window_counts, run_kernel_widths]
 
 
 def main():

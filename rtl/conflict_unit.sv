@@ -371,4 +371,56 @@ module conflict_unit
       !(served[i] && reading[i] && fill_bank[lane_bank_now[i]]));
   end
 
+  // --------------------------------------------------------------------------
+  // Window disable checks
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // Every rule is judged at an edge against the cycle before it. A bit of 1
+  // in that cycle means it is cycle C+1 or later of the write that set it,
+  // so the tags must be clear now and no grant may hit. The checks start at
+  // the first core reset, so that an unknown or random start is not judged.
+  logic                                 check_armed = 1'b0;
+  logic                                 reset_before;
+  logic                                 disable_before;
+  logic [BANKS-1:0]                     read_before;
+  logic [BANKS-1:0][WAY_BITS-1:0]       pointer_before;
+  logic [BANKS-1:0][BANK_ADDR_BITS-1:0] line_before;
+  logic [BANKS-1:0][WINDOW_DEPTH-1:0]   kept_before;
+
+  always_ff @(posedge clk) begin
+    check_armed    <= check_armed | (rst_n === 1'b0);
+    reset_before   <= !rst_n;
+    disable_before <= window_disable;
+    read_before    <= bank_read;
+    pointer_before <= pointer;
+    line_before    <= source_addr;
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WINDOW_DEPTH; w++) begin
+        kept_before[b][w] <= tag_valid[b][w] && !bist_clear
+                             && !(fill_bank[b] && tag_addr[b][w] == fill_act_addr);
+
+        a_reset_clears_tag: assert (!check_armed || !reset_before || !tag_valid[b][w])
+          else $error("window check: bank %0d way %0d tag valid after a core reset", b, w);
+
+        a_disable_clears_tag: assert (!check_armed || reset_before || !disable_before || !tag_valid[b][w])
+          else $error("window check: bank %0d way %0d tag valid after a cycle with window_disable 1", b, w);
+
+        a_tag_kept: assert (!check_armed || reset_before || disable_before || !kept_before[b][w]
+                            || tag_valid[b][w])
+          else $error("window check: bank %0d way %0d tag cleared while window_disable was 0", b, w);
+
+        a_read_writes_tag: assert (!check_armed || reset_before || disable_before || !read_before[b]
+                                   || pointer_before[b] != WAY_BITS'(w)
+                                   || (tag_valid[b][w] && tag_addr[b][w] == line_before[b]))
+          else $error("window check: bank %0d way %0d read with window_disable 0 left no tag", b, w);
+      end
+    end
+
+    a_no_hit_disabled: assert (!check_armed || reset_before || !disable_before || source_hit == '0)
+      else $error("window check: hit granted in banks %b after a cycle with window_disable 1", source_hit);
+  end
+`endif
+
 endmodule

@@ -208,4 +208,35 @@ module register_file (
     access_rdata <= read_value;
   end
 
+  // --------------------------------------------------------------------------
+  // Window disable checks
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // The write reaches the core in cycle C, and the register holds its bit 0
+  // from cycle C+1. The conflict unit checks the tags and grants against it.
+  logic check_armed = 1'b0;
+  logic reset_before;
+  logic write_before;
+  logic data_before;
+  logic disable_before;
+
+  always_ff @(posedge clk) begin
+    check_armed    <= check_armed | (rst_n === 1'b0);
+    reset_before   <= !rst_n;
+    write_before   <= write_window;
+    data_before    <= access_wdata[0];
+    disable_before <= window_disable;
+
+    a_window_reset: assert (!check_armed || !reset_before || !window_disable)
+      else $error("window check: window_disable 1 after a core reset");
+
+    a_window_write: assert (!check_armed || reset_before || !write_before || window_disable == data_before)
+      else $error("window check: window_disable %b in the cycle after a write of %b", window_disable, data_before);
+
+    a_window_hold: assert (!check_armed || reset_before || write_before || window_disable == disable_before)
+      else $error("window check: window_disable changed to %b without a write", window_disable);
+  end
+`endif
+
 endmodule

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Bench checks seen to fail on bad inputs
+# ----------------------------------------------------------------------------
+
+# The simulator's command line, BENCH_CHECK_RUN, is kept with the tool
+# settings.
+include tools/bench.mk
+
+BENCH_CHECK_DIR    := build/tests/bench_checks
+WINDOW_CHECK_DIR   := $(BENCH_CHECK_DIR)/window_check
+BENCH_CHECK_PERIOD := 0.869565
+WINDOW_CHECK_CASE  := tests/cases/window_check
+WINDOW_CHECK_RUN   := +test=registers +then=window_control
+MISSING_CASE       := no_such_case
+
+# Each bad copy of the RTL and the module whose checker must stop it
+WINDOW_CHECK_BAD   := late_clear:conflict_unit late_register:register_file
+
+.PHONY: bench-checks-bad window-check-bad case-files-bad
+
+bench-checks-bad:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k window-check-bad case-files-bad
+
+# ----------------------------------------------------------------------------
+# Window disable checker
+# ----------------------------------------------------------------------------
+
+# One run of the bench. Arguments: file list, folder, plusargs. The folder
+# gets sim.log and status, the simulator's exit code.
+define bench_check_run
+	@test -n "$(BENCH_CHECK_RUN)" || { echo "FAIL  BENCH_CHECK_RUN is not set (tools/bench.mk)"; exit 1; }
+	@mkdir -p $(2); \
+	$(BENCH_CHECK_RUN) -f $(1) $(3) +period_ns=$(BENCH_CHECK_PERIOD) > $(2)/sim.log 2>&1; \
+	echo $$? > $(2)/status
+endef
+
+# A copy of the RTL with one patch. Arguments: patch name, folder.
+define window_check_copy
+	@rm -rf $(2); mkdir -p $(2); cp -r rtl $(2)/; \
+	patch -s -d $(2) -p1 --no-backup-if-mismatch -r - < $(WINDOW_CHECK_CASE)/$(1).patch \
+	    || { echo "FAIL  window-check-bad  $(WINDOW_CHECK_CASE)/$(1).patch does not apply"; exit 1; }; \
+	sed 's,^rtl/,$(2)/rtl/,' rtl/files.f > $(2)/rtl/files.f; \
+	sed 's,^-f rtl/files.f,-f $(2)/rtl/files.f,' tb/files.f > $(2)/bench.f
+endef
+
+# Passes when every bad copy stops with its checker's message and the RTL
+# as it stands passes the same run without one.
+window-check-bad:
+	$(call window_check_copy,late_clear,$(WINDOW_CHECK_DIR)/late_clear)
+	$(call bench_check_run,$(WINDOW_CHECK_DIR)/late_clear/bench.f,$(WINDOW_CHECK_DIR)/late_clear,$(WINDOW_CHECK_RUN))
+	$(call window_check_copy,late_register,$(WINDOW_CHECK_DIR)/late_register)
+	$(call bench_check_run,$(WINDOW_CHECK_DIR)/late_register/bench.f,$(WINDOW_CHECK_DIR)/late_register,$(WINDOW_CHECK_RUN))
+	$(call bench_check_run,tb/files.f,$(WINDOW_CHECK_DIR)/good,$(WINDOW_CHECK_RUN))
+	@status=0; \
+	for bad in $(WINDOW_CHECK_BAD); do \
+	    name=$${bad%%:*}; module=$${bad##*:}; folder=$(WINDOW_CHECK_DIR)/$$name; \
+	    message=$$(grep -m 1 "$$module\.sv:[0-9]*: window check:" $$folder/sim.log | sed 's/.*window check: //'); \
+	    if [ "$$(cat $$folder/status)" != 0 ] && [ -n "$$message" ]; then \
+	        echo "PASS  window-check-bad  $$name.patch: $$module stops it, $$message"; \
+	    else \
+	        echo "FAIL  window-check-bad  $$name.patch: simulation exit $$(cat $$folder/status), no message of $$module"; status=1; \
+	    fi; \
+	done; \
+	folder=$(WINDOW_CHECK_DIR)/good; \
+	if [ "$$(cat $$folder/status)" = 0 ] && ! grep -q "window check:" $$folder/sim.log \
+	        && [ "$$(grep -v '^- ' $$folder/sim.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "PASS  window-check-bad  rtl/ passes $(WINDOW_CHECK_RUN) with no window check message"; \
+	else \
+	    echo "FAIL  window-check-bad  rtl/ on $(WINDOW_CHECK_RUN): simulation exit $$(cat $$folder/status)"; status=1; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+# Passes when a run that names a case without files stops because the bench
+# cannot open them.
+case-files-bad:
+	@test ! -e tests/cases/$(MISSING_CASE) || { echo "FAIL  case-files-bad  tests/cases/$(MISSING_CASE) exists"; exit 1; }
+	$(call bench_check_run,tb/files.f,$(BENCH_CHECK_DIR)/case_files,+test=$(MISSING_CASE))
+	@folder=$(BENCH_CHECK_DIR)/case_files; \
+	if [ "$$(cat $$folder/status)" != 0 ] && grep -q "^BENCH FAIL $(MISSING_CASE): 7 case files missing" $$folder/sim.log \
+	        && grep -q "case file tests/cases/$(MISSING_CASE)/program.hex cannot be opened" $$folder/sim.log; then \
+	    echo "PASS  case-files-bad  +test=$(MISSING_CASE) stops: $$(grep -m 1 '^BENCH FAIL' $$folder/sim.log)"; \
+	else \
+	    echo "FAIL  case-files-bad  +test=$(MISSING_CASE): simulation exit $$(cat $$folder/status), $$(grep -v '^- ' $$folder/sim.log | tail -n 1)"; \
+	    exit 1; \
+	fi
