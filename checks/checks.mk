@@ -47,7 +47,7 @@ spares_check = python3 checks/spares.py $(1) $(SPARE_LEFS) --settings flow/setti
 	--sites flow/spare_sites.txt --limit 20 --area-min 77.3 --area-max 154.6 \
 	--ref-cells 47389 --ref-area 7731.5 --tolerance 0.02
 
-.PHONY: spare-check spare-check-bad
+.PHONY: spare-check spare-check-bad spare-gates-bad
 
 spare-check:
 	@$(call spares_check,$(SPARE_DEF)) $(if $(SPARE_LIST),--list $(SPARE_LIST)) \
@@ -69,6 +69,25 @@ spare-check-bad:
 	else \
 	    grep -h -E '^(PASS|FAIL)  spares-(input|groups|spread) ' $(SPARE_BAD_DIR)/whole.log $(SPARE_BAD_DIR)/removed.log; \
 	    echo "FAIL  spare-check-bad  the DEF without group $(SPARE_BAD_GROUP) was not judged as expected"; exit 1; \
+	fi
+
+# Every spare flop moved behind the gate of one run: the last spare of
+# each run, which feeds a design flop, must then fail the gate check.
+SPARE_GATE_NET  := spare_clock_00
+
+spare-gates-bad:
+	@rm -rf $(SPARE_BAD_DIR)_gates; mkdir -p $(SPARE_BAD_DIR)_gates
+	@python3 tests/cases/spare_check/gate_all.py $(SPARE_BAD_DEF) $(SPARE_BAD_DIR)_gates/gated.def \
+	    --net $(SPARE_GATE_NET) > $(SPARE_BAD_DIR)_gates/gate.log || { cat $(SPARE_BAD_DIR)_gates/gate.log; exit 1; }
+	@$(call spares_check,$(SPARE_BAD_DEF)) > $(SPARE_BAD_DIR)_gates/whole.log; \
+	$(call spares_check,$(SPARE_BAD_DIR)_gates/gated.def) > $(SPARE_BAD_DIR)_gates/gated.log; status=$$?; \
+	if grep -q '^PASS  spares-gates ' $(SPARE_BAD_DIR)_gates/whole.log && [ $$status = 1 ] \
+	    && grep -q '^FAIL  spares-gates ' $(SPARE_BAD_DIR)_gates/gated.log \
+	    && grep -q 'is behind spare_clock_.._gate but feeds' $(SPARE_BAD_DIR)_gates/gated.log; then \
+	    echo "PASS  spare-gates-bad  every spare flop behind $(SPARE_GATE_NET): $$(sed -n 's/^FAIL  spares-gates  //p' $(SPARE_BAD_DIR)_gates/gated.log)"; \
+	else \
+	    grep -h -E '^(PASS|FAIL)  spares-(input|gates) ' $(SPARE_BAD_DIR)_gates/whole.log $(SPARE_BAD_DIR)_gates/gated.log; \
+	    echo "FAIL  spare-gates-bad  the DEF with every spare flop gated was not judged as expected"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------

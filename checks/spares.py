@@ -13,6 +13,8 @@ import re
 import sys
 
 GROUP = re.compile(r"^spare_g(\d+)_(\w+)$")
+GATING = re.compile(r"^spare_clock_(\d+)_(gate|enable|tie)$")
+GATING_FUNCTIONS = {"gate": "clock gate", "enable": "gate enable", "tie": "tie high"}
 TIE_NET = re.compile(r"^spare_g(\d+)_(lo|hi)$")
 VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 NO_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP|TIE|fakeram)")
@@ -179,7 +181,8 @@ def main():
         plan, expected = read_plan(args.settings, args.sites)
         macros = read_lefs(args.lef)
         cells, pins, nets = read_def(args.def_file, macros)
-        spares = {name: cell for name, cell in cells.items() if name.startswith("spare_")}
+        gating = {name: cell for name, cell in cells.items() if GATING.match(name)}
+        spares = {name: cell for name, cell in cells.items() if name.startswith("spare_") and name not in gating}
         if not spares:
             raise Unusable(f"{args.def_file}: no spare cells")
         in_use = read_in_use(args.in_use) if args.in_use else {}
@@ -258,7 +261,10 @@ def main():
         kind = kinds.setdefault((master, function, vt.group(1) if vt else "-"), [0, 0.0])
         kind[0] += 1
         kind[1] += area(master)
-    print(f"spare cells of {args.def_file}: {len(spares)}, in {len(groups)} groups")
+    for name, (master, status, x, y, orient) in sorted(gating.items()):
+        rows.append([name, master, GATING_FUNCTIONS[GATING.match(name).group(2)], "", f"{x:.3f}", f"{y:.3f}", orient])
+    print(f"spare cells of {args.def_file}: {len(spares)}, in {len(groups)} groups; "
+          f"{len(gating)} cells of the spare clock gates")
     print(f"{'cell':<24} {'function':<16} {'Vt':<3} {'count':>6} {'area um2':>9}")
     for (master, function, vt), (count, total) in sorted(kinds.items()):
         print(f"{master:<24} {function:<16} {vt:<3} {count:>6} {total:>9.2f}")
@@ -398,9 +404,87 @@ def main():
                f"flops clocked and on their chains; {unlisted} other spare{'s' * (unlisted != 1)} connected to the design",
                faults)
 
+    # 2b. Spare clock gates. A gated spare holds its own state, so it may
+    # feed only another spare's scan input: the equivalence check cannot
+    # decide a design flop whose scan input it reaches.
+    def driver(net):
+        found = [(i, p) for i, p in nets.get(net, []) if i in cells and p in pins_of(cells[i][0], "OUTPUT")]
+        return found[0] if len(found) == 1 else (None, None)
+
+    def gate_of(flop):
+        net = net_of(flop, "CLK")
+        for depth in range(16):
+            inst, pin = driver(net)
+            if inst is None:
+                return None
+            if inst in gating:
+                return inst
+            if not re.match(r"(BUF|INV|HB)", cells[inst][0]):
+                return None
+            net = net_of(inst, "A")
+        return None
+
+    def successor(inst, pin="QN", depth=0, beside=()):
+        loads = [load for load in others(inst, pin) if load not in beside]
+        if len(loads) != 1:
+            return None
+        load, load_pin = loads[0]
+        if load == "PIN" or load_pin == "SI":
+            return load
+        master = cells[load][0]
+        if depth < 8 and re.match(r"(BUF|INV|HB)", master):
+            return successor(load, pins_of(master, "OUTPUT")[0], depth + 1)
+        return None
+
+    runs = {}
+    for name in gating:
+        match = GATING.match(name)
+        runs.setdefault(int(match.group(1)), {})[match.group(2)] = name
+    scan_enable = {net_of(name, "SE") for name in spares if function_of(name, spares[name][0]) == "scan flip-flop"}
+    flops = [n for n in spares if function_of(n, spares[n][0]) == "scan flip-flop" and n not in in_use]
+    gated = {}
+    for name in flops:
+        gate = gate_of(name)
+        if gate is not None:
+            gated.setdefault(gate, []).append(name)
+    faults = []
+    for run, members in sorted(runs.items()):
+        tag = f"spare_clock_{run:02d}"
+        if sorted(members) != ["enable", "gate", "tie"]:
+            faults.append(f"{tag} has {', '.join(sorted(members))}, not a gate, an enable register and a tie")
+            continue
+        gate, enable, tie = members["gate"], members["enable"], members["tie"]
+        kinds = {gate: "ICG", enable: "SDFH", tie: "TIEHI"}
+        faults += [f"{n} is a {cells[n][0]}, not {k}" for n, k in kinds.items() if not cells[n][0].startswith(k)]
+        if any(f.startswith(tuple(kinds)) for f in faults):
+            continue
+        tie_net = net_of(tie, pins_of(cells[tie][0], "OUTPUT")[0])
+        if tie_net is None or net_of(enable, "D") != tie_net or len(nets[tie_net]) != 2:
+            faults.append(f"{enable} D on {net_of(enable, 'D') or 'no net'}, not on {tie} alone")
+        if net_of(gate, "ENA") is None or net_of(gate, "ENA") != net_of(enable, "QN"):
+            faults.append(f"{gate} ENA on {net_of(gate, 'ENA') or 'no net'}, not on {enable} QN")
+        if net_of(gate, "SE") not in scan_enable or net_of(enable, "SE") not in scan_enable:
+            faults.append(f"{gate} SE or {enable} SE not on the spare flops' scan enable")
+        faults += [f"{name} CLK is open" for name in (gate, enable) if not others(name, "CLK")]
+        after = successor(enable, beside=[(gate, "ENA")])
+        if after not in spares:
+            faults.append(f"{enable} QN feeds {after or 'no single scan input'} besides {gate}, not a spare flop")
+        if not gated.get(gate):
+            faults.append(f"{gate} clocks no spare flop")
+        for flop in gated.get(gate, []):
+            after = successor(flop)
+            if after not in spares or function_of(after, spares[after][0]) != "scan flip-flop":
+                faults.append(f"{flop} is behind {gate} but feeds {after or 'no single scan input'}")
+    stray_gated = sorted(set(gated) - {members.get("gate") for members in runs.values()})
+    faults += [f"{gate} clocks spare flops but is no gate of a run" for gate in stray_gated]
+    count = sum(len(v) for v in gated.values())
+    report(verdicts, "gates", not faults, f"{len(runs)} spare clock gates, {count} of {len(flops)} spare flops behind "
+           "them, each feeding another spare flop; gates shut by an enable register with D tied high", faults)
+
     # 3. Placement status
-    loose = [f"{n} is {c[1]}" for n, c in sorted(spares.items()) if c[1] != "FIXED"]
-    report(verdicts, "fixed", not loose, f"{len(spares) - len(loose)} of {len(spares)} spares FIXED"
+    loose = [f"{n} is {c[1]}" for n, c in sorted(list(spares.items()) + list(gating.items())) if c[1] != "FIXED"]
+    report(verdicts, "fixed", not loose, f"{len(spares) + len(gating) - len(loose)} of {len(spares) + len(gating)} "
+           "spares and spare gate cells FIXED"
            + (f", {apart} of them in use" if args.in_use else ""), loose)
 
     # 4. Spread: the largest Manhattan distance from a cell's centre to
@@ -426,12 +510,14 @@ def main():
            f"{far:.2f} um from group {group if group is None else f'{group:02d}'}")
 
     # 5. Area, and 6. the design's own size
-    spare_area = sum(area(c[0]) for c in spares.values())
+    gating_area = sum(area(c[0]) for c in gating.values())
+    spare_area = sum(area(c[0]) for c in spares.values()) + gating_area
     design = [c[0] for n, c in cells.items() if not n.startswith("spare_") and not PHYSICAL.match(c[0])]
     design_area = sum(area(m) for m in design)
     used_area = sum(area(spares[n][0]) for n in in_use if n in spares)
     report(verdicts, "area", args.area_min <= spare_area <= args.area_max,
-           f"{spare_area:.2f} um2 of {len(spares)} spares, bounds {args.area_min:g}-{args.area_max:g} um2; "
+           f"{spare_area:.2f} um2 of {len(spares)} spares and {len(gating)} gate cells ({gating_area:.2f} um2), "
+           f"bounds {args.area_min:g}-{args.area_max:g} um2; "
            f"{100 * spare_area / max(design_area, 1e-9):.2f}% of the design's {design_area:.1f} um2 on this DEF"
            + (f"; {used_area:.2f} um2 of it in the {apart} spares in use" if args.in_use else ""))
     cells_off = len(design) / args.ref_cells - 1

@@ -918,26 +918,40 @@ unclocked register, which the timer's setup check reports and the placement
 stages and the sign-off's constraint check fail on. Each spare flip-flop
 therefore takes a clock, its scan enable is the design's, its D input is tied
 low, and it is stitched into the 16 chains like every other flip-flop
-(11,757 flops in chains of 734 and 735). A register added by a fix is thus
+(11,774 flops with the enable registers below, in chains of 735 and
+736). A register added by a fix is thus
 scanned with no change to a chain.
 
-The spare flip-flops hang straight on the core clock tree, which the tree
-builder balances with the design's own registers. A spare clock gate with a
-tied enable was tried first and does not serve. The sign-off's timer carries
-the tied enable through the gate in both modes, although ``scan_en`` is free
-in ``shift``, and the layout tool's timer does so in ``func``. The spare flops
-are then unclocked registers. Every scan input
-or scan output that a spare flop feeds is then an unconstrained endpoint,
-which the sign-off's constraint check fails on. No order of the chains avoids
-that, since each run of spares must end at a design flop or a scan output.
+Each chain takes one run of spare flip-flops behind a spare clock gate of
+its own. The chains are cut from the design's flip-flops by place as before
+(section 10), and the 122 spare flip-flops are taken along the rows of the
+lattice, east and west in turn, and cut into 16 runs of 7 or 8. Each run
+shifts from an enable register (``spare_clock_NN_enable``, SDFHx1 RVT) whose
+D is tied high by a tie cell of its own, so that every chain holds 735 or
+736 flip-flops. The run goes into its chain after the core flip-flop nearest
+to its first spare, and the re-order of the chains after the clock tree
+keeps it whole.
 
-The clock pins cost the clock group switching power. The 122 pins of 0.48 fF
-make 58 fF, about 33 uW at 1.15 GHz and 34 uW at 1.2 GHz before wire, against
-44 uW and 46 uW of room under the clock group of Release 1.1, which stays the
-bound at each grade. The wire that the tree adds for them and the measured
-figure are in the run records. In ``func`` the spare flops load their tied D
-in every cycle and hold 0. Their scan hops are timed for hold in ``shift``
-like the others.
+All spare flip-flops of a run but the last are clocked through the run's
+gate (``spare_clock_NN_gate``, an ICG), 106 of the 122 in all. The gate's
+ENA is the enable register's QN and its test enable is ``scan_en``. In
+``func`` the register loads 1 in every cycle, so its QN holds the gate shut
+and the gated spares draw no clock power. In ``shift`` the test enable opens
+every gate, and the runs shift like the rest of their chain. Because the
+enable comes from a register and not from a tie, both timers see a clock
+through the gate in both modes, and the gated spares are timed like every
+other register.
+
+The last spare of each run stays on the core clock tree and loads its tied D
+in every cycle, because its QN feeds a design flip-flop's scan input. A gated
+spare holds its own state while its gate is shut, and the equivalence check
+cannot decide a design flip-flop whose scan input such a register reaches.
+The first spare of a run shifts from the enable register, and every other
+gated spare from another spare.
+
+The tree builder places and sizes the spare gates like the design's own and
+balances their branches against the rest of the tree. The gates, their enable
+registers and ties are marked against change and fixed, as the groups are.
 
 A metal-only fix brings a spare flip-flop into use by the following changes:
 
@@ -946,6 +960,12 @@ A metal-only fix brings a spare flip-flop into use by the following changes:
   its chain. A spare inverter restores the polarity where needed.
 * CLK, SI and SE stay as they are, so the register is clocked and scanned
   with no change to the tree or to a chain.
+* A gated spare needs its gate open. The fix moves the enable register's D
+  from its tie-high net to the tie-low net of the nearest group, so that QN
+  drives 0 and the gate passes the clock. The gate's ENA pin is never tied
+  high, since the layout tool's timer then passes no edge through the gate.
+  Opening a gate makes every spare of its run and the gate's branch toggle
+  again. The last spare of each run needs no such change.
 
 15.4 Names and stages
 ---------------------

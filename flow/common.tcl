@@ -100,6 +100,19 @@ proc report_spares {stage} {
     }
     puts [format "FIGURES spares %s: %d cells in %d groups (%d flip-flops, %d ties, %d logic), %d fixed, %d marked, %.2f um2" \
         $stage $total [dict size $groups] $flops $ties [expr {$total - $flops - $ties}] $fixed $marked $area]
+    set gates 0
+    set enables 0
+    set gate_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_clock_\d+_(gate|enable|tie)$} [$inst getName] -> role]} continue
+        if {$role eq "gate"} { incr gates }
+        if {$role eq "enable"} { incr enables }
+        set master [$inst getMaster]
+        set gate_area [expr {$gate_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    puts [format "FIGURES spare gates %s: %d clock gates, %d enable registers, %.2f um2 with their ties" \
+        $stage $gates $enables $gate_area]
+    if {$gates != $enables} { error "spares $stage: $gates spare clock gates, $enables enable registers" }
     set expected [expr {[dict size $groups] * [llength $::spare_group_cells]}]
     if {$total == 0 || $total != $expected} {
         error "spares $stage: $total cells in groups, [dict size $groups] groups need $expected"

@@ -238,6 +238,13 @@ proc leaf_parent {net} {
     return ""
 }
 
+# A run of spare flops behind its enable register stays whole, so that
+# only its last spare, which is on the tree, feeds a design flop.
+proc spare_run_hop {from to} {
+    expr {[regexp {^spare_g\d+_flop\d+$} [$to getName]] &&
+          [regexp {^spare_(g\d+_flop\d+|clock_\d+_enable)$} [$from getName]]}
+}
+
 proc unit_place {unit end} {
     set inst [expr {$end eq "first" ? [lindex $unit 0] : [lindex $unit end]}]
     lassign [$inst getLocation] x y
@@ -268,7 +275,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous ""
     foreach element [lrange $elements $start end] {
         lassign $element inst buffered
-        if {$previous ne "" && ($buffered || [string match *first_stage* [$previous getName]])} {
+        if {$previous ne "" && ($buffered || [string match *first_stage* [$previous getName]] ||
+                                [spare_run_hop $previous $inst])} {
             lset units end [concat [lindex $units end] [list $inst]]
         } else {
             lappend units [list $inst]
@@ -344,10 +352,10 @@ estimate_parasitics -placement
 # repair.
 set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_g\d+_flop\d+$} [$inst getName]]} { lappend spare_flops [$inst getName] }
+    if {[regexp {^spare_(g\d+_flop\d+|clock_\d+_(enable|gate))$} [$inst getName]]} { lappend spare_flops [$inst getName] }
 }
 set_dont_touch [get_cells $spare_flops]
-puts "spares: [llength $spare_flops] flops marked"
+puts "spares: [llength $spare_flops] flops, gates and gate enables marked"
 report_spares cts_tree
 
 # ------------------------------------------------------------------

@@ -31,6 +31,12 @@ connect_supplies
 # floorplan check can judge this database
 detailed_placement
 
+# The spare clock gates, their enable registers and ties stay where
+# legalization put them, like the groups.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_clock_\d+_(gate|enable|tie)$} [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------

@@ -89,12 +89,35 @@ foreach inst [dict keys $first_stages] { puts "  [$inst getName]" }
 # Bands of equal flop count from south to north. Each chain runs east
 # along the lower half of its band and back west along the upper half,
 # so both ends lie at the west edge beside the scan ports. reg_clk flops
-# come first, so that a chain crosses to core_clk once.
+# come first, so that a chain crosses to core_clk once. The spare flops
+# are banded apart, so that each chain takes a run of them behind an
+# enable register and every chain keeps an equal length.
+proc is_spare_flop {inst} { regexp {^spare_g\d+_flop\d+$} [$inst getName] }
 set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+set spare_flops [lmap entry $flops { expr {[is_spare_flop [lindex $entry 0]] ? $entry : [continue]} }]
+set flops [lmap entry $flops { expr {[is_spare_flop [lindex $entry 0]] ? [continue] : $entry} }]
+set design_count [llength $flops]
+
+# The spares are taken along the rows of the lattice, east and west in
+# turn, so that each chain's run stands in one short stretch of a row.
+set spare_path {}
+set rows [lsort -integer -unique [lmap entry $spare_flops { lindex $entry 2 }]]
+for {set row 0} {$row < [llength $rows]} {incr row} {
+    set here [lmap entry $spare_flops { expr {[lindex $entry 2] == [lindex $rows $row] ? $entry : [continue]} }]
+    lappend spare_path {*}[lsort -integer -index 1 {*}[expr {$row % 2 ? "-decreasing" : ""}] $here]
+}
+set total [expr {$count + $scan_chains}]
+
 set chains {}
+set spare_bands {}
 set start 0
+set spare_start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains)}]
+    set length [expr {$design_count / $scan_chains + ($chain < $design_count % $scan_chains)}]
+    set spares [expr {$total / $scan_chains + ($chain < $total % $scan_chains) - $length - 1}]
+    if {$spares < 2} { error "chain $chain would take $spares spare flops, too few for a run" }
+    lappend spare_bands [lmap entry [lrange $spare_path $spare_start [expr {$spare_start + $spares - 1}]] { lindex $entry 0 }]
+    incr spare_start $spares
     set band [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
 
@@ -170,6 +193,88 @@ foreach entry $flops {
     incr paired
 }
 puts "scan: $paired synchronizer first stages moved ahead of their second stage"
+
+# ------------------------------------------------------------------
+# Spare runs and their clock gates
+# ------------------------------------------------------------------
+
+# The spare flops of a chain shift in one run behind an enable register
+# of their own, whose D is tied high so that its QN holds their gate
+# shut. A fix opens the gate by tying that D low. The last spare of the
+# run stays on the tree and loads its tied D in every cycle, because it
+# feeds a design flop's scan input and the equivalence check cannot
+# decide a gated spare there.
+proc place_near {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+set spare_gates {}
+set gated 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set order [lindex $chains $chain]
+    set run [lindex $spare_bands $chain]
+
+    # The run goes in after the core flop nearest its first spare, but
+    # never between a synchronizer's two stages.
+    set best ""
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set inst [lindex $order $index]
+        if {[dict get $domains $inst] ne "core" || [dict exists $first_stages $inst]} continue
+        set gap [distance $inst [lindex $run 0]]
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap [expr {$index + 1}]] }
+    }
+    if {$best eq ""} { error "chain $chain has no core flop to take its spare run" }
+    set start [lindex $best 1]
+    set rest $order
+
+    set name [format "spare_clock_%02d" $chain]
+    set enable [odb::dbInst_create $block [$db findMaster $spare_enable_master] ${name}_enable]
+    set gate   [odb::dbInst_create $block [$db findMaster $spare_gate_master] ${name}_gate]
+    set tie    [odb::dbInst_create $block [$db findMaster [lindex $tie_high 0]] ${name}_tie]
+
+    set tie_net [odb::dbNet_create $block ${name}_hi]
+    [$tie findITerm [lindex $tie_high 1]] connect $tie_net
+    [$enable findITerm D] connect $tie_net
+    [$enable findITerm SE] connect $enable_net
+    [$enable findITerm CLK] connect $clock_net
+    set shut_net [odb::dbNet_create $block ${name}_shut]
+    [$enable findITerm QN] connect $shut_net
+
+    [$gate findITerm ENA] connect $shut_net
+    [$gate findITerm SE] connect $enable_net
+    [$gate findITerm CLK] connect $clock_net
+    set gated_net [odb::dbNet_create $block $name]
+    [$gate findITerm GCLK] connect $gated_net
+    set sum_x 0
+    set sum_y 0
+    foreach inst [lrange $run 0 end-1] {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $gated_net
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr gated
+    }
+
+    lassign [[lindex $run 0] getLocation] x y
+    place_near $enable $x $y
+    place_near $tie $x $y
+    place_near $gate [expr {$sum_x / ([llength $run] - 1)}] [expr {$sum_y / ([llength $run] - 1)}]
+
+    dict set domains $enable [dict get $domains [lindex $run 0]]
+    lset chains $chain [linsert $rest $start $enable {*}$run]
+    lappend spare_gates ${name}_gate ${name}_tie
+}
+set_dont_touch [get_cells [lmap name $spare_gates { expr {[string match *_tie $name] ? $name : [continue]} }]]
+puts "spares: [expr {[llength $spare_gates] / 2}] runs behind a clock gate, $gated flip-flops gated"
 
 # ------------------------------------------------------------------
 # Stitching

@@ -181,6 +181,9 @@ set spare_group_cells {
     {xnor2  XNOR2x2_ASAP7_75t_R upper low}
 }
 
-# The spare flops hang on the core clock tree like the design's own.
+# The spare flops hang on the core clock tree like the design's own,
+# all but the last of each chain's run behind a gate of the run
 set spare_clock_port      clk
 set spare_scan_enable_port scan_en
+set spare_gate_master     ICGx1_ASAP7_75t_R
+set spare_enable_master   SDFHx1_ASAP7_75t_R

@@ -36,6 +36,14 @@ set tree_buffers       {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_
 set tree_max_skew      50.0
 set skew_limit         80.0
 
+# Slew aimed at on the register clock pins. Left to the tree builder,
+# the aim followed the placement (37 to 42 ps), and the number of large
+# buffers with it, which moved the clock group by up to 380 uW between
+# layouts of one netlist. The aim is fixed at sign-off's 60 ps limit,
+# which is judged at the typical corner; the tree stage's estimate at
+# the slow corner ran 15 ps over the routed typical slew in Release 1.3.
+set tree_max_slew      60.0
+
 # In shift both clocks are timed in phase, so the reg_clk tree is
 # delayed to within this much of the core tree's mean arrival.
 set balance_buffer     BUFx2_ASAP7_75t_R
