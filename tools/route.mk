@@ -13,8 +13,9 @@ ROUTE_TOOL_VERSIONS := $(shell laypnr -version; klayout -v)
 # route session after the layers and wire values
 export ROUTE_TOOL_SETUP = set_extraction_rules_file $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-# Skew bound of the clock tree builder, with the value of the setting
-export ROUTE_TREE_OPTIONS = -max_skew $$::tree_max_skew
+# Skew bound and slew aim of the clock tree builder, with the values of
+# the settings
+export ROUTE_TREE_OPTIONS = -max_skew $$::tree_max_skew -max_slew $$::tree_max_slew
 
 # Hold repair mends only the ends that miss its margin, with no padding
 # of those that meet it narrowly
