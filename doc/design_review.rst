@@ -7,8 +7,10 @@ it. They worked concrete cases through it, recomputed its budgets and reported
 only the faults that they could show with a failing case, and the plan was
 then fixed. Findings R1 to R14 and m1 to m11 come from the first review, and
 S1 to S4 from a second review of the fixed plan. H1 to H5 come from the
-review of the clock tree and hold plan of Release 1.2, and J1 to J5 from the
-review of the spare-cell plan. The table below gives each
+review of the clock tree and hold plan of Release 1.2, J1 to J5 from the
+review of the spare-cell plan, K1 to K5 from that of the metal-only change of
+Release 1.4, and L1 to L5 from that of the base-layer release 1.5. The table
+below gives each
 finding with its fix and the test or run that covers it.
 
 ===  ======================================  =========  ======================================  ==================================
@@ -205,6 +207,30 @@ K5   The frozen synthesis script writes      Serious    The patched RTL is synth
      the project root.                                  its own settings and constraints, and
                                                         the netlist must hold the new
                                                         register.
+L1   Release 1.4's patched bench reads its   Serious    The bench reads ``tests/cases/`` again  ``make bench-checks-bad`` (``case-
+     cases from the change's build tree,                and opens every case file before        files-bad``: a run of a missing
+     and a missing case file only warns, so             reading it. A run whose case cannot be  case stops with 7 files missing),
+     the program reads as empty and the run             read fails.                             in CI.
+     passes with nothing tested.
+L2   A fold of the bench alone breaks CI:    Serious    One commit applies and removes all      CI at commit b26f35b from an empty
+     with the patches already in the tree               five patches, moves ``window_control``  build folder (15 min).
+     the build's patch step stops.                      onto ``registers`` with ``+then``,
+                                                        makes ``platte_agu.toml`` the default
+                                                        again and withdraws the change's
+                                                        configurations.
+L3   A register-held spare gate enable       Serious    Only spares whose QN feeds another      ``signoff --only equiv`` on a
+     still leaves a gated spare that feeds              spare are gated, and the last spare of  tree-stage candidate (6 of 6), the
+     a design flop's scan input undecided               each run stays on the tree. A fix       sign-off runs of Release 1.5, and
+     in the equivalence check.                          opens a gate by re-tying its enable     the spare check's ``spares-gates``
+                                                        register's D.                           (``make spare-gates-bad``).
+L4   The locked cases cannot see the cycle   Serious    Assertions in the register file and     ``make bench-checks-bad``
+     rules of the window disable: an RTL                conflict unit tie the write's cycle C   (``window-check-bad``: a late
+     that clears the tags a cycle late                  to clear tags at the end of C+1 and no  clear and a late register each
+     passes every locked run.                           hit grant from C+2 on.                  stop the bench), in CI.
+L5   ``window_control`` as a thirteenth run  Serious    It rides on ``registers`` with          The sign-off's bench item, 12 runs
+     of a bench that takes twelve.                      ``+then``, as the new cases ride on     at both grades.
+                                                        other runs. The locked ``tb/Makefile``
+                                                        never runs them.
 ===  ======================================  =========  ======================================  ==================================
 
 Names in literal type in the last column are runs of the testbench. The
@@ -216,8 +242,8 @@ Changes after freeze
 
 The RTL is frozen at commit a2f0a87. The table below lists each report that
 asked for a change after the freeze, with the change and the runs that
-cover it. Release 1.4's change is carried by patches, so the frozen RTL
-stays as it is.
+cover it. Release 1.4's change was carried by patches, so the frozen RTL
+stayed as it was until Release 1.5 took it into the RTL.
 
 ===  ======================================  =======================================  ==================================
 ID   Report                                  Change                                   Covered by
@@ -242,4 +268,8 @@ F4   Release 1.4: a window-disable bit and   A metal-only change of the frozen  
      section "Metal-only change of Release   change by patches in ``eco/``, which     patched bench.
      1.4").                                  the build applies to a copy. The frozen
                                              sources and locked cases are unchanged.
+F5   Release 1.5: Release 1.4's window       The five patches of Release 1.4 are      Release 1.5's sign-off runs at both
+     disable in the RTL (interface           applied to the RTL, model, bench, cases  grades, and the bench's window
+     specification, sections 8.2 and 8.4).   and reset check and removed. ``ID``      checks.
+                                             stays 0x50410101.
 ===  ======================================  =======================================  ==================================

@@ -312,8 +312,12 @@ The counters at 0x08 to 0x0F are 32 bits wide and wrap. They count while
 flight, the fill port holds no beat and the BIST is not busy. The descriptor
 count in ``STATUS`` saturates at 3. ``filter_clear`` clears every filter row's
 full flag, which releases a waiting filter beat. A conflict cycle counts once
-however many lanes were held. The low byte of ``ID`` counts the metal-only
-revisions of the block.
+however many lanes were held. The low byte of ``ID`` counts the revisions
+of the block's function and register map, which began as metal-only
+changes. Its value 0x01 stands for the function and register map of Release
+1.4 (the window disable), which Release 1.5 carries in new base layers with
+no change that software can see. Software therefore finds one block in both
+releases.
 
 8.3 Memory BIST
 ---------------

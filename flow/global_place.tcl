@@ -20,6 +20,11 @@ foreach port {scan_en test_mode} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Settings that only the layout tool in use knows come from its make
+# include: the placement also weighs the registers' clock pins, which
+# draws the flops of one clock net together and shortens the tree's
+# leaves.
+if {[info exists ::env(PLACE_TOOL_SETUP)]} { eval $::env(PLACE_TOOL_SETUP) }
 global_placement -timing_driven -density $place_density -random_seed 1
 
 # Spare cells, placed and fixed before the chains take in their flops

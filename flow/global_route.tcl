@@ -17,6 +17,12 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Clock nets at twice the spacing, leaves included. Most of the tree's
+# wire is in the leaves, whose coupling to the signals beside them the
+# clock group pays for in every cycle.
+create_ndr -name clock_spacing -spacing *2 -width *1
+assign_ndr -ndr clock_spacing -all_clocks
+
 # The router stops with an error on overflow. Its congestion report
 # is written first and holds the crowded gcells. Edges over the
 # adjusted capacity that still have free tracks are only counted.
