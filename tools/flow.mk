@@ -10,3 +10,7 @@ LAYOUT          = laypnr -exit
 
 # Versions that every stage's input hash includes
 TOOL_VERSIONS   = $(shell gatesyn --version; laypnr -version)
+
+# Placement prices the registers' clock pins by their clock, so that the
+# flops of one clock net are placed together (laypnr's own option)
+export PLACE_TOOL_SETUP = set_opt_config -area_per_power 1
