@@ -440,7 +440,18 @@ def main():
     for name in gating:
         match = GATING.match(name)
         runs.setdefault(int(match.group(1)), {})[match.group(2)] = name
-    scan_enable = {net_of(name, "SE") for name in spares if function_of(name, spares[name][0]) == "scan flip-flop"}
+    # The scan enable reaches the spares through the repair's buffers, so
+    # each SE net is traced back to the first net not driven by a buffer.
+    def source_net(net):
+        for depth in range(16):
+            inst, pin = driver(net)
+            if inst is None or not re.match(r"(BUF|HB)", cells[inst][0]):
+                return net
+            net = net_of(inst, "A")
+        return net
+
+    scan_enable = {source_net(net_of(name, "SE")) for name in spares
+                   if function_of(name, spares[name][0]) == "scan flip-flop"}
     flops = [n for n in spares if function_of(n, spares[n][0]) == "scan flip-flop" and n not in in_use]
     gated = {}
     for name in flops:
@@ -463,7 +474,7 @@ def main():
             faults.append(f"{enable} D on {net_of(enable, 'D') or 'no net'}, not on {tie} alone")
         if net_of(gate, "ENA") is None or net_of(gate, "ENA") != net_of(enable, "QN"):
             faults.append(f"{gate} ENA on {net_of(gate, 'ENA') or 'no net'}, not on {enable} QN")
-        if net_of(gate, "SE") not in scan_enable or net_of(enable, "SE") not in scan_enable:
+        if source_net(net_of(gate, "SE")) not in scan_enable or source_net(net_of(enable, "SE")) not in scan_enable:
             faults.append(f"{gate} SE or {enable} SE not on the spare flops' scan enable")
         faults += [f"{name} CLK is open" for name in (gate, enable) if not others(name, "CLK")]
         after = successor(enable, beside=[(gate, "ENA")])
