@@ -343,6 +343,8 @@ def spread(layout, sinks):
             if owner == "PIN" or owner in buffers or not all(c in sinks for c in layout.nets[net] if c != driver):
                 continue
             inputs = layout.signal_pins(owner, "INPUT")
+            if layout.master(owner).startswith("ICG"):
+                inputs = ["CLK"]
             if len(inputs) != 1:
                 raise Unusable(f"{owner} clocks spare flops alone but has {len(inputs)} inputs")
             buffers.add(owner)
