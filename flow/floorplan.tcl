@@ -94,57 +94,30 @@ puts "M7: $m7_stripe_count stripes of $width tracks in periods of $period, [llen
 # Pins
 # ------------------------------------------------------------------
 
-set middle [expr {$core_width / 2.0}]
-set west_pair_end   [format %.3f $pair_width]
-set east_pair_start [format %.3f [expr {$core_width - $pair_width}]]
-set south_band_top  [format %.3f [expr {$macro_row_y - $macro_halo - 1.0}]]
-
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_name $port }
+# The chip top takes the block with the pins of Release 1.3, which
+# Release 1.4 kept, so every signal pin goes to its place in
+# flow/pin_places.txt rather than where the pin placer would put it for
+# this netlist. The placer's regions and via-stack gaps that first chose
+# these places are at commit fc3c71a.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set file [open $pin_places_file]
+set placed 0
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 6} { error "$pin_places_file: unreadable line '$line'" }
+    lassign $line name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]]} { error "$pin_places_file: no port $name, or one placed already" }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $pin setPlacementStatus FIRM
+    incr placed
 }
-proc bit_names {bus first last} {
-    set names {}
-    for {set bit $first} {$bit <= $last} {incr bit} { lappend names "$bus\[$bit\]" }
-    return $names
-}
-
-# Array, north edge: activation in the middle, filter halves over the
-# filter pairs
-set_io_pin_constraint -region top:${west_pair_end}-${east_pair_start} \
-    -pin_names [port_names {act_valid act_data[*] act_last act_credit}]
-set_io_pin_constraint -region top:1.0-${west_pair_end} \
-    -pin_names [concat [bit_names flt_data 0 255] [port_names {flt_valid flt_last flt_credit}]]
-set_io_pin_constraint -region top:${east_pair_start}-[expr {$core_width - 1.0}] \
-    -pin_names [bit_names flt_data 256 511]
-
-# Descriptor and fill, south edge, either side of clock and reset
-set_io_pin_constraint -region bottom:[expr {$middle - 1.5}]-[expr {$middle + 1.5}] \
-    -pin_names [port_names {clk rst_n}]
-set_io_pin_constraint -region bottom:[expr {$middle - 62.0}]-[expr {$middle - 2.0}] \
-    -pin_names [port_names {desc_*}]
-set_io_pin_constraint -region bottom:[expr {$middle + 2.0}]-[expr {$middle + 102.0}] \
-    -pin_names [port_names {fill_*}]
-
-# Register port, scan and test, west edge beside the south band
-set west_pins [port_names {reg_* test_mode scan_en}]
-set_io_pin_constraint -region left:1.0-$south_band_top -pin_names $west_pins
-set scan_pins {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]" }
-set_io_pin_constraint -region left:1.0-$south_band_top -pin_names $scan_pins
-set_io_pin_constraint -pin_names $scan_pins -group -order
-
-# Pins on the north and south edges stay clear of the via stacks that
-# the grid drops on the edge rails under each M5 strap pair.
-lassign $pdn_m5 width spacing pitch offset
-for {set x $offset} {$x < $core_width} {set x [expr {$x + $pitch}]} {
-    set low  [format %.3f [expr {$x - 0.2}]]
-    set high [format %.3f [expr {$x + 2 * $width + $spacing + 0.2}]]
-    exclude_io_pin_region -region top:$low-$high
-    exclude_io_pin_region -region bottom:$low-$high
-}
-
-# Pins stay below M5 and M6, whose power straps reach the edges.
-place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance 1.0
+close $file
+set ports [llength [get_ports *]]
+if {$placed != $ports} { error "$placed pins placed from $pin_places_file, $ports ports" }
+puts "pins: $placed placed from $pin_places_file"
 
 # ------------------------------------------------------------------
 # Checks

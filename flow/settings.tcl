@@ -101,6 +101,9 @@ set macro_halo        2.000
 # Taps
 set tap_distance      20.0
 
+# Pins, frozen at Release 1.3's places (generated list, see its head)
+set pin_places_file   flow/pin_places.txt
+
 # M7 reserved for the top level
 # The middle third of each of nine equal periods of M7 tracks, so the
 # top's wires get bundles about 10 um wide.

@@ -74,6 +74,25 @@ foreach inst [$block getInsts] {
             set_power_activity -pins $pin -density 0 -duty 1
         }
     }
+    # A copy of a gate that the tree builder made shares the original's
+    # enable net, and takes its activity.
+    if {$activity eq ""} {
+        foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
+            set other "[string map {\\ {}} [[$iterm getInst] getName]].GCLK"
+            if {[[$iterm getMTerm] getName] eq "ENA" && [info exists ::so::activity($other)]} {
+                set activity $::so::activity($other)
+                break
+            }
+        }
+    }
+    if {$activity eq "" && [regexp {^clone_\d+_(.*)$} [$inst getName] -> original]} {
+        foreach other [array names ::so::activity *.GCLK] {
+            if {[regsub -all {[.\[\]/]} [string range $other 0 end-5] _] eq $original} {
+                set activity $::so::activity($other)
+                break
+            }
+        }
+    }
     if {$activity eq ""} { error "clock gate [$inst getName] has no activity in $run" }
     lappend gates $inst
     lappend roots [list [[$inst findITerm GCLK] getNet] $activity]
