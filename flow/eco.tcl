@@ -30,6 +30,16 @@ foreach pin [sram_clock_pins] {
     if {[tcl::mathfunc::max {*}$offsets] > $eco_sram_late} { lappend sram_misses $pin }
 }
 
+# A register whose routed clock edge is slower than the tree's aim
+# stands far from the rest of its leaf: one flop of a gate's leaf across
+# the macro row, say. It gets a buffer of its own beside it, which takes
+# the long wire's slow edge at its input.
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} continue
+    if {[get_property $pin slew_max] > $tree_max_slew} { lappend slow_clock_pins $pin }
+}
+
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
@@ -37,9 +47,10 @@ foreach pin [sram_clock_pins] {
 # Only new and resized cells may move, the rest keep their wires. Nets
 # whose pins changed are routed again from the incremental global
 # route, and the detailed router keeps every other wire.
-if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llength $sram_misses]} {
-    puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations, %d SRAM clocks late: repairing" \
-        $setup $hold $limits [llength $sram_misses]]
+if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llength $sram_misses] ||
+    [llength $slow_clock_pins]} {
+    puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations, %d SRAM clocks late, %d slow register clocks: repairing" \
+        $setup $hold $limits [llength $sram_misses] [llength $slow_clock_pins]]
     remove_fillers
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -83,6 +94,15 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llengt
         set_dont_touch $buffer
         puts [format "eco: %-43s %s ps from the mean at %s, [get_property $buffer ref_name]" \
             [get_full_name $pin] [sram_offsets $pin] $corners]
+    }
+
+    foreach pin $slow_clock_pins {
+        set slew [get_property $pin slew_max]
+        lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+        set buffer [insert_buffer -buffer_cell $clock_slew_buffer -load_pins [list $pin] \
+            -location [list $x $y] -buffer_name clock_slew -net_name clock_slew]
+        set_dont_touch $buffer
+        puts [format "eco: %s at %.1f ps, buffered by %s" [get_full_name $pin] $slew [get_full_name $buffer]]
     }
 
     set before [dict create]

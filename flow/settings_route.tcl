@@ -44,6 +44,10 @@ set skew_limit         80.0
 # the slow corner ran 15 ps over the routed typical slew in Release 1.3.
 set tree_max_slew      60.0
 
+# Buffer that the routed ECO puts beside a register whose clock edge is
+# slower than that aim
+set clock_slew_buffer  BUFx4f_ASAP7_75t_L
+
 # In shift both clocks are timed in phase, so the reg_clk tree is
 # delayed to within this much of the core tree's mean arrival.
 set balance_buffer     BUFx2_ASAP7_75t_R
