@@ -9,7 +9,7 @@
 /^ *- u_filter_path\.g_bank\\\[1\\\]\.u_sram\.u_macro fakeram_256x128 /s/( [0-9]* /( 28000 /
 
 # act_valid on the south edge
-/^ *- act_valid + NET/,/PLACED/s/+ PLACED ( \([0-9]*\) [0-9]* ) N ;/+ PLACED ( \1 19 ) N ;/
+/^ *- act_valid + NET/,/\(PLACED\|FIXED\)/s/+ \(PLACED\|FIXED\) ( \([0-9]*\) [0-9]* ) N ;/+ \1 ( \2 19 ) N ;/
 
 # A scan input buffer inside the macro row keep-out
 /^ *- scan_in_buffer_0 /s/( \([0-9]*\) [0-9]* )/( \1 60000 )/
