@@ -196,7 +196,7 @@ K2   A tag write outranks a clear, so        Serious    The bit resets ``tag_val
      the next cycle; gating the tag write               one new net, core reset AND NOT
      changes 24 clock-gate enables.                     ``window_disable``.
 K3   The frozen table's ``layers`` lists     Serious    ``layers`` lists V6 to M9. The change   Frozen check of runs eco_2, eco_3
-     what must not change, so listing the               routes on M2 to M5 and cuts back wires  and signoff_eco_1.
+     what must not change, so listing the               routes on M2 to M4 and cuts back wires  and signoff_eco_1.
      change's layers fails every new wire.              up to M6.
 K4   The locked cases expect the old         Serious    The patched bench reads patched copies  ``registers``, ``register_reset``
      ``ID``.                                            of ``registers`` and                    on the patched bench, run

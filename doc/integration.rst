@@ -70,7 +70,8 @@ come from runs signoff_6 and signoff_1g2_4, whose layout was built from a
 clean checkout of commit 0633d72 and is the same under both grades'
 configurations. The drop maps and the voltage files come from runs
 ir_phases_6 and ir_phases_1g2_4 on that layout at bump phase x0_y0. Release
-1.4's set comes from its changed layout (section 9.3). The Liberty views hold the block's arcs,
+1.4's set came from its changed layout (section 9.3), and Release 1.5's
+comes from its own layout (section 10). The Liberty views hold the block's arcs,
 which do not depend on the period, so they serve both grades. Both use the
 macro's typical Liberty view (section 8).
 
@@ -847,3 +848,58 @@ check marked 18 of the 854 spares in use, in groups 16, 17, 18 and 20,
 with every other spare tied and fixed. Each timing view was written in a
 session of its own with one corner loaded, from a functional SDC without
 its ``set_driving_cell`` lines, as for Release 1.3.
+
+10 Release 1.5: a full mask set
+===============================
+
+Release 1.5 is a new layout of the block, so the chip team orders every mask
+again. The window disable and ``ID`` 0x50410101 of Release 1.4 now stand in
+the RTL, and the function and register map are Release 1.4's, so software
+sees one block in both releases (Platte-AGU interface specification, section
+8.2).
+
+10.1 What the chip top keeps
+----------------------------
+
+The abstract's outline, its 2,438 signal pins with their layers, shapes and
+order, and the nine free M7 stripes are Release 1.4's. The first 20,998
+lines of the LEF, which hold the outline and every pin, are the same as
+Release 1.4's, and no M7 obstruction of the new abstract lies in a free
+stripe. The pins are placed from a list taken from Release 1.4's layout,
+which the floorplan reads instead of placing pins for the netlist. The
+obstructions below M7 follow the new wiring. The supply grid, the bump
+phases and the macro row are unchanged, so the top's grid and macro
+keep-outs stand as they were.
+
+10.2 What changed
+-----------------
+
+==========================  ====================================================
+Item                        Change against Release 1.4
+==========================  ====================================================
+Masks                       all layers, from a new placement and routing
+Netlist                     the window register and its gates in place of the
+                            18 spares that Release 1.4 used, which are spares
+                            again
+Spare cells                 854 in 61 groups as before, and 16 spare clock
+                            gates with an enable register and a tie each
+                            (specification, section 15.3)
+Scan chains                 16 chains of 735 and 736 flops, each with a run of
+                            spare flops behind its enable register
+Clock tree                  new; every clock net at twice the spacing
+Timing views, SPEF, GDS     new, from the new layout (section 10.3)
+==========================  ====================================================
+
+A fix that uses a gated spare flip-flop must open its run's gate by tying
+the enable register's D low, which costs the clock group 13 to 28 uW for one
+gate (specification, section 15.3).
+
+10.3 Views
+----------
+
+``make handoff`` builds Release 1.5's views from its final layout into
+``build/handoff/``, as for Release 1.3 (section 7.4), and the spare list
+gives the spare clock gates, enable registers and ties beside the groups.
+Each timing view is written in a session of its own with one corner
+loaded, from a functional SDC without its ``set_driving_cell`` lines.
+

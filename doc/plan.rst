@@ -405,6 +405,21 @@ the 50 ps input hold of the macro. Cycle 2 can afford the early arrival. The
 1,656 macro inputs (138 on each macro) still need two to five hold buffers
 each, 3,300 to 8,300 in all, which are placed at the channel mouths.
 
+The clock group of the power report is held to Release 1.1's 4.627 mW at
+1.15 GHz and 4.811 mW at 1.2 GHz. Three settings lower it. The tree builder
+aims at a fixed 60 ps slew at the registers, the limit of sign-off at the
+typical corner, rather than at an aim of its own, which followed the
+placement and with it the size of the leaf buffers. Placement prices the
+registers' clock pins by their clock, so that the flops of one clock gate
+stand together and the gates' output wire is short. Every clock net is
+routed at twice the spacing, which lowers the coupling of the leaves that
+the clock group pays for in every cycle. The tree builder still adds
+buffers of fan-out 1 or 2 above the clock gates so that each gate's branch
+ends level with the rest, and their number follows the placement (35 to 150
+in the trials of runs tree_2 and route_13). Release 1.5's layout, whose pins
+are fixed at Release 1.4's places, drew 150 of them and misses the bound,
+which stands as a listed miss of the release.
+
 Hold is repaired to 10 ps after the clock tree and at global routing, and
 the routed block keeps at least 10 ps, since hold inside a block reads a few
 ps worse in the chip's flat timing. Routed wires put the macros' clock stubs
@@ -1022,8 +1037,25 @@ their clock pins' internal power, 169.6 uW, counts in the sequential group.
 The cost is spread over every group. The two flops of one group cost 3.3 to
 5.8 uW of their own, and 21.6 uW of the wire is shared by several groups.
 
+Release 1.5's gates (section 15.3) change these figures. On the third
+layout of run route_13, which has Release 1.5's netlist and gates, under
+its own sign-off run's virus activity, again no group
+is isolated, groups 13 and 14 again stand only near cells that serve the
+spares, and the 122 spare flops cost 106.5 uW. Their clock pins draw
+22.3 uW of internal power and 4.3 uW of charge, the wire that leads to them
+alone 42.7 uW, and the gates and tree buffers that clock them alone 37.2 uW.
+The 106 gated flops draw nothing while their gates are shut. The rest is the
+16 spares that stay on the tree and the gates' own clock pins.
+
 16 Metal-only change of Release 1.4
 ===================================
+
+This section describes Release 1.4 as it was made. Release 1.5 applied the
+change's patches to the RTL, model, bench, cases and reset check, removed
+them, and laid the block out again with the change in its base layers. The
+change's scripts stay at commit fc3c71a for a later fix of the same kind,
+which must keep the wires of the nets that gain pins and route only their
+new branches (section 16.4).
 
 Release 1.4 adds a window-disable bit and a new ``ID`` value (Platte-AGU
 interface specification, sections 8.2 and 8.4) by a change of the metal
@@ -1134,14 +1166,15 @@ the scan chains keep their order and length.
 database, and 43 nets change. The 11 nets that only lost pins keep their
 wires, and ``eco/prune.py`` cuts off the branches that led to the lost pins
 and checks that the rest still joins every kept pin. The other 32 nets are
-routed again on M2 to M5. The router moves the wires of neighbouring nets,
+routed again below M6, and their new wires use M2 to M4. The router moves
+the wires of neighbouring nets,
 so ``eco/route.tcl`` routes in a scratch session in which every other net
 is held as special wiring. A held net that the router finds in the way is
 routed again in a further run, and ``eco/splice.py`` puts the new routes into
 the DEF. Nine nets were moved so, and the run record names them.
 
-The change touches M1 to M6 and V1 to V5 (new wires up to M5, and the wires
-that were cut back or removed up to M6). V6, M7, V7, M8, V8 and M9 are
+The change touches M1 to M6 and V1 to V5 (new wires on M2 to M4, and the
+wires that were cut back or removed up to M6). V6, M7, V7, M8, V8 and M9 are
 unchanged, which keeps the nine M7 stripes of the top level and the supply
 layers as they were.
 
