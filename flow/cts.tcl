@@ -189,6 +189,83 @@ foreach pin $sram_pins {
 detailed_placement
 
 # ------------------------------------------------------------------
+# Spare gates' branches
+# ------------------------------------------------------------------
+
+# The tree builder roots the branch behind each spare clock gate with its
+# root buffer cell, the largest, which drives the run's six or seven
+# spare flops alone. In Release 1.5's first layout that put the run of
+# gate 07 27 ps before the register mean at FF once routed, and in shift
+# every register is a port register, so it set the port skew over the
+# 25 ps target. Each branch's buffer is sized so that the farthest of
+# its flops from the register mean, over SS and FF, comes nearest it,
+# with the clock edge within the tree's slew aim. The branch is shut in
+# every mode, so its buffer draws no clock power.
+proc free_taps {} {
+    lmap tap [clock_taps] {
+        if {[string match sram_* [lindex $tap 0]]} continue
+        set tap
+    }
+}
+set register_means [register_means]
+set spare_branches 0
+set taps_free ""
+foreach gate [get_cells spare_clock_*_gate] {
+    set branch [spare_branch $gate]
+    if {$branch eq ""} continue
+    lassign $branch buffer flops
+    set best [size_spare_branch $buffer $flops {estimate_parasitics -placement}]
+
+    # A branch that no size brings within the window hangs its gate on
+    # the tap nearest the gate whose arrival makes up the offset at SS,
+    # as the SRAM buffers do, and is sized again there. Taps are the
+    # outputs of the free tree's buffers; the SRAM branch is left out.
+    if {$taps_free eq ""} { set taps_free [free_taps] }
+    set clock [get_pins [get_full_name $gate]/CLK]
+    set home [get_full_name [get_nets -of_objects $clock]]
+    set tried [list $home]
+    lassign [centre [sta::sta_to_db_inst $gate]] gx gy
+    while {[lindex $best 0] > $spare_branch_window && [llength $tried] <= $spare_tap_tries} {
+        set at [lindex [lsearch -exact -inline -index 0 $taps_free [get_full_name [get_nets -of_objects $clock]]] 1]
+        if {$at eq ""} break
+        set shift [expr {[dict get $register_means $setup_corner] -
+            [tcl::mathop::+ {*}[lmap pin $flops { clock_arrival $pin func_$setup_corner }]] / [llength $flops]}]
+        set next {}
+        foreach tap $taps_free {
+            lassign $tap tap_net tap_at tap_x tap_y
+            if {$tap_net in $tried} continue
+            set excess [expr {max(0.0, abs($tap_at - $at - $shift) - $spare_branch_window)}]
+            set cost [expr {1000.0 * $excess + abs($tap_x - $gx) + abs($tap_y - $gy)}]
+            if {$next eq "" || $cost < [lindex $next 0]} { set next [list $cost $tap_net] }
+        }
+        if {$next eq ""} break
+        set tap_net [lindex $next 1]
+        lappend tried $tap_net
+        set kept [list [get_full_name [get_nets -of_objects $clock]] [get_property $buffer ref_name]]
+        hang $clock $tap_net
+        if {[catch {size_spare_branch $buffer $flops {estimate_parasitics -placement}} there] ||
+            [lindex $there 0] >= [lindex $best 0]} {
+            hang $clock [lindex $kept 0]
+            replace_cell $buffer [lindex $kept 1]
+            estimate_parasitics -placement
+        } else {
+            set best $there
+        }
+    }
+    if {[get_full_name [get_nets -of_objects $clock]] ne $home} {
+        puts "spare branch [get_full_name $gate]: clock moved from $home to [get_full_name [get_nets -of_objects $clock]]"
+    }
+    incr spare_branches
+    puts [format "spare branch %s: %s, %s of %d flops: %s ps from the mean at %s" [get_full_name $gate] \
+        [get_full_name $buffer] [lindex $best 1] [llength $flops] \
+        [lmap corner $corners { format %.1f [expr {[tcl::mathop::+ {*}[lmap pin $flops { clock_arrival $pin func_$corner }]] /
+            [llength $flops] - [dict get $register_means $corner]}] }] $corners]
+}
+puts "spare branches sized: $spare_branches"
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
 # Scan chains by clock leaf
 # ------------------------------------------------------------------
 

@@ -32,12 +32,27 @@ foreach pin [sram_clock_pins] {
 
 # A register whose routed clock edge is slower than the tree's aim
 # stands far from the rest of its leaf: one flop of a gate's leaf across
-# the macro row, say. It gets a buffer of its own beside it, which takes
-# the long wire's slow edge at its input.
+# the macro row, say. It moves to the nearest other leaf under the same
+# parent net, which carries the same clock behind the same gates, when
+# that leaf's driver stands nearer than half the distance to its own.
+# Only where there is none does it get a buffer of its own beside it.
+# A buffer there adds its delay to that register alone: in Release 1.5's
+# first layout it put one flop 31 ps after the register mean, over the
+# 25 ps of the port skew target in shift.
 set slow_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} continue
     if {[get_property $pin slew_max] > $tree_max_slew} { lappend slow_clock_pins $pin }
+}
+
+# A spare gate's branch whose flops came out further than the window
+# from the register mean once routed is sized again; its wires stay.
+set spare_far {}
+foreach gate [get_cells spare_clock_*_gate] {
+    set branch [spare_branch $gate]
+    if {$branch eq ""} continue
+    lassign [spare_branch_far [lindex $branch 1]] far slew
+    if {$far > $spare_branch_window} { lappend spare_far $branch }
 }
 
 # ------------------------------------------------------------------
@@ -48,9 +63,9 @@ foreach pin [all_registers -clock_pins] {
 # whose pins changed are routed again from the incremental global
 # route, and the detailed router keeps every other wire.
 if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llength $sram_misses] ||
-    [llength $slow_clock_pins]} {
-    puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations, %d SRAM clocks late, %d slow register clocks: repairing" \
-        $setup $hold $limits [llength $sram_misses] [llength $slow_clock_pins]]
+    [llength $slow_clock_pins] || [llength $spare_far]} {
+    puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations, %d SRAM clocks late, %d slow register clocks, %d spare branches off the mean: repairing" \
+        $setup $hold $limits [llength $sram_misses] [llength $slow_clock_pins] [llength $spare_far]]
     remove_fillers
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -99,10 +114,28 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target || $limits || [llengt
     foreach pin $slow_clock_pins {
         set slew [get_property $pin slew_max]
         lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+        set sibling [sibling_leaf $pin]
+        if {$sibling ne ""} {
+            set from [get_full_name [get_nets -of_objects $pin]]
+            hang $pin $sibling
+            puts [format "eco: %s at %.1f ps, moved from %s to %s" [get_full_name $pin] $slew $from $sibling]
+            continue
+        }
         set buffer [insert_buffer -buffer_cell $clock_slew_buffer -load_pins [list $pin] \
             -location [list $x $y] -buffer_name clock_slew -net_name clock_slew]
         set_dont_touch $buffer
         puts [format "eco: %s at %.1f ps, buffered by %s" [get_full_name $pin] $slew [get_full_name $buffer]]
+    }
+
+    foreach branch $spare_far {
+        lassign $branch buffer flops
+        set was [get_property $buffer ref_name]
+        set far_was [lindex [spare_branch_far $flops] 0]
+        unset_dont_touch $buffer
+        lassign [size_spare_branch $buffer $flops {}] far cell
+        set_dont_touch $buffer
+        puts [format "eco: spare branch %s, %s to %s: farthest flop %.1f ps from the mean, was %.1f ps" \
+            [get_full_name $buffer] $was $cell $far $far_was]
     }
 
     set before [dict create]

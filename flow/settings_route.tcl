@@ -48,6 +48,16 @@ set tree_max_slew      60.0
 # slower than that aim
 set clock_slew_buffer  BUFx4f_ASAP7_75t_L
 
+# Cells tried for the buffer behind each spare clock gate, from the
+# tree's root cell down to the slowest that the slew aim allows
+set spare_branch_buffers {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R
+                          BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+# A branch whose farthest flop stays further than this from the
+# register mean at SS or FF tries this many other taps for its gate at
+# the tree stage, and is sized again on the routed layout
+set spare_branch_window 10.0
+set spare_tap_tries     4
+
 # In shift both clocks are timed in phase, so the reg_clk tree is
 # delayed to within this much of the core tree's mean arrival.
 set balance_buffer     BUFx2_ASAP7_75t_R
@@ -371,6 +381,84 @@ proc hang {input net} {
     if {$old ne "" && [get_full_name $old] eq $net} return
     if {$old ne ""} { disconnect_pin $old $input }
     connect_pin $net $input
+}
+
+# The nearest other leaf net under the parent net of a register's leaf
+# buffer, if its driver stands nearer the register than half the way to
+# the register's own driver; else "". Leaves of one parent carry the
+# same clock behind the same gates.
+proc sibling_leaf {pin} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {![get_property [get_lib_cells -of_objects $driver] is_buffer]} { return "" }
+    set parent [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+    lassign [centre [sta::sta_to_db_inst $driver]] dx dy
+    set best ""
+    set reach [expr {(abs($dx - $x) + abs($dy - $y)) / 2.0}]
+    foreach load [get_pins -of_objects $parent -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_full_name $cell] eq [get_full_name $driver]} continue
+        if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} continue
+        set leaf [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        set registers 1
+        foreach sink [get_pins -of_objects $leaf -filter "direction == input"] {
+            if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $sink]] is_buffer]} { set registers 0 }
+        }
+        if {!$registers} continue
+        lassign [centre [sta::sta_to_db_inst $cell]] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance < $reach} {
+            set reach $distance
+            set best [get_full_name $leaf]
+        }
+    }
+    return $best
+}
+
+# The buffer behind a spare clock gate and the flops that it drives, or
+# "" if the gate does not drive one buffer alone
+proc spare_branch {gate} {
+    set output [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set loads [get_pins -of_objects $output -filter "direction == input"]
+    if {[llength $loads] != 1} { return "" }
+    set buffer [get_cells -of_objects $loads]
+    if {![get_property [get_lib_cells -of_objects $buffer] is_buffer]} { return "" }
+    list $buffer [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] \
+        -filter "direction == input"]
+}
+
+# The farthest of some flops' clocks from the register mean over the
+# corners, and the slowest clock edge among them
+proc spare_branch_far {flops} {
+    set far 0.0
+    set slew 0.0
+    foreach pin $flops {
+        foreach corner $::corners {
+            set far [expr {max($far, abs([clock_arrival $pin func_$corner] - [dict get $::register_means $corner]))}]
+        }
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    list $far $slew
+}
+
+# Sizes a spare gate's buffer to the cell of spare_branch_buffers whose
+# farthest flop comes nearest the register mean with the clock edge
+# within the tree's slew aim, and returns {far cell}. The estimate runs
+# after each change; a routed layout keeps its wires and needs none.
+proc size_spare_branch {buffer flops estimate} {
+    set best {}
+    foreach cell $::spare_branch_buffers {
+        replace_cell $buffer $cell
+        eval $estimate
+        lassign [spare_branch_far $flops] far slew
+        if {$slew > $::tree_max_slew} continue
+        if {$best eq "" || $far < [lindex $best 0]} { set best [list $far $cell] }
+    }
+    if {$best eq ""} { error "no cell keeps the clock of [get_full_name $buffer]'s flops within $::tree_max_slew ps" }
+    replace_cell $buffer [lindex $best 1]
+    eval $estimate
+    return $best
 }
 
 # Tries the buffer of one or two SRAM pins as each SRAM buffer cell, on
