@@ -965,8 +965,18 @@ The first spare of a run shifts from the enable register, and every other
 gated spare from another spare.
 
 The tree builder places and sizes the spare gates like the design's own and
-balances their branches against the rest of the tree. The gates, their enable
-registers and ties are marked against change and fixed, as the groups are.
+balances their branches against the rest of the tree. It roots each gate's
+branch with its root buffer cell, which drives the run alone, and in the
+first layout one run came 27 ps before the register mean at FF. In ``shift``
+every register lies on a scan chain from a scan input, so the sign-off
+counts every register in the port skew, and that run set it. After the tree
+is built, each branch's buffer therefore takes the cell that brings its
+farthest flop nearest the register mean at SS and FF with the clock edge
+within the tree's 60 ps aim, and a branch still more than 10 ps off tries
+other taps for its gate. The routed ECO sizes again any branch that the
+extracted wires leave more than 10 ps off (run route_14). The gates, their
+enable registers and ties are marked against change and fixed, as the groups
+are.
 
 A metal-only fix brings a spare flip-flop into use by the following changes:
 
