@@ -862,10 +862,12 @@ sees one block in both releases (Platte-AGU interface specification, section
 ----------------------------
 
 The abstract's outline, its 2,438 signal pins with their layers, shapes and
-order, and the nine free M7 stripes are Release 1.4's. The first 20,998
-lines of the LEF, which hold the outline and every pin, are the same as
-Release 1.4's, and no M7 obstruction of the new abstract lies in a free
-stripe. The pins are placed from a list taken from Release 1.4's layout,
+order, and the nine free M7 stripes are Release 1.4's. The first 20,996
+lines of the LEF, which hold the header, the outline and every pin up to
+the obstructions, are the same byte for byte as those of Release 1.4's LEF,
+rebuilt at its commit fc3c71a (whose base DEF came out with Release 1.3's
+MD5 sum, ade35cc190d9e4ea995e725b1ced2ca9), and the read-back check finds
+the nine M7 stripes free in the new abstract. The pins are placed from a list taken from Release 1.4's layout,
 which the floorplan reads instead of placing pins for the netlist. The
 obstructions below M7 follow the new wiring. The supply grid, the bump
 phases and the macro row are unchanged, so the top's grid and macro

@@ -73,6 +73,14 @@ signoff_eco_1g2_1  ad3f37b       sign-off    +28.7     0       +14.9       0    
 ir_phases_eco      ab0f5bc       IR drop     -         -       -           -                         -       -
 release_5          ab0f5bc       sign-off    +28.7     0       +14.9       0                         0       24,846
 drc_seeds_eco      ab0f5bc       DRC         -         -       -           -                         0       -
+tree_2             2708c19       study       -         -       -           -                         -       -
+route_13           6f9d574       final       +28.2     0       +15.0       0                         0       24,831
+route_14           95def8e       final       +65.4     0       +15.0       0                         0       24,830
+signoff_7          95def8e       sign-off    +105.4    0       +15.0       0                         0       24,830
+signoff_1g2_5      95def8e       sign-off    +69.1     0       +15.0       0                         0       24,830
+ir_phases_7        95def8e       IR drop     -         -       -           -                         -       -
+ir_phases_1g2_5    95def8e       IR drop     -         -       -           -                         -       -
+release_6          @@RELC@@      sign-off    +69.1     0       +15.0       0                         0       24,830
 =================  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it
@@ -92,4 +100,9 @@ whose area they keep; eco_1 and eco_2 were judged by ``--only`` runs of the
 covers the patched bench's and the mutant runs, which built no layout.
 ``signoff.csv`` also holds the figures that runs signoff_eco_1
 (``platte_agu_eco``) and signoff_eco_1g2_1 (``platte_agu_eco_1g2``)
-recorded.
+recorded. From Release 1.5 on, its ``platte_agu`` and ``platte_agu_1g2``
+rows are those of runs signoff_7 and signoff_1g2_5, which replaced those of
+runs signoff_6 and signoff_1g2_4. Run tree_2 built tree stages alone, each
+with one setting changed, and its row names the commit of its record. Run route_13's row is its fourth attempt,
+whose layout the first sign-off of Release 1.5 judged; its setup is the
+flow's at 833.333 ps. Run signoff_7's slack is at 869.565 ps.
