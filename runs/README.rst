@@ -80,7 +80,7 @@ signoff_7          95def8e       sign-off    +105.4    0       +15.0       0    
 signoff_1g2_5      95def8e       sign-off    +69.1     0       +15.0       0                         0       24,830
 ir_phases_7        95def8e       IR drop     -         -       -           -                         -       -
 ir_phases_1g2_5    95def8e       IR drop     -         -       -           -                         -       -
-release_6          @@RELC@@      sign-off    +69.1     0       +15.0       0                         0       24,830
+release_6          9f1b8c0       sign-off    +69.1     0       +15.0       0                         0       24,830
 =================  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it

@@ -41,8 +41,10 @@ them elsewhere for the new netlist, so the chip top could not take the block
 where Release 1.4 stood. Attempt 4 places every pin from Release 1.4's list
 (``flow/pin_places.txt``), and the placement that follows drew a tree of 683
 cells against 573. With the routed ECO's clock buffer for one far register
-(commit 6f9d574, below) it is Release 1.5's layout, 141 uW over the bound,
-and the target stands in ``signoff/pending``.
+(commit 6f9d574, below) it came 141 uW over the bound. Release 1.5's layout
+keeps this placement and tree; run route_14 sizes the spare branches and
+moves the far register instead, and its sign-off reads the clock group at
+4.771 mW (run signoff_7). The target stands in ``signoff/pending``.
 
 2 The clock group against Release 1.4
 =====================================
@@ -113,7 +115,9 @@ whose driver and twelve other flops are north of it, with 17.8 fF of wire.
 The flow read 70.9 ps at SS there, and no other register clock pin over
 55.7 ps. The routed ECO now gives every register clock pin over the tree's
 60 ps aim a BUFx4f of its own beside it (``clock_slew11636`` here), and the
-ECO stage added 563 cells in all, with no routing violation.
+ECO stage added 563 cells in all, with no routing violation. That buffer put
+the flop 31 ps after the register mean and over the skew targets; run
+route_14 replaced it with a move to a nearer leaf of the same gate.
 
 5 Further trials on Release 1.5's placement
 ===========================================

@@ -15,209 +15,249 @@ an eighth of the memory fabric's 9.2 and 9.6 Gb/s pin rates.
 
 ## Status
 
-Release 1.5 is under way: the window-disable change of Release 1.4 now
-stands in the RTL, bench, model, cases and reset check, and the default
-configurations are `signoff/platte_agu.toml` and
-`signoff/platte_agu_1g2.toml` again. No layout of Release 1.5 is signed
-off yet. Every figure below is Release 1.4's (commit fc3c71a) or older, and
-the metal-only change's scripts stay at that commit.
+Release 1.5 is a new layout of the block: the window-disable bit
+(`WINDOW_CONTROL` at 0x11) and `ID` 0x50410101 of Release 1.4 stand in the
+RTL, the 854 spare cells stay, and 106 of the 122 spare flip-flops are
+clocked through 16 spare clock gates that a register holds shut. The pins,
+outline and free M7 stripes are Release 1.4's, so the chip top takes the
+block where Release 1.4 stood. A clean checkout of commit 95def8e ran `make
+signoff SIGNOFF_FLAGS=--record` under each grade's configuration, one after
+the other: SIGNOFF PASS at 1.15 GHz (run signoff_7) and at 1.2 GHz (run
+signoff_1g2_5). The project's own scan shift, reset, SLVT and spare scripts
+passed on the final netlist and DEF, and the IR drop passes at each of the
+four bump phases at both grades (runs ir_phases_7 and ir_phases_1g2_5).
+The sign-off command's release runs under both configurations gave
+SIGNOFF PASS, 29 items passed each and the record's 53 figures equal, at
+commit 9f1b8c0 (run release_6). The figures in this file come from those runs unless a
+row names another.
 
-Release 1.4 makes the block's first functional change after the base
-layers were frozen: a window-disable bit (`WINDOW_CONTROL` at 0x11) and
-`ID` 0x50410101, by a change of the metal layers of Release 1.3 alone. Its
-18 gates and flip-flop are spare cells, and no cell was added, removed,
-resized or moved. The change touches M1 to M6 and V1 to V5, and V6 to M9
-are as they were. A clean checkout of commit ad3f37b ran `make signoff`,
-which rebuilt Release 1.3's final database byte for byte, applied the
-change and ran the change's configuration, once for each grade: SIGNOFF
-PASS for the 1.15 GHz grade (run signoff_eco_1) and for the 1.2 GHz grade
-(run signoff_eco_1g2_1). The sign-off proved the changed netlist equal to
-the resynthesized patched RTL with no point undecided, and ran the patched
-bench on the RTL and both netlists. The project's own scan shift, reset,
-SLVT and spare scripts passed on the changed netlist and DEF, and the IR
-drop passes at each of the four bump-grid phases at both grades (run
-ir_phases_eco). The figures in this file come from those runs.
+**Release 1.5 is not signed off in full.** Two of its targets are missed
+at both grades, and `signoff/pending` lists them with the project's own
+keys:
 
-**Release 1.4 is not signed off in full**, as Release 1.3 is not. The clock
-tree is frozen, so the clock group of the power report stays at Release
-1.3's 4.786 mW at 1.15 GHz (`make clock-power` on run signoff_eco_1) and
-4.978 mW at 1.2 GHz, over Release 1.1's 4.627 and 4.811 mW. The two rows
-stand in `signoff/pending` as before. Release 1.2 is the last release
-signed off in full.
+- the clock group of the power report, 4.771 mW at 1.15 GHz and 4.964 mW
+  at 1.2 GHz (`make clock-power` on runs signoff_7 and signoff_1g2_5),
+  over Release 1.1's 4.627 and 4.811 mW. Three attempts brought an earlier
+  layout to 4.612 mW at 1.15 GHz (run route_13), but that layout's pins
+  were not Release 1.4's; with the pins at their places the tree builder
+  added about 110 more buffers above the clock gates.
+- the correlation of the tree stage's estimate to the extraction, 28.4 ps
+  at SS and 28.0 ps at FF against 15 ps per register (`make tree-study` on
+  run signoff_7's parasitics). The register that the routed ECO moves to
+  a nearer leaf, and four of the twelve that shared its old leaf, differ
+  most; the estimate also prices clock wires of about 100 um across the macro row up
+  to 20 ps slower than the extraction (run route_14).
 
-Release 1.3's final database, the start of the change, has these MD5 sums
-in the clean checkout's build: final DEF ade35cc190d9e4ea995e725b1ced2ca9,
-final netlist 3346795171a4121f0dce30ee5eef94db. The changed DEF is
-b4918028eb52f09c0824323a948acd6d and its netlist
-01762800b20a4785193f90b93fa6e5ec. Both equal the working build's.
+Release 1.2 stays the last release signed off in full.
 
-The metal-only change of Release 1.4 is drawn below over the whole block,
-and again over the region of the spares in use at a finer scale (`make
-eco-picture`). Nets routed again are cyan and nets cut back are magenta,
-with a magenta cross on every pin that a net lost. A red dot marks the spare
-flip-flop in use, yellow dots the spare gates in use and dim green dots the
-other spare groups. In the close view each group in use is labelled with the
-roles of its spares in use, and a net that runs on across the macros leaves
-the view at its edge.
-
-![Metal-only change of Release 1.4 over the whole block](doc/eco_change.png)
-
-![Spares in use and the changed wires around them](doc/eco_change_zoom.png)
-
-The clock tree of the core clock is drawn below, with the trunk and the
-SRAM branch in orange (`make clock-picture`).
+The routed layout is drawn above, the core clock tree below with the trunk
+and the SRAM branch in orange (`make clock-picture`).
 
 ![Core clock tree: trunk, SRAM branch, tree buffers and clock gates](doc/clock_tree.png)
 
+The spare groups and their place over the floorplan (`make spare-picture`):
+
+![Spare groups over the floorplan](doc/spares.png)
+
 The map below gives the drop of every instance at the worst bump phase of
-the 1.2 GHz grade, whose virus load is the larger, on Release 1.4's changed
-layout (`make ir-map-all` in the clean checkout of commit ab0f5bc, from run
-ir_phases_eco; blue is no drop, red the 2.4% limit). Every phase's drop
-equals Release 1.3's to the third decimal.
+the 1.2 GHz grade, whose virus load is the larger (`make ir-map-all` from
+run ir_phases_1g2_5; blue is no drop, red the 2.4% limit).
 
 ![Static IR drop under the virus load at 1.2 GHz](doc/ir_map.png)
 
-The placement density of the same layout, in 2.5 um bins with the macros
-outlined, is below (`make doc-picture`).
+The placement density, in 2.5 um bins with the macros outlined (`make
+doc-picture`):
 
 ![Placement density](doc/density.png)
 
-The memory BIST over all twelve macros and the scan shift through all 16
-chains, which keep their order and length, pass on the changed netlist:
-the sign-off's `gatesim` item runs the patched bench's `bist` run on it
-from four starts, and the project's `scan-shift` script shifts 128 bits
-through every chain (runs signoff_eco_1 and signoff_eco_1g2_1).
-
 CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
-a626ee1 with an empty `HOME` in 8 minutes 51 seconds, alone on the
-machine (and at commit 0dd1075 in 10 minutes 58 seconds). It runs the design, bench, mutant and coverage items under the
-change's configuration, the bench under the 1.2 GHz grade's, the runs at
-window depths 1 and 2, the flow to global placement with the spares and
-their check (which it also sees fail with a group removed), equivalence at
-global placement and the early sign-off.
+9f1b8c0 with an empty `HOME` in 11 minutes 2 seconds, beside the first
+release run. It runs the design, bench, mutant and coverage items, the
+bench under the 1.2 GHz grade's configuration, the runs at window depths 1
+and 2, the bench's own checks on their bad inputs (the window assertions
+stopping two late copies of the RTL, and a run of a missing case failing),
+the flow to global placement with its floorplan and spare checks (which it
+also sees fail on their bad inputs), equivalence at global placement and
+the early sign-off.
 
-RTL freeze is declared at commit a2f0a87, and the RTL is unchanged since.
-The layouts of Releases 1.1 to 1.3 came from the flow alone. Release 1.4's
-change to the RTL, model, bench and cases stands as patches in `eco/`,
-which the build applies to a copy. The design review's table of changes
-after freeze lists them.
+RTL freeze was declared at commit a2f0a87. Release 1.5 changed the RTL
+once, to take in Release 1.4's window disable, and added assertions of its
+cycle rules. The design review's table of changes after freeze lists it.
 
 Open items:
 
-- The change routes new wires on M2 to M5, but the nets that it routes
-  again lost their old wires up to M6, so M5, V5 and M6 are among the
-  changed masks (specification section 16.4). Nine held nets that the
-  router found in the way were routed again as well; run eco_3 names them.
-- The equivalence check proves the changed netlist against the
-  resynthesized patched RTL in full, but the RTL check rests 7 of 38,195
-  compare points (rows of the descriptor queue) on random cycles, as for
-  Release 1.3.
-- Where a write of `WINDOW_CONTROL` lands against the grants comes from a
-  build of the bench with a monitor inside the design, which is not
-  committed. The committed bench sweeps the write over 24 cycles and checks
-  every vector and the hit counts that the model predicts. A core reset
-  during the write of the bit is not tested, and the exact `WINDOW_HITS`
-  count across a change of the bit in traffic is only checked to stand still
-  or to grow.
-- A second draw of mutants (`--seed 2`) leaves two more survivors, in the
-  descriptor queue and the step walker, in Release 1.3's design as well
-  (run eco_bench).
+- The clock group misses Release 1.1's figure at both grades, as above.
+  Gating the spare flops took 62 to 71 uW of spare leaves off the tree, and
+  pricing the clock pins in placement cut the clock gates' power by 100 to
+  150 uW, but the tree builder's balancing buffers above the clock gates
+  follow the placement: 35 to 150 of them in the trials (runs tree_2,
+  route_13). No tree plan was found that holds them.
+- The correlation misses its 15 ps at both corners, as above. A trial that
+  moved the far register at the tree stage instead of in the ECO left
+  28.5 ps at SS on another far flop (run route_14); it was not kept.
+- Opening a spare clock gate for a fix costs the clock group 13 to 28 uW
+  (three gates measured on an earlier layout of run route_13).
+- The RTL check rests 6 of 38,168 compare points (rows of the descriptor
+  queue) on random cycles, as before; the equivalence check is a full proof.
+- A core reset during a `WINDOW_CONTROL` write leaves the bit open in 15 of
+  20 trials, as the interface allows; the bench prints that outcome and
+  checks what the interface fixes. The exact `WINDOW_HITS` count is checked
+  only where the write lands among reads that hit no window.
+- `window_control` runs in the sign-off's bench through the design files,
+  after `registers`. The locked `tb/Makefile` has twelve runs and no way to
+  chain a case, so `make bench` and the four-state runs do not run it.
+- Mutant 26 of the default draw (the register bridge's `access_valid`
+  without reset) and mutant 6 of the second draw (`descriptor_queue.sv`,
+  reloads of equal values) survive. The verification plan gives the reason
+  for each: no legal sequence at the ports tells them apart.
 - The spare check reads the DEF, which does not carry the mark against
   change that the flow gives the spares; it checks that they are fixed.
-- The clock group misses Release 1.1's figure at both grades, as above.
-  A spare clock gate with a tied enable cost the clock group only 2.8 uW,
-  but the sign-off's timer carries the tied enable through the gate in both
-  modes, so every scan input and output that a spare flop fed was
-  unconstrained (run route_9). Hung on the core tree, the 122 spare flops
-  cost the tree about 120 uW, since each stands apart and needs a wire of
-  its own (run route_11). On the reg_clk tree their own cost fell to 30 uW,
-  but the core tree came out 55 uW dearer (run route_12). The tree
-  builder's answer to a small change of placement moves the clock group by
-  more than the 44 uW of room.
-- The spare lattice covers the bands, not the logic. Measured on this
-  layout at 1.15 GHz (run spare_reach, specification section 15.5), every
-  spare group has a functional cell within 20 um of its centre, so the
-  clock power of isolated groups is 0 uW. All 122 spare flops cost
-  304.3 uW: 169.6 uW of clock-pin internal power in the
-  sequential group, and 134.7 uW of the clock group in pin charge
-  (32.7 uW), wire that leads to them alone (63.0 uW) and the 13 tree
-  buffers that clock only spare flops (39.0 uW). These are the first
-  figures that a later release with new base layers would change.
-- One drawn mutant survives (the register bridge's `access_valid` without
-  reset). No legal sequence at the ports tells it apart: the one case found
-  moves by one core cycle the point at which a withdrawn register request is
-  still carried out, which the interface leaves open. The verification plan
-  lists the sequences tried.
 - Power, IR drop and the paths into and out of the SRAMs are estimates,
   since the SRAM macros have typical views only and their power is the
-  specification's estimate (3.5 mW each at 1.15 GHz, 3.65 mW at 1.2 GHz).
-- The port paths keep 1,389 of the 2,468 hold-repair cells. An input's
-  minimum delay counts from the reference register, and the timer gives
-  no credit for the clock path that this register shares with the capture
-  register, so the 5% derates on the insertion cost about 22 ps at SS, as
-  run tree_1 measured on Release 1.1.
-- The SRAM clocks sit 11.3 to 16.4 ps before the register mean at SS and
-  21.2 to 26.0 ps at FF, up to 6 ps earlier than the flow's window, since
-  the tree with the spare flops came out later than the SRAM branch (run
-  route_11). No SRAM clock is after the mean.
-- The correlation between the tree stage's estimate and the sign-off's
-  extraction is 13.8 ps at SS, near its 15 ps limit: one way of activation
-  bank 3 came out 14 ps later routed than estimated (run route_11).
-- The worst setup path at 1.2 GHz is still a skew path into the step
-  walker, 38 ps of skew against it (run signoff_1g2_4).
-- The DRC deck judges 96 of the die's 476 windows in a run. Seven draws on
-  the changed layout (the default and seeds 1 to 6, run drc_seeds_eco)
-  judged 245 windows and found no marker. The change touches 33 windows,
-  of which 23 were judged; the other 10, 8 of them in the macro band where
-  the moved core reset net runs up a channel, were never drawn (`make
-  eco-drc-reach`). The markers in the rules that stock blocks break too are
-  counted, not judged.
+  specification's estimate.
+- The port paths keep most hold-repair cells (1,305 of 2,210), since an
+  input's minimum delay counts from a reference register whose clock path
+  the timer does not credit.
+- Hold at FF is +15.0 ps, 0.9 ps above the top's 14.1 ps margin.
+- The DRC deck judges 96 of the die's 476 windows in a run. The markers in
+  the rules that stock blocks break too are counted, not judged. LVS traces
+  metal to cell pins. The kit has no antenna rules, so antennas are not
+  judged. The east-west abutment of two blocks is not checked.
 
 ## Targets
 
-The table below gives each target of the specification, of the clock tree
-and hold recovery, of the spare plan and of the metal-only change, with the
-measured result at each grade and the run that gave it. Both grades are
-measured on the one changed layout of run eco_3. Timing and skew figures
-are the sign-off command's unless the project's skew script is named, which
-runs on Release 1.3's layout, whose clock tree the change keeps. Spares are
-counted apart.
+The table below gives each target of Release 1.5 with the measured result
+at each grade and the run that gave it. Both grades are measured on the one
+layout of commit 95def8e. Timing and skew figures are the sign-off
+command's unless the project's skew script or `make tree-study` is named.
+Spares are counted apart.
 
 | Target | Limit | 1.15 GHz grade | 1.2 GHz grade | Run |
 |---|---|---|---|---|
-| Core clock | 869.565 / 833.333 ps | setup +64.9 ps at SS | setup +28.7 ps at SS (at least +25 ps) | signoff_eco_1, signoff_eco_1g2_1 |
-| Shift mode | 10 ns | setup +1,598 ps at SS | same | signoff_eco_1, signoff_eco_1g2_1 |
-| Hold, SS and FF, both modes | at least +14.1 ps, the top's margin | +14.9 ps at FF, +27.2 ps at SS | same | signoff_eco_1, signoff_eco_1g2_1 |
-| Clock skew | 45 ps (80 ps limit) | 35.2 ps | same | signoff_eco_1, signoff_eco_1g2_1 |
-| Skew with the SRAM pins | 70 ps, no SRAM clock after the register mean | 37.8 ps at SS, 48.4 ps at FF; SRAM clocks 11.3 to 16.4 ps early at SS, 21.2 to 26.0 ps at FF | same | own skew script |
-| Port register skew | 25 ps at SS | 10.4 ps at SS in `func` (own script); 22.5 ps over every mode and corner | same | signoff_eco_1, signoff_eco_1g2_1 |
-| Correlation, estimate to extraction | 15 ps per register | 13.8 ps at SS, 12.9 ps at FF | same | `make tree-study` on signoff_6's parasitics |
-| Clock slew | 60 ps | 35.4 ps at TT | same | signoff_eco_1, signoff_eco_1g2_1 |
-| Clock group, virus load | at most Release 1.1's (4.627 / 4.811 mW) | **4.786 mW, missed** (frozen tree) | **4.978 mW, missed** (Release 1.3's, frozen tree) | `make clock-power`, signoff_eco_1, signoff_6, signoff_1g2_4 |
-| Hold-repair cells | 4,100 and at most 60% of Release 1.1's 540.7 um2 | 2,468 cells, 180.0 um2 | same | `make tree-study`, route_11 |
-| Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_eco_1, signoff_eco_1g2_1 |
-| Throughput, 3x3 stride 1 | 58 vectors / 64 cycles | 64.0 at window depths 1, 2 and 3 (also 64.0 at 8, 16, 32 channels); 64.0 with `window_disable` at 1 (no target) | same | bench runs, `make bench-depths`, signoff_eco_1 |
-| Lane request to vector | 9 cycles | 6 cycles (assertion) | same | bench runs |
-| Virus power | within 0.1 mW of Release 1.3's 62.5 / 65.2 mW | 62.489 mW (62.488 in Release 1.3) | 65.167 mW (65.166) | signoff_eco_1, signoff_eco_1g2_1 |
-| IR drop per rail, virus load | 2.4% (3% at 1.25x) | 1.397% (9.78 mV, VSS) at the worst of four bump phases | 1.452% (10.2 mV, VSS) at the worst of four bump phases | ir_phases_eco |
-| SLVT share | 25% of cells | 4.1% | same | own script, final netlist |
-| Outline | 1.6:1, 50% start, at most 45,855 um2 | 270.864 x 169.290 um (45,854.6 um2), 49.99% | same | place_1, signoff_6 |
-| Routing layers | M1-M7, one third of M7 free | M7 33.2% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | signoff_6 (routing), floorplan check |
-| Scan | 16 balanced chains, order and length kept by the change | 16 chains of 734-735 flops with the 122 spare flops, as in Release 1.3; shift simulation passes on the changed netlist | same | signoff_eco_1 (own script) |
-| Memory BIST | all twelve macros | passes on the changed netlist | same | signoff_eco_1, signoff_eco_1g2_1 (gatesim) |
-| Design size, spares apart | within 2% of Release 1.2's 47,389 cells and 7,731.5 um2 | 48,166 cells (+1.64%), 7,810.0 um2 (+1.02%) | same | spare check, signoff_6 |
-| Spare mix | two scan flops, two inverters, two buffers, NAND2, NOR2, AND-OR, OR-AND, 2:1 select, XOR2 or XNOR2 | 61 of 61 groups complete, as planned | same | spare check, signoff_6 |
-| Spare spread | a complete group within 20 um of every functional cell | worst 18.55 um | same | spare check, signoff_6 |
-| Spare area | 1% to 2% of 7,731.5 um2 (77.3 to 154.6 um2) | 106.7 um2 | same | spare check, signoff_6 |
-| Entries for the spares | none unless a check asks | none | none | signoff_6, signoff_1g2_4 |
-| DRC | no error beyond a stock block's | 0 in the 96 windows of each run; 0 in 245 windows over seven draws, 23 of the change's 33 windows among them | same | signoff_eco_1, signoff_eco_1g2_1, drc_seeds_eco |
-| LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_eco_1, signoff_eco_1g2_1 |
-| Change: equivalence | the resynthesized patched RTL, no point undecided | proved | proved | signoff_eco_1, signoff_eco_1g2_1 (equiv) |
-| Change: frozen base layers | no cell added, removed, resized or moved; ports, clock tree, base layers, pins, pin order, outline kept; V6 to M9 unchanged | met (0, 0, 0, 0) | met | signoff_eco_1, signoff_eco_1g2_1 (frozen, goals) |
-| Change: nets routed again | at most 86, twice the 43 nets connected or disconnected | 52 | 52 | signoff_eco_1, signoff_eco_1g2_1 |
-| Change: layers | M1 to M6 at most | M1 to M6, V1 to V5 (new wires on M2 to M4) | same | eco_3 |
-| Change: spares in use | spares of the plan only, the rest tied, fixed and marked | 18 in use, the other 836 tied and fixed | same | spare check, signoff_eco_1 |
-| Antennas | - | not judged: the kit has no antenna rules | same | signoff_eco_1 |
+| Core clock | 869.565 / 833.333 ps | setup +105.4 ps at SS | setup +69.1 ps at SS (at least +25 ps) | signoff_7, signoff_1g2_5 |
+| Shift mode | 10 ns | setup +1,639.9 ps at SS | same | signoff_7, signoff_1g2_5 |
+| Hold, SS and FF, both modes | at least +14.1 ps, the top's margin | +15.0 ps at FF, +16.8 ps at SS | same | signoff_7, signoff_1g2_5 |
+| Clock skew | 45 ps (80 ps limit) | 36.4 ps | same | signoff_7, signoff_1g2_5 |
+| Port register skew | 25 ps | 22.1 ps over every mode and corner (in `shift`, where every register counts); 18.5 ps in `func` at SS | same | signoff_7, signoff_1g2_5 |
+| Skew with the SRAM pins | 70 ps, no SRAM clock after the register mean | 36.4 ps at SS, 36.1 ps at FF; SRAM clocks 1.9 to 7.0 ps early at SS, 18.7 to 23.6 ps at FF | same | own skew script |
+| Correlation, estimate to extraction | 15 ps per register | **28.4 ps at SS, 28.0 ps at FF, missed** (20 and 9 registers over 15 ps) | same | `make tree-study` on signoff_7's parasitics, route_14 |
+| Clock slew | 60 ps | 41.0 ps at TT | same | signoff_7, signoff_1g2_5 |
+| Clock group, virus load | at most Release 1.1's 4.627 / 4.811 mW | **4.771 mW, missed** | **4.964 mW, missed** | `make clock-power` on signoff_7, signoff_1g2_5 |
+| Hold-repair cells | 4,100 and at most 60% of Release 1.1's 540.7 um2 (324.4 um2) | 2,210 cells, 161.2 um2 | same | `make tree-study` |
+| Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_7, signoff_1g2_5 |
+| Throughput, 3x3 stride 1 | 58 vectors / 64 cycles, with `window_disable` at 0 | 64.0 (64.0 with the bit at 1, no target) | same | signoff_7 (bench) |
+| Virus power | at most Release 1.4's 62.49 / 65.17 mW | 62.327 mW | 64.998 mW | signoff_7, signoff_1g2_5 |
+| IR drop per rail, virus load | 2.4% at all four bump phases | 1.400% (9.80 mV, VSS, x0_y0) at the worst phase | 1.455% (10.2 mV, VSS, x0_y0) at the worst phase | ir_phases_7, ir_phases_1g2_5 |
+| SLVT share | 25% of cells | 4.8% of 48,541 | same | own script, final netlist |
+| Outline | 270.864 x 169.290 um, Release 1.4's | met (45,854.6 um2) | same | floorplan check on the final DEF |
+| Routing layers | M1-M7, one third of M7 free | M7 33.18% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | floorplan check, signoff_7 (routing) |
+| Abstract | outline, pins, pin order and free M7 stripes of Release 1.4 | met: the LEF's first 20,996 lines (header, outline and every pin in order) equal Release 1.4's; the nine M7 stripes are free in the abstract | same | LEF of a rebuild of commit fc3c71a; `make handoff` (views check) |
+| Scan | 16 balanced chains | 16 chains of 735-736 flops with the 122 spare flops and 16 enable registers; shift simulation passes | same | signoff_7 (own script) |
+| Four-state reset | no unknown control output after reset, the window bit included | passes on the RTL and the final netlist | same | signoff_7 (own script) |
+| Memory BIST | all twelve macros | passes on the final netlist | same | signoff_7, signoff_1g2_5 (gatesim) |
+| Design size, spares apart | within 2% of Release 1.2's 47,389 cells and 7,731.5 um2 | 47,639 cells (+0.53%), 7,783.4 um2 (+0.67%) | same | spare check, signoff_7 |
+| Spare mix | Release 1.3's | 61 of 61 groups complete | same | spare check, signoff_7 |
+| Spare spread | a complete group within 20 um of every functional cell | worst 18.55 um | same | spare check, signoff_7 |
+| Spare area | 1% to 2% of the design (77.3 to 154.6 um2) | 117.46 um2 with the 48 gate cells, 1.51% | same | spare check, signoff_7 |
+| Entries for the spares | none unless its reason holds for the hardware | none | none | signoff_7, signoff_1g2_5 |
+| DRC | no error beyond a stock block's | 0 in the 96 windows of the default draw; 69,920 stock-class markers counted, not judged | same | signoff_7, signoff_1g2_5 |
+| LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_7, signoff_1g2_5 |
+| Antennas | - | not judged: the kit has no antenna rules | same | signoff_7 |
+
+## Release 1.5
+
+Release 1.5 is a new layout of the block, so the chip team orders every
+mask again. It takes Release 1.4's window disable into the RTL (interface
+specification, sections 8.2 and 8.4) with assertions of its cycle rules,
+keeps `ID` at 0x50410101, whose low byte now stands for Release 1.4's
+function and register map, and clocks 106 of the 122 spare flip-flops
+through 16 spare clock gates that an enable register holds shut
+(specification, section 15.3). The layout is that of commit 95def8e (run
+route_14 on the placement of run route_13), and both configurations give
+SIGNOFF PASS on it (runs signoff_7 and signoff_1g2_5). The sign-off
+command's release runs, `signoff run signoff/platte_agu.toml --release`
+and `signoff run signoff/platte_agu_1g2.toml --release`, gave SIGNOFF PASS
+under both, 29 items passed each and the record's 53 figures equal, at
+commit 9f1b8c0 (run release_6). The pending list's three rows use the
+project's own keys, which the command does not judge. `make -j2 handoff`
+in the working checkout, whose final DEF and netlist equal the clean
+checkout's byte for byte, wrote the 16 views.
+
+Closed: SIGNOFF PASS under both configurations with `--record`, from a
+clean checkout; every figure of Release 1.4 at both grades but the clock
+group and the correlation (the table under Targets): setup, hold, port
+budgets, clock skew 36.4 ps, port skew 22.1 ps, skew with the SRAM pins,
+clock slew, hold cells, IR drop at all four phases, SLVT, throughput, the
+outline and M7, virus power under Release 1.4's; the spares' mix, spread
+and area, with no entry for them; the design's size; the 16 chains, the
+shift simulation, the four-state reset with the window bit and the BIST on
+the final netlist; DRC and LVS; the tests for the gaps that Release 1.4
+listed (assertions of section 8.4 in the RTL, a core reset during the
+write, exact `WINDOW_HITS` counts where the interface fixes them, a failing
+run on a missing case file, a written reason for each mutant survivor);
+and the hand-off views with their read-back check. Open: the clock group
+(4.771 and 4.964 mW) and the correlation (28.4 ps) at both grades, which
+`signoff/pending` lists, so Release 1.5 is not signed off in full, and the
+items under Status.
+
+The spare gates cost 48 cells and 10.73 um2 beside the 854 spares (117.46
+um2 in all, 1.51% of the design). A fix that uses a gated spare flip-flop
+opens its run's gate by moving the enable register's D from its tie-high to
+a tie-low net; run route_13 measured 13 to 28 uW of clock group for one
+gate on an earlier layout. The spare flops behind a shut gate and the
+gate's branch draw no clock power: the spare flops' cost fell
+from 304.3 uW in Release 1.3 to 106.5 uW (run route_13, on an earlier
+layout of this release).
+
+The table below gives what changed against Release 1.4.
+
+| Figure | Release 1.4 (eco_3) | Release 1.5 (95def8e) |
+|---|---|---|
+| Masks | Release 1.3's base, M1 to M6 and V1 to V5 changed | all, from a new placement and routing |
+| RTL | Release 1.3's; the window disable by patches in `eco/` | the window disable in the sources, with assertions of section 8.4 |
+| `ID` | 0x50410101 | 0x50410101 |
+| Testbench (`tb/tb.sv`) | read its cases from the change's build tree | reads `tests/cases/`; a run whose case file cannot be read fails; a flagged read of `WINDOW_HITS` expects 0 while `WINDOW_CONTROL` last read 1; no check removed. New cases `window_reset`, `window_counts` and `kernel_widths` ride on existing runs |
+| `window_control` | a run of the change's bench | rides on `registers` in both design files (`+then`) |
+| Spare flip-flops | 122 on the core tree, 1 in use | 106 behind 16 spare clock gates, 16 on the tree, none in use |
+| Spare cells | 854, 18 in use | 854 and 48 gate cells, none in use |
+| Cells placed and routed, spares apart | 48,166 | 47,639 |
+| Standard-cell area, spares apart | 7,810.0 um2 | 7,783.4 um2 |
+| Scan chains | 16 of 734-735 flops | 16 of 735-736 flops |
+| Hold-repair cells, tree / global route / ECO | 1,665 / 57 / 746 | 1,556 / 38 / 616 |
+| Hold-repair cell area | 180.0 um2 | 161.2 um2 |
+| Setup at SS, 1.15 / 1.2 GHz | +64.9 / +28.7 ps | +105.4 / +69.1 ps |
+| Hold at FF / SS | +14.9 / +27.2 ps | +15.0 / +16.8 ps |
+| Clock skew (sign-off) | 35.2 ps | 36.4 ps |
+| Port register skew, every mode | 22.5 ps | 22.1 ps |
+| Skew with the SRAM pins, SS / FF | 37.8 / 48.4 ps | 36.4 / 36.1 ps |
+| Correlation, SS / FF | 13.8 / 12.9 ps | 28.4 / 28.0 ps |
+| Clock slew, TT | 35.4 ps | 41.0 ps |
+| Clock nets | the LEF's spacing | twice the spacing, every clock net |
+| Virus power, 1.15 / 1.2 GHz | 62.489 / 65.167 mW | 62.327 / 64.998 mW |
+| Clock group, 1.15 / 1.2 GHz | 4.786 / 4.978 mW | 4.771 / 4.964 mW |
+| IR drop, worst phase, 1.15 / 1.2 GHz | 1.397 / 1.452% | 1.400 / 1.455% |
+| SLVT share | 4.1% | 4.8% |
+| Wire length | 560,738 um | 566,971 um |
+| Coverage, lines / branches | 743 / 224 of 225 | 747 / 224 of 225 |
+| Mutants caught, control mutants | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Abstract (LEF) | Release 1.3's | outline and all 2,440 pins with their shapes and order unchanged (the first 20,996 lines equal); obstructions follow the new wiring; the nine M7 stripes stay free |
+
+The equivalence check proves the final netlist against the synthesized
+netlist of the folded RTL, with every register's next state, clock and
+reset proved. `make handoff` builds Release 1.5's views as for Release 1.3
+(16 files and a manifest; the read-back check's 9 comparisons pass), and
+the spare list names the spare gates, enable registers and ties beside the
+groups. `doc/integration.rst`, section 10, says what the chip team gets.
+
+Releases 1.2 to 1.4 stay buildable from their commits (below). Their
+sign-off's `lock` item compares today's lock, in which `registers` and
+`register_reset` expect the new `ID` and `window_control` is a new case:
+run at commits fc3c71a, fc92b15 and 9d57a7d, `signoff run
+signoff/platte_agu.toml --only lock` fails on 9 of 97 locked files (the two
+register programs and seven files of `window_control`). Each was signed
+off under the lock of its time, with the `lock` item passing: Release 1.2
+in run release_3 at commit b69eaa0, Release 1.3 in run release_4 at commit
+df8a02c and Release 1.4 in run release_5 at commit ab0f5bc.
 
 ## Release 1.4
 
@@ -239,6 +279,21 @@ same checkout the IR drop passed at each of the four bump phases at both
 grades (run ir_phases_eco), and `make -j2 handoff` wrote Release 1.4's 16
 views with their manifest; its read-back check (9 comparisons) and its
 spare check, which marks the 18 spares in use, passed.
+
+Release 1.4 was built and signed off at commit fc3c71a, whose Makefile,
+`eco/` scripts and configurations this section names; they are not in later
+commits. Its metal-only change is drawn below over the whole block,
+and again over the region of the spares in use at a finer scale (`make
+eco-picture`). Nets routed again are cyan and nets cut back are magenta,
+with a magenta cross on every pin that a net lost. A red dot marks the spare
+flip-flop in use, yellow dots the spare gates in use and dim green dots the
+other spare groups. In the close view each group in use is labelled with the
+roles of its spares in use, and a net that runs on across the macros leaves
+the view at its edge.
+
+![Metal-only change of Release 1.4 over the whole block](doc/eco_change.png)
+
+![Spares in use and the changed wires around them](doc/eco_change_zoom.png)
 
 Closed: SIGNOFF PASS under both of the change's configurations, with the
 equivalence to the resynthesized patched RTL, the RTL check, the frozen
@@ -293,6 +348,20 @@ commit:
     ln -s /var/cache/platte-agu-1.3 ../platte-agu-1.3/build
     cd ../platte-agu-1.3 && make signoff
 
+Release 1.4 stays buildable from its commit in the same way, and `make
+signoff` there rebuilds Release 1.3's base, applies the change and runs the
+change's configuration (`make signoff
+SIGNOFF_CONFIG=signoff/platte_agu_eco_1g2.toml` for the 1.2 GHz grade):
+
+    git worktree add ../platte-agu-1.4 fc3c71a
+    mkdir -p /var/cache/platte-agu-1.4
+    ln -s /var/cache/platte-agu-1.4 ../platte-agu-1.4/build
+    cd ../platte-agu-1.4 && make signoff
+
+The metal-only change's scripts (`eco/`, its configurations and make
+targets) stay at that commit; Release 1.5 does not carry them (see
+Building and testing).
+
 ## Release 1.3
 
 Release 1.3 is the layout of run route_11 (commit 0633d72), with 61 spare
@@ -312,10 +381,8 @@ group's inputs. Every functional cell has a
 complete group within 20 um (worst 18.55 um). The spares take 106.7 um2,
 1.37% of the design's own 7,810.0 um2, and are counted apart everywhere
 below. The spare flip-flops hang on the core clock tree and sit in the 16
-scan chains. The picture below shows the groups over the floorplan (`make
-spare-picture`).
-
-![Spare groups over the floorplan](doc/spares.png)
+scan chains. The spare picture under Status shows the groups over
+Release 1.5's floorplan, where they stand at the same places.
 
 The sign-off command's release runs, `signoff run signoff/platte_agu.toml
 --release` and `signoff run signoff/platte_agu_1g2.toml --release`, gave SIGNOFF PASS under both, 29
@@ -486,14 +553,16 @@ The test command, which CI runs, is:
 
 It runs the design, testbench and mutant checks of the sign-off command,
 the bench again at the 1.2 GHz period, the throughput runs at window depths
-1 and 2, the flow through global placement with its floorplan and spare checks,
+1 and 2, the bench's own checks on their bad inputs (`make bench-checks-bad`), the
+flow through global placement with its floorplan and spare checks,
 equivalence of the placed netlist with the RTL, and the early sign-off of
 constraints and taps under the 1.2 GHz grade, which drives the flow. Other
 targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the twelve testbench runs |
+| `make bench` | the twelve runs of the locked testbench Makefile, which runs one case each; the cases that the design files chain with `+then` (`window_control`, `window_reset`, `window_counts`, `kernel_widths`) run only in the sign-off's bench |
+| `make bench-checks-bad` | the window-disable assertions stopping two late copies of the RTL, and a run of a missing case failing |
 | `make bench-depths` | five runs at window depths 1 and 2, and the conv3x3 figure at each depth |
 | `make model` | the protocol models of the conflict unit (outside CI) |
 | `make place` | synthesis to detailed placement and its picture |
@@ -506,14 +575,18 @@ targets:
 | `make doc-picture` | the layout and density pictures of `doc/` |
 | `make clock-picture` | the clock tree picture of `doc/` |
 | `make spare-picture` | the picture of the spare groups over the floorplan in `doc/` |
-| `make spare-check` | the spares of a DEF (`SPARE_DEF`, the final one by default): mix, ties, spread, area and the design's size; `SPARE_LIST` writes the spare list. After a metal-only change, `SPARE_IN_USE` names the list of spares brought into use (`build/eco/spares_in_use.tsv`), whose connections are then listed and judged apart from the tied spares; `make spare-check-in-use-bad` sees the check fail on a list without one of them and on a DEF with an unused spare wired to a design net |
-| `make eco-picture` | the metal-only change in `doc/eco_change.png` and the region of the spares in use in `doc/eco_change_zoom.png`, from the changed DEF and the lists under `build/eco`; `make eco-picture-bad` sees it fail on lists that name a spare, a changed net and a cut-back net that the DEF lacks, and a spare in use that the DEF leaves tied |
+| `make spare-check` | the spares of a DEF (`SPARE_DEF`, the final one by default): mix, ties, the spare clock gates and their runs, spread, area and the design's size; `SPARE_LIST` writes the spare list; `make spare-gates-bad` sees the gate check fail with every spare flop behind one gate |
+| `make tree-power` | the clock network of a stage (`TREE_STAGE`, the tree stage by default; `STAGE_SPEF` for routed parasitics) by kind under a whole sign-off run's virus activity (`POWER_RUN`) |
 | `make spare-reach` | the spare groups with no functional cell within 20 um, and the spare flops' clock power under a whole sign-off run's virus activity (`POWER_RUN`, `SPARE_DEF`), in `build/checks/spare_reach/`; `make spare-reach-bad` sees it fail on a DEF without a group and a SPEF without a spare clock net |
 | `make spare-sites` | writes the spare groups' centres again with their generator (about five minutes) |
 | `make handoff` | the hand-off views, drop maps, read-back check and manifest in `build/handoff/` |
 | `make own-checks-bad` | every own check on its bad input, which must fail |
-| `make eco-own-checks-bad` | the checks of the metal-only change on their bad inputs, which must fail: `spare-check-in-use-bad`, `eco-picture-bad` and `eco-drc-reach-bad`; they need the routed change, so CI does not run them |
-| `make eco-drc-reach` | the windows of the die that the change's wires and spares touch, and how many of them the sign-off's DRC runs named in `DRC_RUNS` judged (`eco/drc_reach.py`, with `flow/drc_windows.py`'s windows) |
+
+The scripts of Release 1.4's metal-only change (the change's plan, routing
+of the changed nets, its pictures and checks) stay at commit fc3c71a. A later
+fix on Release 1.5's base layers starts from them there, and must keep the
+wires of the nets that gain pins and route only their new branches: Release
+1.4 routed such nets again whole, and lost wires up to M6 with it.
 
 ## Contents
 
