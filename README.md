@@ -145,7 +145,7 @@ Spares are counted apart.
 | Clock group, virus load | at most Release 1.1's 4.627 / 4.811 mW | **4.771 mW, missed** | **4.964 mW, missed** | `make clock-power` on signoff_7, signoff_1g2_5 |
 | Hold-repair cells | 4,100 and at most 60% of Release 1.1's 540.7 um2 (324.4 um2) | 2,210 cells, 161.2 um2 | same | `make tree-study` |
 | Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_7, signoff_1g2_5 |
-| Throughput, 3x3 stride 1 | 58 vectors / 64 cycles, with `window_disable` at 0 | 64.0 (64.0 with the bit at 1, no target) | same | signoff_7 (bench) |
+| Throughput, 3x3 stride 1 | 58 vectors / 64 cycles, with `window_disable` at 0 | 64.0 (64.0 with the bit at 1 on the 8-channel 3x3 case, no target) | same | signoff_7 (bench) |
 | Virus power | at most Release 1.4's 62.49 / 65.17 mW | 62.327 mW | 64.998 mW | signoff_7, signoff_1g2_5 |
 | IR drop per rail, virus load | 2.4% at all four bump phases | 1.400% (9.80 mV, VSS, x0_y0) at the worst phase | 1.455% (10.2 mV, VSS, x0_y0) at the worst phase | ir_phases_7, ir_phases_1g2_5 |
 | SLVT share | 25% of cells | 4.8% of 48,541 | same | own script, final netlist |
