@@ -54,7 +54,8 @@ Port               Dir    Width  Clock     Function
 =================  =====  =====  ========  =======================================
 
 ``desc`` and ``fill`` transfers complete on a rising edge of ``clk`` where
-valid and ready are both 1. Valid must not depend on ready. ``act_valid`` and
+valid and ready are both 1. Valid must not depend on ready. An offer may be
+withdrawn or changed before the edge that takes it. ``act_valid`` and
 ``flt_valid`` have no ready: the array must accept every vector, and the
 engine sends a vector only while it holds a credit for it.
 
@@ -177,11 +178,13 @@ specification). A fill beat takes its four banks for one cycle.
 
 On a 3x3, stride-1 layer with 64 channels and on a resident tile, the engine
 sends at least 58 activation vectors per 64 cycles over back-to-back
-descriptors, while the array returns credits within 12 cycles and filter rows
-are being refilled. Refilled weights cost the filter banks 64 fill beats and
-64 reads per block, so this holds for blocks of at least 128 output pixels
-(116 for exactly 58), and for blocks of any size when the weights are
-resident (``flt_keep`` set). With 8, 16 or 32 channels the same holds when
+descriptors, while the array returns each credit at most four cycles after it
+receives the vector (a loop of 12 cycles from the step's issue) and filter
+rows are being refilled. Refilled weights cost the filter banks 64 fill beats
+and 64 reads per block, so this holds for blocks of at least 128 output pixels
+(116 for exactly 58), and for blocks of at least 64 output pixels when the
+weights are resident (``flt_keep`` set). Smaller blocks of P pixels get P
+vectors per 64 cycles, since every block takes 64 filter vectors. With 8, 16 or 32 channels the same holds when
 ``row_pitch`` is 3 modulo 8 and the stride is 1. A descriptor may have to wait
 up to 8 cycles for its weight-block table at a change of descriptor, and
 blocks shorter than 4 output pixels can lose a cycle at each block change.
@@ -213,6 +216,8 @@ of the block four blocks earlier.
 
 Filter vectors are sent in the order ``b``, then ``r``. ``flt_data[128*i+127 :
 128*i]`` is filter bank ``i`` at the row, and ``flt_last`` is 1 on ``r = 63``.
+A descriptor reads filter rows until it has sent the filter vector with
+``flt_last`` of its last block, which can be well after its ``desc_done``.
 Counting blocks over all descriptors in order, the first filter vector of
 block ``n`` is never sent before the first activation vector of block ``n-1``
 has been issued. The filter stream therefore runs at most one block ahead of
@@ -246,7 +251,7 @@ The following outcomes hold where a fill meets other traffic:
 * A read of a line whose fill is pending, or a window line whose line is
   being filled, returns the old or the new data. Software must fill only
   lines that no taken descriptor still reads. ``desc_done`` tells when a
-  descriptor has sent its last vector.
+  descriptor has sent its last activation vector.
 * Filter rows are paced by their full flags, so a filter read always returns
   the data of the last beat written to that row.
 
@@ -270,7 +275,9 @@ sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, raises ``reg_req`` and
 holds them all until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid
 from the rising edge of ``reg_ack`` until ``reg_req`` falls. The requester
 then lowers ``reg_req``, and may start the next request once ``reg_ack`` has
-fallen. Every access is carried out in the core clock domain, so its order
+fallen. Every request gets exactly one acknowledge, and ``reg_ack`` stays 1
+until ``reg_req`` falls. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack``
+are both 0 and ``reg_rst_n`` is 1. Every access is carried out in the core clock domain, so its order
 against the core's traffic is that of the cycle in which it reaches the core.
 
 8.2 Register map
@@ -308,10 +315,20 @@ Address  Register             Access  Contents
 
 The counters at 0x08 to 0x0F are 32 bits wide and wrap. They count while
 ``count_enable`` is 1 and are cleared by a core reset and by ``count_clear``.
-``idle`` is 1 when no descriptor is taken and not done, no vector is in
-flight, the fill port holds no beat and the BIST is not busy. The descriptor
-count in ``STATUS`` saturates at 3. ``filter_clear`` clears every filter row's
-full flag, which releases a waiting filter beat. A conflict cycle counts once
+Bits that a register does not name read 0, and ``BIST_CONTROL`` reads 0.
+``idle`` is 1 when no descriptor is taken and not done, no taken descriptor
+still has filter vectors to send, no vector is in flight, the fill port holds
+no beat, no ``filter_clear`` waits and the BIST is not busy. The descriptor
+count in ``STATUS`` saturates at 3.
+
+``filter_clear`` clears the full flag of every row that is full when the
+write reaches the core. The clear takes effect once every descriptor taken
+before the write has sent its last filter vector (section 5), and these
+descriptors read the rows as they were. Until then a fill beat to a row that
+was full at the write waits in the fill port, while a beat to an empty row is
+written and keeps its flag. Descriptors taken after the write has been
+acknowledged read only the rows filled after the clear. ``FILTER_ROWS`` counts
+the rows that wait for the clear as full. A conflict cycle counts once
 however many lanes were held. The low byte of ``ID`` counts the revisions
 of the block's function and register map, which began as metal-only
 changes. Its value 0x01 stands for the function and register map of Release
@@ -324,9 +341,12 @@ releases.
 
 Writing 1 to ``BIST_CONTROL.start`` requests a March C- test of all twelve
 macros in parallel. The request is ignored while ``bist_busy`` is 1. From the
-request on, ``bist_busy`` is 1, ``desc_ready`` and ``fill_ready`` are 0, and
-the test begins once the engine is otherwise idle (descriptors already taken
-finish first, and their vectors still need credits). The test writes and
+request on, ``bist_busy`` is 1 and ``desc_ready`` is 0. ``fill_ready`` goes
+on as usual while a taken descriptor still has filter rows to read, so that
+the DMA can bring them, and is 0 from then until the test ends. The test
+begins once the engine is otherwise idle (descriptors already taken finish
+first, and their vectors still need credits). A beat taken between the
+request and the test is written, and is then lost with the banks' contents. The test writes and
 reads every line of every macro with all-zero and all-one lines and takes
 about 2,600 cycles. At its end ``done`` is set, ``busy`` is cleared, and fail
 flag ``k`` is 1 when macro ``k`` read a wrong value (activation banks 0 to 7
@@ -368,8 +388,9 @@ on the second rising edge of ``clk`` after ``rst_n`` falls and leaves it on the
 second rising edge after ``rst_n`` rises, so ``rst_n`` must stay low for at
 least two cycles. While the core is in reset, ``desc_ready``, ``fill_ready``,
 ``act_valid``, ``flt_valid`` and ``desc_done`` are 0, and they change only
-just after a rising edge of ``clk``. A descriptor or fill beat taken on the
-first or second rising edge after ``rst_n`` falls is discarded by the reset.
+just after a rising edge of ``clk``. A descriptor taken on the first or
+second rising edge after ``rst_n`` falls is discarded by the reset. A fill
+beat taken on those edges may or may not be written, and must be sent again.
 
 A core reset empties the descriptor queue, the pipeline, the fill port and
 every reuse window, clears every filter row's full flag, sets both credit
@@ -388,7 +409,10 @@ A core reset does not touch the register port. A request that is waiting
 when the core enters reset is not acknowledged until the core has left reset,
 and it is then carried out on the registers as they are after the reset. A
 write that reached the core before the reset may be carried out again after
-it.
+it. An acknowledge already raised stays 1 through a core reset until
+``reg_req`` falls, so a core reset can delay an acknowledge but never cuts
+one short or raises a second one. At power-up the register port must be in
+reset before the core leaves reset.
 
 9.2 Register port reset
 -----------------------

@@ -9,6 +9,8 @@ module filter_path
   input  logic                                   rst_n,
   input  logic                                   scan_en,
 
+  input  logic                                   desc_taken,
+
   input  logic                                   filter_desc_valid,
   input  logic [7:0]                             filter_desc_base,
   input  logic                                   filter_desc_keep,
@@ -39,6 +41,7 @@ module filter_path
   output logic [511:0]                           flt_data_q,
   output logic                                   flt_last_q,
 
+  output logic                                   filter_owed,
   output logic                                   filter_idle,
   output logic [8:0]                             full_rows
 );
@@ -69,6 +72,7 @@ module filter_path
   logic         return_last_q;
 
   logic [255:0] flags;
+  logic [255:0] doomed_read;
   logic [8:0]   full_count_q;
   logic         row_ready_q;
 
@@ -84,6 +88,15 @@ module filter_path
   logic         fill_set;
   logic         read_clear;
   logic         clear_all;
+  logic         leave;
+  logic         wipe;
+  logic         read_doomed;
+
+  logic [2:0]   owed_q;
+  logic [2:0]   owed_next;
+  logic         clear_pending_q;
+  logic [2:0]   clear_wait_q;
+  logic [8:0]   doomed_count_q;
 
   // --------------------------------------------------------------------------
   // Descriptor slots
@@ -146,6 +159,49 @@ module filter_path
   end
 
   // --------------------------------------------------------------------------
+  // Descriptors owing filter rows
+  // --------------------------------------------------------------------------
+
+  // Every descriptor taken at the port counts until the filter path has
+  // issued its last row or dropped it for having no blocks.
+  assign leave     = finish | (filter_desc_take & !load_next);
+  assign owed_next = owed_q + {2'd0, desc_taken} - {2'd0, leave};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_q <= 3'd0;
+    end else begin
+      owed_q <= owed_next;
+    end
+  end
+
+  assign filter_owed = owed_q != 3'd0;
+
+  // --------------------------------------------------------------------------
+  // Deferred clear
+  // --------------------------------------------------------------------------
+
+  // A clear of the rows waits until the descriptors taken before it have
+  // issued their last row. The rows full at the clear are marked and wiped
+  // then, so that they keep their weights for those descriptors while rows
+  // emptied and filled in the meantime keep theirs. No row issues between
+  // the last of those descriptors and the wipe.
+  assign wipe = clear_pending_q & (clear_wait_q == 3'd0) & !read_valid_q & !filter_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_pending_q <= 1'b0;
+      clear_wait_q    <= 3'd0;
+    end else if (filter_clear) begin
+      clear_pending_q <= 1'b1;
+      clear_wait_q    <= owed_next;
+    end else begin
+      clear_pending_q <= clear_pending_q & !wipe & !bist_clear;
+      clear_wait_q    <= clear_wait_q - {2'd0, leave & (clear_wait_q != 3'd0)};
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Row lookup
   // --------------------------------------------------------------------------
 
@@ -171,7 +227,7 @@ module filter_path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_ready_q <= 1'b0;
-    end else if (promote) begin
+    end else if (promote | wipe) begin
       row_ready_q <= 1'b0;
     end else if (issue) begin
       row_ready_q <= flag_at_row_plus;
@@ -191,7 +247,8 @@ module filter_path
   assign read_consumed = read_valid_q & !fill_flt_valid & !bist_active;
   assign slot_free     = !read_valid_q | read_consumed;
 
-  assign issue = active_q & row_ready_q & flt_credit_available & slot_free & (!first_row | order_ok);
+  assign issue = active_q & row_ready_q & flt_credit_available & slot_free & (!first_row | order_ok)
+               & !(clear_pending_q & (clear_wait_q == 3'd0));
 
   assign flt_credit_take = issue;
 
@@ -215,7 +272,7 @@ module filter_path
   // Read register
   // --------------------------------------------------------------------------
 
-  assign clear_all = filter_clear | bist_clear;
+  assign clear_all = bist_clear;
 
   logic read_clk;
   clock_gate u_read_gate (
@@ -256,6 +313,7 @@ module filter_path
     logic [15:0] set_mask;
     logic [15:0] clear_mask;
     logic [15:0] group_flags_q;
+    logic [15:0] group_doomed_q;
 
     assign group_set   = fill_set & (fill_flt_row[7:4] == 4'(group));
     assign group_clear = read_clear & (read_row_q[7:4] == 4'(group));
@@ -264,40 +322,58 @@ module filter_path
 
     clock_gate u_group_gate (
       .clk         (clk),
-      .enable      (group_set | group_clear | clear_all | !rst_n),
+      .enable      (group_set | group_clear | clear_all | filter_clear | wipe | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
 
-    // A fill in the cycle of a clear of all flags counts as after the clear
+    // A fill in the cycle of a clear counts as after the clear
     always_ff @(posedge group_clk) begin
       if (!rst_n) begin
-        group_flags_q <= 16'd0;
+        group_flags_q  <= 16'd0;
+        group_doomed_q <= 16'd0;
       end else begin
-        group_flags_q <= set_mask | (group_flags_q & ~clear_mask & {16{!clear_all}});
+        group_flags_q  <= set_mask | (group_flags_q & ~clear_mask & ~(group_doomed_q & {16{wipe}})
+                                      & {16{!clear_all}});
+        group_doomed_q <= (filter_clear ? group_flags_q : group_doomed_q) & ~clear_mask
+                          & {16{!wipe & !clear_all}};
       end
     end
 
-    assign flags[16*group +: 16] = group_flags_q;
+    assign flags[16*group +: 16]  = group_flags_q;
+    assign doomed_read[16*group +: 16] = group_doomed_q & clear_mask;
   end
 
-  // Count of full rows. A fill only reaches an empty row and a read only
-  // clears a full one, so no population count is needed.
+  // Count of full rows and of those marked for the clear. A fill only
+  // reaches an empty row and a read only clears a full one, so no population
+  // count is needed.
+  assign read_doomed = |doomed_read;
+
   logic count_clk;
   clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (fill_set | read_clear | clear_all | !rst_n),
+    .enable      (fill_set | read_clear | clear_all | filter_clear | wipe | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
   always_ff @(posedge count_clk) begin
     if (!rst_n) begin
-      full_count_q <= 9'd0;
+      full_count_q   <= 9'd0;
+      doomed_count_q <= 9'd0;
     end else if (clear_all) begin
-      full_count_q <= {8'd0, fill_set};
+      full_count_q   <= {8'd0, fill_set};
+      doomed_count_q <= 9'd0;
     end else begin
-      full_count_q <= full_count_q + {8'd0, fill_set} - {8'd0, read_clear};
+      full_count_q   <= full_count_q + {8'd0, fill_set} - {8'd0, read_clear}
+                        - (wipe ? doomed_count_q : 9'd0);
+      if (filter_clear) begin
+        doomed_count_q <= full_count_q - {8'd0, read_clear};
+      end else if (wipe) begin
+        doomed_count_q <= 9'd0;
+      end else begin
+        doomed_count_q <= doomed_count_q - {8'd0, read_doomed};
+      end
     end
   end
 
@@ -371,6 +447,7 @@ module filter_path
   // Status
   // --------------------------------------------------------------------------
 
-  assign filter_idle = !active_q & !next_valid_q & !read_valid_q & !return_valid_q & !flt_valid_q;
+  assign filter_idle = !active_q & !next_valid_q & !read_valid_q & !return_valid_q & !flt_valid_q
+                     & !clear_pending_q;
 
 endmodule

@@ -11,6 +11,7 @@ module memory_bist
 
   input  logic                                   bist_start,
   input  logic                                   engine_idle,
+  input  logic                                   filter_owed,
   output logic                                   bist_hold,
 
   output logic                                   bist_active,
@@ -91,7 +92,8 @@ module memory_bist
 
   // The ports close one cycle after bist_hold rises and a transfer can still
   // land in that cycle, so the idle engine is looked at only after three
-  // cycles of waiting.
+  // cycles of waiting. The fill port stays open while a taken descriptor
+  // still owes filter rows, and the three cycles count from its closing.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q     <= BIST_IDLE;
@@ -114,7 +116,9 @@ module memory_bist
           end
         end
         BIST_WAIT: begin
-          if (settle_q != 2'd3) begin
+          if (filter_owed) begin
+            settle_q <= 2'd0;
+          end else if (settle_q != 2'd3) begin
             settle_q <= settle_q + 2'd1;
           end
           if (begin_run) begin

@@ -177,6 +177,12 @@ module platte_agu
   logic         fill_idle;
   logic         fill_waiting;
   logic         fill_beat;
+  logic         filter_owed;
+  logic         fill_hold;
+
+  // The fill port stays open under a BIST request while a taken descriptor
+  // still owes filter rows, since only the DMA can bring them.
+  assign fill_hold = bist_hold & !filter_owed;
 
   fill_port u_fill_port (
     .clk                (clk),
@@ -185,7 +191,8 @@ module platte_agu
     .fill_valid         (fill_valid),
     .fill_addr          (fill_addr),
     .fill_data          (fill_data),
-    .port_hold          (bist_hold),
+    .port_hold          (fill_hold),
+    .bist_hold          (bist_hold),
     .fill_ready_q       (fill_ready_q),
     .fill_act_valid     (fill_act_valid),
     .fill_act_half      (fill_act_half),
@@ -224,6 +231,7 @@ module platte_agu
     .scan_en        (scan_en),
     .bist_start     (bist_start),
     .engine_idle    (engine_idle),
+    .filter_owed    (filter_owed),
     .bist_hold      (bist_hold),
     .bist_active    (bist_active),
     .bist_write     (bist_write),
@@ -355,6 +363,7 @@ module platte_agu
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
+    .desc_taken           (desc_taken),
     .filter_desc_valid    (filter_desc_valid),
     .filter_desc_base     (filter_desc_base),
     .filter_desc_keep     (filter_desc_keep),
@@ -378,6 +387,7 @@ module platte_agu
     .flt_valid_q          (flt_valid_q),
     .flt_data_q           (flt_data),
     .flt_last_q           (flt_last),
+    .filter_owed          (filter_owed),
     .filter_idle          (filter_idle),
     .full_rows            (full_rows)
   );

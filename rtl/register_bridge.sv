@@ -109,6 +109,7 @@ module register_bridge (
   core_state_t core_state_q;
   logic        request_synced;
   logic        start;
+  logic        ack_held;
 
   sync_cell u_request_sync (
     .clk (clk),
@@ -118,11 +119,18 @@ module register_bridge (
 
   assign start = (core_state_q == CORE_IDLE) & request_synced;
 
+  // A core reset leaves an acknowledge up while its request is held, so the
+  // requester never sees it cut short and answered twice. An access not yet
+  // acknowledged is dropped and carried out again after the reset.
+  assign ack_held = (core_state_q == CORE_ACK) & request_synced;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !ack_held) begin
       core_state_q <= CORE_IDLE;
       access_valid <= 1'b0;
       core_ack_q   <= 1'b0;
+    end else if (!rst_n) begin
+      access_valid <= 1'b0;
     end else begin
       case (core_state_q)
         CORE_IDLE: begin
