@@ -371,8 +371,9 @@ Reset          Clears                                      Keeps               F
 
 While the core is in reset, ``desc_ready``, ``fill_ready``, ``act_valid``,
 ``flt_valid`` and ``desc_done`` are 0 and change only just after a rising edge
-of ``clk``. A descriptor or fill beat taken on the first or second rising edge
-after ``rst_n`` falls is discarded, and the DMA must send it again.
+of ``clk``. A descriptor taken on the first or second rising edge after
+``rst_n`` falls is discarded. A fill beat taken on those edges may or may not
+be written, and the DMA must send either again.
 
 The array must take its reset from ``rst_n`` through a two-stage synchronizer
 on ``clk`` of the same kind, with assertion synchronized too, so that both
@@ -441,7 +442,11 @@ follows these rules when it refills weights.
 * A row read by a descriptor with ``flt_keep`` set stays full. To replace
   resident weights, software writes ``CONTROL.filter_clear`` first, or the
   first beat to such a row waits until the next clear. ``filter_clear`` also
-  releases a waiting beat.
+  releases a waiting beat. The clear takes effect once every descriptor taken
+  before it has sent its last filter vector, which can come after its
+  ``desc_done``, so software may write it at ``desc_done`` and let the DMA
+  send the next layer's rows at once. Descriptors that are to use the new
+  rows are sent after the write has been acknowledged.
 * After a memory test every flag is clear and the rows are undefined.
 
 5.3 Fill ordering
@@ -468,7 +473,7 @@ a time (Platte-AGU interface specification, section 8.1). The requester holds
 ``reg_ack`` rises, takes ``reg_rdata`` while ``reg_ack`` is high, and starts
 the next request once ``reg_ack`` has fallen. Each access is carried out in
 the core clock domain. Unlisted addresses read 0 and ignore writes, and the
-``ID`` register reads 0x50410100, which makes it a simple first access after
+``ID`` register reads 0x50410101, which makes it a simple first access after
 reset. The register map is in section 8.2 of the same specification.
 
 6 Power
@@ -647,9 +652,14 @@ with all-zero and all-one lines (Platte-AGU interface specification, section
 
 #. Write 1 to ``BIST_CONTROL.start`` (0x03, bit 0). A start while
    ``bist_busy`` is 1 is ignored.
-#. From the request on, ``bist_busy`` is 1 and ``desc_ready`` and
-   ``fill_ready`` are 0. Descriptors already taken finish first, so the array
-   must keep returning credits.
+#. From the request on, ``bist_busy`` is 1 and ``desc_ready`` is 0.
+   Descriptors already taken finish first, so the array must keep returning
+   credits and the DMA must keep sending their filter rows. ``fill_ready``
+   stays as usual until no taken descriptor has filter rows to read, and is
+   0 from then until the test ends. An activation beat taken in that time is
+   held in the fill port and written after the test. A filter row for a
+   descriptor not yet taken must not be sent before the test ends, because
+   the test overwrites it.
 #. Poll ``BIST_STATUS`` (0x04) until ``done`` is 1.
 #. Read the fail flags. A flag at 1 marks a macro that read a wrong value.
 #. Fill the tile and the filter rows again before the next descriptor. The

@@ -206,8 +206,10 @@ unused lanes as zeros, and the array needs no mask.
 
 Each stream has a credit counter that starts at 16, the depth of the input
 buffer of the array. An activation credit is taken when a step is issued and a
-filter credit when a filter row is read. A credit comes back 12 cycles later
-at the earliest, or 15 with three wire stages. Sixteen credits therefore keep
+filter credit when a filter row is read. The array may return a credit in
+any cycle after it has received the vector. Returned four cycles after it,
+the credit comes back 12 cycles after the step's issue, or 15 with three wire
+stages. Sixteen credits therefore keep
 one vector per cycle flowing with 4 cycles to spare, and 1 with three wire
 stages. The filter stream runs at most one block ahead of the activation
 stream (Platte-AGU interface specification, section 5). The array takes its
@@ -420,13 +422,13 @@ in the trials of runs tree_2 and route_13). Release 1.5's layout, whose pins
 are fixed at Release 1.4's places, drew 150 of them and misses the bound,
 which stands as a listed miss of the release.
 
-Hold is repaired to 10 ps after the clock tree and at global routing, and
-the routed block keeps at least 10 ps, since hold inside a block reads a few
-ps worse in the chip's flat timing. Routed wires put the macros' clock stubs
+Hold is repaired to 12 ps after the clock tree and at global routing, and
+the routed block keeps at least +14.1 ps at SS and FF, since hold inside a
+block reads a few ps worse in the chip's flat timing. Routed wires put the macros' clock stubs
 later and the fill clock gate's branch earlier than the estimates do. The
 routed ECO therefore works on parasitics extracted as the sign-off extracts
 them, with the kit's via resistances, retunes every SRAM clock that has left
-its window on the late side, and repairs hold to 12 ps.
+its window on the late side, and repairs hold to 15.0 ps.
 
 8 Resets
 ========

@@ -323,7 +323,8 @@ Where the interface specification leaves a choice, the bench tests the
 reading below.
 
 * A descriptor or fill beat may complete its handshake on the first or second
-  edge after ``rst_n`` falls, but it has no effect: no vectors, no write. A
+  edge after ``rst_n`` falls. The descriptor has no effect and sends no
+  vectors. The fill beat may or may not be written. A
   fill beat taken on the edge before ``rst_n`` falls may or may not be
   written, and either line is accepted afterwards.
 * The 16-cycle idle-start latency runs from the edge that takes the
