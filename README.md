@@ -15,6 +15,27 @@ an eighth of the memory fabric's 9.2 and 9.6 Gb/s pin rates.
 
 ## Status
 
+**The RTL at the head is ahead of the layout.** Commit 24894ea changes the
+function after Release 1.5 to mend three faults at the ports: a BIST request
+no longer closes the fill port while a taken descriptor still owes filter
+rows (an activation beat taken then is held in the port until the test
+ends), `CONTROL.filter_clear` takes effect only once the descriptors taken
+before it have read their last filter row, and a core reset no longer cuts a
+register acknowledge short or raises a second one. The interface
+specification (sections 1, 4.3, 5, 6, 8.1 to 8.3, 9.1) and the integration
+notes (sections 4, 5.2, 5.4, 7.3) state the new behaviour. The existing
+bench runs pass on this RTL at window depths 1 to 3 (`make bench`, `make
+bench-depths`). Open at this commit:
+
+- no bench test of its own yet reproduces each of the three faults, so the
+  mends are checked only by the existing runs and by reading;
+- the block has not been laid out or signed off with this RTL. Every layout
+  figure below, and the integration notes' layout figures, are Release 1.5's
+  (commit 95def8e) and do not describe the head's RTL. Release 1.5's layout
+  is rebuilt by checking out 9f1b8c0;
+- the integration notes' scan table (section 7.1) and clock arrival and
+  timing figures (sections 3.1, 3.2, 3.4) still come from earlier layouts.
+
 Release 1.5 is a new layout of the block: the window-disable bit
 (`WINDOW_CONTROL` at 0x11) and `ID` 0x50410101 of Release 1.4 stand in the
 RTL, the 854 spare cells stay, and 106 of the 122 spare flip-flops are
