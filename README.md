@@ -28,7 +28,11 @@ bench runs pass on this RTL at window depths 1 to 3 (`make bench`, `make
 bench-depths`). Open at this commit:
 
 - no bench test of its own yet reproduces each of the three faults, so the
-  mends are checked only by the existing runs and by reading;
+  mends are checked only by the existing runs and by reading. The sign-off
+  command's lock, design, bench, coverage and mutant items pass at this RTL
+  (`make signoff-design`), and the mutant draw leaves two survivors in the
+  filter path (the clear's row marker in `g_flags`, and the row compare in
+  `flag_at_row`) that have no better test yet;
 - the block has not been laid out or signed off with this RTL. Every layout
   figure below, and the integration notes' layout figures, are Release 1.5's
   (commit 95def8e) and do not describe the head's RTL. Release 1.5's layout
