@@ -62,11 +62,11 @@
       "+test=packed_layers +then=kernel_widths",
       "+test=broadcast +then=window_counts",
       "+test=back_to_back",
-      "+test=bist",
-      "+test=core_reset",
+      "+test=bist +then=bist_filter_rows",
+      "+test=core_reset +then=reset_handshake",
       "+test=register_reset +then=window_reset",
       "+test=registers +then=window_control",
-      "+test=fill_order",
+      "+test=fill_order +then=deferred_clear",
       "+test=protocol"
     ]
   },

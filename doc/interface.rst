@@ -345,8 +345,9 @@ request on, ``bist_busy`` is 1 and ``desc_ready`` is 0. ``fill_ready`` goes
 on as usual while a taken descriptor still has filter rows to read, so that
 the DMA can bring them, and is 0 from then until the test ends. The test
 begins once the engine is otherwise idle (descriptors already taken finish
-first, and their vectors still need credits). A beat taken between the
-request and the test is written, and is then lost with the banks' contents. The test writes and
+first, and their vectors still need credits). An activation beat taken
+between the request and the test is held in the fill port and written once
+the test has ended. The test writes and
 reads every line of every macro with all-zero and all-one lines and takes
 about 2,600 cycles. At its end ``done`` is set, ``busy`` is cleared, and fail
 flag ``k`` is 1 when macro ``k`` read a wrong value (activation banks 0 to 7

@@ -12,7 +12,8 @@ specification and the Platte-AGU design review, not from the RTL. It runs in
 Verilator (``--binary --timing``) and in the team's four-state simulator,
 once per run, with ``+test=NAME`` selecting the run and ``+period_ns``
 setting the ``clk`` period (0.869565 ns, or 0.833333 ns for the 1.2 GHz
-grade). ``reg_clk`` runs at 5 ns, asynchronous to ``clk``. The bench counts
+grade). ``reg_clk`` runs at 5 ns, asynchronous to ``clk``, and a run may
+change its period (``reset_handshake`` uses 4.96 ns). The bench counts
 cycles, so its figures are the same at both periods. CI runs the twelve runs
 at both periods, the second under the 1.2 GHz grade's configuration, and the
 bench files and cases are locked.
@@ -27,7 +28,8 @@ expected streams. The bench executes the program and checks every vector
 against the expected stream as it arrives. It drives every core-side input
 on the falling edge of ``clk`` and every register-port input on the falling
 edge of ``reg_clk``, half a cycle away from the edges on which the design
-samples them, and it samples the outputs at the same falling edges.
+samples them, and it samples the outputs at the same falling edges. The
+register master's rising-edge mode is the exception (table below).
 ``rst_n`` changes between 5% and 45% of a cycle after a rising edge of
 ``clk``, at a point that the run sets.
 
@@ -51,7 +53,13 @@ Array              Buffers the vectors it receives and returns one credit per
                    block's activation vectors only once it holds that block's
                    weights. In hold mode it returns nothing.
 Register master    Four-phase accesses on ``reg_clk``, one at a time, with
-                   the read data taken while ``reg_ack`` is high.
+                   the read data taken while ``reg_ack`` is high. In
+                   rising-edge mode it samples ``reg_ack`` and ``reg_rdata``
+                   at the rising edge of ``reg_clk`` and drives 0.2 ns after
+                   it, as a requester clocked by ``reg_clk`` does, which
+                   answers ``reg_ack`` one cycle later than the falling-edge
+                   mode. A chained access raises the next request at the
+                   edge that first sees ``reg_ack`` at 0.
 Tile shadow        The last data written to every activation line, updated
                    when a fill beat is taken, and cleared by a memory test.
 =================  ==========================================================
@@ -124,7 +132,11 @@ Section    Check
 5          The first filter vector of block n within 32 cycles of the first
            activation vector of block n-1, when no activation fill runs
 7          A vector only with a credit returned at least two edges before it
-8.3        Ports closed from the start of a memory test until it ends
+8.1        ``reg_ack`` rises only while ``reg_req`` is 1 and falls only
+           while ``reg_req`` is 0
+8.3        ``desc_ready`` 0 from the start of a memory test until it ends,
+           and ``fill_ready`` 0 as well once every filter vector of the
+           descriptors taken before it has arrived
 9.1        Handshake outputs 0 and no transfer in reset, and transfers on the
            first two edges after ``rst_n`` falls without effect
 9.1        Ready outputs 1 on the second edge after the core leaves reset,
@@ -176,11 +188,12 @@ the four-state simulator with the command line ``BENCH_CHECK_RUN`` of
 
 The table below lists the runs and what each covers. Findings are those of
 the Platte-AGU design review, and numbers are sections of the interface
-specification. Four runs go on with a second case through ``+then``
+specification. Seven runs go on with a second case through ``+then``
 (section 9.1): ``packed_layers`` with ``kernel_widths``, ``broadcast`` with
-``window_counts``, ``register_reset`` with ``window_reset`` and
-``registers`` with ``window_control``. The last three are described in
-section 9.
+``window_counts``, ``bist`` with ``bist_filter_rows``, ``core_reset`` with
+``reset_handshake``, ``register_reset`` with ``window_reset``, ``registers``
+with ``window_control`` and ``fill_order`` with ``deferred_clear``. The
+window cases are described in section 9 and the three others in section 10.
 
 ==================  ======================  ====================================================
 Run                 Answers                 Content
@@ -537,7 +550,7 @@ and a clear during traffic
 ------------------
 
 The sign-off allows twelve runs, so the window cases run in the simulations
-of other runs. With ``+then=NAME`` the bench starts a second case once the
+of other runs, as do the cases of section 10. With ``+then=NAME`` the bench starts a second case once the
 first has ended, on the core as the first left it. ``design.json`` and
 ``design_1g2.json`` give ``+test=registers +then=window_control``,
 ``+test=register_reset +then=window_reset`` and ``+test=broadcast
@@ -801,3 +814,76 @@ on the RTL and on a netlist synthesized from it. It failed with ``act_last``
 unknown with ``tests/cases/reset_x/act_last_unreset.patch``, with
 ``WINDOW_CONTROL`` reading 0x0000000X on RTL whose bit has no reset, and with
 ``ID`` reading 0x50410100 on the RTL of Release 1.3.
+
+10 Port faults after Release 1.5
+================================
+
+Three faults at the ports were found after Release 1.5, and the RTL was
+mended for them (interface specification, sections 5, 8.1 to 8.3 and 9.1).
+Each has a case that fails on the RTL of Release 1.5 and passes on the
+mended RTL. The table below lists them.
+
+======================  ====================  ==========================================
+Case                    Runs after            Content and check
+======================  ====================  ==========================================
+``bist_filter_rows``    ``bist``              A 64-channel 3x3 layer on an 8x8 tile with
+                                              ``flt_keep`` 0, whose nine blocks pass 576
+                                              filter rows through the ring, offered in
+                                              ring order. A memory test is requested
+                                              after 100 activation vectors. The layer
+                                              must finish with the DMA's weights, the
+                                              test must run and ``BIST_STATUS`` must end
+                                              at 0x00010000. In a second part the request
+                                              follows ``desc_done`` and the last 320 rows
+                                              are offered only after its acknowledge.
+``reset_handshake``     ``core_reset``        48 accesses with ``reg_clk`` at 4.96 ns, a
+                                              ``WINDOW_CONTROL`` write of 1 or a
+                                              ``FILTER_ROWS`` read, each with ``rst_n``
+                                              low for 3 cycles from 0 to 30 cycles after
+                                              ``reg_req`` rises (12 trials at 10 to 15).
+                                              The rising-edge register master raises an
+                                              ``ID`` read as soon as ``reg_ack`` falls,
+                                              which must return 0x50410101. The read
+                                              returns its value before the reset or 0,
+                                              and the bit after the write is printed.
+``deferred_clear``      ``fill_order``        Layer A (256 channels, 1x1, 2x2, four
+                                              blocks of four pixels, ``flt_keep`` 1) on
+                                              the gated array with credits after one to
+                                              four cycles. ``filter_clear`` is written
+                                              at its ``desc_done``, then layer B's 256
+                                              rows and layer B. Every filter vector of A
+                                              must carry A's weights, and
+                                              ``FILTER_ROWS`` must read 256 and
+                                              ``STATUS`` bit 24 must be 1 while A reads.
+                                              In a second part a streamed layer taken
+                                              before the clear still needs its second
+                                              block. Beats to rows empty at the write
+                                              must keep their weights through the clear.
+======================  ====================  ==========================================
+
+The table below gives the first message of each case on the RTL of Release
+1.5 at 1.15 GHz. Each case stops at its tenth error.
+
+======================  ==========================================================
+Case                    First failure on the RTL of Release 1.5
+======================  ==========================================================
+``bist_filter_rows``    Cycle 25,565: time-out waiting for the memory test, with
+                        64 of 576 filter vectors sent, the fill port closed and
+                        ``BIST_STATUS`` at 0x00020000
+``reset_handshake``     Cycle 62: ``reg_ack`` falls while ``reg_req`` is 1, rises
+                        again at cycle 67 while it is 0, and the ``ID`` read
+                        returns 0x00000000 (16 of the 48 trials)
+``deferred_clear``      Cycle 697: ``FILTER_ROWS`` reads 4, and filter vector 33
+                        of layer A carries layer B's beat
+======================  ==========================================================
+
+The falling-edge register master does not show the acknowledge fault. It
+lowers ``reg_req`` half a cycle after ``reg_ack`` rises, before the core
+repeats the access, so the second acknowledge finds no request. A requester
+clocked by ``reg_clk`` answers one cycle later, and on the RTL of Release 1.5
+it failed in 16 of the 48 trials, those with ``rst_n`` falling 10 to 13
+cycles after the first edge of ``clk`` that sees ``reg_req`` high, at both
+phases and for both kinds of access. The second part of ``deferred_clear`` passes
+on the RTL of Release 1.5. It stops a copy of the mended RTL whose clear also
+wipes the rows filled after the write, with a time-out at 704 of 768 filter
+vectors.

@@ -38,6 +38,8 @@ OP_FILL_BLOCKED = 0x12
 OP_REG_SYNC = 0x13
 OP_BUSY_CHECK = 0x14
 OP_NOTE = 0x15
+OP_REG_CLOCK = 0x16
+OP_RESET_ACCESS = 0x17
 
 # Register flags
 REG_NOWAIT = 0x1
@@ -491,12 +493,18 @@ class Case:
 
     def reset_assert(self, phase):
         """rst_n falls at phase/1000 of a cycle after a rising edge."""
+        self.resolve_reads()
+        self.op(OP_RESET_ASSERT, phase, len(self.act), len(self.flt),
+                comment="core reset asserted")
+        self.reset_state()
+
+    def resolve_reads(self):
         for handle, (row, position) in enumerate(self.ring.reads):
             if handle not in self.flt_resolved:
                 writes = self.ring.writes[row]
                 self.flt_resolved[handle] = writes[position] if position < len(writes) else NO_BEAT
-        self.op(OP_RESET_ASSERT, phase, len(self.act), len(self.flt),
-                comment="core reset asserted")
+
+    def reset_state(self):
         for line, before in self.pending_lines:
             self.readable[line] = self.readable[line] and before
         self.pending_lines = []
@@ -518,17 +526,42 @@ class Case:
     def reset_release(self, phase):
         self.op(OP_RESET_RELEASE, phase, comment="core reset released")
 
+    def reset_access(self, address, data, write, delay, phase, low=3):
+        """Register access with a core reset `delay` cycles after reg_req rises.
+
+        A read returns `data`, its value before the reset, or 0. The ID read
+        that follows is raised as soon as reg_ack falls. A write may be
+        carried out before the reset, after it or both.
+        """
+        assert not self.busy
+        self.resolve_reads()
+        self.op(OP_RESET_ACCESS, address | (int(write) << 8) | (ID << 16), data, ID_VALUE,
+                delay | (low << 8) | (phase << 12),
+                comment=f"{'write' if write else 'read'} 0x{address:02x} with a core reset "
+                        f"{delay} cycles after the request")
+        if write:
+            self.window_write_pending = int(address == WINDOW_CONTROL and data & 1)
+        self.reset_state()
+
+    def reg_clock(self, period_ps):
+        assert period_ps % 10 == 0
+        self.op(OP_REG_CLOCK, period_ps // 2, comment=f"reg_clk period {period_ps} ps")
+
     def core_reset(self, phase_assert=200, low_cycles=4, phase_release=300):
         self.reset_assert(phase_assert)
         self.wait_cycles(low_cycles)
         self.reset_release(phase_release)
 
-    def bist(self, during_traffic=False):
-        for handle, (row, position) in enumerate(self.ring.reads):
-            if handle not in self.flt_resolved:
-                if position >= len(self.ring.writes[row]):
-                    raise ValueError(f"{self.name}: a read before the memory test has no beat")
-        self.reg_write(BIST_CONTROL, 1)
+    def bist(self, during_traffic=False, owed_rows=None):
+        """owed_rows are filter rows that taken descriptors still read, which
+        the DMA offers once the request has been acknowledged."""
+        if owed_rows is None:
+            self.check_bist_reads()
+            self.reg_write(BIST_CONTROL, 1)
+        else:
+            self.reg_write(BIST_CONTROL, 1)
+            self.fill_rows(owed_rows, "filter rows owed to the test")
+            self.check_bist_reads()
         for line in range(LINES):
             self.readable[line] = False
         self.ring.drop_all()
@@ -536,6 +569,12 @@ class Case:
             window.flush()
         self.windows_known = True
         self.landing_lines = set()
+
+    def check_bist_reads(self):
+        for handle, (row, position) in enumerate(self.ring.reads):
+            if handle not in self.flt_resolved:
+                if position >= len(self.ring.writes[row]):
+                    raise ValueError(f"{self.name}: a read before the memory test has no beat")
 
     def wait_bist(self, low=2400, high=3400):
         self.op(OP_WAIT_BIST, 20000 + 4 * self.cycles, low, high, comment="wait for memory test")
@@ -579,12 +618,14 @@ class Case:
                 out.write(f"{word:025x}\n")
 
         with open(os.path.join(folder, "flt.hex"), "w") as out:
-            for handle, last in self.flt or [(0, 0)]:
+            for handle, last in self.flt:
                 if handle in self.flt_resolved:
                     beat = self.flt_resolved[handle]
                 else:
                     beat = self.ring.resolve(handle)
                 out.write(f"{(int(last) << 16) | beat:05x}\n")
+            if not self.flt:
+                out.write(f"{0:05x}\n")
 
         with open(os.path.join(folder, "names.hex"), "w") as out:
             for text in self.names or ["none"]:
@@ -1660,10 +1701,152 @@ def run_kernel_widths():
     return case
 
 
+def run_bist_filter_rows():
+    case = Case("bist_filter_rows", 117)
+    case.array(ARRAY_FREE, 1, 1)
+    case.driver(0, 0)
+
+    # 64 channels, 3x3: nine blocks, so 576 filter rows pass through the ring
+    layer = conv(64, 8, 8)
+
+    # The DMA offers every row in ring order, and the request comes after
+    # 100 activation vectors, with most rows still to be read
+    case.note("memory test with rows owed")
+    case.core_reset()
+    case.fill_for([layer])
+    case.wait_fill()
+    streamed = case.stream(copy(layer))
+    first = len(case.act)
+    case.issue([streamed])
+    case.fill_rows(streamed.filter_rows(), "filter rows in ring order")
+    drain = case.cycles
+    case.wait_vectors(first + 100)
+    case.bist()
+    case.reg_read(STATUS, 0x8, 0x9)
+    case.wait_bist(high=3400 + 4 * drain)
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.status(0x1, 0x01000009)
+
+    # Request after desc_done, with 320 rows that the DMA sends only once the
+    # request has been acknowledged
+    case.note("memory test after desc_done")
+    case.ring_cursor = 0
+    case.fill_for([layer])
+    case.wait_fill()
+    streamed = case.stream(copy(layer))
+    rows = streamed.filter_rows()
+    first = len(case.act)
+    case.issue([streamed])
+    case.fill_rows(rows[:FILTER_ROWS], "one turn of the ring")
+    drain = case.cycles + len(rows) - FILTER_ROWS
+    case.wait_vectors(first + streamed.act_count)
+    case.bist(owed_rows=rows[FILTER_ROWS:])
+    case.wait_bist(high=3400 + 4 * drain)
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.reg_read(BIST_STATUS, BIST_PASSED)
+    case.status(0x1, 0x01000009)
+    return case
+
+
+def run_reset_handshake():
+    case = Case("reset_handshake", 118)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(0, 0)
+
+    # The register clock runs slower than the core by a ratio that is no
+    # simple fraction, so the request meets the core clock at many phases
+    case.reg_clock(4960)
+    case.core_reset()
+
+    # Core reset 0 to 30 cycles after the request rises, densest where the
+    # acknowledge is up in the core. A write of the bit leaves it open.
+    near = [(delay, phase) for delay in range(10, 16) for phase in (150, 400)]
+    wide = [(delay, 250) for delay in (0, 2, 4, 6, 8, 17, 19, 21, 23, 25, 28, 30)]
+    case.note("core reset during a write")
+    for delay, phase in near + wide:
+        case.reset_access(WINDOW_CONTROL, 1, True, delay, phase)
+        case.reg_read(WINDOW_CONTROL, 0, 0)
+        case.window_control(0)
+        case.reg_read(WINDOW_CONTROL, 0)
+
+    # Rows filled before each read make its value differ from that after the
+    # reset
+    case.note("core reset during a read")
+    for index, (delay, phase) in enumerate(near + wide):
+        case.fill_rows(list(range(1 + index % 5)), "filter rows to count")
+        case.wait_fill()
+        case.reset_access(FILTER_ROWS_REG, case.ring.full_rows(), False, delay, phase)
+        case.reg_read(FILTER_ROWS_REG, 0)
+
+    case.reg_clock(5000)
+    case.reg_read(ID, ID_VALUE)
+    case.status(0x1, 0x01000009)
+    return case
+
+
+def run_deferred_clear():
+    case = Case("deferred_clear", 119)
+    case.array(ARRAY_GATED, 1, 4)
+    case.driver(0, 0)
+
+    # Layer A keeps the whole ring, 256 channels at 1x1 in four blocks of
+    # four pixels. Its activation vectors all leave under the first credits,
+    # long before the weight-stationary array has loaded its filter rows.
+    resident = Descriptor(groups=32, in_height=2, in_width=2, row_pitch=2, out_height=2,
+                          out_width=2, flt_base=0, flt_keep=1)
+    case.note("filter clear at desc_done")
+    case.core_reset()
+    case.fill_for([resident])
+    case.fill_blocks(0, 4, "weights of layer a")
+    case.wait_fill()
+    first = len(case.act)
+    case.issue([resident])
+    case.wait_vectors(first + resident.act_count)
+    case.filter_clear()
+
+    # Layer B's rows wait in the fill port until A has read its last row
+    streamed = copy(resident, flt_keep=0)
+    case.fill_rows(streamed.filter_rows(), "weights of layer b")
+    case.issue([streamed])
+    case.reg_read(FILTER_ROWS_REG, FILTER_ROWS)
+    case.reg_read(STATUS, 1 << 24, 1 << 24)
+    case.wait_idle()
+    case.reg_read(FILTER_ROWS_REG, 0)
+
+    # A streamed layer C taken before the clear still needs its second block,
+    # whose rows are empty at the write. Rows 128 to 191 are full at the
+    # write, and their beats for layer D wait until C has read its last row.
+    # Beats to the empty rows are written at once and keep their flags
+    # through the clear, so D's second block is sent ahead of them all.
+    case.note("filter clear during streaming")
+    case.core_reset()
+    two_blocks = Descriptor(groups=16, in_height=4, in_width=4, row_pitch=4, out_height=4,
+                            out_width=4, flt_base=0, flt_keep=0)
+    later = copy(two_blocks, flt_base=128)
+    case.fill_for([two_blocks])
+    case.fill_blocks(0, 1, "first block of layer c")
+    case.fill_blocks(128, 1, "weights to be cleared")
+    case.wait_fill()
+    first = len(case.act)
+    case.issue([two_blocks])
+    case.wait_vectors(first + two_blocks.act_count)
+    case.reg_read(FILTER_ROWS_REG, 64)
+    case.filter_clear()
+    case.fill_blocks(192, 1, "second block of layer d")
+    case.fill_blocks(64, 1, "second block of layer c")
+    case.fill_blocks(128, 1, "first block of layer d")
+    case.issue([later])
+    case.wait_idle()
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.status(0x1, 0x01000009)
+    return case
+
+
 RUNS = [run_conv3x3, run_power_virus, run_wide_layers, run_packed_layers,
         run_broadcast, run_back_to_back, run_bist, run_core_reset,
         run_register_reset, run_registers, run_fill_order, run_protocol,
-        run_window_control, run_window_reset, run_window_counts, run_kernel_widths]
+        run_window_control, run_window_reset, run_window_counts, run_kernel_widths,
+        run_bist_filter_rows, run_reset_handshake, run_deferred_clear]
 
 
 def main():

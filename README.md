@@ -27,8 +27,10 @@ notes (sections 4, 5.2, 5.4, 7.3) state the new behaviour. The existing
 bench runs pass on this RTL at window depths 1 to 3 (`make bench`, `make
 bench-depths`). Open at this commit:
 
-- no bench test of its own yet reproduces each of the three faults, so the
-  mends are checked only by the existing runs and by reading. The sign-off
+- each fault has a bench case of its own (`bist_filter_rows`,
+  `reset_handshake`, `deferred_clear`, chained after the `bist`, `core_reset`
+  and `fill_order` runs), which fails on the RTL of commit 879673d and passes
+  on the head's RTL; the verification plan's section 10 describes them. The sign-off
   command's lock, design, bench, coverage and mutant items pass at this RTL
   (`make signoff-design`), and the mutant draw leaves two survivors in the
   filter path (the clear's row marker in `g_flags`, and the row compare in
