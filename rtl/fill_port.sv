@@ -11,7 +11,6 @@ module fill_port (
   input  logic [9:0]   fill_addr,
   input  logic [511:0] fill_data,
   input  logic         port_hold,
-  input  logic         bist_hold,
   output logic         fill_ready_q,
 
   output logic         fill_act_valid,
@@ -49,7 +48,7 @@ module fill_port (
   logic         ready_armed;
 
   assign taken   = fill_valid & fill_ready_q;
-  assign leaving = beat_valid_q & (beat_filter_q ? present_q : !bist_hold);
+  assign leaving = beat_valid_q & (!beat_filter_q | present_q);
 
   // Beat address
   logic beat_clk;
@@ -95,11 +94,9 @@ module fill_port (
   assign next_is_filter  = taken ? fill_addr[9] : beat_filter_q;
 
   // Ready is 1 for a cycle only when the register will be free at its end, so
-  // a beat taken in that cycle always has room. Under a BIST request an
-  // activation beat is held here until the test has ended, since the test
-  // would overwrite it.
-  assign ready_next = !port_hold & (!beat_valid_next
-                                    | (next_is_filter ? !taken & present_next : !bist_hold));
+  // a beat taken in that cycle always has room. An activation beat leaves
+  // at the end of the cycle after it was taken, whatever port_hold is.
+  assign ready_next = !port_hold & (!beat_valid_next | !next_is_filter | (!taken & present_next));
 
   // Ready first rises on the second edge after reset, as desc_ready does.
   always_ff @(posedge clk) begin
@@ -121,7 +118,7 @@ module fill_port (
   // --------------------------------------------------------------------------
 
   // Beat a holds lines 4a to 4a+3, in banks 4*a[0] to 4*a[0]+3 at address a[8:1]
-  assign fill_act_valid = beat_valid_q & !beat_filter_q & !bist_hold;
+  assign fill_act_valid = beat_valid_q & !beat_filter_q;
   assign fill_act_half  = beat_addr_q[0];
   assign fill_act_addr  = beat_addr_q[8:1];
   assign fill_act_data  = beat_data;
@@ -132,7 +129,7 @@ module fill_port (
   assign fill_flt_query_row = beat_addr_q[7:0];
 
   // Status
-  assign fill_idle    = !beat_valid_q | (!beat_filter_q & bist_hold);
+  assign fill_idle    = !beat_valid_q;
   assign fill_waiting = beat_valid_q & beat_filter_q & !present_q & fill_flt_row_full;
   assign fill_beat    = fill_act_valid | present_q;
 
