@@ -656,10 +656,10 @@ with all-zero and all-one lines (Platte-AGU interface specification, section
    Descriptors already taken finish first, so the array must keep returning
    credits and the DMA must keep sending their filter rows. ``fill_ready``
    stays as usual until no taken descriptor has filter rows to read, and is
-   0 from then until the test ends. An activation beat taken in that time is
-   held in the fill port and written after the test. A filter row for a
-   descriptor not yet taken must not be sent before the test ends, because
-   the test overwrites it.
+   0 from then until the test ends. Beats taken in that time are written as
+   at any other time. A filter row for a descriptor not yet taken must not be
+   sent before the test ends, and an activation beat sent then is lost,
+   because the test overwrites every line.
 #. Poll ``BIST_STATUS`` (0x04) until ``done`` is 1.
 #. Read the fail flags. A flag at 1 marks a macro that read a wrong value.
 #. Fill the tile and the filter rows again before the next descriptor. The

@@ -239,9 +239,11 @@ meaning of ``fill_addr``.
                  filter bank ``i``; bit 8 is ignored
 ===============  ================================================================
 
-Every beat writes whole lines. A taken beat is written within two cycles. A
-descriptor taken after the last beat of its data has been taken reads the new
-data. While a filter beat waits for its row (section 5) ``fill_ready`` is 0.
+Every beat writes whole lines. A taken activation beat is written within two
+cycles, also under a BIST request (section 8.3). A taken filter beat is
+written within two cycles of its row being empty (section 5), and while it
+waits ``fill_ready`` is 0. A descriptor taken after the last beat of its data
+has been taken reads the new data.
 
 The following outcomes hold where a fill meets other traffic:
 
@@ -325,8 +327,9 @@ count in ``STATUS`` saturates at 3.
 write reaches the core. The clear takes effect once every descriptor taken
 before the write has sent its last filter vector (section 5), and these
 descriptors read the rows as they were. Until then a fill beat to a row that
-was full at the write waits in the fill port, while a beat to an empty row is
-written and keeps its flag. Descriptors taken after the write has been
+was full at the write waits in the fill port until that row has been read or
+the clear has taken effect, while a beat to an empty row is written and keeps
+its flag. Descriptors taken after the write has been
 acknowledged read only the rows filled after the clear. ``FILTER_ROWS`` counts
 the rows that wait for the clear as full. A conflict cycle counts once
 however many lanes were held. The low byte of ``ID`` counts the revisions
@@ -345,11 +348,10 @@ request on, ``bist_busy`` is 1 and ``desc_ready`` is 0. ``fill_ready`` goes
 on as usual while a taken descriptor still has filter rows to read, so that
 the DMA can bring them, and is 0 from then until the test ends. The test
 begins once the engine is otherwise idle (descriptors already taken finish
-first, and their vectors still need credits). An activation beat taken
-between the request and the test is held in the fill port and written once
-the test has ended. The test writes and
-reads every line of every macro with all-zero and all-one lines and takes
-about 2,600 cycles. At its end ``done`` is set, ``busy`` is cleared, and fail
+first, and their vectors still need credits). A beat taken before the port
+closes is written as at any other time (section 6), and the test overwrites
+it. The test writes and reads every line of every macro with all-zero and
+all-one lines and takes about 2,600 cycles. At its end ``done`` is set, ``busy`` is cleared, and fail
 flag ``k`` is 1 when macro ``k`` read a wrong value (activation banks 0 to 7
 are flags 0 to 7, filter banks 0 to 3 are flags 8 to 11). ``done`` and the
 flags are cleared by the next start and by a core reset. After the test the
