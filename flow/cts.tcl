@@ -201,6 +201,13 @@ detailed_placement
 # its flops from the register mean, over SS and FF, comes nearest it,
 # with the clock edge within the tree's slew aim. The branch is shut in
 # every mode, so its buffer draws no clock power.
+#
+# The tree builder may also split a run that spans the macro row into
+# leaves of their own. In the first layout after Release 1.5 it gave gate
+# 07 two leaf buffers, and the flop 91 um from its leaf buffer came out
+# 42 ps after the register mean in shift, unseen by the sizing, which
+# looks at the loads of the gate's buffer. Such leaf buffers are removed
+# first, so that the gate's buffer drives the whole run.
 proc free_taps {} {
     lmap tap [clock_taps] {
         if {[string match sram_* [lindex $tap 0]]} continue
@@ -214,6 +221,22 @@ foreach gate [get_cells spare_clock_*_gate] {
     set branch [spare_branch $gate]
     if {$branch eq ""} continue
     lassign $branch buffer flops
+    set leaves {}
+    foreach pin $flops {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} { lappend leaves $cell }
+    }
+    if {[llength $leaves]} {
+        remove_buffers {*}$leaves
+        estimate_parasitics -placement
+        lassign [spare_branch $gate] buffer flops
+        foreach pin $flops {
+            if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]} {
+                error "spare branch [get_full_name $gate]: leaf buffer [get_full_name [get_cells -of_objects $pin]] kept"
+            }
+        }
+        puts "spare branch [get_full_name $gate]: [llength $leaves] leaf buffers removed"
+    }
     set best [size_spare_branch $buffer $flops {estimate_parasitics -placement}]
 
     # A branch that no size brings within the window hangs its gate on
