@@ -601,22 +601,23 @@ chains.
 Item                   Value
 =====================  ==========================================================
 Chains                 16, from ``scan_in[i]`` to ``scan_out[i]``
-Scan cells             11,757, of which 122 are spare flops (run route_11)
-Lengths                735 flops on chains 0 to 12, 734 on chains 13 to 15
-                       (run route_11)
-Inversions             Each scan cell has only an inverted output. Chains 0 to 12
-                       pass data to ``scan_out`` inverted and chains 13 to 15
-                       uninverted (run signoff_6 netlist)
+Scan cells             12,046, of which 122 are spare flops and 16 the spare
+                       clock gates' enable registers (run signoff_8 netlist)
+Lengths                753 flops on chains 0 to 13, 752 on chains 14 and 15
+                       (run signoff_8 netlist)
+Inversions             Each scan cell has only an inverted output. Chains 0 to 13
+                       pass data to ``scan_out`` inverted and chains 14 and 15
+                       uninverted (run signoff_8 netlist)
 Lockup latches         ``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<chain>``,
                        transparent while ``reg_clk`` is low, where a chain passes
                        from ``reg_clk`` flops to ``core_clk`` flops: one each on
-                       chains 2, 3 and 4 (run signoff_6 netlist)
+                       chains 2, 3, 4 and 5 (run signoff_8 netlist)
 Order in a chain       ``reg_clk`` flops first, then ``core_clk`` flops. A
                        synchronizer's first stage shifts straight into its
                        second stage, and no chain ends on a first stage.
 Shift                  100 MHz, ``clk`` and ``reg_clk`` in phase from the tester,
                        port budgets 4 ns each way
-Shift time             735 cycles (7.35 us) per load
+Shift time             753 cycles (7.53 us) per load
 Port buffers           ``BUFx2_ASAP7_75t_R`` on every ``scan_in`` and
                        ``scan_out``
 =====================  ==========================================================
@@ -656,10 +657,12 @@ with all-zero and all-one lines (Platte-AGU interface specification, section
    Descriptors already taken finish first, so the array must keep returning
    credits and the DMA must keep sending their filter rows. ``fill_ready``
    stays as usual until no taken descriptor has filter rows to read, and is
-   0 from then until the test ends. Beats taken in that time are written as
-   at any other time. A filter row for a descriptor not yet taken must not be
-   sent before the test ends, and an activation beat sent then is lost,
-   because the test overwrites every line.
+   0 from then until the test ends. The port keeps the first activation
+   beat taken from the request on, lets filter rows pass it and writes it
+   after the test. A second activation beat closes the port until the test
+   ends, so it must not be sent while filter rows are still owed. A filter
+   row for a descriptor not yet taken must not be sent before the test ends,
+   because the test overwrites it.
 #. Poll ``BIST_STATUS`` (0x04) until ``done`` is 1.
 #. Read the fail flags. A flag at 1 marks a macro that read a wrong value.
 #. Fill the tile and the filter rows again before the next descriptor. The

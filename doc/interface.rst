@@ -240,9 +240,9 @@ meaning of ``fill_addr``.
 ===============  ================================================================
 
 Every beat writes whole lines. A taken activation beat is written within two
-cycles, also under a BIST request (section 8.3). A taken filter beat is
-written within two cycles of its row being empty (section 5), and while it
-waits ``fill_ready`` is 0. A descriptor taken after the last beat of its data
+cycles, except under a BIST request, when it is written after the test
+(section 8.3). A taken filter beat is written within two cycles of its row
+being empty (section 5), and while it waits ``fill_ready`` is 0. A descriptor taken after the last beat of its data
 has been taken reads the new data.
 
 The following outcomes hold where a fill meets other traffic:
@@ -348,10 +348,14 @@ request on, ``bist_busy`` is 1 and ``desc_ready`` is 0. ``fill_ready`` goes
 on as usual while a taken descriptor still has filter rows to read, so that
 the DMA can bring them, and is 0 from then until the test ends. The test
 begins once the engine is otherwise idle (descriptors already taken finish
-first, and their vectors still need credits). A beat taken before the port
-closes is written as at any other time (section 6), and the test overwrites
-it. The test writes and reads every line of every macro with all-zero and
-all-one lines and takes about 2,600 cycles. At its end ``done`` is set, ``busy`` is cleared, and fail
+first, and their vectors still need credits). The fill port keeps one
+activation beat taken from the request on in a hold register of its own,
+which filter rows pass, and writes it once the test has ended. A second
+activation beat waits in the port, and ``fill_ready`` is 0 from then until
+the test ends, so no filter row passes it. While a taken descriptor still
+has filter rows to be sent, the DMA must therefore send at most one
+activation beat. The test writes and reads every line of every macro with
+all-zero and all-one lines and takes about 2,600 cycles. At its end ``done`` is set, ``busy`` is cleared, and fail
 flag ``k`` is 1 when macro ``k`` read a wrong value (activation banks 0 to 7
 are flags 0 to 7, filter banks 0 to 3 are flags 8 to 11). ``done`` and the
 flags are cleared by the next start and by a core reset. After the test the
@@ -397,8 +401,9 @@ beat taken on those edges may or may not be written, and must be sent again.
 
 A core reset empties the descriptor queue, the pipeline, the fill port and
 every reuse window, clears every filter row's full flag, sets both credit
-counters to 16, stops a BIST run and clears its status, and returns every
-register to its reset value. The contents of the banks are kept. ``desc_ready``
+counters to 16, stops a BIST run and clears its status, drops the
+activation beats held for the test's end, and returns every register to its
+reset value. The contents of the banks are kept. ``desc_ready``
 and ``fill_ready`` rise on the second rising edge after the core leaves reset,
 and a transfer on the first edge at which they are 1 is taken.
 

@@ -11,6 +11,7 @@ module fill_port (
   input  logic [9:0]   fill_addr,
   input  logic [511:0] fill_data,
   input  logic         port_hold,
+  input  logic         bist_hold,
   output logic         fill_ready_q,
 
   output logic         fill_act_valid,
@@ -41,6 +42,10 @@ module fill_port (
 
   logic         taken;
   logic         leaving;
+  logic         act_leaving;
+  logic         held_valid_q;
+  logic         held_valid_next;
+  logic         held_write;
   logic         present_next;
   logic         beat_valid_next;
   logic         next_is_filter;
@@ -48,7 +53,8 @@ module fill_port (
   logic         ready_armed;
 
   assign taken   = fill_valid & fill_ready_q;
-  assign leaving = beat_valid_q & (!beat_filter_q | present_q);
+  assign act_leaving = beat_valid_q & !beat_filter_q & !held_valid_q;
+  assign leaving     = act_leaving | (beat_valid_q & beat_filter_q & present_q);
 
   // Beat address
   logic beat_clk;
@@ -95,8 +101,9 @@ module fill_port (
 
   // Ready is 1 for a cycle only when the register will be free at its end, so
   // a beat taken in that cycle always has room. An activation beat leaves
-  // at the end of the cycle after it was taken, whatever port_hold is.
-  assign ready_next = !port_hold & (!beat_valid_next | !next_is_filter | (!taken & present_next));
+  // whenever the hold register is empty.
+  assign ready_next = !port_hold & (!beat_valid_next
+                                    | (next_is_filter ? !taken & present_next : !held_valid_next));
 
   // Ready first rises on the second edge after reset, as desc_ready does.
   always_ff @(posedge clk) begin
@@ -114,14 +121,47 @@ module fill_port (
   end
 
   // --------------------------------------------------------------------------
+  // Hold register
+  // --------------------------------------------------------------------------
+
+  // Under a BIST request an activation beat moves out of the port register
+  // into the hold register, so that filter rows still owed can pass it, and
+  // is written once the test has ended, since the test overwrites every line.
+  logic         held_clk;
+  logic         held_half_q;
+  logic [7:0]   held_addr_q;
+  logic [511:0] held_data_q;
+
+  assign held_write      = held_valid_q & !bist_hold;
+  assign held_valid_next = held_valid_q ? bist_hold : act_leaving & bist_hold;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (act_leaving & bist_hold),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_half_q <= beat_addr_q[0];
+    held_addr_q <= beat_addr_q[8:1];
+    held_data_q <= beat_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) held_valid_q <= 1'b0;
+    else        held_valid_q <= held_valid_next;
+  end
+
+  // --------------------------------------------------------------------------
   // Activation and filter sides
   // --------------------------------------------------------------------------
 
   // Beat a holds lines 4a to 4a+3, in banks 4*a[0] to 4*a[0]+3 at address a[8:1]
-  assign fill_act_valid = beat_valid_q & !beat_filter_q;
-  assign fill_act_half  = beat_addr_q[0];
-  assign fill_act_addr  = beat_addr_q[8:1];
-  assign fill_act_data  = beat_data;
+  assign fill_act_valid = held_write | (act_leaving & !bist_hold);
+  assign fill_act_half  = held_valid_q ? held_half_q : beat_addr_q[0];
+  assign fill_act_addr  = held_valid_q ? held_addr_q : beat_addr_q[8:1];
+  assign fill_act_data  = held_valid_q ? held_data_q : beat_data;
 
   assign fill_flt_valid     = present_q;
   assign fill_flt_row       = beat_addr_q[7:0];
@@ -129,7 +169,8 @@ module fill_port (
   assign fill_flt_query_row = beat_addr_q[7:0];
 
   // Status
-  assign fill_idle    = !beat_valid_q;
+  // Activation beats wait for the test's end and do not keep it from starting
+  assign fill_idle    = bist_hold ? !(beat_valid_q & beat_filter_q) : !beat_valid_q & !held_valid_q;
   assign fill_waiting = beat_valid_q & beat_filter_q & !present_q & fill_flt_row_full;
   assign fill_beat    = fill_act_valid | present_q;
 

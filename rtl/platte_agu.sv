@@ -192,6 +192,7 @@ module platte_agu
     .fill_addr          (fill_addr),
     .fill_data          (fill_data),
     .port_hold          (fill_hold),
+    .bist_hold          (bist_hold),
     .fill_ready_q       (fill_ready_q),
     .fill_act_valid     (fill_act_valid),
     .fill_act_half      (fill_act_half),
