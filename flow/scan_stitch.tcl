@@ -175,22 +175,44 @@ proc chain_position {chains inst} {
     error "[$inst getName] is on no chain"
 }
 
+# A first stage whose second stage stands behind another first stage
+# waits for a later pass, by which that one has moved to its own pair.
 set paired 0
+set waiting [lmap entry $flops {
+    set first [lindex $entry 0]
+    expr {[string match *first_stage* [$first getName]] ? $first : [continue]}
+}]
+for {set pass 0} {[llength $waiting] && $pass < 4} {incr pass} {
+    set next {}
+    foreach first $waiting {
+        set second [second_stage $first]
+        if {$second eq ""} { error "no second stage found for [$first getName]" }
+        lassign [chain_position $chains $second] second_chain second_position
+        if {$second_position > 0 && [lindex $chains $second_chain [expr {$second_position - 1}]] eq $first} continue
+        if {$second_position == 0} { error "[$second getName] starts chain $second_chain" }
+
+        set before [lindex $chains $second_chain [expr {$second_position - 1}]]
+        if {[string match *first_stage* [$before getName]]} {
+            lappend next $first
+            continue
+        }
+        lassign [chain_position $chains $first] first_chain first_position
+        lset chains $first_chain $first_position $before
+        lset chains $second_chain [expr {$second_position - 1}] $first
+        incr paired
+    }
+    set waiting $next
+}
+if {[llength $waiting]} { error "two first stages meet ahead of [[second_stage [lindex $waiting 0]] getName]" }
+
+# Every pair must still stand together after the moves
 foreach entry $flops {
     set first [lindex $entry 0]
     if {![string match *first_stage* [$first getName]]} continue
-    set second [second_stage $first]
-    if {$second eq ""} { error "no second stage found for [$first getName]" }
-    lassign [chain_position $chains $second] second_chain second_position
-    if {$second_position > 0 && [lindex $chains $second_chain [expr {$second_position - 1}]] eq $first} continue
-    if {$second_position == 0} { error "[$second getName] starts chain $second_chain" }
-
-    set before [lindex $chains $second_chain [expr {$second_position - 1}]]
-    if {[string match *first_stage* [$before getName]]} { error "two first stages meet at [$before getName]" }
-    lassign [chain_position $chains $first] first_chain first_position
-    lset chains $first_chain $first_position $before
-    lset chains $second_chain [expr {$second_position - 1}] $first
-    incr paired
+    lassign [chain_position $chains [second_stage $first]] second_chain second_position
+    if {$second_position == 0 || [lindex $chains $second_chain [expr {$second_position - 1}]] ne $first} {
+        error "[$first getName] does not shift into its second stage"
+    }
 }
 puts "scan: $paired synchronizer first stages moved ahead of their second stage"
 
