@@ -175,35 +175,43 @@ proc chain_position {chains inst} {
     error "[$inst getName] is on no chain"
 }
 
-# A first stage whose second stage stands behind another first stage
-# waits for a later pass, by which that one has moved to its own pair.
+# The first stage leaves its place and goes in just ahead of its second
+# stage. Where that is on another chain, the plain flop of the second
+# stage's domain nearest it there takes the first stage's old place, which
+# keeps every chain's length and domain order. Neither step parts a pair
+# that already stands together.
+proc is_stage {inst} { regexp {(first|second)_stage} [$inst getName] }
 set paired 0
-set waiting [lmap entry $flops {
+foreach entry $flops {
     set first [lindex $entry 0]
-    expr {[string match *first_stage* [$first getName]] ? $first : [continue]}
-}]
-for {set pass 0} {[llength $waiting] && $pass < 4} {incr pass} {
-    set next {}
-    foreach first $waiting {
-        set second [second_stage $first]
-        if {$second eq ""} { error "no second stage found for [$first getName]" }
-        lassign [chain_position $chains $second] second_chain second_position
-        if {$second_position > 0 && [lindex $chains $second_chain [expr {$second_position - 1}]] eq $first} continue
-        if {$second_position == 0} { error "[$second getName] starts chain $second_chain" }
+    if {![string match *first_stage* [$first getName]]} continue
+    set second [second_stage $first]
+    if {$second eq ""} { error "no second stage found for [$first getName]" }
+    lassign [chain_position $chains $second] second_chain second_position
+    if {$second_position > 0 && [lindex $chains $second_chain [expr {$second_position - 1}]] eq $first} continue
 
-        set before [lindex $chains $second_chain [expr {$second_position - 1}]]
-        if {[string match *first_stage* [$before getName]]} {
-            lappend next $first
-            continue
+    lassign [chain_position $chains $first] first_chain first_position
+    lset chains $first_chain [lreplace [lindex $chains $first_chain] $first_position $first_position]
+    lassign [chain_position $chains $second] second_chain second_position
+    lset chains $second_chain [linsert [lindex $chains $second_chain] $second_position $first]
+    if {$first_chain != $second_chain} {
+        set order [lindex $chains $second_chain]
+        set domain [dict get $domains $second]
+        set best ""
+        for {set index 0} {$index < [llength $order]} {incr index} {
+            set inst [lindex $order $index]
+            if {[is_stage $inst] || [dict get $domains $inst] ne $domain} continue
+            set gap [expr {abs($index - $second_position)}]
+            if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $index] }
         }
-        lassign [chain_position $chains $first] first_chain first_position
-        lset chains $first_chain $first_position $before
-        lset chains $second_chain [expr {$second_position - 1}] $first
-        incr paired
+        if {$best eq ""} { error "chain $second_chain has no plain flop to trade for [$first getName]" }
+        set index [lindex $best 1]
+        set plain [lindex $order $index]
+        lset chains $second_chain [lreplace $order $index $index]
+        lset chains $first_chain [linsert [lindex $chains $first_chain] $first_position $plain]
     }
-    set waiting $next
+    incr paired
 }
-if {[llength $waiting]} { error "two first stages meet ahead of [[second_stage [lindex $waiting 0]] getName]" }
 
 # Every pair must still stand together after the moves
 foreach entry $flops {
