@@ -58,10 +58,10 @@
     "plusargs": [
       "+test=conv3x3",
       "+test=power_virus",
-      "+test=wide_layers",
+      "+test=wide_layers +then=bist_request_edge",
       "+test=packed_layers +then=kernel_widths",
       "+test=broadcast +then=window_counts",
-      "+test=back_to_back",
+      "+test=back_to_back +then=bist_owed_beat",
       "+test=bist +then=bist_filter_rows",
       "+test=core_reset +then=reset_handshake",
       "+test=register_reset +then=window_reset",

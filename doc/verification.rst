@@ -45,7 +45,8 @@ Model              Behaviour
 =================  ==========================================================
 DMA                Offers descriptors and fill beats from queues, holding
                    ``desc_valid`` or ``fill_valid`` high back to back, or with
-                   random gaps where a run asks for them.
+                   random gaps where a run asks for them. A run can queue
+                   beats in front of those waiting, behind the beat on offer.
 Array              Buffers the vectors it receives and returns one credit per
                    stream and cycle, a set number of cycles after it consumes
                    a vector. In gated mode it loads the 64 filter rows of a
@@ -61,7 +62,11 @@ Register master    Four-phase accesses on ``reg_clk``, one at a time, with
                    mode. A chained access raises the next request at the
                    edge that first sees ``reg_ack`` at 0.
 Tile shadow        The last data written to every activation line, updated
-                   when a fill beat is taken, and cleared by a memory test.
+                   when a fill beat is taken. An activation beat taken after
+                   the acknowledge of a memory-test start is kept aside and
+                   written to the shadow when the test ends, in the order
+                   taken. The test leaves every other line unknown (section
+                   6).
 =================  ==========================================================
 
 2 Reference model
@@ -137,6 +142,8 @@ Section    Check
 8.3        ``desc_ready`` 0 from the start of a memory test until it ends,
            and ``fill_ready`` 0 as well once every filter vector of the
            descriptors taken before it has arrived
+8.3        ``fill_ready`` 0 from the second activation beat taken after the
+           acknowledge of a memory-test start until the test ends
 9.1        Handshake outputs 0 and no transfer in reset, and transfers on the
            first two edges after ``rst_n`` falls without effect
 9.1        Ready outputs 1 on the second edge after the core leaves reset,
@@ -188,12 +195,14 @@ the four-state simulator with the command line ``BENCH_CHECK_RUN`` of
 
 The table below lists the runs and what each covers. Findings are those of
 the Platte-AGU design review, and numbers are sections of the interface
-specification. Seven runs go on with a second case through ``+then``
-(section 9.1): ``packed_layers`` with ``kernel_widths``, ``broadcast`` with
-``window_counts``, ``bist`` with ``bist_filter_rows``, ``core_reset`` with
-``reset_handshake``, ``register_reset`` with ``window_reset``, ``registers``
-with ``window_control`` and ``fill_order`` with ``deferred_clear``. The
-window cases are described in section 9 and the three others in section 10.
+specification. Nine runs go on with a second case through ``+then``
+(section 9.1): ``wide_layers`` with ``bist_request_edge``, ``packed_layers``
+with ``kernel_widths``, ``broadcast`` with ``window_counts``,
+``back_to_back`` with ``bist_owed_beat``, ``bist`` with
+``bist_filter_rows``, ``core_reset`` with ``reset_handshake``,
+``register_reset`` with ``window_reset``, ``registers`` with
+``window_control`` and ``fill_order`` with ``deferred_clear``. The window
+cases are described in section 9 and the five others in section 10.
 
 ==================  ======================  ====================================================
 Run                 Answers                 Content
@@ -234,11 +243,13 @@ Run                 Answers                 Content
                                             descriptors wait for credits, the last of them a
                                             packed layer whose conflicts keep steps in flight
                                             after its filter stream has ended. Descriptors and
-                                            fill beats are offered during the test, and a new
-                                            tile fill and layer follow it. A last test waits
-                                            behind one step that enters an empty datapath
-                                            alone, with a window hit in its first grant cycle
-                                            and seven reads of one bank after it.
+                                            fill beats are offered during the test. The fill
+                                            port holds two of the activation beats, the rest
+                                            follow the test, and a layer then reads all of
+                                            them. A last test waits behind one step that
+                                            enters an empty datapath alone, with a window hit
+                                            in its first grant cycle and seven reads of one
+                                            bank after it.
 ``core_reset``      R10, R11, S4, 9.1       Core reset during a tile fill, during vectors with
                                             descriptors offered, with a filter beat waiting for
                                             its row, with every credit held by the array, during
@@ -359,6 +370,13 @@ reading below.
 * A memory test takes at least 2,400 cycles (March C- makes ten accesses to
   each of the 256 lines of a macro) and ends within 3,400 cycles of its start
   when the engine is idle. A start while ``busy`` is 1 does not extend it.
+* A memory-test start takes effect between the rise of ``reg_req`` and the
+  rise of ``reg_ack``. An activation beat taken in that span may be written at
+  once or held, so its lines read the old or the new data before the test and
+  are unknown after it unless a later beat writes them. An activation beat
+  taken after ``reg_ack`` rises is held and written after the test, in the
+  order taken, and its lines hold its data. Every other line is unknown after
+  the test, and ``FILL_BEATS`` counts every beat exactly once.
 * ``STATUS`` reads ``0x00101001`` when the engine is idle after reset, and
   ``BUSY_CYCLES`` is 0.
 * A register request raised while the core is in reset is acknowledged only
@@ -386,6 +404,8 @@ The following are not covered by the testbench.
   by hand.
 * Reads of a line while its fill is pending during traffic, other than through
   a reset.
+* A core reset while the fill port holds an activation beat for the end of a
+  memory test, which drops the beat.
 * Credit loops longer than 12 cycles, except the recorded 64-channel figure,
   and credits returned at random long delays.
 * Random descriptors. Every run is directed.
@@ -818,10 +838,16 @@ unknown with ``tests/cases/reset_x/act_last_unreset.patch``, with
 10 Port faults after Release 1.5
 ================================
 
-Three faults at the ports were found after Release 1.5, and the RTL was
-mended for them (interface specification, sections 5, 8.1 to 8.3 and 9.1).
-Each has a case that fails on the RTL of Release 1.5 and passes on the
-mended RTL. The table below lists them.
+Five cases check the ports where faults were found after Release 1.5
+(interface specification, sections 5, 6, 8.1 to 8.3 and 9.1). The first
+three fail on the RTL of Release 1.5. ``bist_owed_beat`` and
+``bist_request_edge`` check the fill port under a BIST request and fail on
+the RTL of commit b683dae, which keeps an activation beat taken under the
+request in the port register. There a beat taken while the port stays open
+for owed filter rows closes it to those rows, so the test never begins, and
+a beat taken on the edge that registers the request is overwritten by the
+next one and never written or counted. Every case passes on the RTL at the
+head. The table below lists the cases.
 
 ======================  ====================  ==========================================
 Case                    Runs after            Content and check
@@ -859,22 +885,61 @@ Case                    Runs after            Content and check
                                               before the clear still needs its second
                                               block. Beats to rows empty at the write
                                               must keep their weights through the clear.
+                                              Two more parts follow for the filter-path
+                                              mutants (table further below).
+``bist_owed_beat``      ``back_to_back``      The layer of ``bist_filter_rows`` after a
+                                              core reset and a fill of the whole tile,
+                                              with each credit returned one cycle after
+                                              its vector. After 100 activation vectors a
+                                              memory test is requested, and once it is
+                                              acknowledged the DMA puts one activation
+                                              beat to the other half of the tile (beat
+                                              300) behind the filter row on offer. The
+                                              layer must finish, the test must run,
+                                              ``BIST_STATUS`` must end at 0x00010000 and
+                                              ``FILL_BEATS`` must count every beat. After
+                                              the test beat 301 is sent again, and one
+                                              vector reads lines 1,200 to 1,207, of
+                                              which 1,200 to 1,203 must hold beat 300.
+                                              In a second part the request follows
+                                              ``desc_done`` with all 576 rows owed, the
+                                              beat (450) is offered before them and is
+                                              read back in the same way.
+``bist_request_edge``   ``wide_layers``       Ten trials with no descriptor in flight.
+                                              Each offers 400 activation beats, back to
+                                              back in eight trials and with random gaps
+                                              of up to two cycles in two, and requests a
+                                              memory test 0 to 157 cycles after the
+                                              first beat. ``FILL_BEATS``, cleared before
+                                              each trial and read after the test and the
+                                              last beat, must be exactly 400.
 ======================  ====================  ==========================================
 
-The table below gives the first message of each case on the RTL of Release
-1.5 at 1.15 GHz. Each case stops at its tenth error.
+The table below gives the first message of each case run alone at 1.15 GHz,
+on the RTL of Release 1.5 for the first three and on the RTL of commit
+b683dae for the last two. Each case stops at its tenth error.
 
 ======================  ==========================================================
-Case                    First failure on the RTL of Release 1.5
+Case                    First failure
 ======================  ==========================================================
-``bist_filter_rows``    Cycle 25,565: time-out waiting for the memory test, with
-                        64 of 576 filter vectors sent, the fill port closed and
+``bist_filter_rows``    Release 1.5, cycle 25,565: time-out waiting for the memory
+                        test, with 64 of 576 filter vectors sent, the fill port
+                        closed and ``BIST_STATUS`` at 0x00020000
+``reset_handshake``     Release 1.5, cycle 62: ``reg_ack`` falls while ``reg_req``
+                        is 1, rises again at cycle 67 while it is 0, and the
+                        ``ID`` read returns 0x00000000 (16 of the 48 trials)
+``deferred_clear``      Release 1.5, cycle 697: ``FILTER_ROWS`` reads 4, and
+                        filter vector 33 of layer A carries layer B's beat
+``bist_owed_beat``      Commit b683dae, cycle 27,444: time-out waiting for the
+                        memory test, with 85 of 576 filter vectors sent and 490
+                        filter rows still queued. ``FILL_BEATS`` then reads
+                        0x00000255 for 0x00000441. The second part alone stops
+                        in the same way with no filter vector sent and
                         ``BIST_STATUS`` at 0x00020000
-``reset_handshake``     Cycle 62: ``reg_ack`` falls while ``reg_req`` is 1, rises
-                        again at cycle 67 while it is 0, and the ``ID`` read
-                        returns 0x00000000 (16 of the 48 trials)
-``deferred_clear``      Cycle 697: ``FILTER_ROWS`` reads 4, and filter vector 33
-                        of layer A carries layer B's beat
+``bist_request_edge``   Commit b683dae, cycle 3,082: ``FILL_BEATS`` reads
+                        0x0000018F where 0x00000190 is expected. All eight
+                        back-to-back trials fail in this way, and the two with
+                        gaps pass
 ======================  ==========================================================
 
 The falling-edge register master does not show the acknowledge fault. It
@@ -887,3 +952,46 @@ phases and for both kinds of access. The second part of ``deferred_clear`` passe
 on the RTL of Release 1.5. It stops a copy of the mended RTL whose clear also
 wipes the rows filled after the write, with a time-out at 704 of 768 filter
 vectors.
+
+A fill port that writes every activation beat at once, also under a request
+(the RTL of commit f9c7d76), loses the beats taken after the acknowledge to
+the test. ``bist`` with ``bist_filter_rows`` stops on it at cycle 4,678,
+where ``fill_ready`` is still 1 after two activation beats taken after the
+acknowledge. With that check taken out of the bench, ``bist`` fails at cycle
+4,989, where the layer in flight reads beat data that the port must still
+hold. That port takes all 72 activation beats of the test while filter
+vectors are owed, and from cycle 8,607 the layer after the test reads the
+test's zeros in all 288 of their lines. ``bist_owed_beat`` alone fails at
+cycle 4,477, where the vector after the test reads 0 in lines 1,200 to
+1,203.
+
+The sign-off's mutant check catches 30 of 30 mutants of the default draw and
+20 of 20 control mutants. ``bist_owed_beat`` catches mutant 9, which holds
+``act_leaving & bist_hold`` at 0 in ``held_valid_next`` of the fill port, so
+the beat is never held or written. ``FILL_BEATS`` then reads 0x00000440 and
+the vector after the test reads 0. The last two parts of ``deferred_clear``
+(table below) catch two filter-path mutants. Mutant 20 holds bit 2
+of ``~clear_mask`` at 1 in ``g_flags[0]``, so a read of row 2 no longer
+removes the row's mark for a waiting clear, and a beat written to the row
+after that read is wiped when the clear takes effect. Mutant 109 inverts
+``read_row_q == row_q`` in ``flag_at_row``, so a row whose flag a read clears
+in that cycle still counts as full, and a descriptor that starts on the row
+that the one before it read last reads that row again at once.
+
+==============================  ==========================================  ==========================
+Part                            Content and check                           Mutant's first failure
+==============================  ==========================================  ==========================
+Rows refilled under a clear     Layer E (two blocks on rows 192 to 255      20: layer F stops at row
+                                and 0 to 63, ``flt_keep`` 0) is held by     2, and the wait for idle
+                                the array after 16 filter vectors, and      times out with
+                                ``filter_clear`` is written. Layer F's      ``FILTER_ROWS`` at 62
+                                beats to rows 0 to 63 are written as E
+                                reads the rows, nearly all before the
+                                clear takes effect. F is taken after the
+                                clear and must read them.
+Layer on the row read last      Layer G reads rows 0 to 63 and layer H      109: H's first filter
+                                starts at row 63, both taken while the      vector carries G's
+                                array holds their vectors. H's beat to      weights of row 63
+                                row 63 is offered 20 cycles after G's
+                                last filter vector, and H must send it.
+==============================  ==========================================  ==========================

@@ -40,6 +40,7 @@ OP_BUSY_CHECK = 0x14
 OP_NOTE = 0x15
 OP_REG_CLOCK = 0x16
 OP_RESET_ACCESS = 0x17
+OP_FILL_AHEAD = 0x18
 
 # Register flags
 REG_NOWAIT = 0x1
@@ -155,8 +156,9 @@ class Case:
     def line_value(self, line):
         return (line << 112) | ((self.generation & 0xFFFF) << 96) | self.random.getrandbits(96)
 
-    def fill_beats(self, beats, comment):
-        """Activation beats by beat number (0-511)."""
+    def fill_beats(self, beats, comment, ahead=False):
+        """Activation beats by beat number (0-511). Beats ahead go behind the
+        beat on offer, in front of those still queued."""
         self.generation += 1
         first = len(self.beats)
         for beat in beats:
@@ -175,7 +177,7 @@ class Case:
             self.windows_known = False
             self.conflicts_known = False
         self.count("fill", len(beats))
-        self.op(OP_FILL, first, len(beats), comment=comment)
+        self.op(OP_FILL_AHEAD if ahead else OP_FILL, first, len(beats), comment=comment)
         self.cycles += len(beats)
 
     def fill_lines(self, lines, comment="activation fill"):
@@ -552,18 +554,24 @@ class Case:
         self.wait_cycles(low_cycles)
         self.reset_release(phase_release)
 
-    def bist(self, during_traffic=False, owed_rows=None):
+    def bist(self, during_traffic=False, owed_rows=None, ahead_beats=None):
         """owed_rows are filter rows that taken descriptors still read, which
-        the DMA offers once the request has been acknowledged."""
-        if owed_rows is None:
+        the DMA offers once the request has been acknowledged. ahead_beats
+        are activation beats that it puts in front of them then. The fill
+        port holds those and writes them after the test, so their lines stay
+        readable."""
+        idle_fill = owed_rows is None and ahead_beats is None
+        if idle_fill:
             self.check_bist_reads()
-            self.reg_write(BIST_CONTROL, 1)
-        else:
-            self.reg_write(BIST_CONTROL, 1)
-            self.fill_rows(owed_rows, "filter rows owed to the test")
-            self.check_bist_reads()
+        self.reg_write(BIST_CONTROL, 1)
         for line in range(LINES):
             self.readable[line] = False
+        if ahead_beats is not None:
+            self.fill_beats(ahead_beats, "activation beat held for the test", ahead=True)
+        if owed_rows is not None:
+            self.fill_rows(owed_rows, "filter rows owed to the test")
+        if not idle_fill:
+            self.check_bist_reads()
         self.ring.drop_all()
         for window in self.windows.values():
             window.flush()
@@ -1839,6 +1847,139 @@ def run_deferred_clear():
     case.wait_idle()
     case.reg_read(FILTER_ROWS_REG, 0)
     case.status(0x1, 0x01000009)
+
+    # Layer E is held after 16 filter vectors, so the clear is written while
+    # rows 208 to 255 and 0 to 63 are full and unread. E reads them after the
+    # write, and layer F's beats to rows 0 to 63 are written as E empties
+    # each row, nearly all before E ends. They must keep their flags through
+    # the clear.
+    case.note("rows refilled under a clear")
+    case.core_reset()
+    case.array(ARRAY_HOLD)
+    held = Descriptor(groups=16, in_height=2, in_width=2, row_pitch=2, out_height=2,
+                      out_width=2, flt_base=192, flt_keep=0)
+    refilled = copy(held, groups=8, flt_base=0)
+    case.fill_for([held])
+    case.fill_rows(held.filter_rows(), "weights of layer e")
+    case.wait_fill()
+    first = len(case.act)
+    case.issue([held])
+    case.wait_vectors(first + held.act_count)
+    case.filter_clear()
+    case.fill_rows(refilled.filter_rows(), "weights of layer f")
+    case.array(ARRAY_GATED, 1, 4)
+    case.issue([refilled])
+    case.wait_idle()
+    case.reg_read(FILTER_ROWS_REG, 0)
+
+    # Layer H starts on row 63, the last row that layer G reads, and is in
+    # the filter path's next slot when G reads it. The DMA brings H's row 63
+    # only after G has sent its last filter vector, so H must wait for it
+    # and not read the row again.
+    case.note("layer on the row read last")
+    case.array(ARRAY_HOLD)
+    ending = Descriptor(groups=8, in_height=2, in_width=2, row_pitch=2, out_height=2,
+                        out_width=2, flt_base=0, flt_keep=0)
+    starting = copy(ending, flt_base=BLOCK_ROWS - 1)
+    case.fill_for([ending])
+    case.fill_rows(ending.filter_rows(), "weights of layer g")
+    case.fill_rows(starting.filter_rows()[1:], "weights of layer h after its first row")
+    case.wait_fill()
+    first = len(case.flt)
+    case.issue([ending, starting])
+    case.wait_desc()
+    case.array(ARRAY_FREE, 1, 3)
+    case.wait_vectors(len(case.act), first + BLOCK_ROWS)
+    case.wait_cycles(20)
+    case.fill_rows(starting.filter_rows()[:1], "first row of layer h")
+    case.wait_idle()
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.status(0x1, 0x01000009)
+    return case
+
+
+def read_held_beat(case, beat):
+    """One vector over the held beat's lines and the four after them, which
+    are filled again after the test."""
+    case.fill_beats([beat + 1], "beat beside the held one")
+    case.wait_fill()
+    probe = case.stream(Descriptor(act_base=4 * beat, groups=8))
+    case.issue([probe])
+    case.fill_rows(probe.filter_rows(), "weights of the vector")
+    case.wait_idle()
+
+
+def run_bist_owed_beat():
+    case = Case("bist_owed_beat", 120)
+    case.array(ARRAY_FREE, 1, 1)
+    case.driver(0, 0)
+
+    # Nine blocks of a 64-channel 3x3 layer on lines 0 to 511. The beat sent
+    # under the request goes to the other half of the tile, which the layer
+    # does not read, and a vector after the test reads it back.
+    layer = conv(64, 8, 8)
+    case.note("activation beat among owed rows")
+    case.core_reset()
+    case.fill_beats(range(LINES // 4), "whole tile")
+    case.wait_fill()
+    streamed = case.stream(copy(layer))
+    first = len(case.act)
+    case.issue([streamed])
+    case.fill_rows(streamed.filter_rows(), "filter rows in ring order")
+    drain = case.cycles
+    case.wait_vectors(first + 100)
+    case.bist(ahead_beats=[300])
+    case.reg_read(STATUS, 0x8, 0x9)
+    case.wait_bist(high=3400 + 4 * drain)
+    case.read_counters([FILL_BEATS])
+    case.reg_read(FILTER_ROWS_REG, 0)
+    read_held_beat(case, 300)
+    case.status(0x1, 0x01000009)
+
+    # Request after desc_done with all 576 rows owed, and the activation beat
+    # offered before them
+    case.note("activation beat before owed rows")
+    case.ring_cursor = 0
+    case.fill_for([layer])
+    case.wait_fill()
+    streamed = case.stream(copy(layer))
+    first = len(case.act)
+    case.issue([streamed])
+    drain = case.cycles + streamed.flt_count
+    case.wait_vectors(first + streamed.act_count)
+    case.bist(owed_rows=streamed.filter_rows(), ahead_beats=[450])
+    case.wait_bist(high=3400 + 4 * drain)
+    case.read_counters([FILL_BEATS])
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.reg_read(BIST_STATUS, BIST_PASSED)
+    read_held_beat(case, 450)
+    case.status(0x1, 0x01000009)
+    return case
+
+
+def run_bist_request_edge():
+    case = Case("bist_request_edge", 121)
+    case.array(ARRAY_FREE, 1, 3)
+    case.driver(0, 0)
+    case.core_reset()
+
+    # Each trial offers 400 activation beats and raises the start some
+    # cycles after the first. reg_clk is not a multiple of the core clock, so
+    # the request lands at a new point of the stream each time. Beats not
+    # taken before the port closes follow the test.
+    trials = [(offset, 0) for offset in (0, 3, 6, 9, 12, 15, 61, 157)] + [(0, 2), (29, 2)]
+    for offset, gap in trials:
+        case.note(f"start {offset} cycles in, gaps to {gap}")
+        case.driver(0, gap)
+        case.count_clear()
+        case.fill_beats(range(400), "activation beats at the start")
+        case.wait_cycles(offset)
+        case.bist()
+        case.wait_bist()
+        case.wait_fill()
+        case.read_counters([FILL_BEATS])
+    case.driver(0, 0)
+    case.status(0x1, 0x01000009)
     return case
 
 
@@ -1846,7 +1987,8 @@ RUNS = [run_conv3x3, run_power_virus, run_wide_layers, run_packed_layers,
         run_broadcast, run_back_to_back, run_bist, run_core_reset,
         run_register_reset, run_registers, run_fill_order, run_protocol,
         run_window_control, run_window_reset, run_window_counts, run_kernel_widths,
-        run_bist_filter_rows, run_reset_handshake, run_deferred_clear]
+        run_bist_filter_rows, run_reset_handshake, run_deferred_clear,
+        run_bist_owed_beat, run_bist_request_edge]
 
 
 def main():
