@@ -357,9 +357,9 @@ Reset          Clears                                      Keeps               F
 ``rst_n``      Descriptor queue, pipeline, fill port,      Bank contents and   The core leaves reset on the second
                reuse windows, every filter row's full      the register port   rising edge of ``clk`` after ``rst_n``
                flag, registers and counters. A BIST run                        rises. ``desc_ready`` and ``fill_ready``
-               stops and its status clears. Both credit                        rise on the second edge after that, and
-               counters are set to 16.                                         a transfer on the first edge at which
-                                                                               they are 1 is taken. No vector is sent
+               stops, its status clears and a beat held                        rise on the second edge after that, and
+               for its end is dropped. Both credit                             a transfer on the first edge at which
+               counters are set to 16.                                         they are 1 is taken. No vector is sent
                                                                                in the first four cycles out of reset.
                                                                                A register request that waited across
                                                                                the reset is acknowledged after it.
@@ -658,16 +658,18 @@ with all-zero and all-one lines (Platte-AGU interface specification, section
    credits and the DMA must keep sending their filter rows. ``fill_ready``
    stays as usual until no taken descriptor has filter rows to read, and is
    0 from then until the test ends. The port keeps the first activation
-   beat taken from the request on, lets filter rows pass it and writes it
+   beat taken under the request, lets filter rows pass it and writes it
    after the test. A second activation beat closes the port until the test
    ends, so it must not be sent while filter rows are still owed. A filter
    row for a descriptor not yet taken must not be sent before the test ends,
    because the test overwrites it.
 #. Poll ``BIST_STATUS`` (0x04) until ``done`` is 1.
 #. Read the fail flags. A flag at 1 marks a macro that read a wrong value.
-#. Fill the tile and the filter rows again before the next descriptor. The
-   bank contents are undefined, every window is empty and every filter row's
-   flag is clear.
+#. Fill the tile and the filter rows again before the next descriptor. Only
+   the lines of activation beats sent after the write's ``reg_ack`` hold
+   their data. A beat sent between ``reg_req`` and ``reg_ack`` may have been
+   written before the test, so it is sent again. Every window is empty and
+   every filter row's flag is clear.
 
 The test takes about 2,600 cycles once the engine is idle, 2.3 us at
 1.15 GHz and 2.2 us at 1.2 GHz. The testbench accepts 2,400 to 3,400 cycles,

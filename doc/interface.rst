@@ -343,24 +343,31 @@ releases.
 ---------------
 
 Writing 1 to ``BIST_CONTROL.start`` requests a March C- test of all twelve
-macros in parallel. The request is ignored while ``bist_busy`` is 1. From the
-request on, ``bist_busy`` is 1 and ``desc_ready`` is 0. ``fill_ready`` goes
-on as usual while a taken descriptor still has filter rows to read, so that
-the DMA can bring them, and is 0 from then until the test ends. The test
-begins once the engine is otherwise idle (descriptors already taken finish
-first, and their vectors still need credits). The fill port keeps one
-activation beat taken from the request on in a hold register of its own,
-which filter rows pass, and writes it once the test has ended. A second
-activation beat waits in the port, and ``fill_ready`` is 0 from then until
-the test ends, so no filter row passes it. While a taken descriptor still
-has filter rows to be sent, the DMA must therefore send at most one
-activation beat. The test writes and reads every line of every macro with
-all-zero and all-one lines and takes about 2,600 cycles. At its end ``done`` is set, ``busy`` is cleared, and fail
-flag ``k`` is 1 when macro ``k`` read a wrong value (activation banks 0 to 7
-are flags 0 to 7, filter banks 0 to 3 are flags 8 to 11). ``done`` and the
-flags are cleared by the next start and by a core reset. After the test the
-contents of every bank are undefined, every window is empty and every filter
-row's full flag is clear.
+macros in parallel. The request is ignored while ``bist_busy`` is 1. It takes
+effect in a cycle between the write's ``reg_req`` and its ``reg_ack``. From
+then on ``bist_busy`` is 1 and ``desc_ready`` is 0. ``fill_ready`` goes on as
+usual while a taken descriptor still has filter rows to read, so that the DMA
+can bring them, and is 0 from then until the test ends. The test begins once
+the engine is otherwise idle (descriptors already taken finish first, and
+their vectors still need credits).
+
+The fill port keeps the first activation beat taken under the request in a
+hold register of its own, which filter rows pass, and writes it once the test
+has ended. A second activation beat waits in the port and is written after
+the first, and ``fill_ready`` is 0 from then until the test ends, so no filter
+row passes it. A DMA that still has filter rows to send for a taken
+descriptor must therefore send at most one activation beat after the write.
+An activation beat taken before the request takes effect is written at once,
+and the test overwrites it.
+
+The test writes and reads every line of every macro with all-zero and all-one
+lines and takes about 2,600 cycles. At its end ``done`` is set, ``busy`` is
+cleared, and fail flag ``k`` is 1 when macro ``k`` read a wrong value
+(activation banks 0 to 7 are flags 0 to 7, filter banks 0 to 3 are flags 8 to
+11). ``done`` and the flags are cleared by the next start and by a core reset.
+After the test the lines of the held beats hold their data and the rest of
+every bank is undefined, every window is empty and every filter row's full
+flag is clear.
 
 8.4 Window disable
 ------------------

@@ -295,18 +295,22 @@ filter path, which paces fills against reads. A fill beat sets the flag of its
 row. The filter path reads a row only when its flag is set, and clears the
 flag after the read unless the descriptor has ``flt_keep`` set. A filter beat
 to a row whose flag is set waits in the fill port with ``fill_ready`` at 0
-until the row has been read. ``filter_clear`` clears all flags. The rules as
-seen at the ports are in the Platte-AGU interface specification, sections 5
-and 8.2.
+until the row has been read. ``filter_clear`` clears the flags of the rows
+full at its write once the descriptors taken before it have read their last
+row. The rules as seen at the ports are in the Platte-AGU interface
+specification, sections 5 and 8.2.
 
 6.3 Memory BIST
 ---------------
 
 The BIST runs March C- on all twelve macros in parallel at the core clock. The
 algorithm makes 10 accesses per line, and a run takes 2,560 cycles plus the
-pipeline, about 2,600 cycles. It starts only when the engine is idle, and the
-descriptor and fill ports are closed from the request on (Platte-AGU interface
-specification, section 8.3). The BIST drives the macro pins through the bank
+pipeline, about 2,600 cycles. It starts only when the engine is idle. The
+descriptor port is closed from the request on, and the fill port once no
+taken descriptor has filter rows to read. A hold register in the fill port
+keeps one activation beat taken under the request, which filter rows pass,
+and writes it after the test (Platte-AGU interface specification, section
+8.3). The BIST drives the macro pins through the bank
 input select and compares ``rd_out`` one cycle after it presents a read.
 
 The project has its own SRAM simulation model, which writes whole lines and
