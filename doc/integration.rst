@@ -601,13 +601,13 @@ chains.
 Item                   Value
 =====================  ==========================================================
 Chains                 16, from ``scan_in[i]`` to ``scan_out[i]``
-Scan cells             12,046, of which 122 are spare flops and 16 the spare
+Scan cells             12,568, of which 122 are spare flops and 16 the spare
                        clock gates' enable registers (run signoff_8 netlist)
-Lengths                753 flops on chains 0 to 13, 752 on chains 14 and 15
+Lengths                786 flops on chains 0 to 7, 785 on chains 8 to 15
                        (run signoff_8 netlist)
-Inversions             Each scan cell has only an inverted output. Chains 0 to 13
-                       pass data to ``scan_out`` inverted and chains 14 and 15
-                       uninverted (run signoff_8 netlist)
+Inversions             Each scan cell has only an inverted output. Chains 0 to 7
+                       pass data to ``scan_out`` uninverted and chains 8 to 15
+                       inverted (run signoff_8 netlist)
 Lockup latches         ``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<chain>``,
                        transparent while ``reg_clk`` is low, where a chain passes
                        from ``reg_clk`` flops to ``core_clk`` flops: one each on
@@ -617,7 +617,7 @@ Order in a chain       ``reg_clk`` flops first, then ``core_clk`` flops. A
                        second stage, and no chain ends on a first stage.
 Shift                  100 MHz, ``clk`` and ``reg_clk`` in phase from the tester,
                        port budgets 4 ns each way
-Shift time             753 cycles (7.53 us) per load
+Shift time             786 cycles (7.86 us) per load
 Port buffers           ``BUFx2_ASAP7_75t_R`` on every ``scan_in`` and
                        ``scan_out``
 =====================  ==========================================================

@@ -939,8 +939,8 @@ unclocked register, which the timer's setup check reports and the placement
 stages and the sign-off's constraint check fail on. Each spare flip-flop
 therefore takes a clock, its scan enable is the design's, its D input is tied
 low, and it is stitched into the 16 chains like every other flip-flop
-(11,774 flops with the enable registers below, in chains of 735 and
-736). A register added by a fix is thus
+(12,568 flops with the enable registers below, in chains of 785 and
+786). A register added by a fix is thus
 scanned with no change to a chain.
 
 Each chain takes one run of spare flip-flops behind a spare clock gate of
@@ -948,8 +948,8 @@ its own. The chains are cut from the design's flip-flops by place as before
 (section 10), and the 122 spare flip-flops are taken along the rows of the
 lattice, east and west in turn, and cut into 16 runs of 7 or 8. Each run
 shifts from an enable register (``spare_clock_NN_enable``, SDFHx1 RVT) whose
-D is tied high by a tie cell of its own, so that every chain holds 735 or
-736 flip-flops. The run goes into its chain after the core flip-flop nearest
+D is tied high by a tie cell of its own, so that every chain holds 785 or
+786 flip-flops. The run goes into its chain after the core flip-flop nearest
 to its first spare, and the re-order of the chains after the clock tree
 keeps it whole.
 
