@@ -108,13 +108,47 @@ for {set row 0} {$row < [llength $rows]} {incr row} {
 }
 set total [expr {$count + $scan_chains}]
 
+# Which chains take the one flop over the even share is free. It is given
+# so that a run ends where the path crosses the macro row: a run across it
+# puts its enable register on one side and its gate on the other, about
+# 100 um apart, and repair then buffers the enable's output.
+proc spare_base {chain} {
+    global design_count total scan_chains
+    set length [expr {$design_count / $scan_chains + ($chain < $design_count % $scan_chains)}]
+    expr {$total / $scan_chains - $length - 1}
+}
+set gap_row 0
+set widest 0
+for {set row 1} {$row < [llength $rows]} {incr row} {
+    set gap [expr {[lindex $rows $row] - [lindex $rows [expr {$row - 1}]]}]
+    if {$gap > $widest} { set widest $gap; set gap_row $row }
+}
+set south [llength [lmap entry $spare_flops { expr {[lindex $entry 2] < [lindex $rows $gap_row] ? 1 : [continue]} }]]
+set extra_chains {}
+set over [expr {$total % $scan_chains}]
+set prefix 0
+set split 0
+for {set chains_south 1} {$chains_south < $scan_chains && !$split} {incr chains_south} {
+    incr prefix [spare_base [expr {$chains_south - 1}]]
+    set need [expr {$south - $prefix}]
+    if {$need < 0 || $need > min($chains_south, $over) || $over - $need > $scan_chains - $chains_south} continue
+    set split $chains_south
+    for {set chain 0} {$chain < $need} {incr chain} { lappend extra_chains $chain }
+    for {set chain $split} {$chain < $split + $over - $need} {incr chain} { lappend extra_chains $chain }
+    puts "scan: spare runs split after chain [expr {$split - 1}], $south spare flops south of the macro row"
+}
+if {!$split} {
+    for {set chain 0} {$chain < $over} {incr chain} { lappend extra_chains $chain }
+    puts "scan: no run ends at the macro row; a run crosses it"
+}
+
 set chains {}
 set spare_bands {}
 set start 0
 set spare_start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length [expr {$design_count / $scan_chains + ($chain < $design_count % $scan_chains)}]
-    set spares [expr {$total / $scan_chains + ($chain < $total % $scan_chains) - $length - 1}]
+    set spares [expr {[spare_base $chain] + ($chain in $extra_chains)}]
     if {$spares < 2} { error "chain $chain would take $spares spare flops, too few for a run" }
     lappend spare_bands [lmap entry [lrange $spare_path $spare_start [expr {$spare_start + $spares - 1}]] { lindex $entry 0 }]
     incr spare_start $spares
