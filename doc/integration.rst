@@ -603,11 +603,11 @@ Item                   Value
 Chains                 16, from ``scan_in[i]`` to ``scan_out[i]``
 Scan cells             12,568, of which 122 are spare flops and 16 the spare
                        clock gates' enable registers (run signoff_8 netlist)
-Lengths                786 flops on chains 0 to 7, 785 on chains 8 to 15
-                       (run signoff_8 netlist)
-Inversions             Each scan cell has only an inverted output. Chains 0 to 7
-                       pass data to ``scan_out`` uninverted and chains 8 to 15
-                       inverted (run signoff_8 netlist)
+Lengths                786 flops on chains 0, 1 and 8 to 13, 785 on chains 2 to 7,
+                       14 and 15 (run signoff_8 netlist)
+Inversions             Each scan cell has only an inverted output. Chains 0, 1
+                       and 8 to 13 pass data to ``scan_out`` uninverted and
+                       chains 2 to 7, 14 and 15 inverted (run signoff_8 netlist)
 Lockup latches         ``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<chain>``,
                        transparent while ``reg_clk`` is low, where a chain passes
                        from ``reg_clk`` flops to ``core_clk`` flops: one each on

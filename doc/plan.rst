@@ -946,7 +946,9 @@ scanned with no change to a chain.
 Each chain takes one run of spare flip-flops behind a spare clock gate of
 its own. The chains are cut from the design's flip-flops by place as before
 (section 10), and the 122 spare flip-flops are taken along the rows of the
-lattice, east and west in turn, and cut into 16 runs of 7 or 8. Each run
+lattice, east and west in turn, and cut into 16 runs of 7 or 8. The chains
+that take the eighth flop are chosen so that a run ends where the path
+crosses the macro row, and every run stands on one side of it. Each run
 shifts from an enable register (``spare_clock_NN_enable``, SDFHx1 RVT) whose
 D is tied high by a tie cell of its own, so that every chain holds 785 or
 786 flip-flops. The run goes into its chain after the core flip-flop nearest
