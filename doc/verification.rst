@@ -429,24 +429,25 @@ Verilator, from a start of all ones (``+verilator+rand+reset+1``) where a run
 passes from it and from zeros otherwise. It simulates the RTL as Yosys reads
 it, with ``SYNTHESIS`` defined, so the assertions of section 9.3 take no
 part.
-The default draw and a second draw (``--seed 2``) are judged. The table
-below gives both, before and after the cases ``kernel_widths``,
-``window_reset`` and ``window_counts`` and the assertions of section 9.3
-were added. Each draw held the same mutants before and after.
+The default draw and a second draw (``--seed 2``) are judged. The draw
+follows the RTL, so a mutant's number names a different change in each
+release. The table below gives both draws on the RTL of Release 1.5 and on
+the RTL of this release.
 
-==================  ======================  ======================  ===========
-Draw                Before                  After                   Survivors
-==================  ======================  ======================  ===========
-Default             29 of 30, 20 of 20      29 of 30, 20 of 20      26
-``--seed 2``        28 of 30, 20 of 20      29 of 30, 20 of 20      6
-==================  ======================  ======================  ===========
+==================  ======================  ======================  ===========================
+Draw                Release 1.5             This release            Survivors, this release
+==================  ======================  ======================  ===========================
+Default             29 of 30, 20 of 20      30 of 30, 20 of 20      none
+``--seed 2``        29 of 30, 20 of 20      29 of 30, 20 of 20      6 (section 8.2)
+==================  ======================  ======================  ===========================
 
-The second figure of each cell counts the control mutants. ``kernel_widths``
-catches mutant 7 of the second draw. Mutants 26 and 6 stay, because no legal
-sequence at the ports tells them from the design (sections 8.1 and 8.2).
+The second figure of each cell counts the control mutants. Mutant 26 of
+Release 1.5's default draw (section 8.1) and mutant 6 of the second draw
+(section 8.2) change nothing that a legal sequence at the ports can tell
+from the design.
 
-8.1 Mutant 26 of the default draw
----------------------------------
+8.1 Mutant 26 of Release 1.5's default draw
+-------------------------------------------
 
 The survivor is ``access_valid`` of ``register_bridge`` without its reset
 (``rst_n`` stuck at 1 in the logic of ``u_register_bridge.access_valid``). No
@@ -796,7 +797,7 @@ it must equal twice that, and every other counter is checked.
 -----------
 
 The table below gives the sign-off's function checks on the sources as they
-stand (``signoff run signoff/platte_agu.toml --only lock,design,bench``, the
+stood at Release 1.5 (``signoff run signoff/platte_agu.toml --only lock,design,bench``, the
 same under ``platte_agu_1g2.toml``, and ``--only coverage`` and ``--only
 mutants``), against the same checks before the cases and assertions of
 sections 8 and 9 were added.
@@ -835,19 +836,14 @@ unknown with ``tests/cases/reset_x/act_last_unreset.patch``, with
 ``WINDOW_CONTROL`` reading 0x0000000X on RTL whose bit has no reset, and with
 ``ID`` reading 0x50410100 on the RTL of Release 1.3.
 
-10 Port faults after Release 1.5
-================================
+10 Port cases
+=============
 
-Five cases check the ports where faults were found after Release 1.5
-(interface specification, sections 5, 6, 8.1 to 8.3 and 9.1). The first
-three fail on the RTL of Release 1.5. ``bist_owed_beat`` and
-``bist_request_edge`` check the fill port under a BIST request and fail on
-the RTL of commit b683dae, which keeps an activation beat taken under the
-request in the port register. There a beat taken while the port stays open
-for owed filter rows closes it to those rows, so the test never begins, and
-a beat taken on the edge that registers the request is overwritten by the
-next one and never written or counted. Every case passes on the RTL at the
-head. The table below lists the cases.
+Five cases check the ports at a BIST request under traffic, a core reset
+during a register access and a filter clear while descriptors still read
+(interface specification, sections 5, 6, 8.1 to 8.3 and 9.1). The table
+below lists them. Run record port_faults gives the first failure of each on
+the RTL before the mends.
 
 ======================  ====================  ==========================================
 Case                    Runs after            Content and check
@@ -914,56 +910,6 @@ Case                    Runs after            Content and check
                                               each trial and read after the test and the
                                               last beat, must be exactly 400.
 ======================  ====================  ==========================================
-
-The table below gives the first message of each case run alone at 1.15 GHz,
-on the RTL of Release 1.5 for the first three and on the RTL of commit
-b683dae for the last two. Each case stops at its tenth error.
-
-======================  ==========================================================
-Case                    First failure
-======================  ==========================================================
-``bist_filter_rows``    Release 1.5, cycle 25,565: time-out waiting for the memory
-                        test, with 64 of 576 filter vectors sent, the fill port
-                        closed and ``BIST_STATUS`` at 0x00020000
-``reset_handshake``     Release 1.5, cycle 62: ``reg_ack`` falls while ``reg_req``
-                        is 1, rises again at cycle 67 while it is 0, and the
-                        ``ID`` read returns 0x00000000 (16 of the 48 trials)
-``deferred_clear``      Release 1.5, cycle 697: ``FILTER_ROWS`` reads 4, and
-                        filter vector 33 of layer A carries layer B's beat
-``bist_owed_beat``      Commit b683dae, cycle 27,444: time-out waiting for the
-                        memory test, with 85 of 576 filter vectors sent and 490
-                        filter rows still queued. ``FILL_BEATS`` then reads
-                        0x00000255 for 0x00000441. The second part alone stops
-                        in the same way with no filter vector sent and
-                        ``BIST_STATUS`` at 0x00020000
-``bist_request_edge``   Commit b683dae, cycle 3,082: ``FILL_BEATS`` reads
-                        0x0000018F where 0x00000190 is expected. All eight
-                        back-to-back trials fail in this way, and the two with
-                        gaps pass
-======================  ==========================================================
-
-The falling-edge register master does not show the acknowledge fault. It
-lowers ``reg_req`` half a cycle after ``reg_ack`` rises, before the core
-repeats the access, so the second acknowledge finds no request. A requester
-clocked by ``reg_clk`` answers one cycle later, and on the RTL of Release 1.5
-it failed in 16 of the 48 trials, those with ``rst_n`` falling 10 to 13
-cycles after the first edge of ``clk`` that sees ``reg_req`` high, at both
-phases and for both kinds of access. The second part of ``deferred_clear`` passes
-on the RTL of Release 1.5. It stops a copy of the mended RTL whose clear also
-wipes the rows filled after the write, with a time-out at 704 of 768 filter
-vectors.
-
-A fill port that writes every activation beat at once, also under a request
-(the RTL of commit f9c7d76), loses the beats taken after the acknowledge to
-the test. ``bist`` with ``bist_filter_rows`` stops on it at cycle 4,678,
-where ``fill_ready`` is still 1 after two activation beats taken after the
-acknowledge. With that check taken out of the bench, ``bist`` fails at cycle
-4,989, where the layer in flight reads beat data that the port must still
-hold. That port takes all 72 activation beats of the test while filter
-vectors are owed, and from cycle 8,607 the layer after the test reads the
-test's zeros in all 288 of their lines. ``bist_owed_beat`` alone fails at
-cycle 4,477, where the vector after the test reads 0 in lines 1,200 to
-1,203.
 
 The sign-off's mutant check catches 30 of 30 mutants of the default draw and
 20 of 20 control mutants. ``bist_owed_beat`` catches mutant 9, which holds
