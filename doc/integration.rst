@@ -65,13 +65,12 @@ File                          Contents                                        Co
                               group and place (section 7.4)
 ============================  ==============================================  =================  =====  ================
 
-The layout, netlist, parasitics, timing views and constraints of Release 1.3
-come from runs signoff_6 and signoff_1g2_4, whose layout was built from a
-clean checkout of commit 0633d72 and is the same under both grades'
+The layout, netlist, parasitics, timing views and constraints come from
+runs signoff_8 and signoff_1g2_6, whose layout was built from a clean
+checkout of commit 0e44b98 and is the same under both grades'
 configurations. The drop maps and the voltage files come from runs
-ir_phases_6 and ir_phases_1g2_4 on that layout at bump phase x0_y0. Release
-1.4's set came from its changed layout (section 9.3), and Release 1.5's
-comes from its own layout (section 10). The Liberty views hold the block's arcs,
+ir_phases_8 and ir_phases_1g2_6 on that layout at bump phase x0_y0. The
+Liberty views hold the block's arcs,
 which do not depend on the period, so they serve both grades. Both use the
 macro's typical Liberty view (section 8).
 
@@ -232,10 +231,10 @@ those three crossings alone, and the top must time them with this block's
 shift view.
 
 The top must balance its clock at the array's and the DMA's registers to the
-block's mean register arrival. On the layout of run signoff_6 the mean
-``core_clk`` arrival at the registers was 232.8 ps after ``clk`` at SS and
-137.6 ps at FF, and the latest clock pin was reached at 254.1 and 160.1 ps.
-The ``reg_clk`` registers' mean was 234.5 and 120.6 ps. The arrivals are the
+block's mean register arrival. On the layout of run signoff_8 the mean
+``core_clk`` arrival at the registers was 228.2 ps after ``clk`` at SS and
+134.3 ps at FF, and the latest clock pin was reached at 240.4 and 147.0 ps.
+The ``reg_clk`` registers' mean was 225.2 and 117.1 ps. The arrivals are the
 same at both grades. The Liberty
 views carry the arrival in their arcs. A clock tree built at the top must be
 given it as the insertion delay of the ``clk`` pin.
@@ -248,9 +247,9 @@ except the five handshake outputs that are gated by the core reset after
 their registers (section 4). Budgets count from the mean clock arrival at the
 port registers. In the constraints the reference is the register whose
 arrival lies nearest the mean of all registers at SS and FF, and the port
-registers arrive within 10.4 ps of the mean at SS and 9.1 ps at FF in
-``func`` by the skew script, and within 22.5 ps over every mode and corner
-by the sign-off (runs signoff_6 and signoff_1g2_4), against a limit of 5% of
+registers arrive within 4.8 ps of the mean at SS and 8.0 ps at FF in
+``func`` by the skew script, and within 13.2 ps over every mode and corner
+by the sign-off (runs signoff_8 and signoff_1g2_6), against a limit of 5% of
 the period, 43.5 ps at 1.15 GHz and 41.7 ps at 1.2 GHz.
 An input budget runs from the reference edge to the input's arrival at the
 pin, and an output budget from the pin to the capturing edge at the top. The
@@ -304,40 +303,40 @@ The table below gives the timing of the signed-off layout at each grade.
 ==============================  ==================  ==================  ===============  ======================
 Figure                          1.15 GHz            1.2 GHz             Limit            Runs
 ==============================  ==================  ==================  ===============  ======================
-Setup slack, SS, ``func``       +64.9 ps            +28.7 ps            0                signoff_6,
-                                                                                         signoff_1g2_4
-Setup slack, SS, ``shift``      +1,598 ps           +1,598 ps           0                both
-Hold slack, FF, both modes      +15.0 ps            +15.0 ps            0                both
-Hold slack, SS, both modes      +27.2 ps            +27.2 ps            0                both
-Clock skew                      35.2 ps             35.2 ps             80 ps            both
-Skew with the SRAM clock pins   37.8 ps at SS,      same                80 ps, no        own script, signoff_6
-                                48.4 ps at FF                           SRAM late
-SRAM clocks before the mean     11.3 to 16.4 ps at  same                none after the   own script, signoff_6
-                                SS, 21.2 to 26.0                        mean
+Setup slack, SS, ``func``       +80.2 ps            +43.9 ps            0                signoff_8,
+                                                                                         signoff_1g2_6
+Setup slack, SS, ``shift``      +1,634 ps           +1,634 ps           0                both
+Hold slack, FF, both modes      +14.6 ps            +14.6 ps            0                both
+Hold slack, SS, both modes      +21.7 ps            +21.7 ps            0                both
+Clock skew                      25.9 ps             25.9 ps             80 ps            both
+Skew with the SRAM clock pins   32.8 ps at SS,      same                80 ps, no        own script, signoff_8
+                                37.1 ps at FF                           SRAM late
+SRAM clocks before the mean     14.0 to 20.6 ps at  same                none after the   own script, signoff_8
+                                SS, 17.6 to 24.4                        mean
                                 ps at FF
-Port register skew              10.4 ps at SS in    same                43.5 / 41.7 ps   both
-                                ``func``, 22.5 ps
+Port register skew              7.4 ps at SS in     same                43.5 / 41.7 ps   both
+                                ``func``, 13.2 ps
                                 in every mode
-Clock slew at TT                35.4 ps             35.4 ps             60 ps            both
+Clock slew at TT                44.7 ps             44.7 ps             60 ps            both
 ==============================  ==================  ==================  ===============  ======================
 
 Hold inside the block is repaired to 12 ps of margin after the clock tree
-and on global routes, and the routed ECO repairs it to 15.0 ps on
-parasitics extracted as the sign-off extracts them. Each repair mends only
-the ends under its margin. The worst hold slack at sign-off is +15.0 ps at
-FF in both modes, beyond the 8 ps of hold uncertainty, between registers
-of the conflict unit (``u_conflict_unit.held_lane`` to ``lane_bank``), and
-it is the same at both grades. A flat timing run at the top may use 14.1 ps of it inside the
-block before hold fails, as in Release 1.1; the block keeps the other
-0.9 ps. The worst path into a macro, the fill data into the write-data
+and on global routes, and the routed ECO repairs it to 15.0 ps on the
+flow's own extraction of the routed layout. Each repair mends only
+the ends under its margin. The worst hold slack at sign-off is +14.6 ps at
+FF in both modes, beyond the 8 ps of hold uncertainty, from ``fill_data`` into
+its port register (``fill_data[116]`` to ``u_fill_port.g_line[0].line_q[116]``),
+and it is the same at both grades. A flat timing run at the top may use
+14.1 ps of it inside the block before hold fails, as in Release 1.1; the
+block keeps the other 0.5 ps. The worst path into a macro, the fill data into the write-data
 pins, rests on the macro's typical view.
 
-The skew of 35.2 ps is the spread of the register clock pins at FF. The
-SRAM clocks have a branch of their own from the root (a trunk buffer, a
-buffer for each group of six channels and one for each pair of macros),
-which the register tree sees only as two pins near its root, and they
-come 11.3 to 16.4 ps before the register mean at SS and 21.2 to 26.0 ps at
-FF. The scan chains are ordered by clock leaf, which the top need not
+The sign-off's clock skew of 25.9 ps is the spread of the register clock
+pins. The SRAM clocks have a branch of their own from the root (a trunk
+buffer, a buffer for each group of six channels and one for each pair of
+macros), which the register tree sees only as two pins near its root, and
+they come 14.0 to 20.6 ps before the register mean at SS and 17.6 to 24.4 ps
+at FF. The scan chains are ordered by clock leaf, which the top need not
 know: their ends and lengths are those of section 7.
 
 4 Resets
@@ -405,7 +404,7 @@ leave four more cycles of loop in hand (Platte-AGU specification, section
 4.3), but loops of 13 to 16 cycles were not simulated.
 
 The table below gives the throughput that the testbench measured in run
-signoff_6. The bench counts cycles, and run signoff_1g2_4 gave the same
+signoff_8. The bench counts cycles, and run signoff_1g2_6 gave the same
 figures at 833.333 ps.
 
 =========================================  =======================================  ===========
@@ -629,8 +628,8 @@ directly. ``scan_en`` selects the scan input of every flop and is timed in
 ``shift``, fan-out included. In ``func`` both pins are held at 0.
 
 The scan shift simulation passes on the final netlist, 128 bits through each
-chain (runs signoff_6 and signoff_1g2_4). It does not check the capture
-cycle, and the sign-off has no fault-coverage item (run signoff_6 lists it as
+chain (runs signoff_8 and signoff_1g2_6). It does not check the capture
+cycle, and the sign-off has no fault-coverage item (run signoff_8 lists it as
 not applicable). Outside
 test mode ``scan_out`` shows the last cell of each chain and has no meaning
 (Platte-AGU interface specification, section 9.3). It is unknown after reset
@@ -674,7 +673,7 @@ with all-zero and all-one lines (Platte-AGU interface specification, section
 The test takes about 2,600 cycles once the engine is idle, 2.3 us at
 1.15 GHz and 2.2 us at 1.2 GHz. The testbench accepts 2,400 to 3,400 cycles,
 and its bist run passes on the RTL and on the final netlist at both periods
-(runs signoff_6 and signoff_1g2_4). ``done`` and the flags are cleared by the next start and by a
+(runs signoff_8 and signoff_1g2_6). ``done`` and the flags are cleared by the next start and by a
 core reset. The table below gives the result bits.
 
 =====================  ==========================================================
