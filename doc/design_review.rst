@@ -243,7 +243,8 @@ Changes after freeze
 The RTL is frozen at commit a2f0a87. The table below lists each report that
 asked for a change after the freeze, with the change and the runs that
 cover it. Release 1.4's change was carried by patches, so the frozen RTL
-stayed as it was until Release 1.5 took it into the RTL.
+stayed as it was until Release 1.5 took it into the RTL. Release 1.6
+changes the RTL for the port faults.
 
 ===  ======================================  =======================================  ==================================
 ID   Report                                  Change                                   Covered by
@@ -272,4 +273,11 @@ F5   Release 1.5: Release 1.4's window       The five patches of Release 1.4 are
      disable in the RTL (interface           applied to the RTL, model, bench, cases  grades, and the bench's window
      specification, sections 8.2 and 8.4).   and reset check and removed. ``ID``      checks.
                                              stays 0x50410101.
+F6   Release 1.6: four faults at the ports   The fill port stays open for owed        Cases ``bist_filter_rows``,
+     (a BIST request under a streamed        filter rows and holds one activation     ``reset_handshake``,
+     layer, a filter clear under reading     beat in a hold register, the filter      ``deferred_clear``,
+     descriptors, a core reset during a      clear waits for the descriptors taken    ``bist_owed_beat`` and
+     register access, a beat at the          before it, and the register bridge       ``bist_request_edge``; runs
+     request's edge).                        holds its acknowledge through a core     signoff_8 and signoff_1g2_6.
+                                             reset. ``ID`` stays 0x50410101.
 ===  ======================================  =======================================  ==================================

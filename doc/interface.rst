@@ -336,8 +336,9 @@ however many lanes were held. The low byte of ``ID`` counts the revisions
 of the block's function and register map, which began as metal-only
 changes. Its value 0x01 stands for the function and register map of Release
 1.4 (the window disable), which Release 1.5 carries in new base layers with
-no change that software can see. Software therefore finds one block in both
-releases.
+no change that software can see. Release 1.6 keeps it, since its RTL mends
+behaviour that broke the rules of this specification and adds no register
+or field. Software therefore finds one block in all three releases.
 
 8.3 Memory BIST
 ---------------

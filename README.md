@@ -15,67 +15,72 @@ an eighth of the memory fabric's 9.2 and 9.6 Gb/s pin rates.
 
 ## Status
 
-**The RTL at the head is ahead of the layout.** Commit 24894ea changes the
-function after Release 1.5 to mend three faults at the ports: a BIST request
-no longer closes the fill port while a taken descriptor still owes filter
-rows (an activation beat taken then is held in the port until the test
-ends), `CONTROL.filter_clear` takes effect only once the descriptors taken
-before it have read their last filter row, and a core reset no longer cuts a
-register acknowledge short or raises a second one. The interface
-specification (sections 1, 4.3, 5, 6, 8.1 to 8.3, 9.1) and the integration
-notes (sections 4, 5.2, 5.4, 7.3) state the new behaviour. The existing
-bench runs pass on this RTL at window depths 1 to 3 (`make bench`, `make
-bench-depths`). Open at this commit:
+Release 1.6 is a new layout of the block with the RTL of commit 0e44b98. It
+mends four faults at the ports that Release 1.5 had: a BIST request no
+longer closes the fill port while a taken descriptor still has filter rows
+to read, and one activation beat taken under the request waits in a hold
+register of the fill port, which filter rows pass, until the test has
+ended; `CONTROL.filter_clear` takes effect only once the descriptors taken
+before it have read their last filter row; a core reset no longer cuts a
+register acknowledge short or raises a second one; and a beat taken on the
+edge that registers a BIST request is no longer written over. The pins,
+outline and free M7 stripes are those of Releases 1.4 and 1.5, so the chip
+top takes the block where Release 1.5 stood.
 
-- each fault has a bench case of its own (`bist_filter_rows`,
-  `reset_handshake`, `deferred_clear`, chained after the `bist`, `core_reset`
-  and `fill_order` runs), which fails on the RTL of commit 879673d and passes
-  on the head's RTL; the verification plan's section 10 describes them. The sign-off
-  command's lock, design, bench, coverage and mutant items pass at this RTL
-  (`make signoff-design`), and the mutant draw leaves two survivors in the
-  filter path (the clear's row marker in `g_flags`, and the row compare in
-  `flag_at_row`) that have no better test yet;
-- the block has not been laid out or signed off with this RTL. Every layout
-  figure below, and the integration notes' layout figures, are Release 1.5's
-  (commit 95def8e) and do not describe the head's RTL. Release 1.5's layout
-  is rebuilt by checking out 9f1b8c0;
-- the integration notes' scan table (section 7.1) and clock arrival and
-  timing figures (sections 3.1, 3.2, 3.4) still come from earlier layouts.
+A clean checkout of commit 0e44b98 ran `make signoff SIGNOFF_FLAGS=--record`
+under each grade's configuration, one after the other: SIGNOFF PASS at
+1.15 GHz (run signoff_8) and at 1.2 GHz (run signoff_1g2_6). Its final DEF
+and netlist equal those of the working build byte for byte. The project's
+scan shift, four-state reset and SLVT scripts passed on the final netlist
+after each, and the spare check passed every rule but the design's size
+(below). The IR drop passes at each of the four bump phases at both grades
+(runs ir_phases_8 and ir_phases_1g2_6). @RELEASE@ The figures in this file
+come from those runs unless a row names another.
 
-Release 1.5 is a new layout of the block: the window-disable bit
-(`WINDOW_CONTROL` at 0x11) and `ID` 0x50410101 of Release 1.4 stand in the
-RTL, the 854 spare cells stay, and 106 of the 122 spare flip-flops are
-clocked through 16 spare clock gates that a register holds shut. The pins,
-outline and free M7 stripes are Release 1.4's, so the chip top takes the
-block where Release 1.4 stood. A clean checkout of commit 95def8e ran `make
-signoff SIGNOFF_FLAGS=--record` under each grade's configuration, one after
-the other: SIGNOFF PASS at 1.15 GHz (run signoff_7) and at 1.2 GHz (run
-signoff_1g2_5). The project's own scan shift, reset, SLVT and spare scripts
-passed on the final netlist and DEF, and the IR drop passes at each of the
-four bump phases at both grades (runs ir_phases_7 and ir_phases_1g2_5).
-The sign-off command's release runs under both configurations gave
-SIGNOFF PASS, 29 items passed each and the record's 53 figures equal, at
-commit 9f1b8c0 (run release_6). The figures in this file come from those runs unless a
-row names another.
+Closed: SIGNOFF PASS at both grades with `--record` from a clean checkout;
+the three port faults and the fill port's lost and blocked beats, each with
+a bench case that fails on the RTL before its mend (run port_faults); the
+two filter-path mutants that survived, now caught by two new parts of
+`deferred_clear` (30 of 30 and 20 of 20 in the default draw); and every
+target of Release 1.5 in the table below but the design's size, including
+the clock group and the correlation that Release 1.5 missed.
 
-**Release 1.5 is not signed off in full.** Two of its targets are missed
-at both grades, and `signoff/pending` lists them with the project's own
-keys:
+Open at this release:
 
-- the clock group of the power report, 4.771 mW at 1.15 GHz and 4.964 mW
-  at 1.2 GHz (`make clock-power` on runs signoff_7 and signoff_1g2_5),
-  over Release 1.1's 4.627 and 4.811 mW. Three attempts brought an earlier
-  layout to 4.612 mW at 1.15 GHz (run route_13), but that layout's pins
-  were not Release 1.4's; with the pins at their places the tree builder
-  added about 110 more buffers above the clock gates.
-- the correlation of the tree stage's estimate to the extraction, 28.4 ps
-  at SS and 28.0 ps at FF against 15 ps per register (`make tree-study` on
-  run signoff_7's parasitics). The register that the routed ECO moves to
-  a nearer leaf, and four of the twelve that shared its old leaf, differ
-  most; the estimate also prices clock wires of about 100 um across the macro row up
-  to 20 ps slower than the extraction (run route_14).
-
-Release 1.2 stays the last release signed off in full.
+- **The design's size misses its target.** The mends add 794 flip-flops
+  (256 marks of the deferred filter clear, 522 of the hold register and its
+  valid bit, 16 of counters), and the design is 50,478 cells (+6.52%) and
+  8,261.0 um2 (+6.85%) against Release 1.2's 47,389 cells and 7,731.5 um2
+  with a 2% tolerance. The spare check's size rule fails, and
+  `signoff/pending` lists it with the project's own key. `make signoff` therefore ends with an error after the sign-off and the other own checks have passed.
+- A DMA that still has filter rows to send for a taken descriptor must send
+  at most one activation beat after a BIST request: a second one closes the
+  fill port until the test ends, and the engine then waits for good, which
+  only a core reset ends (interface specification, section 8.3). A beat sent
+  between the request's `reg_req` and `reg_ack` may be written before the
+  test and lost, and must be sent again.
+- The bench does not cover a core reset while a beat is held, or a
+  descriptor taken in the first cycles after a test that reads the lines of
+  a held beat.
+- Hold at FF is +14.6 ps at sign-off, 0.5 ps above the top's 14.1 ps
+  margin, on a `fill_data` input path. The routed ECO repairs to 15.0 ps on
+  the flow's own extraction, which reads 0.4 ps more than the sign-off's.
+- The floorplan check's chain trace, made for the placed DEF, stops at a
+  fork on chain 5 of the final DEF. The own scan script traces all 16
+  chains of the final netlist, and the shift simulation passes.
+- The RTL check rests 6 of 40,576 compare points (rows of the descriptor
+  queue) on random cycles, as before; the equivalence check is a full
+  proof. Mutant 6 of the second draw survives with a written reason.
+- Power, IR drop and the paths into and out of the SRAM macros are
+  estimates, since the macros have typical views only and their power is
+  the specification's estimate. The DRC deck judges 96 of the die's 476
+  windows in a run, and the 68,762 markers in rules that stock blocks break
+  too are counted, not judged. LVS traces metal to cell pins. The kit has no
+  antenna rules. The east-west abutment of two blocks is not checked.
+- The scripts and patches of Release 1.4's metal-only change stand in
+  `eco/`, outside the build and CI. They run at commit fc3c71a, whose
+  Makefile includes `eco/eco.mk` and whose `signoff/` holds the change's
+  configurations.
 
 The routed layout is drawn above, the core clock tree below with the trunk
 and the SRAM branch in orange (`make clock-picture`).
@@ -88,7 +93,7 @@ The spare groups and their place over the floorplan (`make spare-picture`):
 
 The map below gives the drop of every instance at the worst bump phase of
 the 1.2 GHz grade, whose virus load is the larger (`make ir-map-all` from
-run ir_phases_1g2_5; blue is no drop, red the 2.4% limit).
+run ir_phases_1g2_6; blue is no drop, red the 2.4% limit).
 
 ![Static IR drop under the virus load at 1.2 GHz](doc/ir_map.png)
 
@@ -97,99 +102,103 @@ doc-picture`):
 
 ![Placement density](doc/density.png)
 
-CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
-9f1b8c0 with an empty `HOME` in 11 minutes 2 seconds, beside the first
-release run. It runs the design, bench, mutant and coverage items, the
-bench under the 1.2 GHz grade's configuration, the runs at window depths 1
-and 2, the bench's own checks on their bad inputs (the window assertions
-stopping two late copies of the RTL, and a run of a missing case failing),
-the flow to global placement with its floorplan and spare checks (which it
-also sees fail on their bad inputs), equivalence at global placement and
-the early sign-off.
+@CI@
 
 RTL freeze was declared at commit a2f0a87. Release 1.5 changed the RTL
-once, to take in Release 1.4's window disable, and added assertions of its
-cycle rules. The design review's table of changes after freeze lists it.
-
-Open items:
-
-- The clock group misses Release 1.1's figure at both grades, as above.
-  Gating the spare flops took 62 to 71 uW of spare leaves off the tree, and
-  pricing the clock pins in placement cut the clock gates' power by 100 to
-  150 uW, but the tree builder's balancing buffers above the clock gates
-  follow the placement: 35 to 150 of them in the trials (runs tree_2,
-  route_13). No tree plan was found that holds them.
-- The correlation misses its 15 ps at both corners, as above. A trial that
-  moved the far register at the tree stage instead of in the ECO left
-  28.5 ps at SS on another far flop (run route_14); it was not kept.
-- Opening a spare clock gate for a fix costs the clock group 13 to 28 uW
-  (three gates measured on an earlier layout of run route_13).
-- The RTL check rests 6 of 38,168 compare points (rows of the descriptor
-  queue) on random cycles, as before; the equivalence check is a full proof.
-- A core reset during a `WINDOW_CONTROL` write leaves the bit open in 15 of
-  20 trials, as the interface allows; the bench prints that outcome and
-  checks what the interface fixes. The exact `WINDOW_HITS` count is checked
-  only where the write lands among reads that hit no window.
-- `window_control` runs in the sign-off's bench through the design files,
-  after `registers`. The locked `tb/Makefile` has twelve runs and no way to
-  chain a case, so `make bench` and the four-state runs do not run it.
-- Mutant 26 of the default draw (the register bridge's `access_valid`
-  without reset) and mutant 6 of the second draw (`descriptor_queue.sv`,
-  reloads of equal values) survive. The verification plan gives the reason
-  for each: no legal sequence at the ports tells them apart.
-- The spare check reads the DEF, which does not carry the mark against
-  change that the flow gives the spares; it checks that they are fixed.
-- Power, IR drop and the paths into and out of the SRAMs are estimates,
-  since the SRAM macros have typical views only and their power is the
-  specification's estimate.
-- The port paths keep most hold-repair cells (1,305 of 2,210), since an
-  input's minimum delay counts from a reference register whose clock path
-  the timer does not credit.
-- Hold at FF is +15.0 ps, 0.9 ps above the top's 14.1 ps margin.
-- The DRC deck judges 96 of the die's 476 windows in a run. The markers in
-  the rules that stock blocks break too are counted, not judged. LVS traces
-  metal to cell pins. The kit has no antenna rules, so antennas are not
-  judged. The east-west abutment of two blocks is not checked.
+once, to take in Release 1.4's window disable, and Release 1.6 changes it
+for the four port faults. The design review's table of changes after
+freeze lists both.
 
 ## Targets
 
-The table below gives each target of Release 1.5 with the measured result
-at each grade and the run that gave it. Both grades are measured on the one
-layout of commit 95def8e. Timing and skew figures are the sign-off
-command's unless the project's skew script or `make tree-study` is named.
-Spares are counted apart.
+The table below gives each target with the measured result at each grade
+and the run that gave it. Both grades are measured on the one layout of
+commit 0e44b98. Timing and skew figures are the sign-off command's unless
+the project's skew script or `make tree-study` is named. Spares are counted
+apart.
 
 | Target | Limit | 1.15 GHz grade | 1.2 GHz grade | Run |
 |---|---|---|---|---|
-| Core clock | 869.565 / 833.333 ps | setup +105.4 ps at SS | setup +69.1 ps at SS (at least +25 ps) | signoff_7, signoff_1g2_5 |
-| Shift mode | 10 ns | setup +1,639.9 ps at SS | same | signoff_7, signoff_1g2_5 |
-| Hold, SS and FF, both modes | at least +14.1 ps, the top's margin | +15.0 ps at FF, +16.8 ps at SS | same | signoff_7, signoff_1g2_5 |
-| Clock skew | 45 ps (80 ps limit) | 36.4 ps | same | signoff_7, signoff_1g2_5 |
-| Port register skew | 25 ps | 22.1 ps over every mode and corner (in `shift`, where every register counts); 18.5 ps in `func` at SS | same | signoff_7, signoff_1g2_5 |
-| Skew with the SRAM pins | 70 ps, no SRAM clock after the register mean | 36.4 ps at SS, 36.1 ps at FF; SRAM clocks 1.9 to 7.0 ps early at SS, 18.7 to 23.6 ps at FF | same | own skew script |
-| Correlation, estimate to extraction | 15 ps per register | **28.4 ps at SS, 28.0 ps at FF, missed** (20 and 9 registers over 15 ps) | same | `make tree-study` on signoff_7's parasitics, route_14 |
-| Clock slew | 60 ps | 41.0 ps at TT | same | signoff_7, signoff_1g2_5 |
-| Clock group, virus load | at most Release 1.1's 4.627 / 4.811 mW | **4.771 mW, missed** | **4.964 mW, missed** | `make clock-power` on signoff_7, signoff_1g2_5 |
-| Hold-repair cells | 4,100 and at most 60% of Release 1.1's 540.7 um2 (324.4 um2) | 2,210 cells, 161.2 um2 | same | `make tree-study` |
-| Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_7, signoff_1g2_5 |
-| Throughput, 3x3 stride 1 | 58 vectors / 64 cycles, with `window_disable` at 0 | 64.0 (64.0 with the bit at 1 on the 8-channel 3x3 case, no target) | same | signoff_7 (bench) |
-| Virus power | at most Release 1.4's 62.49 / 65.17 mW | 62.327 mW | 64.998 mW | signoff_7, signoff_1g2_5 |
-| IR drop per rail, virus load | 2.4% at all four bump phases | 1.400% (9.80 mV, VSS, x0_y0) at the worst phase | 1.455% (10.2 mV, VSS, x0_y0) at the worst phase | ir_phases_7, ir_phases_1g2_5 |
-| SLVT share | 25% of cells | 4.8% of 48,541 | same | own script, final netlist |
+| Core clock | 869.565 / 833.333 ps | setup +80.2 ps at SS | setup +43.9 ps at SS (at least +25 ps) | signoff_8, signoff_1g2_6 |
+| Shift mode | 10 ns | setup +1,633.9 ps at SS | same | signoff_8, signoff_1g2_6 |
+| Hold, SS and FF, both modes | at least +14.1 ps, the top's margin | +14.6 ps at FF, +21.7 ps at SS | same | signoff_8, signoff_1g2_6 |
+| Clock skew | 45 ps (80 ps limit) | 25.9 ps | same | signoff_8, signoff_1g2_6 |
+| Port register skew | 25 ps | 13.2 ps over every mode and corner; 7.4 ps in `func` at SS | same | signoff_8, signoff_1g2_6 |
+| Skew with the SRAM pins | 70 ps, no SRAM clock after the register mean | 32.8 ps at SS, 37.1 ps at FF; SRAM clocks 14.0 to 20.6 ps early at SS, 17.6 to 24.4 ps at FF | same | own skew script |
+| Correlation, estimate to extraction | 15 ps per register | 5.3 ps at SS, 5.5 ps at FF | same | `make tree-study` on signoff_8's parasitics |
+| Clock slew | 60 ps | 44.7 ps at TT | same | signoff_8, signoff_1g2_6 |
+| Clock group, virus load | at most Release 1.1's 4.627 / 4.811 mW | 4.535 mW | 4.718 mW | `make clock-power` on signoff_8, signoff_1g2_6 |
+| Hold-repair cells | 4,100 and at most 60% of Release 1.1's 540.7 um2 (324.4 um2) | 1,933 cells, 140.9 um2 | same | `make tree-study` |
+| Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_8, signoff_1g2_6 |
+| Throughput, 3x3 stride 1 | 58 vectors / 64 cycles, with `window_disable` at 0 | 64.0 (64.0 with the bit at 1 on the 8-channel 3x3 case, no target) | same | signoff_8 (bench) |
+| Virus power | at most Release 1.4's 62.49 / 65.17 mW | 62.214 mW | 64.881 mW | signoff_8, signoff_1g2_6 |
+| IR drop per rail, virus load | 2.4% at all four bump phases | @IR15@ at the worst phase | @IR12@ at the worst phase | ir_phases_8, ir_phases_1g2_6 |
+| SLVT share | 25% of cells | 2.7% of 51,380 | same | own script, final netlist |
 | Outline | 270.864 x 169.290 um, Release 1.4's | met (45,854.6 um2) | same | floorplan check on the final DEF |
-| Routing layers | M1-M7, one third of M7 free | M7 33.18% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | floorplan check, signoff_7 (routing) |
-| Abstract | outline, pins, pin order and free M7 stripes of Release 1.4 | met: the LEF's first 20,996 lines (header, outline and every pin in order) equal Release 1.4's; the nine M7 stripes are free in the abstract | same | LEF of a rebuild of commit fc3c71a; `make handoff` (views check) |
-| Scan | 16 balanced chains | 16 chains of 735-736 flops with the 122 spare flops and 16 enable registers; shift simulation passes | same | signoff_7 (own script) |
-| Four-state reset | no unknown control output after reset, the window bit included | passes on the RTL and the final netlist | same | signoff_7 (own script) |
-| Memory BIST | all twelve macros | passes on the final netlist | same | signoff_7, signoff_1g2_5 (gatesim) |
-| Design size, spares apart | within 2% of Release 1.2's 47,389 cells and 7,731.5 um2 | 47,639 cells (+0.53%), 7,783.4 um2 (+0.67%) | same | spare check, signoff_7 |
-| Spare mix | Release 1.3's | 61 of 61 groups complete | same | spare check, signoff_7 |
-| Spare spread | a complete group within 20 um of every functional cell | worst 18.55 um | same | spare check, signoff_7 |
-| Spare area | 1% to 2% of the design (77.3 to 154.6 um2) | 117.46 um2 with the 48 gate cells, 1.51% | same | spare check, signoff_7 |
-| Entries for the spares | none unless its reason holds for the hardware | none | none | signoff_7, signoff_1g2_5 |
-| DRC | no error beyond a stock block's | 0 in the 96 windows of the default draw; 69,920 stock-class markers counted, not judged | same | signoff_7, signoff_1g2_5 |
-| LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_7, signoff_1g2_5 |
-| Antennas | - | not judged: the kit has no antenna rules | same | signoff_7 |
+| Routing layers | M1-M7, one third of M7 free | M7 33.18% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | floorplan check on the final DEF, signoff_8 (routing) |
+| Abstract | outline, pins, pin order and free M7 stripes of Release 1.4 | pins placed from the list taken from Release 1.4's layout, as in Release 1.5; @VIEWS@ | same | `make handoff` (views check) |
+| Scan | 16 balanced chains | 16 chains of 785-786 flops with the 122 spare flops and 16 enable registers; shift simulation passes | same | signoff_8 (own script) |
+| Four-state reset | no unknown control output after reset, the window bit included | passes on the RTL and the final netlist | same | signoff_8 (own script) |
+| Memory BIST | all twelve macros | passes on the final netlist | same | signoff_8, signoff_1g2_6 (gatesim) |
+| Design size, spares apart | within 2% of Release 1.2's 47,389 cells and 7,731.5 um2 | **50,478 cells (+6.52%), 8,261.0 um2 (+6.85%), missed** | same | spare check, signoff_8 |
+| Spare mix | Release 1.3's | 61 of 61 groups complete | same | spare check, signoff_8 |
+| Spare spread | a complete group within 20 um of every functional cell | worst 18.82 um | same | spare check, signoff_8 |
+| Spare area | 1% to 2% of the design (77.3 to 154.6 um2) | 117.46 um2 with the 48 gate cells, 1.42% | same | spare check, signoff_8 |
+| Entries for the spares | none unless its reason holds for the hardware | none | none | signoff_8, signoff_1g2_6 |
+| DRC | no error beyond a stock block's | 0 in the 96 windows of the default draw; 68,762 stock-class markers counted, not judged | same | signoff_8, signoff_1g2_6 |
+| LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_8, signoff_1g2_6 |
+| Antennas | - | not judged: the kit has no antenna rules | same | signoff_8 |
+
+## Release 1.6
+
+Release 1.6 is a new layout of the block, so the chip team orders every
+mask again. Its RTL mends the port faults above (interface specification,
+sections 1, 5, 6, 8.1 to 8.3 and 9.1; integration notes, sections 4, 5.2
+and 7.3). The register map and `ID` 0x50410101 are those of Release 1.5.
+The flow changed in three places, each found on a layout of this release
+(run route_15): the tree stage removes leaf buffers that the tree builder
+puts under a spare gate's buffer, the scan stitch inserts a synchronizer's
+first stage ahead of its second stage without parting other pairs, and the
+spare runs end where the spare path crosses the macro row.
+
+The table below gives what changed against Release 1.5.
+
+| Figure | Release 1.5 (95def8e) | Release 1.6 (0e44b98) |
+|---|---|---|
+| Masks | all, from a new placement and routing | all, from a new placement and routing |
+| RTL | window disable in the sources | the four port faults mended: owed filter rows pass a BIST request, a hold register of one activation beat, the deferred filter clear, the acknowledge held through a core reset |
+| Testbench | 12 runs, cases chained with `+then` | the same 12 runs; new cases `bist_filter_rows`, `reset_handshake`, `deferred_clear`, `bist_owed_beat`, `bist_request_edge`; every run checks the shape of `reg_ack`; held beats modelled |
+| Flip-flops, spares apart | 11,636 | 12,430 |
+| Cells placed and routed, spares apart | 47,639 | 50,478 |
+| Standard-cell area, spares apart | 7,783.4 um2 | 8,261.0 um2 |
+| Scan chains | 16 of 735-736 flops | 16 of 785-786 flops |
+| Hold-repair cells | 2,210, 161.2 um2 | 1,933, 140.9 um2 |
+| Setup at SS, 1.15 / 1.2 GHz | +105.4 / +69.1 ps | +80.2 / +43.9 ps |
+| Hold at FF / SS | +15.0 / +16.8 ps | +14.6 / +21.7 ps |
+| Clock skew (sign-off) | 36.4 ps | 25.9 ps |
+| Port register skew, every mode | 22.1 ps | 13.2 ps |
+| Skew with the SRAM pins, SS / FF | 36.4 / 36.1 ps | 32.8 / 37.1 ps |
+| Correlation, SS / FF | 28.4 / 28.0 ps | 5.3 / 5.5 ps |
+| Clock slew, TT | 41.0 ps | 44.7 ps |
+| Virus power, 1.15 / 1.2 GHz | 62.327 / 64.998 mW | 62.214 / 64.881 mW |
+| Clock group, 1.15 / 1.2 GHz | 4.771 / 4.964 mW | 4.535 / 4.718 mW |
+| IR drop, worst phase, 1.15 / 1.2 GHz | 1.400 / 1.455% | @IR15S@ / @IR12S@% |
+| SLVT share | 4.8% | 2.7% |
+| Wire length | 566,971 um | 578,490 um |
+| Coverage, lines / branches | 747 / 224 of 225 | 790 / 246 of 247 |
+| Mutants caught, control mutants | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+
+The equivalence check proves the final netlist against the synthesized
+netlist of the RTL, with every register's next state, clock and reset
+proved. @HANDOFF@ `doc/integration.rst`, section 10, says what the chip
+team gets.
+
+Releases 1.2 to 1.5 stay buildable from their commits: Release 1.5 from
+commit 9f1b8c0 (signed off in run release_6), and the older ones as their
+sections below say. Their sign-off's `lock` item compares today's lock,
+which the releases before 1.5 fail on 9 of 97 locked files (the two
+register programs and seven files of `window_control`); each was signed off
+under the lock of its time.
 
 ## Release 1.5
 
@@ -588,7 +597,7 @@ targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the twelve runs of the locked testbench Makefile, which runs one case each; the cases that the design files chain with `+then` (`window_control`, `window_reset`, `window_counts`, `kernel_widths`) run only in the sign-off's bench |
+| `make bench` | the twelve runs of the locked testbench Makefile, which runs one case each; the cases that the design files chain with `+then` (`window_control`, `window_reset`, `window_counts`, `kernel_widths`, `bist_filter_rows`, `reset_handshake`, `deferred_clear`, `bist_owed_beat`, `bist_request_edge`) run only in the sign-off's bench |
 | `make bench-checks-bad` | the window-disable assertions stopping two late copies of the RTL, and a run of a missing case failing |
 | `make bench-depths` | five runs at window depths 1 and 2, and the conv3x3 figure at each depth |
 | `make model` | the protocol models of the conflict unit (outside CI) |
@@ -609,9 +618,12 @@ targets:
 | `make handoff` | the hand-off views, drop maps, read-back check and manifest in `build/handoff/` |
 | `make own-checks-bad` | every own check on its bad input, which must fail |
 
-The scripts of Release 1.4's metal-only change (the change's plan, routing
-of the changed nets, its pictures and checks) stay at commit fc3c71a. A later
-fix on Release 1.5's base layers starts from them there, and must keep the
+The scripts and patches of Release 1.4's metal-only change (the change's
+plan, routing of the changed nets, its pictures and checks) stand in
+`eco/`, outside the build and CI. They run at commit fc3c71a, whose
+Makefile includes `eco/eco.mk` and whose `signoff/` holds the change's
+configurations; `tools/eco_diff.mk` is its gate-level difference. A later
+fix on this release's base layers starts from them there, and must keep the
 wires of the nets that gain pins and route only their new branches: Release
 1.4 routed such nets again whole, and lost wires up to M6 with it.
 
