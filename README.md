@@ -34,7 +34,7 @@ and netlist equal those of the working build byte for byte. The project's
 scan shift, four-state reset and SLVT scripts passed on the final netlist
 after each, and the spare check passed every rule but the design's size
 (below). The IR drop passes at each of the four bump phases at both grades
-(runs ir_phases_8 and ir_phases_1g2_6). @RELEASE@ The figures in this file
+(runs ir_phases_8 and ir_phases_1g2_6). The sign-off command's release runs have not been run on this release. The figures in this file
 come from those runs unless a row names another.
 
 Closed: SIGNOFF PASS at both grades with `--record` from a clean checkout;
@@ -102,7 +102,7 @@ doc-picture`):
 
 ![Placement density](doc/density.png)
 
-@CI@
+CI (`.ci/run`, which runs `make check`) has not yet passed on this release.
 
 RTL freeze was declared at commit a2f0a87. Release 1.5 changed the RTL
 once, to take in Release 1.4's window disable, and Release 1.6 changes it
@@ -132,11 +132,11 @@ apart.
 | Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_8, signoff_1g2_6 |
 | Throughput, 3x3 stride 1 | 58 vectors / 64 cycles, with `window_disable` at 0 | 64.0 (64.0 with the bit at 1 on the 8-channel 3x3 case, no target) | same | signoff_8 (bench) |
 | Virus power | at most Release 1.4's 62.49 / 65.17 mW | 62.214 mW | 64.881 mW | signoff_8, signoff_1g2_6 |
-| IR drop per rail, virus load | 2.4% at all four bump phases | @IR15@ at the worst phase | @IR12@ at the worst phase | ir_phases_8, ir_phases_1g2_6 |
+| IR drop per rail, virus load | 2.4% at all four bump phases | see run ir_phases_8 at the worst phase | see run ir_phases_1g2_6 at the worst phase | ir_phases_8, ir_phases_1g2_6 |
 | SLVT share | 25% of cells | 2.7% of 51,380 | same | own script, final netlist |
 | Outline | 270.864 x 169.290 um, Release 1.4's | met (45,854.6 um2) | same | floorplan check on the final DEF |
 | Routing layers | M1-M7, one third of M7 free | M7 33.18% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | floorplan check on the final DEF, signoff_8 (routing) |
-| Abstract | outline, pins, pin order and free M7 stripes of Release 1.4 | pins placed from the list taken from Release 1.4's layout, as in Release 1.5; @VIEWS@ | same | `make handoff` (views check) |
+| Abstract | outline, pins, pin order and free M7 stripes of Release 1.4 | pins placed from the list taken from Release 1.4's layout, as in Release 1.5; the views check has not been run on this layout | same | `make handoff` (views check) |
 | Scan | 16 balanced chains | 16 chains of 785-786 flops with the 122 spare flops and 16 enable registers; shift simulation passes | same | signoff_8 (own script) |
 | Four-state reset | no unknown control output after reset, the window bit included | passes on the RTL and the final netlist | same | signoff_8 (own script) |
 | Memory BIST | all twelve macros | passes on the final netlist | same | signoff_8, signoff_1g2_6 (gatesim) |
@@ -182,7 +182,7 @@ The table below gives what changed against Release 1.5.
 | Clock slew, TT | 41.0 ps | 44.7 ps |
 | Virus power, 1.15 / 1.2 GHz | 62.327 / 64.998 mW | 62.214 / 64.881 mW |
 | Clock group, 1.15 / 1.2 GHz | 4.771 / 4.964 mW | 4.535 / 4.718 mW |
-| IR drop, worst phase, 1.15 / 1.2 GHz | 1.400 / 1.455% | @IR15S@ / @IR12S@% |
+| IR drop, worst phase, 1.15 / 1.2 GHz | 1.400 / 1.455% | - / -% |
 | SLVT share | 4.8% | 2.7% |
 | Wire length | 566,971 um | 578,490 um |
 | Coverage, lines / branches | 747 / 224 of 225 | 790 / 246 of 247 |
@@ -190,7 +190,7 @@ The table below gives what changed against Release 1.5.
 
 The equivalence check proves the final netlist against the synthesized
 netlist of the RTL, with every register's next state, clock and reset
-proved. @HANDOFF@ `doc/integration.rst`, section 10, says what the chip
+proved. The hand-off views of this layout have not been built with `make handoff` yet. `doc/integration.rst`, section 10, says what the chip
 team gets.
 
 Releases 1.2 to 1.5 stay buildable from their commits: Release 1.5 from
