@@ -196,7 +196,8 @@ Stripe  Free region x (um)   First track (um)  Last track (um)
 
 Each stripe is 9.928 um wide and holds 156 tracks at a pitch of 0.064 um. The
 nine stripes hold 1,404 of the 4,232 tracks, which is the 33.2% reserved by
-the floorplan of runs route_11 and signoff_6. The block's M7 power straps stand in the other two thirds of
+the floorplan, and the floorplan check finds no wire in them on the final
+DEF of run signoff_8. The block's M7 power straps stand in the other two thirds of
 each period (section 6.2).
 
 3 Clocks and timing
@@ -489,13 +490,13 @@ at 1.15 GHz and 3.65 mW at 1.2 GHz (section 8).
 ==================  ===========================  ===========================  ========================
 Item                1.15 GHz                     1.2 GHz                      Runs
 ==================  ===========================  ===========================  ========================
-Logic               20.3 mW                      21.1 mW                      signoff_6,
-                                                                                  signoff_1g2_4
-Clock network       4.79 mW of the logic         4.98 mW of the logic         both
-SRAMs               42.2 mW (12 x 3.52 mW)       44.1 mW (12 x 3.67 mW)       both
-Total               62.5 mW                      65.2 mW                      both
-Current per rail    89.3 mA at 0.7 V             93.1 mA at 0.7 V             both
-128 instances       8.00 W, 11.4 A per rail      8.34 W, 11.9 A per rail      both
+Logic               20.0 mW                      20.8 mW                      signoff_8,
+                                                                                  signoff_1g2_6
+Clock network       4.54 mW of the logic         4.72 mW of the logic         both
+SRAMs               42.2 mW (12 x 3.52 mW)       44.1 mW (12 x 3.68 mW)       both
+Total               62.2 mW                      64.9 mW                      both
+Current per rail    88.9 mA at 0.7 V             92.7 mA at 0.7 V             both
+128 instances       7.96 W, 11.4 A per rail      8.30 W, 11.9 A per rail      both
 ==================  ===========================  ===========================  ========================
 
 The clock network is the clock group of the timer's power report: tree
@@ -541,23 +542,23 @@ sign-off's bump files.
 Phase      VDD bump    Bumps,     VDD drop,          VSS drop,          VDD drop,          VSS drop,
            at (um)     VDD / VSS  1.15 GHz           1.15 GHz           1.2 GHz            1.2 GHz
 =========  ==========  =========  =================  =================  =================  =================
-x0_y0      0, 0        12 / 12    1.176% (8.23 mV)   1.397% (9.78 mV)   1.222% (8.56 mV)   1.452% (10.2 mV)
-x25_y0     25, 0       12 / 10    1.271% (8.90 mV)   1.285% (8.99 mV)   1.321% (9.25 mV)   1.335% (9.35 mV)
-x0_y25     0, 25       12 / 12    1.186% (8.30 mV)   1.299% (9.09 mV)   1.232% (8.63 mV)   1.350% (9.45 mV)
-x25_y25    25, 25      12 / 10    1.268% (8.88 mV)   1.251% (8.76 mV)   1.318% (9.23 mV)   1.301% (9.10 mV)
+x0_y0      0, 0        12 / 12    1.130% (7.91 mV)   1.411% (9.88 mV)   1.175% (8.22 mV)   1.467% (10.3 mV)
+x25_y0     25, 0       12 / 10    1.289% (9.02 mV)   1.280% (8.96 mV)   1.340% (9.38 mV)   1.331% (9.32 mV)
+x0_y25     0, 25       12 / 12    1.151% (8.05 mV)   1.354% (9.48 mV)   1.196% (8.37 mV)   1.407% (9.85 mV)
+x25_y25    25, 25      12 / 10    1.280% (8.96 mV)   1.260% (8.82 mV)   1.330% (9.31 mV)   1.309% (9.16 mV)
 =========  ==========  =========  =================  =================  =================  =================
 
-Every phase passes at both grades (runs ir_phases_6 and ir_phases_1g2_4).
-The worst instance at both grades is the leaf clock buffer
-``clkbuf_leaf_2__13191_`` in the north band at (137.754, 157.14) um, with
-10.2 mV on VSS at phase x0_y0 at 1.2 GHz. The figure below shows the drop of every
-instance at that phase and grade.
+Every phase passes at both grades (runs ir_phases_8 and ir_phases_1g2_6).
+The worst instance at both grades is the root buffer of a gated branch,
+``clkbuf_0__13987_``, in the north band at (134.352, 159.3) um, with
+10.3 mV on VSS at phase x0_y0 at 1.2 GHz. The figure below shows the drop
+of every instance at that phase and grade.
 
 .. figure:: ir_map.png
 
    Static drop per 1 um bin under the virus load at 1.2 GHz, worst of both
    rails, phase x0_y0, blue at no drop to red at 2.4%, macro row black (run
-   ir_phases_1g2_4).
+   ir_phases_1g2_6).
 
 Only these four offsets were run. The chip floorplan must place every
 instance so that its bumps fall at one of them, or run the drop again at the
@@ -574,12 +575,12 @@ puts between a bump and those straps (the pad and its vias, a redistribution
 layer or a chip-level grid) adds its drop to the block's and must fit in the
 margin that is left.
 
-At the worst phase of each rail the block uses, at 1.15 GHz, 9.78 mV of VSS
-(x0_y0) and 8.90 mV of VDD (x25_y0) (run ir_phases_6). That leaves 7.0 mV on
-VSS and 7.9 mV on VDD at the virus power, or 8.8 mV and 9.9 mV of the 21 mV
-that 3% allows at 1.25 times that power. At 1.2 GHz it uses 10.2 mV of VSS
-(x0_y0) and 9.25 mV of VDD (x25_y0) (run ir_phases_1g2_4), which leaves
-6.6 mV and 7.5 mV at the virus power, or 8.3 mV and 9.4 mV at 1.25
+At the worst phase of each rail the block uses, at 1.15 GHz, 9.88 mV of VSS
+(x0_y0) and 9.02 mV of VDD (x25_y0) (run ir_phases_8). That leaves 6.9 mV on
+VSS and 7.8 mV on VDD at the virus power, or 8.7 mV and 9.7 mV of the 21 mV
+that 3% allows at 1.25 times that power. At 1.2 GHz it uses 10.3 mV of VSS
+(x0_y0) and 9.38 mV of VDD (x25_y0) (run ir_phases_1g2_6), which leaves
+6.5 mV and 7.4 mV at the virus power, or 8.2 mV and 9.3 mV at 1.25
 times it. Once the instances' phases are known, the
 row of each phase in section 6.3 gives its own margin.
 
@@ -755,20 +756,20 @@ The table below gives the figures that rest on the fakeram views.
 ==========================  ==========================  ==========================  ============================================
 Figure                      1.15 GHz                    1.2 GHz                     What it rests on
 ==========================  ==========================  ==========================  ============================================
-Setup slack, SS             +64.9 ps                    +28.7 ps                    the SRAM-bound paths, on the typical view
-Hold slack, FF              +15.0 ps                    +15.0 ps                    the macro's 50 ps input hold at ``wd_in``
-Skew, SRAM clock offsets    37.8 ps at SS and 48.4 ps   same                        the 25 fF macro clock pin
+Setup slack, SS             +80.2 ps                    +43.9 ps                    the SRAM-bound paths, on the typical view
+Hold slack, FF              +14.6 ps                    +14.6 ps                    the macro's 50 ps input hold at ``wd_in``
+Skew, SRAM clock offsets    32.8 ps at SS and 37.1 ps   same                        the 25 fF macro clock pin
                             at FF with the SRAM pins,
-                            11.3 to 26.0 ps early
+                            14.0 to 24.4 ps early
 Liberty views               SS and FF                   same                        typical macro view at both corners
-Virus power and current     62.5 mW, 89.3 mA per rail   65.2 mW, 93.1 mA per rail   44.1 mW of estimated SRAM power at
+Virus power and current     62.2 mW, 88.9 mA per rail   64.9 mW, 92.7 mA per rail   44.1 mW of estimated SRAM power at
                                                                                     1.2 GHz, 42.2 mW at 1.15 GHz
-IR drop, four phases        1.397% worst                1.452% worst                the SRAM currents
+IR drop, four phases        1.411% worst                1.467% worst                the SRAM currents
 DRC and LVS                 0 and 0                     0 and 0                     macros as black boxes
 BIST and gate-level runs    pass                        pass                        the project's model of the macro
 ==========================  ==========================  ==========================  ============================================
 
-Runs signoff_6, signoff_1g2_4, ir_phases_6 and ir_phases_1g2_4 gave these
+Runs signoff_8, signoff_1g2_6, ir_phases_8 and ir_phases_1g2_6 gave these
 figures.
 
 When the real memories replace the fakeram, the following must be signed off
@@ -785,8 +786,8 @@ again.
   the real memory's write and output behaviour.
 * Every view of section 1, and the figures of these notes.
 
-Runs signoff_6 and signoff_1g2_4 also left some sign-off items partly judged.
-The DRC deck ran on 96 of the die's 476 windows in each run, and 69,360
+Runs signoff_8 and signoff_1g2_6 also left some sign-off items partly judged.
+The DRC deck ran on 96 of the die's 476 windows in each run, and 68,762
 markers in the rules that stock blocks break too were counted and not
 judged. LVS on ASAP7 traces metal to the cells' pins
 without device extraction.

@@ -81,6 +81,12 @@ signoff_1g2_5      95def8e       sign-off    +69.1     0       +15.0       0    
 ir_phases_7        95def8e       IR drop     -         -       -           -                         -       -
 ir_phases_1g2_5    95def8e       IR drop     -         -       -           -                         -       -
 release_6          9f1b8c0       sign-off    +69.1     0       +15.0       0                         0       24,830
+route_15           0e44b98       final       +43.0     0       +15.0       0                         0       25,307
+port_faults        327c9d3       bench       -         -       -           -                         -       -
+signoff_8          0e44b98       sign-off    +80.2     0       +14.6       0                         0       25,307
+signoff_1g2_6      0e44b98       sign-off    +43.9     0       +14.6       0                         0       25,307
+ir_phases_8        0e44b98       IR drop     -         -       -           -                         -       -
+ir_phases_1g2_6    0e44b98       IR drop     -         -       -           -                         -       -
 =================  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it
@@ -105,4 +111,11 @@ rows are those of runs signoff_7 and signoff_1g2_5, which replaced those of
 runs signoff_6 and signoff_1g2_4. Run tree_2 built tree stages alone, each
 with one setting changed, and its row names the commit of its record. Run route_13's row is its fourth attempt,
 whose layout the first sign-off of Release 1.5 judged; its setup is the
-flow's at 833.333 ps. Run signoff_7's slack is at 869.565 ps.
+flow's at 833.333 ps. Run signoff_7's slack is at 869.565 ps. From Release
+1.6 on, the ``platte_agu`` and ``platte_agu_1g2`` rows of ``signoff.csv``
+are those of runs signoff_8 and signoff_1g2_6. Run route_15's row is its
+layout D, the one signed off, with the flow's setup at 833.333 ps; its
+record gives the three layouts before it. Run signoff_8's slack is at
+869.565 ps, and the hold of runs signoff_8 and signoff_1g2_6 is the
+sign-off's. Run port_faults built no layout; its commit is that of the
+bench it ran.

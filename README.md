@@ -102,7 +102,14 @@ doc-picture`):
 
 ![Placement density](doc/density.png)
 
-CI (`.ci/run`, which runs `make check`) has not yet passed on this release.
+CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
+0fccb03 with an empty `HOME` in 8 minutes 27 seconds, beside the IR phases.
+It runs the design, bench, mutant and coverage items, the bench under the
+1.2 GHz grade's configuration, the runs at window depths 1 and 2, the
+bench's own checks on their bad inputs, the flow to global placement with
+its floorplan and spare checks (which it also sees fail on their bad
+inputs), equivalence at global placement and the early sign-off. Later
+commits change documents, records, pictures and the pending list only.
 
 RTL freeze was declared at commit a2f0a87. Release 1.5 changed the RTL
 once, to take in Release 1.4's window disable, and Release 1.6 changes it
@@ -132,7 +139,7 @@ apart.
 | Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_8, signoff_1g2_6 |
 | Throughput, 3x3 stride 1 | 58 vectors / 64 cycles, with `window_disable` at 0 | 64.0 (64.0 with the bit at 1 on the 8-channel 3x3 case, no target) | same | signoff_8 (bench) |
 | Virus power | at most Release 1.4's 62.49 / 65.17 mW | 62.214 mW | 64.881 mW | signoff_8, signoff_1g2_6 |
-| IR drop per rail, virus load | 2.4% at all four bump phases | see run ir_phases_8 at the worst phase | see run ir_phases_1g2_6 at the worst phase | ir_phases_8, ir_phases_1g2_6 |
+| IR drop per rail, virus load | 2.4% at all four bump phases | 1.411% (9.88 mV, VSS, x0_y0) at the worst phase | 1.467% (10.3 mV, VSS, x0_y0) at the worst phase | ir_phases_8, ir_phases_1g2_6 |
 | SLVT share | 25% of cells | 2.7% of 51,380 | same | own script, final netlist |
 | Outline | 270.864 x 169.290 um, Release 1.4's | met (45,854.6 um2) | same | floorplan check on the final DEF |
 | Routing layers | M1-M7, one third of M7 free | M7 33.18% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | floorplan check on the final DEF, signoff_8 (routing) |
@@ -182,7 +189,7 @@ The table below gives what changed against Release 1.5.
 | Clock slew, TT | 41.0 ps | 44.7 ps |
 | Virus power, 1.15 / 1.2 GHz | 62.327 / 64.998 mW | 62.214 / 64.881 mW |
 | Clock group, 1.15 / 1.2 GHz | 4.771 / 4.964 mW | 4.535 / 4.718 mW |
-| IR drop, worst phase, 1.15 / 1.2 GHz | 1.400 / 1.455% | - / -% |
+| IR drop, worst phase, 1.15 / 1.2 GHz | 1.400 / 1.455% | 1.411 / 1.467% |
 | SLVT share | 4.8% | 2.7% |
 | Wire length | 566,971 um | 578,490 um |
 | Coverage, lines / branches | 747 / 224 of 225 | 790 / 246 of 247 |
