@@ -864,46 +864,47 @@ with every other spare tied and fixed. Each timing view was written in a
 session of its own with one corner loaded, from a functional SDC without
 its ``set_driving_cell`` lines, as for Release 1.3.
 
-10 Release 1.5: a full mask set
+10 Release 1.6: a full mask set
 ===============================
 
-Release 1.5 is a new layout of the block, so the chip team orders every mask
-again. The window disable and ``ID`` 0x50410101 of Release 1.4 now stand in
-the RTL, and the function and register map are Release 1.4's, so software
-sees one block in both releases (Platte-AGU interface specification, section
-8.2).
+Release 1.6 is a new layout of the block, so the chip team orders every mask
+again. Its RTL mends four faults at the ports: the fill port under a BIST
+request (section 7.3), the filter clear (section 5.2), the register
+acknowledge at a core reset (section 4) and a beat taken on the edge that
+registers a BIST request. The register map and ``ID`` 0x50410101 are those
+of Releases 1.4 and 1.5 (Platte-AGU interface specification, section 8.2).
 
 10.1 What the chip top keeps
 ----------------------------
 
-The abstract's outline, its 2,438 signal pins with their layers, shapes and
-order, and the nine free M7 stripes are Release 1.4's. The first 20,996
-lines of the LEF, which hold the header, the outline and every pin up to
-the obstructions, are the same byte for byte as those of Release 1.4's LEF,
-rebuilt at its commit fc3c71a (whose base DEF came out with Release 1.3's
-MD5 sum, ade35cc190d9e4ea995e725b1ced2ca9), and the read-back check finds
-the nine M7 stripes free in the new abstract. The pins are placed from a list taken from Release 1.4's layout,
-which the floorplan reads instead of placing pins for the netlist. The
-obstructions below M7 follow the new wiring. The supply grid, the bump
-phases and the macro row are unchanged, so the top's grid and macro
+The abstract's outline, its 2,438 signal pins with their layers and order,
+and the nine free M7 stripes are those of Releases 1.4 and 1.5. The pins are
+placed from the same list, taken from Release 1.4's layout, which the
+floorplan reads instead of placing pins for the netlist, and the floorplan
+check finds every pin on its edge and the nine stripes free on the final
+DEF. The obstructions below M7 follow the new wiring. The supply grid, the
+bump phases and the macro row are unchanged, so the top's grid and macro
 keep-outs stand as they were.
 
 10.2 What changed
 -----------------
 
+The table below gives what changed against Release 1.5.
+
 ==========================  ====================================================
-Item                        Change against Release 1.4
+Item                        Change against Release 1.5
 ==========================  ====================================================
 Masks                       all layers, from a new placement and routing
-Netlist                     the window register and its gates in place of the
-                            18 spares that Release 1.4 used, which are spares
-                            again
-Spare cells                 854 in 61 groups as before, and 16 spare clock
-                            gates with an enable register and a tie each
-                            (specification, section 15.3)
-Scan chains                 16 chains of 735 and 736 flops, each with a run of
-                            spare flops behind its enable register
-Clock tree                  new; every clock net at twice the spacing
+Function                    the BIST request, filter clear and core reset at
+                            the ports as sections 4, 5.2 and 7.3 give them
+Netlist                     794 more flip-flops: 256 marks of the deferred
+                            filter clear, the fill port's hold register of
+                            522 and 16 counters
+Spare cells                 854 in 61 groups and 16 spare clock gates, as
+                            before; the runs of spare flops end at the macro
+                            row
+Scan chains                 16 chains of 785 and 786 flops (section 7.1)
+Clock tree                  new
 Timing views, SPEF, GDS     new, from the new layout (section 10.3)
 ==========================  ====================================================
 
@@ -914,9 +915,9 @@ gate (specification, section 15.3).
 10.3 Views
 ----------
 
-``make handoff`` builds Release 1.5's views from its final layout into
+``make handoff`` builds the views of the final layout into
 ``build/handoff/``, as for Release 1.3 (section 7.4), and the spare list
 gives the spare clock gates, enable registers and ties beside the groups.
 Each timing view is written in a session of its own with one corner
 loaded, from a functional SDC without its ``set_driving_cell`` lines.
-
+@HANDOFF_INT@

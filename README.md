@@ -290,7 +290,7 @@ netlist of the folded RTL, with every register's next state, clock and
 reset proved. `make handoff` builds Release 1.5's views as for Release 1.3
 (16 files and a manifest; the read-back check's 9 comparisons pass), and
 the spare list names the spare gates, enable registers and ties beside the
-groups. `doc/integration.rst`, section 10, says what the chip team gets.
+groups. `doc/integration.rst` at commit 9f1b8c0, section 10, says what the chip team got.
 
 Releases 1.2 to 1.4 stay buildable from their commits (below). Their
 sign-off's `lock` item compares today's lock, in which `registers` and
