@@ -920,4 +920,4 @@ gate (specification, section 15.3).
 gives the spare clock gates, enable registers and ties beside the groups.
 Each timing view is written in a session of its own with one corner
 loaded, from a functional SDC without its ``set_driving_cell`` lines.
-@HANDOFF_INT@
+The views of this layout have not yet been built with ``make handoff``.
