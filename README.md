@@ -15,17 +15,17 @@ an eighth of the memory fabric's 9.2 and 9.6 Gb/s pin rates.
 
 ## Status
 
-Release 1.6 is a new layout of the block with the RTL of commit 0e44b98. It
-mends four faults at the ports that Release 1.5 had: a BIST request no
-longer closes the fill port while a taken descriptor still has filter rows
-to read, and one activation beat taken under the request waits in a hold
-register of the fill port, which filter rows pass, until the test has
-ended; `CONTROL.filter_clear` takes effect only once the descriptors taken
-before it have read their last filter row; a core reset no longer cuts a
-register acknowledge short or raises a second one; and a beat taken on the
-edge that registers a BIST request is no longer written over. The pins,
-outline and free M7 stripes are those of Releases 1.4 and 1.5, so the chip
-top takes the block where Release 1.5 stood.
+Release 1.6 is a new layout of the block with the RTL of commit 0e44b98.
+Under a BIST request its fill port stays open while a taken descriptor
+still has filter rows to read, keeps one activation beat taken under the
+request in a hold register, which filter rows pass, and writes it after
+the test; `CONTROL.filter_clear` takes effect once the descriptors taken
+before it have read their last filter row; a register acknowledge that is
+up stays up through a core reset until its request falls; and every taken
+beat is written and counted once (interface specification, sections 5, 6,
+8.1 to 8.3 and 9.1). The pins, outline and free M7 stripes are those of
+Releases 1.4 and 1.5, so the chip top takes the block where Release 1.5
+stood.
 
 A clean checkout of commit 0e44b98 ran `make signoff SIGNOFF_FLAGS=--record`
 under each grade's configuration, one after the other: SIGNOFF PASS at
@@ -34,14 +34,14 @@ and netlist equal those of the working build byte for byte. The project's
 scan shift, four-state reset and SLVT scripts passed on the final netlist
 after each, and the spare check passed every rule but the design's size
 (below). The IR drop passes at each of the four bump phases at both grades
-(runs ir_phases_8 and ir_phases_1g2_6). The sign-off command's release runs have not been run on this release. The figures in this file
-come from those runs unless a row names another.
+(runs ir_phases_8 and ir_phases_1g2_6). The sign-off command's release
+runs have not been run on this release. The figures in this file come from
+those runs unless a row names another.
 
 Closed: SIGNOFF PASS at both grades with `--record` from a clean checkout;
-the three port faults and the fill port's lost and blocked beats, each with
-a bench case that fails on the RTL before its mend (run port_faults); the
-two filter-path mutants that survived, now caught by two new parts of
-`deferred_clear` (30 of 30 and 20 of 20 in the default draw); and every
+the bench cases of this behaviour (verification plan, section 10), each of
+which fails on the RTL before it (run port_faults); every mutant of the
+default draw caught (30 of 30 and 20 of 20); and every
 target of Release 1.5 in the table below but the design's size, including
 the clock group and the correlation that Release 1.5 missed.
 
@@ -52,7 +52,9 @@ Open at this release:
   valid bit, 16 of counters), and the design is 50,478 cells (+6.52%) and
   8,261.0 um2 (+6.85%) against Release 1.2's 47,389 cells and 7,731.5 um2
   with a 2% tolerance. The spare check's size rule fails, and
-  `signoff/pending` lists it with the project's own key. `make signoff` therefore ends with an error after the sign-off and the other own checks have passed.
+  `signoff/pending` lists it with the project's own key. `make signoff`
+  therefore ends with an error after the sign-off and the other own checks
+  have passed.
 - A DMA that still has filter rows to send for a taken descriptor must send
   at most one activation beat after a BIST request: a second one closes the
   fill port until the test ends, and the engine then waits for good, which
