@@ -463,6 +463,10 @@ The fill rules are given in the Platte-AGU interface specification, section
 * An activation beat takes four banks for one cycle. The throughput target is
   defined on a resident tile, and a refill during traffic costs vectors
   (section 5.1).
+* From a BIST request until the test ends, the fill port holds the first
+  activation beat for the test's end and closes on a second one, so at most
+  one activation beat is sent while filter rows are still owed (section
+  7.3).
 
 5.4 Register access
 -------------------
