@@ -87,6 +87,7 @@ signoff_8          0e44b98       sign-off    +80.2     0       +14.6       0    
 signoff_1g2_6      0e44b98       sign-off    +43.9     0       +14.6       0                         0       25,307
 ir_phases_8        0e44b98       IR drop     -         -       -           -                         -       -
 ir_phases_1g2_6    0e44b98       IR drop     -         -       -           -                         -       -
+release_7          a79e27d       sign-off    +43.9     0       +14.6       0                         0       25,307
 =================  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it

@@ -35,8 +35,11 @@ scan shift, four-state reset and SLVT scripts passed on the final netlist
 after each, and the spare check passed every rule but the design's size
 (below). The IR drop passes at each of the four bump phases at both grades
 (runs ir_phases_8 and ir_phases_1g2_6). The sign-off command's release
-runs have not been run on this release. The figures in this file come from
-those runs unless a row names another.
+runs, `signoff run signoff/platte_agu.toml --release` and `signoff run
+signoff/platte_agu_1g2.toml --release`, gave SIGNOFF PASS under both, 29
+items passed each and the record's 53 figures equal, in that checkout
+brought to commit a79e27d (run release_7). The figures in this file come
+from those runs unless a row names another.
 
 Closed: SIGNOFF PASS at both grades with `--record` from a clean checkout;
 the bench cases of this behaviour (verification plan, section 10), each of
