@@ -924,4 +924,8 @@ gate (specification, section 15.3).
 gives the spare clock gates, enable registers and ties beside the groups.
 Each timing view is written in a session of its own with one corner
 loaded, from a functional SDC without its ``set_driving_cell`` lines.
-The views of this layout have not yet been built with ``make handoff``.
+For this layout ``make handoff`` wrote every view of section 1 and the
+spare list to ``build/route/views/`` and the read-back check passed its 9
+comparisons, but the spare check's rule on the design's size, which this
+release misses, stopped it before the copy to ``build/handoff/`` and the
+manifest.

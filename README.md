@@ -82,6 +82,10 @@ Open at this release:
   windows in a run, and the 68,762 markers in rules that stock blocks break
   too are counted, not judged. LVS traces metal to cell pins. The kit has no
   antenna rules. The east-west abutment of two blocks is not checked.
+- `make handoff` stops at the same size rule after the views, the drop
+  maps, the read-back check (9 comparisons pass) and the spare list, so the
+  copy to `build/handoff/` and its manifest are not made; the views stand in
+  `build/route/views/`.
 - The scripts and patches of Release 1.4's metal-only change stand in
   `eco/`, outside the build and CI. They run at commit fc3c71a, whose
   Makefile includes `eco/eco.mk` and whose `signoff/` holds the change's
@@ -148,7 +152,7 @@ apart.
 | SLVT share | 25% of cells | 2.7% of 51,380 | same | own script, final netlist |
 | Outline | 270.864 x 169.290 um, Release 1.4's | met (45,854.6 um2) | same | floorplan check on the final DEF |
 | Routing layers | M1-M7, one third of M7 free | M7 33.18% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | floorplan check on the final DEF, signoff_8 (routing) |
-| Abstract | outline, pins, pin order and free M7 stripes of Release 1.4 | pins placed from the list taken from Release 1.4's layout, as in Release 1.5; the views check has not been run on this layout | same | `make handoff` (views check) |
+| Abstract | outline, pins, pin order and free M7 stripes of Release 1.4 | pins placed from the list taken from Release 1.4's layout, as in Release 1.5; the views check's 9 comparisons pass (outline, 2,440 pins, layers, the nine M7 stripes free, both Liberty views and the netlist's ports) | same | `make handoff` (views check) |
 | Scan | 16 balanced chains | 16 chains of 785-786 flops with the 122 spare flops and 16 enable registers; shift simulation passes | same | signoff_8 (own script) |
 | Four-state reset | no unknown control output after reset, the window bit included | passes on the RTL and the final netlist | same | signoff_8 (own script) |
 | Memory BIST | all twelve macros | passes on the final netlist | same | signoff_8, signoff_1g2_6 (gatesim) |
@@ -202,8 +206,12 @@ The table below gives what changed against Release 1.5.
 
 The equivalence check proves the final netlist against the synthesized
 netlist of the RTL, with every register's next state, clock and reset
-proved. The hand-off views of this layout have not been built with `make handoff` yet. `doc/integration.rst`, section 10, says what the chip
-team gets.
+proved. `make -j2 handoff` in the clean checkout wrote the views and the
+drop maps of both grades to `build/route/views/`, passed the read-back
+check's 9 comparisons and wrote the spare list, and then stopped at the
+spare check's size rule, so `build/handoff/` and its manifest were not
+collected (see Status). `doc/integration.rst`, section 10, says what the
+chip team gets.
 
 Releases 1.2 to 1.5 stay buildable from their commits: Release 1.5 from
 commit 9f1b8c0 (signed off in run release_6), and the older ones as their
