@@ -112,13 +112,16 @@ doc-picture`):
 ![Placement density](doc/density.png)
 
 CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
-0fccb03 with an empty `HOME` in 8 minutes 27 seconds, beside the IR phases.
-It runs the design, bench, mutant and coverage items, the bench under the
-1.2 GHz grade's configuration, the runs at window depths 1 and 2, the
-bench's own checks on their bad inputs, the flow to global placement with
-its floorplan and spare checks (which it also sees fail on their bad
-inputs), equivalence at global placement and the early sign-off. Later
-commits change documents, records, pictures and the pending list only.
+db681db with an empty `HOME` in 6 minutes 37 seconds, and before that at
+commit 0fccb03 in 8 minutes 27 seconds, beside the IR phases. It runs the
+design, bench, mutant and coverage items, the bench under the 1.2 GHz
+grade's configuration, the runs at window depths 1 and 2, the bench's own
+checks on their bad inputs, the flow to global placement with its
+floorplan and spare checks (which it also sees fail on their bad inputs),
+equivalence at global placement and the early sign-off. Its `lock` item is
+not applicable outside the project's own machine setup, so the lock is
+compared by the record and release runs. Later commits change the README
+only.
 
 RTL freeze was declared at commit a2f0a87. Release 1.5 changed the RTL
 once, to take in Release 1.4's window disable, and Release 1.6 changes it
