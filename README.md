@@ -118,9 +118,9 @@ design, bench, mutant and coverage items, the bench under the 1.2 GHz
 grade's configuration, the runs at window depths 1 and 2, the bench's own
 checks on their bad inputs, the flow to global placement with its
 floorplan and spare checks (which it also sees fail on their bad inputs),
-equivalence at global placement and the early sign-off. Its `lock` item is
-not applicable outside the project's own machine setup, so the lock is
-compared by the record and release runs. Later commits change the README
+equivalence at global placement and the early sign-off. In a clone outside the
+work area its `lock` item finds no lock to compare and reports itself not
+applicable; the record and release runs passed it. Later commits change the README
 only.
 
 RTL freeze was declared at commit a2f0a87. Release 1.5 changed the RTL
