@@ -240,8 +240,8 @@ meaning of ``fill_addr``.
 ===============  ================================================================
 
 Every beat writes whole lines. A taken activation beat is written within two
-cycles, except under a BIST request, when it is written after the test
-(section 8.3). A taken filter beat is written within two cycles of its row
+cycles, except under a BIST request, when it is written after the test or,
+when a later beat pushes it out of the port, at once (section 8.3). A taken filter beat is written within two cycles of its row
 being empty (section 5), and while it waits ``fill_ready`` is 0. A descriptor taken after the last beat of its data
 has been taken reads the new data.
 
@@ -352,13 +352,17 @@ can bring them, and is 0 from then until the test ends. The test begins once
 the engine is otherwise idle (descriptors already taken finish first, and
 their vectors still need credits).
 
-The fill port keeps the first activation beat taken under the request in a
-hold register of its own, which filter rows pass, and writes it once the test
-has ended. A second activation beat waits in the port and is written after
-the first, and ``fill_ready`` is 0 from then until the test ends, so no filter
-row passes it. A DMA that still has filter rows to send for a taken
-descriptor must therefore send at most one activation beat after the write.
-An activation beat taken before the request takes effect is written at once,
+The fill port keeps the activation beats taken under the request for the
+test's end, the first in a hold register of its own, which filter rows pass,
+and the next in the port register. It writes them once the test has ended,
+in the order taken. While the port keeps two activation beats, ``fill_ready``
+is 1 only in cycles in which a taken descriptor waits for a filter row that
+has not been written, so that the DMA can bring it. A beat taken then pushes
+the older activation beat out of the hold register. The pushed beat is
+written at once, before the test, and the test overwrites its lines. A DMA
+that sends at most one activation beat after the write while a taken
+descriptor still has filter rows to read therefore loses none. An
+activation beat taken before the request takes effect is written at once,
 and the test overwrites it.
 
 The test writes and reads every line of every macro with all-zero and all-one
@@ -366,9 +370,9 @@ lines and takes about 2,600 cycles. At its end ``done`` is set, ``busy`` is
 cleared, and fail flag ``k`` is 1 when macro ``k`` read a wrong value
 (activation banks 0 to 7 are flags 0 to 7, filter banks 0 to 3 are flags 8 to
 11). ``done`` and the flags are cleared by the next start and by a core reset.
-After the test the lines of the held beats hold their data and the rest of
-every bank is undefined, every window is empty and every filter row's full
-flag is clear.
+After the test the lines of the beats written then hold their data, the
+rest of every bank is undefined, every window is empty and every filter
+row's full flag is clear.
 
 8.4 Window disable
 ------------------

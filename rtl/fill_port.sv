@@ -12,6 +12,8 @@ module fill_port (
   input  logic [511:0] fill_data,
   input  logic         port_hold,
   input  logic         bist_hold,
+  input  logic         bist_wait_next,
+  input  logic         flt_row_missing,
   output logic         fill_ready_q,
 
   output logic         fill_act_valid,
@@ -43,6 +45,7 @@ module fill_port (
   logic         taken;
   logic         leaving;
   logic         act_leaving;
+  logic         act_push;
   logic         held_valid_q;
   logic         held_valid_next;
   logic         held_write;
@@ -53,7 +56,12 @@ module fill_port (
   logic         ready_armed;
 
   assign taken   = fill_valid & fill_ready_q;
-  assign act_leaving = beat_valid_q & !beat_filter_q & !held_valid_q;
+  // An activation beat leaves the port register when the hold register is
+  // empty, or when a beat is taken behind it before the test begins. It then
+  // moves into the hold register and pushes the beat there out to its bank,
+  // so that two held beats never block a filter row that a descriptor waits for.
+  assign act_push    = beat_valid_q & !beat_filter_q & held_valid_q & bist_hold & taken;
+  assign act_leaving = (beat_valid_q & !beat_filter_q & !held_valid_q) | act_push;
   assign leaving     = act_leaving | (beat_valid_q & beat_filter_q & present_q);
 
   // Beat address
@@ -101,9 +109,13 @@ module fill_port (
 
   // Ready is 1 for a cycle only when the register will be free at its end, so
   // a beat taken in that cycle always has room. An activation beat leaves
-  // whenever the hold register is empty.
+  // whenever the hold register is empty. With two activation beats held,
+  // ready opens only for a filter row that a descriptor waits for, since the
+  // beat it takes pushes the older one out before the test.
   assign ready_next = !port_hold & (!beat_valid_next
-                                    | (next_is_filter ? !taken & present_next : !held_valid_next));
+                                    | (next_is_filter ? !taken & present_next
+                                                      : !held_valid_next
+                                                        | (bist_wait_next & flt_row_missing)));
 
   // Ready first rises on the second edge after reset, as desc_ready does.
   always_ff @(posedge clk) begin
@@ -127,6 +139,7 @@ module fill_port (
   // Under a BIST request an activation beat moves out of the port register
   // into the hold register, so that filter rows still owed can pass it, and
   // is written once the test has ended, since the test overwrites every line.
+  // A beat pushed out of the hold register is written before the test.
   logic         held_clk;
   logic         held_half_q;
   logic [7:0]   held_addr_q;
@@ -158,7 +171,7 @@ module fill_port (
   // --------------------------------------------------------------------------
 
   // Beat a holds lines 4a to 4a+3, in banks 4*a[0] to 4*a[0]+3 at address a[8:1]
-  assign fill_act_valid = held_write | (act_leaving & !bist_hold);
+  assign fill_act_valid = held_write | act_push | (act_leaving & !bist_hold);
   assign fill_act_half  = held_valid_q ? held_half_q : beat_addr_q[0];
   assign fill_act_addr  = held_valid_q ? held_addr_q : beat_addr_q[8:1];
   assign fill_act_data  = held_valid_q ? held_data_q : beat_data;
@@ -173,5 +186,21 @@ module fill_port (
   assign fill_idle    = bist_hold ? !(beat_valid_q & beat_filter_q) : !beat_valid_q & !held_valid_q;
   assign fill_waiting = beat_valid_q & beat_filter_q & !present_q & fill_flt_row_full;
   assign fill_beat    = fill_act_valid | present_q;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // A beat is taken only into a port register that is empty or emptied in the
+  // same cycle, and a push happens only while the test waits to begin.
+  a_no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    taken |-> (!beat_valid_q || leaving));
+
+`ifndef SYNTHESIS
+  logic wait_q;
+  always_ff @(posedge clk) wait_q <= bist_wait_next;
+  a_push_before_test: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    act_push |-> wait_q);
+`endif
 
 endmodule

@@ -42,6 +42,7 @@ module filter_path
   output logic                                   flt_last_q,
 
   output logic                                   filter_owed,
+  output logic                                   filter_row_missing,
   output logic                                   filter_idle,
   output logic [8:0]                             full_rows
 );
@@ -75,6 +76,7 @@ module filter_path
   logic [255:0] doomed_read;
   logic [8:0]   full_count_q;
   logic         row_ready_q;
+  logic         row_missing_q;
 
   logic         load_next;
   logic         first_row;
@@ -235,6 +237,14 @@ module filter_path
       row_ready_q <= flag_at_row & !read_holds_row;
     end
   end
+
+  // Active descriptor waiting for a row that only a fill beat can bring
+  always_ff @(posedge clk) begin
+    if (!rst_n) row_missing_q <= 1'b0;
+    else        row_missing_q <= active_q & !flag_at_row;
+  end
+
+  assign filter_row_missing = row_missing_q;
 
   // --------------------------------------------------------------------------
   // Row issue

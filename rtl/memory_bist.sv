@@ -13,6 +13,7 @@ module memory_bist
   input  logic                                   engine_idle,
   input  logic                                   filter_owed,
   output logic                                   bist_hold,
+  output logic                                   bist_wait_next,
 
   output logic                                   bist_active,
   output logic                                   bist_write,
@@ -143,6 +144,9 @@ module memory_bist
   end
 
   assign bist_busy = bist_hold;
+
+  // Waiting in the next cycle, when the fill port may still write a bank
+  assign bist_wait_next = accept | ((state_q == BIST_WAIT) & !begin_run);
 
   // --------------------------------------------------------------------------
   // Address and data

@@ -179,6 +179,8 @@ module platte_agu
   logic         fill_beat;
   logic         filter_owed;
   logic         fill_hold;
+  logic         bist_wait_next;
+  logic         filter_row_missing;
 
   // The fill port stays open under a BIST request while a taken descriptor
   // still owes filter rows, since only the DMA can bring them.
@@ -193,6 +195,8 @@ module platte_agu
     .fill_data          (fill_data),
     .port_hold          (fill_hold),
     .bist_hold          (bist_hold),
+    .bist_wait_next     (bist_wait_next),
+    .flt_row_missing    (filter_row_missing),
     .fill_ready_q       (fill_ready_q),
     .fill_act_valid     (fill_act_valid),
     .fill_act_half      (fill_act_half),
@@ -233,6 +237,7 @@ module platte_agu
     .engine_idle    (engine_idle),
     .filter_owed    (filter_owed),
     .bist_hold      (bist_hold),
+    .bist_wait_next (bist_wait_next),
     .bist_active    (bist_active),
     .bist_write     (bist_write),
     .bist_addr      (bist_addr),
@@ -388,6 +393,7 @@ module platte_agu
     .flt_data_q           (flt_data),
     .flt_last_q           (flt_last),
     .filter_owed          (filter_owed),
+    .filter_row_missing   (filter_row_missing),
     .filter_idle          (filter_idle),
     .full_rows            (full_rows)
   );
