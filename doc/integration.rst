@@ -463,10 +463,11 @@ The fill rules are given in the Platte-AGU interface specification, section
 * An activation beat takes four banks for one cycle. The throughput target is
   defined on a resident tile, and a refill during traffic costs vectors
   (section 5.1).
-* From a BIST request until the test ends, the fill port holds the first
-  activation beat for the test's end and closes on a second one, so at most
-  one activation beat is sent while filter rows are still owed (section
-  7.3).
+* From a BIST request until the test ends, the fill port keeps two
+  activation beats for the test's end and never stops a filter row that a
+  taken descriptor waits for. A third beat pushes the older kept one out
+  before the test, which then loses its lines, so at most one activation
+  beat is sent while filter rows are still owed (section 7.3).
 
 5.4 Register access
 -------------------
@@ -662,17 +663,22 @@ with all-zero and all-one lines (Platte-AGU interface specification, section
    credits and the DMA must keep sending their filter rows. ``fill_ready``
    stays as usual until no taken descriptor has filter rows to read, and is
    0 from then until the test ends. The port keeps the first activation
-   beat taken under the request, lets filter rows pass it and writes it
-   after the test. A second activation beat closes the port until the test
-   ends, so it must not be sent while filter rows are still owed. A filter
+   beat taken under the request in a hold register, which filter rows pass,
+   and the second in the port register, and writes both after the test.
+   With two kept, ``fill_ready`` is 1 only while a taken descriptor waits
+   for a filter row that has not been written, and the beat taken then
+   pushes the older kept beat out to its lines before the test, which
+   overwrites them. Only one activation beat is therefore sent while filter
+   rows are still owed. A filter
    row for a descriptor not yet taken must not be sent before the test ends,
    because the test overwrites it.
 #. Poll ``BIST_STATUS`` (0x04) until ``done`` is 1.
 #. Read the fail flags. A flag at 1 marks a macro that read a wrong value.
 #. Fill the tile and the filter rows again before the next descriptor. Only
-   the lines of activation beats sent after the write's ``reg_ack`` hold
-   their data. A beat sent between ``reg_req`` and ``reg_ack`` may have been
-   written before the test, so it is sent again. Every window is empty and
+   the lines of activation beats sent after the write's ``reg_ack`` and not
+   pushed out hold their data. A beat sent between ``reg_req`` and
+   ``reg_ack`` may have been written before the test, so it is sent again,
+   as is a pushed beat. Every window is empty and
    every filter row's flag is clear.
 
 The test takes about 2,600 cycles once the engine is idle, 2.3 us at

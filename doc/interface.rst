@@ -336,9 +336,10 @@ however many lanes were held. The low byte of ``ID`` counts the revisions
 of the block's function and register map, which began as metal-only
 changes. Its value 0x01 stands for the function and register map of Release
 1.4 (the window disable), which Release 1.5 carries in new base layers with
-no change that software can see. Release 1.6 keeps it, since its RTL mends
-behaviour that broke the rules of this specification and adds no register
-or field. Software therefore finds one block in all three releases.
+no change that software can see. Releases 1.6 and 1.7 keep it, since
+their RTL mends behaviour that broke the rules of this specification and
+adds no register or field. Software therefore finds one block in all four
+releases.
 
 8.3 Memory BIST
 ---------------

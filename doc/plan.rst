@@ -309,8 +309,11 @@ pipeline, about 2,600 cycles. It starts only when the engine is idle. The
 descriptor port is closed from the request on, and the fill port once no
 taken descriptor has filter rows to read. A hold register in the fill port
 keeps one activation beat taken under the request, which filter rows pass,
-and writes it after the test (Platte-AGU interface specification, section
-8.3). The BIST drives the macro pins through the bank
+and the port register a second, and both are written after the test. With
+both full the port opens only for a filter row that the active descriptor
+waits for, and the beat taken then pushes the held one out to its lines
+before the test (Platte-AGU interface specification, section 8.3). The
+BIST drives the macro pins through the bank
 input select and compares ``rd_out`` one cycle after it presents a read.
 
 The project has its own SRAM simulation model, which writes whole lines and
