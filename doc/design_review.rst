@@ -283,7 +283,7 @@ F6   Release 1.6: four faults at the ports   The fill port stays open for owed  
 F7   Release 1.7: a second activation beat   With two activation beats kept, the      Parts 3 and 4 of
      among owed filter rows under a BIST     fill port opens for a filter row that    ``bist_owed_beat``; runs
      request closed the fill port, and the   the active descriptor waits for, and     signoff_9 and signoff_1g2_7.
-     engine waited until a core reset.       the beat taken then pushes the older
-                                             one out before the test. ``ID`` stays
+     engine waited until a core reset.       pushes the older beat out before the
+                                             test to make room. ``ID`` stays
                                              0x50410101.
 ===  ======================================  =======================================  ==================================

@@ -465,9 +465,9 @@ The fill rules are given in the Platte-AGU interface specification, section
   (section 5.1).
 * From a BIST request until the test ends, the fill port keeps two
   activation beats for the test's end and never stops a filter row that a
-  taken descriptor waits for. A third beat pushes the older kept one out
-  before the test, which then loses its lines, so at most one activation
-  beat is sent while filter rows are still owed (section 7.3).
+  taken descriptor waits for. To take that row it pushes the older kept beat
+  out before the test, which then overwrites its lines, so at most one
+  activation beat is sent while filter rows are still owed (section 7.3).
 
 5.4 Register access
 -------------------
@@ -665,8 +665,8 @@ with all-zero and all-one lines (Platte-AGU interface specification, section
    0 from then until the test ends. The port keeps the first activation
    beat taken under the request in a hold register, which filter rows pass,
    and the second in the port register, and writes both after the test.
-   With two kept, ``fill_ready`` is 1 only while a taken descriptor waits
-   for a filter row that has not been written, and the beat taken then
+   With two kept, ``fill_ready`` is 1 only after a taken descriptor has
+   found its next filter row unwritten, and in each such cycle the port
    pushes the older kept beat out to its lines before the test, which
    overwrites them. Only one activation beat is therefore sent while filter
    rows are still owed. A filter

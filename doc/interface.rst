@@ -357,10 +357,12 @@ The fill port keeps the activation beats taken under the request for the
 test's end, the first in a hold register of its own, which filter rows pass,
 and the next in the port register. It writes them once the test has ended,
 in the order taken. While the port keeps two activation beats, ``fill_ready``
-is 1 only in cycles in which a taken descriptor waits for a filter row that
-has not been written, so that the DMA can bring it. A beat taken then pushes
-the older activation beat out of the hold register. The pushed beat is
-written at once, before the test, and the test overwrites its lines. A DMA
+is 1 only after a taken descriptor has found the next filter row that it
+reads unwritten, so that the DMA can bring it. In each cycle in which
+``fill_ready`` is then 1, whether a beat is taken or not, the port pushes
+the older activation beat out of the hold register to make room. The pushed
+beat is written at once, before the test, and the test overwrites its
+lines. A DMA
 that sends at most one activation beat after the write while a taken
 descriptor still has filter rows to read therefore loses none. An
 activation beat taken before the request takes effect is written at once,

@@ -311,8 +311,8 @@ taken descriptor has filter rows to read. A hold register in the fill port
 keeps one activation beat taken under the request, which filter rows pass,
 and the port register a second, and both are written after the test. With
 both full the port opens only for a filter row that the active descriptor
-waits for, and the beat taken then pushes the held one out to its lines
-before the test (Platte-AGU interface specification, section 8.3). The
+waits for, and pushes the held beat out to its lines before the test to
+make room (Platte-AGU interface specification, section 8.3). The
 BIST drives the macro pins through the bank
 input select and compares ``rd_out`` one cycle after it presents a read.
 

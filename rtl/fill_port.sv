@@ -56,11 +56,11 @@ module fill_port (
   logic         ready_armed;
 
   assign taken   = fill_valid & fill_ready_q;
-  // An activation beat leaves the port register when the hold register is
-  // empty, or when a beat is taken behind it before the test begins. It then
-  // moves into the hold register and pushes the beat there out to its bank,
-  // so that two held beats never block a filter row that a descriptor waits for.
-  assign act_push    = beat_valid_q & !beat_filter_q & held_valid_q & bist_hold & taken;
+  // With two activation beats held, ready opens only for a filter row that a
+  // descriptor waits for. The port beat then moves into the hold register and
+  // pushes the beat there out to its bank before the test. Ready rather than
+  // a take decides the push, to keep fill_valid off the bank write path.
+  assign act_push    = beat_valid_q & !beat_filter_q & held_valid_q & bist_hold & fill_ready_q;
   assign act_leaving = (beat_valid_q & !beat_filter_q & !held_valid_q) | act_push;
   assign leaving     = act_leaving | (beat_valid_q & beat_filter_q & present_q);
 
@@ -109,9 +109,7 @@ module fill_port (
 
   // Ready is 1 for a cycle only when the register will be free at its end, so
   // a beat taken in that cycle always has room. An activation beat leaves
-  // whenever the hold register is empty. With two activation beats held,
-  // ready opens only for a filter row that a descriptor waits for, since the
-  // beat it takes pushes the older one out before the test.
+  // whenever the hold register is empty, or with a push.
   assign ready_next = !port_hold & (!beat_valid_next
                                     | (next_is_filter ? !taken & present_next
                                                       : !held_valid_next
