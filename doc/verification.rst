@@ -62,11 +62,12 @@ Register master    Four-phase accesses on ``reg_clk``, one at a time, with
                    mode. A chained access raises the next request at the
                    edge that first sees ``reg_ack`` at 0.
 Tile shadow        The last data written to every activation line, updated
-                   when a fill beat is taken. An activation beat taken after
-                   the acknowledge of a memory-test start is kept aside and
-                   written to the shadow when the test ends, in the order
-                   taken. The test leaves every other line unknown (section
-                   6).
+                   when a fill beat is taken. Activation beats taken after
+                   the acknowledge of a memory-test start are kept aside, two
+                   at most, and written to the shadow when the test ends, in
+                   the order taken. A beat taken while two are kept pushes
+                   the older one out, and its lines stay unknown. The test
+                   leaves every other line unknown (section 6).
 =================  ==========================================================
 
 2 Reference model
@@ -142,8 +143,9 @@ Section    Check
 8.3        ``desc_ready`` 0 from the start of a memory test until it ends,
            and ``fill_ready`` 0 as well once every filter vector of the
            descriptors taken before it has arrived
-8.3        ``fill_ready`` 0 from the second activation beat taken after the
-           acknowledge of a memory-test start until the test ends
+8.3        With two activation beats kept after the acknowledge of a
+           memory-test start, ``fill_ready`` 1 only while a filter vector
+           still due names a beat that the DMA has not sent
 9.1        Handshake outputs 0 and no transfer in reset, and transfers on the
            first two edges after ``rst_n`` falls without effect
 9.1        Ready outputs 1 on the second edge after the core leaves reset,
@@ -154,6 +156,12 @@ Section    Check
 9.1, 9.2   ``reg_ack`` low in register-port reset, and no acknowledge while
            the core is in reset for a request raised then
 =========  ===================================================================
+
+The ports do not show whether a descriptor waits for a filter row, so the
+second check of section 8.3 allows ``fill_ready`` in more cycles than the
+specification does. A copy of the RTL whose fill port opens for any beat
+while the test waits to begin fails ``bist`` at cycle 4,678 with
+``fill_ready`` at 1, two beats kept and no row owed.
 
 A throughput window counts the vectors between two positions in the expected
 stream and the cycles between their arrival. Where credits come back within
@@ -374,9 +382,10 @@ reading below.
   rise of ``reg_ack``. An activation beat taken in that span may be written at
   once or held, so its lines read the old or the new data before the test and
   are unknown after it unless a later beat writes them. An activation beat
-  taken after ``reg_ack`` rises is held and written after the test, in the
-  order taken, and its lines hold its data. Every other line is unknown after
-  the test, and ``FILL_BEATS`` counts every beat exactly once.
+  taken after ``reg_ack`` rises is kept and written after the test, in the
+  order taken, and its lines hold its data, unless a beat taken while two are
+  kept pushes it out. Every other line is unknown after the test, and
+  ``FILL_BEATS`` counts every beat exactly once.
 * ``STATUS`` reads ``0x00101001`` when the engine is idle after reset, and
   ``BUSY_CYCLES`` is 0.
 * A register request raised while the core is in reset is acknowledged only
@@ -900,7 +909,20 @@ Case                    Runs after            Content and check
                                               In a second part the request follows
                                               ``desc_done`` with all 576 rows owed, the
                                               beat (450) is offered before them and is
-                                              read back in the same way.
+                                              read back in the same way. In a third
+                                              part the DMA puts beats 320 and 400
+                                              behind the row on offer, and the next
+                                              owed row pushes beat 320 out. In a fourth
+                                              part only the first 320 rows are queued
+                                              before the request. After its
+                                              acknowledge the DMA sends beat 288, four
+                                              rows, beat 352, four rows, beat 480 and
+                                              the last 248 rows, and the rows after
+                                              beats 352 and 480 push out beats 288 and
+                                              352. Both parts check the layer, the test
+                                              and ``FILL_BEATS`` as the first does, and
+                                              ``FILTER_ROWS`` must read 0. The last beat
+                                              (400 or 480) is read back in the same way.
 ``bist_request_edge``   ``wide_layers``       Ten trials with no descriptor in flight.
                                               Each offers 400 activation beats, back to
                                               back in eight trials and with random gaps
@@ -910,6 +932,15 @@ Case                    Runs after            Content and check
                                               each trial and read after the test and the
                                               last beat, must be exactly 400.
 ======================  ====================  ==========================================
+
+Parts 3 and 4 of ``bist_owed_beat`` fail on the RTL of Release 1.6 (commit
+3b4250e), whose fill port closes on the second kept beat until the test
+ends. Each part was also built as a case of its own after a core reset, and
+these cases are not committed. Each times out waiting for the memory test,
+with 85 (part 3) and 324 (part 4) of the layer's 576 filter vectors
+received, and the whole case fails first in part 3. A copy of the RTL that
+pushes out the newer beat instead of the older fails part 3 with zeros read
+from line 1,600.
 
 The sign-off's mutant check catches 30 of 30 mutants of the default draw and
 20 of 20 control mutants. ``bist_owed_beat`` catches mutant 9, which holds

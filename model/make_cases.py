@@ -130,6 +130,8 @@ class Case:
         self.cycles = 0
         self.notes = []
         self.latency_checks = 0
+        self.kept = None
+        self.waiting = []
 
     # ------------------------------------------------------------------------
     # Program words
@@ -171,6 +173,8 @@ class Case:
                 for window in self.windows.values():
                     window.clear_line(line)
             self.beats.append((beat, data))
+            if self.kept is not None:
+                self.hold_beat(beat)
         if self.busy:
             # The order against steps in flight is open, so conflicts and hits
             # are no longer predicted.
@@ -208,6 +212,8 @@ class Case:
             address = 0x200 | (self.random.getrandbits(1) << 8) | row
             self.beats.append((address, data))
             self.ring.write(row, beat)
+            if self.kept is not None:
+                self.hold_row()
         self.count("fill", len(rows))
         self.op(OP_FILL, first, len(rows), comment=comment)
         self.cycles += len(rows)
@@ -511,6 +517,11 @@ class Case:
             self.readable[line] = self.readable[line] and before
         self.pending_lines = []
         self.ring.drop_all()
+        if self.kept is not None:
+            for beat in self.kept + self.waiting:
+                self.set_beat_readable(beat, False)
+            self.kept = None
+            self.waiting = []
         for window in self.windows.values():
             window.flush()
             window.set_disabled(False)
@@ -554,22 +565,38 @@ class Case:
         self.wait_cycles(low_cycles)
         self.reset_release(phase_release)
 
-    def bist(self, during_traffic=False, owed_rows=None, ahead_beats=None):
-        """owed_rows are filter rows that taken descriptors still read, which
-        the DMA offers once the request has been acknowledged. ahead_beats
-        are activation beats that it puts in front of them then. The fill
-        port holds those and writes them after the test, so their lines stay
-        readable."""
-        idle_fill = owed_rows is None and ahead_beats is None
+    def bist(self, during_traffic=False, owed_rows=None, ahead_beats=None, rows_behind=False,
+             after_ack=None):
+        """What the DMA sends once the request has been acknowledged, in order:
+
+        ahead_beats  activation beats put behind the beat on offer
+        rows_behind  owed rows already queued follow them
+        owed_rows    filter rows that taken descriptors still read
+        after_ack    activation beat numbers and lists of owed rows, in turn
+
+        The fill port keeps activation beats for the test's end and writes
+        them after it, so their lines stay readable unless a later beat
+        pushes them out (hold_row).
+        """
+        idle_fill = owed_rows is None and ahead_beats is None and after_ack is None
         if idle_fill:
             self.check_bist_reads()
         self.reg_write(BIST_CONTROL, 1)
         for line in range(LINES):
             self.readable[line] = False
+        self.kept = []
+        self.waiting = []
         if ahead_beats is not None:
             self.fill_beats(ahead_beats, "activation beat held for the test", ahead=True)
+        if rows_behind:
+            self.hold_row()
         if owed_rows is not None:
             self.fill_rows(owed_rows, "filter rows owed to the test")
+        for item in after_ack or []:
+            if isinstance(item, int):
+                self.fill_beats([item], "activation beat held for the test")
+            else:
+                self.fill_rows(item, "filter rows owed to the test")
         if not idle_fill:
             self.check_bist_reads()
         self.ring.drop_all()
@@ -577,6 +604,31 @@ class Case:
             window.flush()
         self.windows_known = True
         self.landing_lines = set()
+
+    def hold_beat(self, beat):
+        """Activation beat under the request. A third waits at the DMA."""
+        if len(self.kept) < 2:
+            self.kept.append(beat)
+        else:
+            self.waiting.append(beat)
+
+    def hold_row(self):
+        """Owed filter row under the request. The port opens for it with two
+        beats kept, so the beats waiting ahead of it are taken first. Each
+        beat taken while two are kept pushes the older out, to be written
+        before the test, which overwrites it."""
+        for beat in self.waiting + [None]:
+            if len(self.kept) == 2:
+                self.set_beat_readable(self.kept.pop(0), False)
+                for other in self.kept + self.waiting:
+                    self.set_beat_readable(other, True)
+            if beat is not None:
+                self.kept.append(beat)
+        self.waiting = []
+
+    def set_beat_readable(self, beat, readable):
+        for index in range(4):
+            self.readable[4 * beat + index] = readable
 
     def check_bist_reads(self):
         for handle, (row, position) in enumerate(self.ring.reads):
@@ -588,6 +640,8 @@ class Case:
         self.op(OP_WAIT_BIST, 20000 + 4 * self.cycles, low, high, comment="wait for memory test")
         self.cycles = 0
         self.busy = False
+        self.kept = None
+        self.waiting = []
 
     # ------------------------------------------------------------------------
     # Output files
@@ -1954,7 +2008,59 @@ def run_bist_owed_beat():
     case.reg_read(BIST_STATUS, BIST_PASSED)
     read_held_beat(case, 450)
     case.status(0x1, 0x01000009)
+
+    two_beats_among_rows(case, layer)
+    three_beats_among_rows(case, layer)
     return case
+
+
+def start_streamed_layer(case, layer, rows_before):
+    """The layer on a refilled tile and an empty ring, with its first
+    rows_before filter rows queued in ring order. Returns the rows and the
+    wait allowed for the layer."""
+    case.ring_cursor = 0
+    case.fill_for([layer])
+    case.wait_fill()
+    streamed = case.stream(copy(layer))
+    rows = streamed.filter_rows()
+    first = len(case.act)
+    case.issue([streamed])
+    case.fill_rows(rows[:rows_before], "filter rows in ring order")
+    drain = case.cycles + len(rows) - rows_before
+    case.wait_vectors(first + 100)
+    return rows, drain
+
+
+def check_after_test(case, drain, beat):
+    case.reg_read(STATUS, 0x8, 0x9)
+    case.wait_bist(high=3400 + 4 * drain)
+    case.read_counters([FILL_BEATS])
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.reg_read(BIST_STATUS, BIST_PASSED)
+    read_held_beat(case, beat)
+    case.status(0x1, 0x01000009)
+
+
+def two_beats_among_rows(case, layer):
+    """Two activation beats behind the row on offer. The port keeps both,
+    and the next owed row pushes the first out before the test."""
+    case.note("two beats among owed rows")
+    _, drain = start_streamed_layer(case, layer, BLOCK_ROWS * layer.blocks)
+    case.bist(ahead_beats=[320, 400], rows_behind=True)
+    assert case.kept == [400]
+    check_after_test(case, drain, 400)
+
+
+def three_beats_among_rows(case, layer):
+    """Three activation beats with four owed rows between them. The rows
+    after the second and third beats push the first two out."""
+    case.note("three beats among owed rows")
+    ahead = 5 * BLOCK_ROWS
+    rows, drain = start_streamed_layer(case, layer, ahead)
+    case.bist(after_ack=[288, rows[ahead:ahead + 4], 352, rows[ahead + 4:ahead + 8],
+                         480, rows[ahead + 8:]])
+    assert case.kept == [480]
+    check_after_test(case, drain + 3, 480)
 
 
 def run_bist_request_edge():
