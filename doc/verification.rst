@@ -718,6 +718,16 @@ passes only when all three outcomes hold. The bench alone passes both
 copies, since the ports show neither. Built by hand in Verilator, both
 copies stop on the same assertions.
 
+The fill port asserts ``a_no_overwrite``: a beat is taken only into a port
+register that is empty or emptied in the same cycle. ``make
+fill-check-bad`` applies ``tests/cases/fill_check/no_push.patch``, which
+keeps the activation beat in the port register when ``fill_ready`` opens
+for a missing filter row, and runs ``back_to_back`` with
+``bist_owed_beat`` in the four-state simulator. The assertion fails at the
+first owed row taken in part 3, and the bench then reads ``FILL_BEATS``
+one short and zeros from the lost beat's lines. The RTL as it stands passes the same run with no
+assertion failure.
+
 Synthesis does not see the assertions. The RTL with them and without them,
 each synthesized in a folder of its own with the same settings,
 constraints and script, gave netlists that are identical byte for byte. The

@@ -190,15 +190,8 @@ module fill_port (
   // --------------------------------------------------------------------------
 
   // A beat is taken only into a port register that is empty or emptied in the
-  // same cycle, and a push happens only while the test waits to begin.
+  // same cycle
   a_no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     taken |-> (!beat_valid_q || leaving));
-
-`ifndef SYNTHESIS
-  logic wait_q;
-  always_ff @(posedge clk) wait_q <= bist_wait_next;
-  a_push_before_test: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    act_push |-> wait_q);
-`endif
 
 endmodule

@@ -16,10 +16,14 @@ MISSING_CASE       := no_such_case
 # Each bad copy of the RTL and the module whose checker must stop it
 WINDOW_CHECK_BAD   := late_clear:conflict_unit late_register:register_file
 
-.PHONY: bench-checks-bad window-check-bad case-files-bad
+FILL_CHECK_DIR     := $(BENCH_CHECK_DIR)/fill_check
+FILL_CHECK_CASE    := tests/cases/fill_check
+FILL_CHECK_RUN     := +test=back_to_back +then=bist_owed_beat
+
+.PHONY: bench-checks-bad window-check-bad fill-check-bad case-files-bad
 
 bench-checks-bad:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k window-check-bad case-files-bad
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k window-check-bad fill-check-bad case-files-bad
 
 # ----------------------------------------------------------------------------
 # Window disable checker
@@ -67,6 +71,36 @@ window-check-bad:
 	    echo "PASS  window-check-bad  rtl/ passes $(WINDOW_CHECK_RUN) with no window check message"; \
 	else \
 	    echo "FAIL  window-check-bad  rtl/ on $(WINDOW_CHECK_RUN): simulation exit $$(cat $$folder/status)"; status=1; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Fill port overwrite assertion
+# ----------------------------------------------------------------------------
+
+# Passes when a copy of the fill port that keeps its beat while ready opens
+# for a missing filter row stops on a_no_overwrite. The RTL as it stands
+# must pass the same run with no assertion failure.
+fill-check-bad:
+	@rm -rf $(FILL_CHECK_DIR); mkdir -p $(FILL_CHECK_DIR); cp -r rtl $(FILL_CHECK_DIR)/; \
+	patch -s -d $(FILL_CHECK_DIR) -p1 --no-backup-if-mismatch -r - < $(FILL_CHECK_CASE)/no_push.patch \
+	    || { echo "FAIL  fill-check-bad  $(FILL_CHECK_CASE)/no_push.patch does not apply"; exit 1; }; \
+	sed 's,^rtl/,$(FILL_CHECK_DIR)/rtl/,' rtl/files.f > $(FILL_CHECK_DIR)/rtl/files.f; \
+	sed 's,^-f rtl/files.f,-f $(FILL_CHECK_DIR)/rtl/files.f,' tb/files.f > $(FILL_CHECK_DIR)/bench.f
+	$(call bench_check_run,$(FILL_CHECK_DIR)/bench.f,$(FILL_CHECK_DIR),$(FILL_CHECK_RUN))
+	$(call bench_check_run,tb/files.f,$(FILL_CHECK_DIR)/good,$(FILL_CHECK_RUN))
+	@folder=$(FILL_CHECK_DIR); status=0; \
+	if [ "$$(cat $$folder/status)" != 0 ] && grep -q "u_fill_port\.a_no_overwrite" $$folder/sim.log; then \
+	    echo "PASS  fill-check-bad  no_push.patch: a_no_overwrite fails at $$(grep -m 1 -o 'fill_port\.sv:[0-9]*' $$folder/sim.log), then $$(grep -c '^ERROR bist_owed_beat' $$folder/sim.log) bench errors"; \
+	else \
+	    echo "FAIL  fill-check-bad  no_push.patch: simulation exit $$(cat $$folder/status), no a_no_overwrite failure"; status=1; \
+	fi; \
+	folder=$(FILL_CHECK_DIR)/good; \
+	if [ "$$(cat $$folder/status)" = 0 ] && ! grep -q "a_no_overwrite" $$folder/sim.log \
+	        && [ "$$(grep -v '^- ' $$folder/sim.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "PASS  fill-check-bad  rtl/ passes $(FILL_CHECK_RUN) with no assertion failure"; \
+	else \
+	    echo "FAIL  fill-check-bad  rtl/ on $(FILL_CHECK_RUN): simulation exit $$(cat $$folder/status)"; status=1; \
 	fi; \
 	exit $$status
 
