@@ -88,6 +88,11 @@ signoff_1g2_6      0e44b98       sign-off    +43.9     0       +14.6       0    
 ir_phases_8        0e44b98       IR drop     -         -       -           -                         -       -
 ir_phases_1g2_6    0e44b98       IR drop     -         -       -           -                         -       -
 release_7          a79e27d       sign-off    +43.9     0       +14.6       0                         0       25,307
+route_16           3d4787c       final       +29.8     0       +15.1       0                         0       25,405
+signoff_9          c672917       sign-off    +67.2     0       +15.1       0                         0       25,405
+signoff_1g2_7      c672917       sign-off    +31.0     0       +15.1       0                         0       25,405
+ir_phases_9        c672917       IR drop     -         -       -           -                         -       -
+ir_phases_1g2_7    c672917       IR drop     -         -       -           -                         -       -
 =================  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it
@@ -119,4 +124,8 @@ layout D, the one signed off, with the flow's setup at 833.333 ps; its
 record gives the three layouts before it. Run signoff_8's slack is at
 869.565 ps, and the hold of runs signoff_8 and signoff_1g2_6 is the
 sign-off's. Run port_faults built no layout; its commit is that of the
-bench it ran.
+bench it ran. From Release 1.7 on, the ``platte_agu`` and
+``platte_agu_1g2`` rows of ``signoff.csv`` are those of runs signoff_9 and
+signoff_1g2_7. Run route_16's row is its layout B, with the flow's setup
+at 833.333 ps; the build of commit c672917 gave the same DEF. Run
+signoff_9's slack is at 869.565 ps.

@@ -37,19 +37,19 @@ platte_agu,bench_wide_c96_w14_conflict_cycles,0
 platte_agu,bench_wide_c96_w14_vectors_per_64,64
 platte_agu,bench_wide_c96_w16_conflict_cycles,0
 platte_agu,bench_wide_c96_w16_vectors_per_64,64
-platte_agu,cell_area_um2,8378.46
+platte_agu,cell_area_um2,8475.89
 platte_agu,core_area_um2,45854.6
 platte_agu,die_area_um2,45854.6
-platte_agu,excepted_endpoints,120
+platte_agu,excepted_endpoints,116
 platte_agu,exceptions,9
-platte_agu,hold_slack_ns,0.014614
+platte_agu,hold_slack_ns,0.01511
 platte_agu,max_delays_ns,5.869
 platte_agu,period_ns,0.869565
-platte_agu,power_mw,62.214
-platte_agu,setup_slack_ns,0.080161
-platte_agu,synth_cells,41330
-platte_agu,timed_endpoints,69535
-platte_agu,wire_length_um,578490
+platte_agu,power_mw,62.2462
+platte_agu,setup_slack_ns,0.067227
+platte_agu,synth_cells,41493
+platte_agu,timed_endpoints,69538
+platte_agu,wire_length_um,583583
 platte_agu_1g2,bench_both0_c64_vectors_per_64,64
 platte_agu_1g2,bench_both0_c8_vectors_per_64,64
 platte_agu_1g2,bench_conv3x3_c16_vectors_per_64,64
@@ -88,19 +88,19 @@ platte_agu_1g2,bench_wide_c96_w14_conflict_cycles,0
 platte_agu_1g2,bench_wide_c96_w14_vectors_per_64,64
 platte_agu_1g2,bench_wide_c96_w16_conflict_cycles,0
 platte_agu_1g2,bench_wide_c96_w16_vectors_per_64,64
-platte_agu_1g2,cell_area_um2,8378.46
+platte_agu_1g2,cell_area_um2,8475.89
 platte_agu_1g2,core_area_um2,45854.6
 platte_agu_1g2,die_area_um2,45854.6
-platte_agu_1g2,excepted_endpoints,120
+platte_agu_1g2,excepted_endpoints,116
 platte_agu_1g2,exceptions,9
-platte_agu_1g2,hold_slack_ns,0.014614
+platte_agu_1g2,hold_slack_ns,0.01511
 platte_agu_1g2,max_delays_ns,5.833
 platte_agu_1g2,period_ns,0.833333
-platte_agu_1g2,power_mw,64.8808
-platte_agu_1g2,setup_slack_ns,0.04393
-platte_agu_1g2,synth_cells,41330
-platte_agu_1g2,timed_endpoints,69535
-platte_agu_1g2,wire_length_um,578490
+platte_agu_1g2,power_mw,64.9139
+platte_agu_1g2,setup_slack_ns,0.030995
+platte_agu_1g2,synth_cells,41493
+platte_agu_1g2,timed_endpoints,69538
+platte_agu_1g2,wire_length_um,583583
 platte_agu_eco,bench_both0_c64_vectors_per_64,64
 platte_agu_eco,bench_both0_c8_vectors_per_64,64
 platte_agu_eco,bench_conv3x3_c16_vectors_per_64,64
