@@ -66,10 +66,10 @@ File                          Contents                                        Co
 ============================  ==============================================  =================  =====  ================
 
 The layout, netlist, parasitics, timing views and constraints come from
-runs signoff_8 and signoff_1g2_6, whose layout was built from a clean
-checkout of commit 0e44b98 and is the same under both grades'
+runs signoff_9 and signoff_1g2_7, whose layout was built from a clean
+checkout of commit c672917 and is the same under both grades'
 configurations. The drop maps and the voltage files come from runs
-ir_phases_8 and ir_phases_1g2_6 on that layout at bump phase x0_y0. The
+ir_phases_9 and ir_phases_1g2_7 on that layout at bump phase x0_y0. The
 Liberty views hold the block's arcs,
 which do not depend on the period, so they serve both grades. Both use the
 macro's typical Liberty view (section 8).
@@ -197,7 +197,7 @@ Stripe  Free region x (um)   First track (um)  Last track (um)
 Each stripe is 9.928 um wide and holds 156 tracks at a pitch of 0.064 um. The
 nine stripes hold 1,404 of the 4,232 tracks, which is the 33.2% reserved by
 the floorplan, and the floorplan check finds no wire in them on the final
-DEF of run signoff_8. The block's M7 power straps stand in the other two thirds of
+DEF of run signoff_9. The block's M7 power straps stand in the other two thirds of
 each period (section 6.2).
 
 3 Clocks and timing
@@ -232,10 +232,10 @@ those three crossings alone, and the top must time them with this block's
 shift view.
 
 The top must balance its clock at the array's and the DMA's registers to the
-block's mean register arrival. On the layout of run signoff_8 the mean
-``core_clk`` arrival at the registers was 228.2 ps after ``clk`` at SS and
-134.3 ps at FF, and the latest clock pin was reached at 240.4 and 147.0 ps.
-The ``reg_clk`` registers' mean was 225.2 and 117.1 ps. The arrivals are the
+block's mean register arrival. On the layout of run signoff_9 the mean
+``core_clk`` arrival at the registers was 250.6 ps after ``clk`` at SS and
+154.1 ps at FF, and the latest clock pin was reached at 265.0 and 169.1 ps.
+The ``reg_clk`` registers' mean was 241.2 and 126.6 ps. The arrivals are the
 same at both grades. The Liberty
 views carry the arrival in their arcs. A clock tree built at the top must be
 given it as the insertion delay of the ``clk`` pin.
@@ -248,9 +248,9 @@ except the five handshake outputs that are gated by the core reset after
 their registers (section 4). Budgets count from the mean clock arrival at the
 port registers. In the constraints the reference is the register whose
 arrival lies nearest the mean of all registers at SS and FF, and the port
-registers arrive within 4.8 ps of the mean at SS and 8.0 ps at FF in
-``func`` by the skew script, and within 13.2 ps over every mode and corner
-by the sign-off (runs signoff_8 and signoff_1g2_6), against a limit of 5% of
+registers arrive within 12.0 ps of the mean at SS and 15.0 ps at FF in
+``func`` by the skew script, and within 15.0 ps over every mode and corner
+by the sign-off (runs signoff_9 and signoff_1g2_7), against a limit of 5% of
 the period, 43.5 ps at 1.15 GHz and 41.7 ps at 1.2 GHz.
 An input budget runs from the reference edge to the input's arrival at the
 pin, and an output budget from the pin to the capturing edge at the top. The
@@ -304,39 +304,40 @@ The table below gives the timing of the signed-off layout at each grade.
 ==============================  ==================  ==================  ===============  ======================
 Figure                          1.15 GHz            1.2 GHz             Limit            Runs
 ==============================  ==================  ==================  ===============  ======================
-Setup slack, SS, ``func``       +80.2 ps            +43.9 ps            0                signoff_8,
-                                                                                         signoff_1g2_6
-Setup slack, SS, ``shift``      +1,634 ps           +1,634 ps           0                both
-Hold slack, FF, both modes      +14.6 ps            +14.6 ps            0                both
-Hold slack, SS, both modes      +21.7 ps            +21.7 ps            0                both
-Clock skew                      25.9 ps             25.9 ps             80 ps            both
-Skew with the SRAM clock pins   32.8 ps at SS,      same                80 ps, no        own script, signoff_8
-                                37.1 ps at FF                           SRAM late
-SRAM clocks before the mean     14.0 to 20.6 ps at  same                none after the   own script, signoff_8
-                                SS, 17.6 to 24.4                        mean
+Setup slack, SS, ``func``       +67.2 ps            +31.0 ps            0                signoff_9,
+                                                                                         signoff_1g2_7
+Setup slack, SS, ``shift``      +1,568 ps           +1,568 ps           0                both
+Hold slack, FF, both modes      +15.1 ps            +15.1 ps            0                both
+Hold slack, SS, both modes      +23.4 ps            +23.4 ps            0                both
+Clock skew                      31.2 ps             31.2 ps             80 ps            both
+Skew with the SRAM clock pins   28.9 ps at SS,      same                80 ps, no        own script, signoff_9
+                                40.0 ps at FF                           SRAM late
+SRAM clocks before the mean     4.7 to 11.0 ps at   same                none after the   own script, signoff_9
+                                SS, 19.8 to 25.1                        mean
                                 ps at FF
-Port register skew              7.4 ps at SS in     same                43.5 / 41.7 ps   both
-                                ``func``, 13.2 ps
+Port register skew              11.9 ps at SS in    same                43.5 / 41.7 ps   both
+                                ``func``, 15.0 ps
                                 in every mode
-Clock slew at TT                44.7 ps             44.7 ps             60 ps            both
+Clock slew at TT                40.7 ps             40.7 ps             60 ps            both
 ==============================  ==================  ==================  ===============  ======================
 
 Hold inside the block is repaired to 12 ps of margin after the clock tree
 and on global routes, and the routed ECO repairs it to 15.0 ps on the
 flow's own extraction of the routed layout. Each repair mends only
-the ends under its margin. The worst hold slack at sign-off is +14.6 ps at
-FF in both modes, beyond the 8 ps of hold uncertainty, from ``fill_data`` into
-its port register (``fill_data[116]`` to ``u_fill_port.g_line[0].line_q[116]``),
-and it is the same at both grades. A flat timing run at the top may use
-14.1 ps of it inside the block before hold fails, as in Release 1.1; the
-block keeps the other 0.5 ps. The worst path into a macro, the fill data into the write-data
+the ends under its margin. The worst hold slack at sign-off is +15.1 ps at
+FF in both modes, beyond the 8 ps of hold uncertainty, on a scan path from
+an activation window register into a crossbar input register
+(``g_act_bank[4].u_bank.g_way[1].line[47]`` to
+``u_crossbar.g_input[4].line[117]``), and it is the same at both grades. A
+flat timing run at the top may use 14.1 ps of it inside the block before
+hold fails, as in Release 1.1; the block keeps the other 1.0 ps. The worst path into a macro, the fill data into the write-data
 pins, rests on the macro's typical view.
 
-The sign-off's clock skew of 25.9 ps is the spread of the register clock
+The sign-off's clock skew of 31.2 ps is the spread of the register clock
 pins. The SRAM clocks have a branch of their own from the root (a trunk
 buffer, a buffer for each group of six channels and one for each pair of
 macros), which the register tree sees only as two pins near its root, and
-they come 14.0 to 20.6 ps before the register mean at SS and 17.6 to 24.4 ps
+they come 4.7 to 11.0 ps before the register mean at SS and 19.8 to 25.1 ps
 at FF. The scan chains are ordered by clock leaf, which the top need not
 know: their ends and lengths are those of section 7.
 
@@ -405,7 +406,7 @@ leave four more cycles of loop in hand (Platte-AGU specification, section
 4.3), but loops of 13 to 16 cycles were not simulated.
 
 The table below gives the throughput that the testbench measured in run
-signoff_8. The bench counts cycles, and run signoff_1g2_6 gave the same
+signoff_9. The bench counts cycles, and run signoff_1g2_7 gave the same
 figures at 833.333 ps.
 
 =========================================  =======================================  ===========
@@ -495,13 +496,13 @@ at 1.15 GHz and 3.65 mW at 1.2 GHz (section 8).
 ==================  ===========================  ===========================  ========================
 Item                1.15 GHz                     1.2 GHz                      Runs
 ==================  ===========================  ===========================  ========================
-Logic               20.0 mW                      20.8 mW                      signoff_8,
-                                                                                  signoff_1g2_6
-Clock network       4.54 mW of the logic         4.72 mW of the logic         both
+Logic               20.0 mW                      20.8 mW                      signoff_9,
+                                                                                  signoff_1g2_7
+Clock network       4.48 mW of the logic         4.66 mW of the logic         both
 SRAMs               42.2 mW (12 x 3.52 mW)       44.1 mW (12 x 3.68 mW)       both
 Total               62.2 mW                      64.9 mW                      both
 Current per rail    88.9 mA at 0.7 V             92.7 mA at 0.7 V             both
-128 instances       7.96 W, 11.4 A per rail      8.30 W, 11.9 A per rail      both
+128 instances       7.97 W, 11.4 A per rail      8.31 W, 11.9 A per rail      both
 ==================  ===========================  ===========================  ========================
 
 The clock network is the clock group of the timer's power report: tree
@@ -547,23 +548,23 @@ sign-off's bump files.
 Phase      VDD bump    Bumps,     VDD drop,          VSS drop,          VDD drop,          VSS drop,
            at (um)     VDD / VSS  1.15 GHz           1.15 GHz           1.2 GHz            1.2 GHz
 =========  ==========  =========  =================  =================  =================  =================
-x0_y0      0, 0        12 / 12    1.130% (7.91 mV)   1.411% (9.88 mV)   1.175% (8.22 mV)   1.467% (10.3 mV)
-x25_y0     25, 0       12 / 10    1.289% (9.02 mV)   1.280% (8.96 mV)   1.340% (9.38 mV)   1.331% (9.32 mV)
-x0_y25     0, 25       12 / 12    1.151% (8.05 mV)   1.354% (9.48 mV)   1.196% (8.37 mV)   1.407% (9.85 mV)
-x25_y25    25, 25      12 / 10    1.280% (8.96 mV)   1.260% (8.82 mV)   1.330% (9.31 mV)   1.309% (9.16 mV)
+x0_y0      0, 0        12 / 12    1.122% (7.85 mV)   1.444% (10.1 mV)   1.166% (8.16 mV)   1.501% (10.5 mV)
+x25_y0     25, 0       12 / 10    1.300% (9.10 mV)   1.255% (8.78 mV)   1.351% (9.45 mV)   1.304% (9.13 mV)
+x0_y25     0, 25       12 / 12    1.250% (8.75 mV)   1.384% (9.69 mV)   1.301% (9.11 mV)   1.439% (10.1 mV)
+x25_y25    25, 25      12 / 10    1.279% (8.95 mV)   1.294% (9.05 mV)   1.330% (9.31 mV)   1.345% (9.41 mV)
 =========  ==========  =========  =================  =================  =================  =================
 
-Every phase passes at both grades (runs ir_phases_8 and ir_phases_1g2_6).
+Every phase passes at both grades (runs ir_phases_9 and ir_phases_1g2_7).
 The worst instance at both grades is the root buffer of a gated branch,
-``clkbuf_0__13987_``, in the north band at (134.352, 159.3) um, with
-10.3 mV on VSS at phase x0_y0 at 1.2 GHz. The figure below shows the drop
+``clkbuf_0__13988_``, in the north band at (137.214, 158.76) um, with
+10.5 mV on VSS at phase x0_y0 at 1.2 GHz. The figure below shows the drop
 of every instance at that phase and grade.
 
 .. figure:: ir_map.png
 
    Static drop per 1 um bin under the virus load at 1.2 GHz, worst of both
    rails, phase x0_y0, blue at no drop to red at 2.4%, macro row black (run
-   ir_phases_1g2_6).
+   ir_phases_1g2_7).
 
 Only these four offsets were run. The chip floorplan must place every
 instance so that its bumps fall at one of them, or run the drop again at the
@@ -580,12 +581,12 @@ puts between a bump and those straps (the pad and its vias, a redistribution
 layer or a chip-level grid) adds its drop to the block's and must fit in the
 margin that is left.
 
-At the worst phase of each rail the block uses, at 1.15 GHz, 9.88 mV of VSS
-(x0_y0) and 9.02 mV of VDD (x25_y0) (run ir_phases_8). That leaves 6.9 mV on
-VSS and 7.8 mV on VDD at the virus power, or 8.7 mV and 9.7 mV of the 21 mV
-that 3% allows at 1.25 times that power. At 1.2 GHz it uses 10.3 mV of VSS
-(x0_y0) and 9.38 mV of VDD (x25_y0) (run ir_phases_1g2_6), which leaves
-6.5 mV and 7.4 mV at the virus power, or 8.2 mV and 9.3 mV at 1.25
+At the worst phase of each rail the block uses, at 1.15 GHz, 10.1 mV of VSS
+(x0_y0) and 9.10 mV of VDD (x25_y0) (run ir_phases_9). That leaves 6.7 mV on
+VSS and 7.7 mV on VDD at the virus power, or 8.4 mV and 9.6 mV of the 21 mV
+that 3% allows at 1.25 times that power. At 1.2 GHz it uses 10.5 mV of VSS
+(x0_y0) and 9.45 mV of VDD (x25_y0) (run ir_phases_1g2_7), which leaves
+6.3 mV and 7.3 mV at the virus power, or 7.9 mV and 9.2 mV at 1.25
 times it. Once the instances' phases are known, the
 row of each phase in section 6.3 gives its own margin.
 
@@ -606,17 +607,17 @@ chains.
 Item                   Value
 =====================  ==========================================================
 Chains                 16, from ``scan_in[i]`` to ``scan_out[i]``
-Scan cells             12,568, of which 122 are spare flops and 16 the spare
-                       clock gates' enable registers (run signoff_8 netlist)
-Lengths                786 flops on chains 0, 1 and 8 to 13, 785 on chains 2 to 7,
-                       14 and 15 (run signoff_8 netlist)
+Scan cells             12,569, of which 122 are spare flops and 16 the spare
+                       clock gates' enable registers (run signoff_9 netlist)
+Lengths                786 flops on chains 0, 1 and 8 to 14, 785 on chains 2 to 7
+                       and 15 (run signoff_9 netlist)
 Inversions             Each scan cell has only an inverted output. Chains 0, 1
-                       and 8 to 13 pass data to ``scan_out`` uninverted and
-                       chains 2 to 7, 14 and 15 inverted (run signoff_8 netlist)
+                       and 8 to 14 pass data to ``scan_out`` uninverted and
+                       chains 2 to 7 and 15 inverted (run signoff_9 netlist)
 Lockup latches         ``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<chain>``,
                        transparent while ``reg_clk`` is low, where a chain passes
                        from ``reg_clk`` flops to ``core_clk`` flops: one each on
-                       chains 2, 3, 4 and 5 (run signoff_8 netlist)
+                       chains 3, 4 and 5 (run signoff_9 netlist)
 Order in a chain       ``reg_clk`` flops first, then ``core_clk`` flops. A
                        synchronizer's first stage shifts straight into its
                        second stage, and no chain ends on a first stage.
@@ -634,8 +635,8 @@ directly. ``scan_en`` selects the scan input of every flop and is timed in
 ``shift``, fan-out included. In ``func`` both pins are held at 0.
 
 The scan shift simulation passes on the final netlist, 128 bits through each
-chain (runs signoff_8 and signoff_1g2_6). It does not check the capture
-cycle, and the sign-off has no fault-coverage item (run signoff_8 lists it as
+chain (runs signoff_9 and signoff_1g2_7). It does not check the capture
+cycle, and the sign-off has no fault-coverage item (run signoff_9 lists it as
 not applicable). Outside
 test mode ``scan_out`` shows the last cell of each chain and has no meaning
 (Platte-AGU interface specification, section 9.3). It is unknown after reset
@@ -684,7 +685,7 @@ with all-zero and all-one lines (Platte-AGU interface specification, section
 The test takes about 2,600 cycles once the engine is idle, 2.3 us at
 1.15 GHz and 2.2 us at 1.2 GHz. The testbench accepts 2,400 to 3,400 cycles,
 and its bist run passes on the RTL and on the final netlist at both periods
-(runs signoff_8 and signoff_1g2_6). ``done`` and the flags are cleared by the next start and by a
+(runs signoff_9 and signoff_1g2_7). ``done`` and the flags are cleared by the next start and by a
 core reset. The table below gives the result bits.
 
 =====================  ==========================================================
@@ -766,20 +767,20 @@ The table below gives the figures that rest on the fakeram views.
 ==========================  ==========================  ==========================  ============================================
 Figure                      1.15 GHz                    1.2 GHz                     What it rests on
 ==========================  ==========================  ==========================  ============================================
-Setup slack, SS             +80.2 ps                    +43.9 ps                    the SRAM-bound paths, on the typical view
-Hold slack, FF              +14.6 ps                    +14.6 ps                    the macro's 50 ps input hold at ``wd_in``
-Skew, SRAM clock offsets    32.8 ps at SS and 37.1 ps   same                        the 25 fF macro clock pin
+Setup slack, SS             +67.2 ps                    +31.0 ps                    the SRAM-bound paths, on the typical view
+Hold slack, FF              +15.1 ps                    +15.1 ps                    the macro's 50 ps input hold at ``wd_in``
+Skew, SRAM clock offsets    28.9 ps at SS and 40.0 ps   same                        the 25 fF macro clock pin
                             at FF with the SRAM pins,
-                            14.0 to 24.4 ps early
+                            4.7 to 25.1 ps early
 Liberty views               SS and FF                   same                        typical macro view at both corners
 Virus power and current     62.2 mW, 88.9 mA per rail   64.9 mW, 92.7 mA per rail   44.1 mW of estimated SRAM power at
                                                                                     1.2 GHz, 42.2 mW at 1.15 GHz
-IR drop, four phases        1.411% worst                1.467% worst                the SRAM currents
+IR drop, four phases        1.444% worst                1.501% worst                the SRAM currents
 DRC and LVS                 0 and 0                     0 and 0                     macros as black boxes
 BIST and gate-level runs    pass                        pass                        the project's model of the macro
 ==========================  ==========================  ==========================  ============================================
 
-Runs signoff_8, signoff_1g2_6, ir_phases_8 and ir_phases_1g2_6 gave these
+Runs signoff_9, signoff_1g2_7, ir_phases_9 and ir_phases_1g2_7 gave these
 figures.
 
 When the real memories replace the fakeram, the following must be signed off
@@ -796,8 +797,8 @@ again.
   the real memory's write and output behaviour.
 * Every view of section 1, and the figures of these notes.
 
-Runs signoff_8 and signoff_1g2_6 also left some sign-off items partly judged.
-The DRC deck ran on 96 of the die's 476 windows in each run, and 68,762
+Runs signoff_9 and signoff_1g2_7 also left some sign-off items partly judged.
+The DRC deck ran on 96 of the die's 476 windows in each run, and 69,699
 markers in the rules that stock blocks break too were counted and not
 judged. LVS on ASAP7 traces metal to the cells' pins
 without device extraction.
@@ -874,47 +875,52 @@ with every other spare tied and fixed. Each timing view was written in a
 session of its own with one corner loaded, from a functional SDC without
 its ``set_driving_cell`` lines, as for Release 1.3.
 
-10 Release 1.6: a full mask set
+10 Release 1.7: a full mask set
 ===============================
 
-Release 1.6 is a new layout of the block, so the chip team orders every mask
-again. Its RTL mends four faults at the ports: the fill port under a BIST
-request (section 7.3), the filter clear (section 5.2), the register
-acknowledge at a core reset (section 4) and a beat taken on the edge that
-registers a BIST request. The register map and ``ID`` 0x50410101 are those
-of Releases 1.4 and 1.5 (Platte-AGU interface specification, section 8.2).
+Release 1.7 is a new layout of the block, so the chip team orders every mask
+again. Its RTL carries Release 1.6's mends of four faults at the ports (the
+fill port under a BIST request, the filter clear, the register acknowledge
+at a core reset and a beat taken on the edge that registers a BIST
+request), and the fill port no longer waits in front of a filter row that a
+taken descriptor needs when a second activation beat is kept under a BIST
+request (section 7.3). The register map and ``ID`` 0x50410101 are those of
+Releases 1.4 to 1.6 (Platte-AGU interface specification, section 8.2).
 
 10.1 What the chip top keeps
 ----------------------------
 
 The abstract's outline, its 2,438 signal pins with their layers and order,
-and the nine free M7 stripes are those of Releases 1.4 and 1.5. The pins are
+and the nine free M7 stripes are those of Releases 1.4 to 1.6. The pins are
 placed from the same list, taken from Release 1.4's layout, which the
 floorplan reads instead of placing pins for the netlist, and the floorplan
-check finds every pin on its edge and the nine stripes free on the final
-DEF. The obstructions below M7 follow the new wiring. The supply grid, the
-bump phases and the macro row are unchanged, so the top's grid and macro
-keep-outs stand as they were.
+check finds all 2,440 ports on their edges and the nine stripes free on the
+final DEF. The obstructions below M7 follow the new wiring. The supply grid, the bump phases and the
+macro row are unchanged, so the top's grid and macro keep-outs stand as
+they were. The mean clock arrival moved from 228.2 to 250.6 ps at SS
+(section 3.1), so a top that balances to it takes the new figure.
 
 10.2 What changed
 -----------------
 
-The table below gives what changed against Release 1.5.
+The table below gives what changed against Release 1.6.
 
 ==========================  ====================================================
-Item                        Change against Release 1.5
+Item                        Change against Release 1.6
 ==========================  ====================================================
 Masks                       all layers, from a new placement and routing
-Function                    the BIST request, filter clear and core reset at
-                            the ports as sections 4, 5.2 and 7.3 give them
-Netlist                     794 more flip-flops: 256 marks of the deferred
-                            filter clear, the fill port's hold register of
-                            522 and 16 counters
+Function                    with two activation beats kept under a BIST
+                            request the fill port opens for a missing filter
+                            row and writes the older beat before the test
+                            (section 7.3)
+Netlist                     one more flip-flop, the filter path's record of a
+                            missing row; 1,025 more hold-repair cells, most on
+                            port paths
 Spare cells                 854 in 61 groups and 16 spare clock gates, as
-                            before; the runs of spare flops end at the macro
-                            row
-Scan chains                 16 chains of 785 and 786 flops (section 7.1)
-Clock tree                  new
+                            before
+Scan chains                 16 chains of 785 and 786 flops, lockup latches on
+                            chains 3 to 5 (section 7.1)
+Clock tree                  new, mean arrival 250.6 ps at SS (section 3.1)
 Timing views, SPEF, GDS     new, from the new layout (section 10.3)
 ==========================  ====================================================
 
