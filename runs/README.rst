@@ -93,6 +93,7 @@ signoff_9          c672917       sign-off    +67.2     0       +15.1       0    
 signoff_1g2_7      c672917       sign-off    +31.0     0       +15.1       0                         0       25,405
 ir_phases_9        c672917       IR drop     -         -       -           -                         -       -
 ir_phases_1g2_7    c672917       IR drop     -         -       -           -                         -       -
+release_8          fd355d6       sign-off    +31.0     0       +15.1       0                         0       25,405
 =================  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it

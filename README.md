@@ -15,77 +15,79 @@ an eighth of the memory fabric's 9.2 and 9.6 Gb/s pin rates.
 
 ## Status
 
-Release 1.6 is a new layout of the block with the RTL of commit 0e44b98.
-Under a BIST request its fill port stays open while a taken descriptor
-still has filter rows to read, keeps one activation beat taken under the
-request in a hold register, which filter rows pass, and writes it after
-the test; `CONTROL.filter_clear` takes effect once the descriptors taken
-before it have read their last filter row; a register acknowledge that is
-up stays up through a core reset until its request falls; and every taken
-beat is written and counted once (interface specification, sections 5, 6,
-8.1 to 8.3 and 9.1). The pins, outline and free M7 stripes are those of
-Releases 1.4 and 1.5, so the chip top takes the block where Release 1.5
-stood.
+Release 1.7 is a new layout of the block with the RTL of commit c672917.
+It keeps Release 1.6's behaviour at the ports and mends one more fault
+there: under a BIST request the fill port keeps two activation beats for
+the test's end, one in a hold register and one in the port register, and
+with both full it opens for a filter row that a taken descriptor waits for
+and writes the older beat before the test, so the engine no longer waits
+until a core reset when a second activation beat comes among owed filter
+rows (interface specification, sections 6 and 8.3). The pins, outline and
+free M7 stripes are those of Releases 1.4 to 1.6, so the chip top takes
+the block where Release 1.6 stood.
 
-A clean checkout of commit 0e44b98 ran `make signoff SIGNOFF_FLAGS=--record`
+A clean checkout of commit c672917 ran `make signoff SIGNOFF_FLAGS=--record`
 under each grade's configuration, one after the other: SIGNOFF PASS at
-1.15 GHz (run signoff_8) and at 1.2 GHz (run signoff_1g2_6). Its final DEF
-and netlist equal those of the working build byte for byte. The project's
-scan shift, four-state reset and SLVT scripts passed on the final netlist
-after each, and the spare check passed every rule but the design's size
-(below). The IR drop passes at each of the four bump phases at both grades
-(runs ir_phases_8 and ir_phases_1g2_6). The sign-off command's release
-runs, `signoff run signoff/platte_agu.toml --release` and `signoff run
+1.15 GHz (run signoff_9) and at 1.2 GHz (run signoff_1g2_7). Its final DEF
+and netlist equal those of the working build of run route_16 byte for byte.
+The project's scan shift, four-state reset and SLVT scripts passed on the
+final netlist after each, and the spare check passed every rule but the
+design's size (below). The IR drop passes at each of the four bump phases
+at both grades (runs ir_phases_9 and ir_phases_1g2_7, on that layout in the
+working build). The sign-off command's release runs, `signoff run
+signoff/platte_agu.toml --release` and `signoff run
 signoff/platte_agu_1g2.toml --release`, gave SIGNOFF PASS under both, 29
 items passed each and the record's 53 figures equal, in that checkout
-brought to commit a79e27d (run release_7). The figures in this file come
-from those runs unless a row names another.
+brought to commit fd355d6 (run release_8). The figures in this file come
+from those runs
+unless a row names another.
 
 Closed: SIGNOFF PASS at both grades with `--record` from a clean checkout;
-the bench cases of this behaviour (verification plan, section 10), each of
-which fails on the RTL before it (run port_faults); every mutant of the
-default draw caught (30 of 30 and 20 of 20); and every
-target of Release 1.5 in the table below but the design's size, including
-the clock group and the correlation that Release 1.5 missed.
+the bench parts of this behaviour (parts 3 and 4 of `bist_owed_beat`,
+verification plan, section 10), each of which fails on the RTL before it;
+the fill port's overwrite assertion, seen to fail on a copy of the RTL
+without the push (`make fill-check-bad`); every mutant of the default draw
+caught (30 of 30 and 20 of 20); and every target in the table below but
+the design's size.
 
 Open at this release:
 
-- **The design's size misses its target.** The mends add 794 flip-flops
-  (256 marks of the deferred filter clear, 522 of the hold register and its
-  valid bit, 16 of counters), and the design is 50,478 cells (+6.52%) and
-  8,261.0 um2 (+6.85%) against Release 1.2's 47,389 cells and 7,731.5 um2
-  with a 2% tolerance. The spare check's size rule fails, and
-  `signoff/pending` lists it with the project's own key. `make signoff`
-  therefore ends with an error after the sign-off and the other own checks
-  have passed.
-- A DMA that still has filter rows to send for a taken descriptor must send
-  at most one activation beat after a BIST request: a second one closes the
-  fill port until the test ends, and the engine then waits for good, which
-  only a core reset ends (interface specification, section 8.3). A beat sent
-  between the request's `reg_req` and `reg_ack` may be written before the
-  test and lost, and must be sent again.
-- The bench does not cover a core reset while a beat is held, or a
-  descriptor taken in the first cycles after a test that reads the lines of
-  a held beat.
-- Hold at FF is +14.6 ps at sign-off, 0.5 ps above the top's 14.1 ps
-  margin, on a `fill_data` input path. The routed ECO repairs to 15.0 ps on
-  the flow's own extraction, which reads 0.4 ps more than the sign-off's.
-- The floorplan check's chain trace, made for the placed DEF, stops at a
-  fork on chain 5 of the final DEF. The own scan script traces all 16
-  chains of the final netlist, and the shift simulation passes.
-- The RTL check rests 6 of 40,576 compare points (rows of the descriptor
+- **The design's size misses its target, by more than in Release 1.6.**
+  The mends of Releases 1.6 and 1.7 add 795 flip-flops, and this layout
+  has 1,025 more hold-repair cells than Release 1.6's, most on port input
+  paths after the mean clock arrival rose by 22 ps. The design is 52,069
+  cells (+9.88%) and 8,358.4 um2 (+8.11%) against Release 1.2's 47,389
+  cells and 7,731.5 um2 with a 2% tolerance. The spare check's size rule
+  fails, and `signoff/pending` lists it with the project's own key. `make
+  signoff` therefore ends with an error after the sign-off and the other
+  own checks have passed.
+- An activation beat that a BIST request keeps is lost when the port
+  pushes it out: with two activation beats kept and a filter row missing,
+  the older one is written before the test, which overwrites its lines. A
+  DMA that sends at most one activation beat among the filter rows still
+  owed after the request loses none. A beat sent between the request's
+  `reg_req` and `reg_ack` may be written before the test and lost too, and
+  must be sent again.
+- The bench's check of `fill_ready` with two kept beats is looser than the
+  specification, since the ports do not show when a descriptor waits for a
+  row. It does not cover a core reset while a beat is kept, or a descriptor
+  taken in the first cycles after a test that reads the lines of a kept
+  beat.
+- The RTL check rests 5 of 40,578 compare points (rows of the descriptor
   queue) on random cycles, as before; the equivalence check is a full
   proof. Mutant 6 of the second draw survives with a written reason.
 - Power, IR drop and the paths into and out of the SRAM macros are
   estimates, since the macros have typical views only and their power is
   the specification's estimate. The DRC deck judges 96 of the die's 476
-  windows in a run, and the 68,762 markers in rules that stock blocks break
-  too are counted, not judged. LVS traces metal to cell pins. The kit has no
-  antenna rules. The east-west abutment of two blocks is not checked.
+  windows in a run, and the 69,699 markers in rules that stock blocks break
+  too are counted, not judged. LVS traces metal to cell pins. The kit has
+  no antenna rules. The east-west abutment of two blocks is not checked.
 - `make handoff` stops at the same size rule after the views, the drop
-  maps, the read-back check (9 comparisons pass) and the spare list, so the
-  copy to `build/handoff/` and its manifest are not made; the views stand in
+  maps, the read-back check and the spare list, so the copy to
+  `build/handoff/` and its manifest are not made; the views stand in
   `build/route/views/`.
+- The IR drop rose by 0.033 / 0.034 points against Release 1.6, and the
+  clock tree's mean arrival by 22 ps; neither cause was studied.
 - The scripts and patches of Release 1.4's metal-only change stand in
   `eco/`, outside the build and CI. They run at commit fc3c71a, whose
   Makefile includes `eco/eco.mk` and whose `signoff/` holds the change's
@@ -102,7 +104,7 @@ The spare groups and their place over the floorplan (`make spare-picture`):
 
 The map below gives the drop of every instance at the worst bump phase of
 the 1.2 GHz grade, whose virus load is the larger (`make ir-map-all` from
-run ir_phases_1g2_6; blue is no drop, red the 2.4% limit).
+run ir_phases_1g2_7; blue is no drop, red the 2.4% limit).
 
 ![Static IR drop under the virus load at 1.2 GHz](doc/ir_map.png)
 
@@ -112,73 +114,129 @@ doc-picture`):
 ![Placement density](doc/density.png)
 
 CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
-db681db with an empty `HOME` in 6 minutes 37 seconds, and before that at
-commit 0fccb03 in 8 minutes 27 seconds, beside the IR phases. It runs the
+db681db, Release 1.6's, with an empty `HOME` in 6 minutes 37 seconds. It runs the
 design, bench, mutant and coverage items, the bench under the 1.2 GHz
 grade's configuration, the runs at window depths 1 and 2, the bench's own
 checks on their bad inputs, the flow to global placement with its
 floorplan and spare checks (which it also sees fail on their bad inputs),
 equivalence at global placement and the early sign-off. In a clone outside the
 work area its `lock` item finds no lock to compare and reports itself not
-applicable; the record and release runs passed it. Later commits change the README
-only.
+applicable; the record and release runs passed it.
 
 RTL freeze was declared at commit a2f0a87. Release 1.5 changed the RTL
-once, to take in Release 1.4's window disable, and Release 1.6 changes it
-for the four port faults. The design review's table of changes after
-freeze lists both.
+once, to take in Release 1.4's window disable, Release 1.6 changed it for
+the four port faults and Release 1.7 for the push of kept activation
+beats. The design review's table of changes after freeze lists all three.
 
 ## Targets
 
 The table below gives each target with the measured result at each grade
 and the run that gave it. Both grades are measured on the one layout of
-commit 0e44b98. Timing and skew figures are the sign-off command's unless
+commit c672917. Timing and skew figures are the sign-off command's unless
 the project's skew script or `make tree-study` is named. Spares are counted
 apart.
 
 | Target | Limit | 1.15 GHz grade | 1.2 GHz grade | Run |
 |---|---|---|---|---|
-| Core clock | 869.565 / 833.333 ps | setup +80.2 ps at SS | setup +43.9 ps at SS (at least +25 ps) | signoff_8, signoff_1g2_6 |
-| Shift mode | 10 ns | setup +1,633.9 ps at SS | same | signoff_8, signoff_1g2_6 |
-| Hold, SS and FF, both modes | at least +14.1 ps, the top's margin | +14.6 ps at FF, +21.7 ps at SS | same | signoff_8, signoff_1g2_6 |
-| Clock skew | 45 ps (80 ps limit) | 25.9 ps | same | signoff_8, signoff_1g2_6 |
-| Port register skew | 25 ps | 13.2 ps over every mode and corner; 7.4 ps in `func` at SS | same | signoff_8, signoff_1g2_6 |
-| Skew with the SRAM pins | 70 ps, no SRAM clock after the register mean | 32.8 ps at SS, 37.1 ps at FF; SRAM clocks 14.0 to 20.6 ps early at SS, 17.6 to 24.4 ps at FF | same | own skew script |
-| Correlation, estimate to extraction | 15 ps per register | 5.3 ps at SS, 5.5 ps at FF | same | `make tree-study` on signoff_8's parasitics |
-| Clock slew | 60 ps | 44.7 ps at TT | same | signoff_8, signoff_1g2_6 |
-| Clock group, virus load | at most Release 1.1's 4.627 / 4.811 mW | 4.535 mW | 4.718 mW | `make clock-power` on signoff_8, signoff_1g2_6 |
-| Hold-repair cells | 4,100 and at most 60% of Release 1.1's 540.7 um2 (324.4 um2) | 1,933 cells, 140.9 um2 | same | `make tree-study` |
-| Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_8, signoff_1g2_6 |
-| Throughput, 3x3 stride 1 | 58 vectors / 64 cycles, with `window_disable` at 0 | 64.0 (64.0 with the bit at 1 on the 8-channel 3x3 case, no target) | same | signoff_8 (bench) |
-| Virus power | at most Release 1.4's 62.49 / 65.17 mW | 62.214 mW | 64.881 mW | signoff_8, signoff_1g2_6 |
-| IR drop per rail, virus load | 2.4% at all four bump phases | 1.411% (9.88 mV, VSS, x0_y0) at the worst phase | 1.467% (10.3 mV, VSS, x0_y0) at the worst phase | ir_phases_8, ir_phases_1g2_6 |
-| SLVT share | 25% of cells | 2.7% of 51,380 | same | own script, final netlist |
+| Core clock | 869.565 / 833.333 ps | setup +67.2 ps at SS | setup +31.0 ps at SS (at least +25 ps) | signoff_9, signoff_1g2_7 |
+| Shift mode | 10 ns | setup +1,567.8 ps at SS | same | signoff_9, signoff_1g2_7 |
+| Hold, SS and FF, both modes | at least +14.1 ps, the top's margin | +15.1 ps at FF, +23.4 ps at SS | same | signoff_9, signoff_1g2_7 |
+| Clock skew | 45 ps (80 ps limit) | 31.2 ps | same | signoff_9, signoff_1g2_7 |
+| Port register skew | 25 ps | 15.0 ps over every mode and corner; 11.9 ps in `func` at SS | same | signoff_9, signoff_1g2_7 |
+| Skew with the SRAM pins | 70 ps, no SRAM clock after the register mean | 28.9 ps at SS, 40.0 ps at FF; SRAM clocks 4.7 to 11.0 ps early at SS, 19.8 to 25.1 ps at FF | same | own skew script |
+| Correlation, estimate to extraction | 15 ps per register | 5.3 ps at SS, 3.6 ps at FF | same | `make tree-study` on signoff_9's parasitics |
+| Clock slew | 60 ps | 40.7 ps at TT | same | signoff_9, signoff_1g2_7 |
+| Clock group, virus load | at most Release 1.1's 4.627 / 4.811 mW | 4.484 mW | 4.664 mW | `make clock-power` on signoff_9, signoff_1g2_7 |
+| Hold-repair cells | 4,100 and at most 60% of Release 1.1's 540.7 um2 (324.4 um2) | 2,958 cells, 215.7 um2 | same | `make tree-study` |
+| Port budgets | 305 / 390 / 480 / 2,500 ps | met | met | signoff_9, signoff_1g2_7 |
+| Throughput, 3x3 stride 1 | 58 vectors / 64 cycles, with `window_disable` at 0 | 64.0 (64.0 with the bit at 1 on the 8-channel 3x3 case, no target) | same | signoff_9 (bench) |
+| Virus power | at most Release 1.4's 62.49 / 65.17 mW | 62.246 mW | 64.914 mW | signoff_9, signoff_1g2_7 |
+| IR drop per rail, virus load | 2.4% at all four bump phases | 1.444% (10.1 mV, VSS, x0_y0) at the worst phase | 1.501% (10.5 mV, VSS, x0_y0) at the worst phase | ir_phases_9, ir_phases_1g2_7 |
+| SLVT share | 25% of cells | 3.3% of 52,971 | same | own script, final netlist |
 | Outline | 270.864 x 169.290 um, Release 1.4's | met (45,854.6 um2) | same | floorplan check on the final DEF |
-| Routing layers | M1-M7, one third of M7 free | M7 33.18% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | floorplan check on the final DEF, signoff_8 (routing) |
+| Routing layers | M1-M7, one third of M7 free | M7 33.18% reserved (1,404 of 4,232 tracks, no wire in them), M8/M9 power only | same | floorplan check on the final DEF, signoff_9 (routing) |
 | Abstract | outline, pins, pin order and free M7 stripes of Release 1.4 | pins placed from the list taken from Release 1.4's layout, as in Release 1.5; the views check's 9 comparisons pass (outline, 2,440 pins, layers, the nine M7 stripes free, both Liberty views and the netlist's ports) | same | `make handoff` (views check) |
-| Scan | 16 balanced chains | 16 chains of 785-786 flops with the 122 spare flops and 16 enable registers; shift simulation passes | same | signoff_8 (own script) |
-| Four-state reset | no unknown control output after reset, the window bit included | passes on the RTL and the final netlist | same | signoff_8 (own script) |
-| Memory BIST | all twelve macros | passes on the final netlist | same | signoff_8, signoff_1g2_6 (gatesim) |
-| Design size, spares apart | within 2% of Release 1.2's 47,389 cells and 7,731.5 um2 | **50,478 cells (+6.52%), 8,261.0 um2 (+6.85%), missed** | same | spare check, signoff_8 |
-| Spare mix | Release 1.3's | 61 of 61 groups complete | same | spare check, signoff_8 |
-| Spare spread | a complete group within 20 um of every functional cell | worst 18.82 um | same | spare check, signoff_8 |
-| Spare area | 1% to 2% of the design (77.3 to 154.6 um2) | 117.46 um2 with the 48 gate cells, 1.42% | same | spare check, signoff_8 |
-| Entries for the spares | none unless its reason holds for the hardware | none | none | signoff_8, signoff_1g2_6 |
-| DRC | no error beyond a stock block's | 0 in the 96 windows of the default draw; 68,762 stock-class markers counted, not judged | same | signoff_8, signoff_1g2_6 |
-| LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_8, signoff_1g2_6 |
-| Antennas | - | not judged: the kit has no antenna rules | same | signoff_8 |
+| Scan | 16 balanced chains | 16 chains of 785-786 flops with the 122 spare flops and 16 enable registers; shift simulation passes | same | signoff_9 (own script) |
+| Four-state reset | no unknown control output after reset, the window bit included | passes on the RTL and the final netlist | same | signoff_9 (own script) |
+| Memory BIST | all twelve macros | passes on the final netlist | same | signoff_9, signoff_1g2_7 (gatesim) |
+| Design size, spares apart | within 2% of Release 1.2's 47,389 cells and 7,731.5 um2 | **52,069 cells (+9.88%), 8,358.4 um2 (+8.11%), missed** | same | spare check, signoff_9 |
+| Spare mix | Release 1.3's | 61 of 61 groups complete | same | spare check, signoff_9 |
+| Spare spread | a complete group within 20 um of every functional cell | worst 18.55 um | same | spare check, signoff_9 |
+| Spare area | 1% to 2% of the design (77.3 to 154.6 um2) | 117.46 um2 with the 48 gate cells, 1.41% | same | spare check, signoff_9 |
+| Entries for the spares | none unless its reason holds for the hardware | none | none | signoff_9, signoff_1g2_7 |
+| DRC | no error beyond a stock block's | 0 in the 96 windows of the default draw; 69,699 stock-class markers counted, not judged | same | signoff_9, signoff_1g2_7 |
+| LVS | clean | clean (metal traced to cell pins, macros as LEF pins) | same | signoff_9, signoff_1g2_7 |
+| Antennas | - | not judged: the kit has no antenna rules | same | signoff_9 |
+
+## Release 1.7
+
+Release 1.7 is a new layout of the block, so the chip team orders every
+mask again. Its RTL keeps Release 1.6's mends and changes the fill port
+under a BIST request once more (interface specification, sections 6 and
+8.3; integration notes, sections 5.3, 7.3 and 10). With two activation
+beats kept, `fill_ready` opens only after the active descriptor has found
+its next filter row unwritten, and in each such cycle the older kept beat
+is written to its lines before the test. A first version decided the push
+by a taken beat, which put `fill_valid` on the bank write path and stopped
+the layout at global routing with -87.5 ps (run route_16). The register
+map and `ID` 0x50410101 are those of Release 1.6, and the flow is
+unchanged.
+
+The table below gives what changed against Release 1.6.
+
+| Figure | Release 1.6 (0e44b98) | Release 1.7 (c672917) |
+|---|---|---|
+| Masks | all, from a new placement and routing | all, from a new placement and routing |
+| RTL | owed filter rows pass a BIST request, one activation beat in a hold register; a second closes the fill port | two activation beats kept; with both, the port opens for a missing filter row and pushes the older one out before the test; overwrite assertion in the fill port |
+| Testbench | new cases of four port faults; held beats modelled | parts 3 and 4 of `bist_owed_beat`; two kept beats and the push modelled; `make fill-check-bad` |
+| Flip-flops, spares apart | 12,430 | 12,431 |
+| Cells placed and routed, spares apart | 50,478 | 52,069 |
+| Standard-cell area, spares apart | 8,261.0 um2 | 8,358.4 um2 |
+| Scan chains | 16 of 785-786 flops | 16 of 785-786 flops, lockup latches on chains 3 to 5 |
+| Hold-repair cells | 1,933, 140.9 um2 | 2,958, 215.7 um2 |
+| Setup at SS, 1.15 / 1.2 GHz | +80.2 / +43.9 ps | +67.2 / +31.0 ps |
+| Hold at FF / SS | +14.6 / +21.7 ps | +15.1 / +23.4 ps |
+| Clock skew (sign-off) | 25.9 ps | 31.2 ps |
+| Mean clock arrival at SS | 228.2 ps | 250.6 ps |
+| Port register skew, every mode | 13.2 ps | 15.0 ps |
+| Skew with the SRAM pins, SS / FF | 32.8 / 37.1 ps | 28.9 / 40.0 ps |
+| Correlation, SS / FF | 5.3 / 5.5 ps | 5.3 / 3.6 ps |
+| Clock slew, TT | 44.7 ps | 40.7 ps |
+| Virus power, 1.15 / 1.2 GHz | 62.214 / 64.881 mW | 62.246 / 64.914 mW |
+| Clock group, 1.15 / 1.2 GHz | 4.535 / 4.718 mW | 4.484 / 4.664 mW |
+| IR drop, worst phase, 1.15 / 1.2 GHz | 1.411 / 1.467% | 1.444 / 1.501% |
+| SLVT share | 2.7% | 3.3% |
+| Wire length | 578,490 um | 583,583 um |
+| Coverage, lines / branches | 790 / 246 of 247 | 793 / 248 of 249 |
+| Mutants caught, control mutants | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+
+The floorplan check passes every item on the final DEF, the chain trace
+included (16 chains, 12,569 scan flops), which stopped at a fork on chain
+5 of Release 1.6's final DEF. `make -j2 handoff` in the working build of
+run route_16, at commit c672917, wrote the views and the drop maps of both
+grades to `build/route/views/`, passed the read-back check's 9 comparisons
+and wrote the spare list, and then stopped at the spare check's size rule,
+so `build/handoff/` and its manifest were not collected.
+`doc/integration.rst`, section 10, says what the chip team gets; Release
+1.6's section 10 stands at commit a79e27d.
 
 ## Release 1.6
 
 Release 1.6 is a new layout of the block, so the chip team orders every
-mask again. Its RTL mends the port faults above (interface specification,
+mask again. Its RTL mends four port faults (interface specification,
 sections 1, 5, 6, 8.1 to 8.3 and 9.1; integration notes, sections 4, 5.2
 and 7.3). The register map and `ID` 0x50410101 are those of Release 1.5.
 The flow changed in three places, each found on a layout of this release
 (run route_15): the tree stage removes leaf buffers that the tree builder
 puts under a spare gate's buffer, the scan stitch inserts a synchronizer's
 first stage ahead of its second stage without parting other pairs, and the
-spare runs end where the spare path crosses the macro row.
+spare runs end where the spare path crosses the macro row. A clean
+checkout of commit 0e44b98 gave SIGNOFF PASS with `--record` at both grades
+(runs signoff_8 and signoff_1g2_6), the IR phases passed (runs ir_phases_8
+and ir_phases_1g2_6), and the release runs passed at commit a79e27d (run
+release_7), 29 items each and the record's 53 figures equal. The spare
+check failed only its size rule, by 50,478 cells (+6.52%) and 8,261.0 um2
+(+6.85%).
 
 The table below gives what changed against Release 1.5.
 
@@ -213,12 +271,11 @@ proved. `make -j2 handoff` in the clean checkout wrote the views and the
 drop maps of both grades to `build/route/views/`, passed the read-back
 check's 9 comparisons and wrote the spare list, and then stopped at the
 spare check's size rule, so `build/handoff/` and its manifest were not
-collected (see Status). `doc/integration.rst`, section 10, says what the
-chip team gets.
+collected.
 
-Releases 1.2 to 1.5 stay buildable from their commits: Release 1.5 from
-commit 9f1b8c0 (signed off in run release_6), and the older ones as their
-sections below say. Their sign-off's `lock` item compares today's lock,
+Releases 1.2 to 1.6 stay buildable from their commits: Release 1.6 from
+commit a79e27d (signed off in run release_7), Release 1.5 from commit
+9f1b8c0 (run release_6), and the older ones as their sections below say. Their sign-off's `lock` item compares today's lock,
 which the releases before 1.5 fail on 9 of 97 locked files (the two
 register programs and seven files of `window_control`); each was signed off
 under the lock of its time.
