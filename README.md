@@ -114,14 +114,17 @@ doc-picture`):
 ![Placement density](doc/density.png)
 
 CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
-db681db, Release 1.6's, with an empty `HOME` in 6 minutes 37 seconds. It runs the
+43203d4 with an empty `HOME` in 5 minutes 4 seconds. It runs the
 design, bench, mutant and coverage items, the bench under the 1.2 GHz
 grade's configuration, the runs at window depths 1 and 2, the bench's own
 checks on their bad inputs, the flow to global placement with its
 floorplan and spare checks (which it also sees fail on their bad inputs),
 equivalence at global placement and the early sign-off. In a clone outside the
 work area its `lock` item finds no lock to compare and reports itself not
-applicable; the record and release runs passed it.
+applicable; the record and release runs passed it. The CI run inherits
+the machine's environment, where `FLOW_HOME` names the flow's platform
+files; a run with the environment cleared stopped at synthesis for want of
+it. Later commits change the README only.
 
 RTL freeze was declared at commit a2f0a87. Release 1.5 changed the RTL
 once, to take in Release 1.4's window disable, Release 1.6 changed it for
