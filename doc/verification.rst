@@ -65,9 +65,13 @@ Tile shadow        The last data written to every activation line, updated
                    when a fill beat is taken. Activation beats taken after
                    the acknowledge of a memory-test start are kept aside, two
                    at most, and written to the shadow when the test ends, in
-                   the order taken. A beat taken while two are kept pushes
-                   the older one out, and its lines stay unknown. The test
-                   leaves every other line unknown (section 6).
+                   the order taken. In a cycle with ``fill_ready`` at 1 while
+                   two are kept, the older is written to the shadow at once,
+                   whether a beat is taken or not. The test leaves every
+                   other line unknown (section 6). A core reset drops the
+                   kept beats. It leaves the shadow as it is while vectors
+                   are still due, since the test has not begun, and makes
+                   every line unknown otherwise.
 =================  ==========================================================
 
 2 Reference model
@@ -145,7 +149,8 @@ Section    Check
            descriptors taken before it has arrived
 8.3        With two activation beats kept after the acknowledge of a
            memory-test start, ``fill_ready`` 1 only while a filter vector
-           still due names a beat that the DMA has not sent
+           still due names a beat that the DMA has not sent, or no beat
+           because a later core reset cuts it off
 9.1        Handshake outputs 0 and no transfer in reset, and transfers on the
            first two edges after ``rst_n`` falls without effect
 9.1        Ready outputs 1 on the second edge after the core leaves reset,
@@ -383,9 +388,14 @@ reading below.
   once or held, so its lines read the old or the new data before the test and
   are unknown after it unless a later beat writes them. An activation beat
   taken after ``reg_ack`` rises is kept and written after the test, in the
-  order taken, and its lines hold its data, unless a beat taken while two are
-  kept pushes it out. Every other line is unknown after the test, and
-  ``FILL_BEATS`` counts every beat exactly once.
+  order taken, and its lines hold its data, unless the port pushes it out in
+  a cycle with ``fill_ready`` at 1 while two are kept. Every other line is
+  unknown after the test, and ``FILL_BEATS`` counts every beat exactly once.
+* A core reset while expected vectors are still due comes before the test,
+  which begins only once the engine is otherwise idle. The banks then hold
+  their data from before the request and the beats pushed out, and the kept
+  beats are never written. After a reset with no vector due, the test may
+  have run in part and every line is unknown.
 * ``STATUS`` reads ``0x00101001`` when the engine is idle after reset, and
   ``BUSY_CYCLES`` is 0.
 * A register request raised while the core is in reset is acknowledged only
@@ -933,6 +943,35 @@ Case                    Runs after            Content and check
                                               and ``FILL_BEATS`` as the first does, and
                                               ``FILTER_ROWS`` must read 0. The last beat
                                               (400 or 480) is read back in the same way.
+                                              In a fifth part lines 1,152 to 1,159 and
+                                              1,408 to 1,415 are filled, the fourth
+                                              part's layer starts with its first 320
+                                              rows, and after the acknowledge the DMA
+                                              sends beats 288 and 352 and no row. Once
+                                              the layer finds row 320 unwritten the port
+                                              must push beat 288 out with no beat taken,
+                                              and a core reset follows before the test.
+                                              ``BIST_STATUS``, ``FILTER_ROWS`` and every
+                                              counter must then read 0 and ``STATUS``
+                                              must show an idle engine. Lines 1,152 to
+                                              1,155 must hold beat 288, and the other
+                                              twelve lines their data from before the
+                                              request, since beat 352 is dropped. In a
+                                              sixth part a 2x2 layer on the whole ring
+                                              waits for credits while the DMA sends
+                                              beats 400 and 401 after the acknowledge,
+                                              which must both be taken. A descriptor
+                                              offered during the test is taken on the
+                                              first edge with ``desc_ready`` at 1, and
+                                              its one vector must read both beats from
+                                              lines 1,600 to 1,607. Its filter rows are
+                                              sent after the test. In a seventh part the
+                                              2x2 layer keeps beats 416 and 417, and a
+                                              core reset comes 600 cycles after its last
+                                              vector, while the test runs. The registers
+                                              are read as in the fifth part, and an
+                                              eighth part repeats the sixth with beats
+                                              440 and 441.
 ``bist_request_edge``   ``wide_layers``       Ten trials with no descriptor in flight.
                                               Each offers 400 activation beats, back to
                                               back in eight trials and with random gaps
@@ -951,6 +990,39 @@ with 85 (part 3) and 324 (part 4) of the layer's 576 filter vectors
 received, and the whole case fails first in part 3. A copy of the RTL that
 pushes out the newer beat instead of the older fails part 3 with zeros read
 from line 1,600.
+
+Parts 5 to 8 pass on the RTL as it stands, in Verilator at both periods and
+in the four-state simulator at 1.15 GHz, where ``back_to_back`` with
+``bist_owed_beat`` takes 33,231 cycles. In parts 6 and 8 the bench reports
+the descriptor taken 0 cycles after the ports reopen. A reset during the
+test leaves every line unknown, so whether it dropped the kept beats cannot
+be seen at the ports. Part 7 therefore checks the registers after the
+reset, and part 8 the port's room for two new beats under the next request.
+Copies of the RTL with one fault each, which are not committed, fail the
+new parts as the table below gives, with cycles at 1.15 GHz.
+
+==================================  ==========================================
+Fault in the copy                   First failure
+==================================  ==========================================
+``held_valid_q`` of the fill port   Part 5, cycle 22,892: ``FILL_BEATS`` reads
+keeps its value in reset            1 after the reset. From cycle 23,077 lines
+                                    1,408 to 1,411 read beat 352
+A pushed beat written to the lines  Part 5, cycle 22,932: line 1,152 reads its
+of the port register's beat         data from before the request, not beat 288
+Kept beats written 16 cycles after  Part 6, cycle 26,825: line 1,600 reads 0,
+the ports reopen                    not beat 400
+``state_q`` of the memory test not  Part 5, cycle 22,932: line 1,152 reads 0,
+reset                               since the test runs after the reset
+``bist_active`` of the memory test  Part 8, cycle 29,485: line 0 of the tile
+not reset                           filled after the reset reads 0
+``fill_ready`` 0 with one beat      Part 6, cycle 34,104: time-out waiting for
+kept and no row missing             the second beat
+==================================  ==========================================
+
+The ``bist_active`` copy also fails ``core_reset`` at cycle 5,966, and no
+copy fails parts 1 to 4. The reads of ``BIST_STATUS``, ``FILTER_ROWS`` and
+``STATUS`` after the two resets were not seen to fail on any of these
+copies.
 
 The sign-off's mutant check catches 30 of 30 mutants of the default draw and
 20 of 20 control mutants. ``bist_owed_beat`` catches mutant 9, which holds

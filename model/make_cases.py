@@ -132,6 +132,7 @@ class Case:
         self.latency_checks = 0
         self.kept = None
         self.waiting = []
+        self.untested = None
 
     # ------------------------------------------------------------------------
     # Program words
@@ -197,7 +198,9 @@ class Case:
             lines |= desc.lines_read()
         self.fill_lines(lines, comment)
 
-    def fill_rows(self, rows, comment="filter fill", values=None):
+    def fill_rows(self, rows, comment="filter fill", values=None, after_test=False):
+        """Rows after_test belong to a descriptor taken after the test and
+        wait at the DMA until it ends."""
         first = len(self.beats)
         for position, row in enumerate(rows):
             beat = len(self.beats)
@@ -212,7 +215,7 @@ class Case:
             address = 0x200 | (self.random.getrandbits(1) << 8) | row
             self.beats.append((address, data))
             self.ring.write(row, beat)
-            if self.kept is not None:
+            if self.kept is not None and not after_test:
                 self.hold_row()
         self.count("fill", len(rows))
         self.op(OP_FILL, first, len(rows), comment=comment)
@@ -499,12 +502,13 @@ class Case:
     # Resets and memory test
     # ------------------------------------------------------------------------
 
-    def reset_assert(self, phase):
-        """rst_n falls at phase/1000 of a cycle after a rising edge."""
+    def reset_assert(self, phase, test_waits=False):
+        """rst_n falls at phase/1000 of a cycle after a rising edge. With
+        test_waits, a memory test was requested and has not begun."""
         self.resolve_reads()
         self.op(OP_RESET_ASSERT, phase, len(self.act), len(self.flt),
                 comment="core reset asserted")
-        self.reset_state()
+        self.reset_state(test_waits)
 
     def resolve_reads(self):
         for handle, (row, position) in enumerate(self.ring.reads):
@@ -512,16 +516,22 @@ class Case:
                 writes = self.ring.writes[row]
                 self.flt_resolved[handle] = writes[position] if position < len(writes) else NO_BEAT
 
-    def reset_state(self):
+    def reset_state(self, test_waits=False):
         for line, before in self.pending_lines:
             self.readable[line] = self.readable[line] and before
         self.pending_lines = []
         self.ring.drop_all()
+
+        # The reset drops the kept beats. Before the test the banks still
+        # hold the data from before the request and the pushed beats.
         if self.kept is not None:
             for beat in self.kept + self.waiting:
                 self.set_beat_readable(beat, False)
+            if test_waits:
+                self.readable = list(self.untested)
             self.kept = None
             self.waiting = []
+            self.untested = None
         for window in self.windows.values():
             window.flush()
             window.set_disabled(False)
@@ -560,19 +570,20 @@ class Case:
         assert period_ps % 10 == 0
         self.op(OP_REG_CLOCK, period_ps // 2, comment=f"reg_clk period {period_ps} ps")
 
-    def core_reset(self, phase_assert=200, low_cycles=4, phase_release=300):
-        self.reset_assert(phase_assert)
+    def core_reset(self, phase_assert=200, low_cycles=4, phase_release=300, test_waits=False):
+        self.reset_assert(phase_assert, test_waits)
         self.wait_cycles(low_cycles)
         self.reset_release(phase_release)
 
     def bist(self, during_traffic=False, owed_rows=None, ahead_beats=None, rows_behind=False,
-             after_ack=None):
+             after_ack=None, reset_first=False):
         """What the DMA sends once the request has been acknowledged, in order:
 
         ahead_beats  activation beats put behind the beat on offer
         rows_behind  owed rows already queued follow them
         owed_rows    filter rows that taken descriptors still read
         after_ack    activation beat numbers and lists of owed rows, in turn
+        reset_first  a core reset comes before the test, so rows may stay owed
 
         The fill port keeps activation beats for the test's end and writes
         them after it, so their lines stay readable unless a later beat
@@ -582,6 +593,7 @@ class Case:
         if idle_fill:
             self.check_bist_reads()
         self.reg_write(BIST_CONTROL, 1)
+        self.untested = list(self.readable)
         for line in range(LINES):
             self.readable[line] = False
         self.kept = []
@@ -597,7 +609,7 @@ class Case:
                 self.fill_beats([item], "activation beat held for the test")
             else:
                 self.fill_rows(item, "filter rows owed to the test")
-        if not idle_fill:
+        if not idle_fill and not reset_first:
             self.check_bist_reads()
         self.ring.drop_all()
         for window in self.windows.values():
@@ -619,12 +631,26 @@ class Case:
         before the test, which overwrites it."""
         for beat in self.waiting + [None]:
             if len(self.kept) == 2:
-                self.set_beat_readable(self.kept.pop(0), False)
+                self.push_beat()
                 for other in self.kept + self.waiting:
                     self.set_beat_readable(other, True)
             if beat is not None:
                 self.kept.append(beat)
         self.waiting = []
+
+    def push_beat(self):
+        """The older kept beat is written at once, and the test overwrites it."""
+        beat = self.kept.pop(0)
+        self.set_beat_readable(beat, False)
+        for index in range(4):
+            self.untested[4 * beat + index] = True
+
+    def row_missing(self):
+        """A taken descriptor finds its next filter row unwritten while two
+        beats are kept. The port opens and pushes the older beat out, though
+        the DMA sends nothing."""
+        assert len(self.kept) == 2 and not self.waiting
+        self.push_beat()
 
     def set_beat_readable(self, beat, readable):
         for index in range(4):
@@ -642,6 +668,7 @@ class Case:
         self.busy = False
         self.kept = None
         self.waiting = []
+        self.untested = None
 
     # ------------------------------------------------------------------------
     # Output files
@@ -2011,6 +2038,10 @@ def run_bist_owed_beat():
 
     two_beats_among_rows(case, layer)
     three_beats_among_rows(case, layer)
+    reset_before_test(case, layer)
+    kept_beats_at_test_end(case, [400, 401])
+    reset_during_test(case, [416, 417])
+    kept_beats_at_test_end(case, [440, 441])
     return case
 
 
@@ -2061,6 +2092,96 @@ def three_beats_among_rows(case, layer):
                          480, rows[ahead + 8:]])
     assert case.kept == [480]
     check_after_test(case, drain + 3, 480)
+
+
+def read_two_beats(case, beat, comment):
+    """One vector over lines 4*beat to 4*beat+7, which are not filled again."""
+    probe = case.stream(Descriptor(act_base=4 * beat, groups=8))
+    case.issue([probe], comment)
+    case.fill_rows(probe.filter_rows(), "weights of the vector")
+    case.wait_idle()
+
+
+def check_reset_state(case):
+    case.reg_read(BIST_STATUS, 0)
+    case.status(0x1, 0x01000009)
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.read_counters()
+
+
+def reset_before_test(case, layer):
+    """Beats 288 and 352 kept while the layer still reads filter rows. When
+    it finds row 320 unwritten the port pushes 288 out, which is written at
+    once. A core reset then drops 352 before the test begins, so its lines
+    keep the data from before the request."""
+    case.note("reset with kept beats")
+    case.fill_beats([288, 289, 352, 353], "lines under the kept beats")
+    ahead = 5 * BLOCK_ROWS
+    flt_first = len(case.flt)
+    start_streamed_layer(case, layer, ahead)
+    case.bist(after_ack=[288, 352], reset_first=True)
+    assert case.kept == [288, 352]
+    case.reg_read(STATUS, 0x8, 0x9)
+    case.wait_vectors(0, flt_first + ahead)
+    case.wait_cycles(100)
+    case.row_missing()
+    case.core_reset(test_waits=True)
+    check_reset_state(case)
+    read_two_beats(case, 288, "pushed beat and the one after it")
+    read_two_beats(case, 352, "dropped beat and the one after it")
+    case.status(0x1, 0x01000009)
+
+
+def kept_beats_at_test_end(case, beats):
+    """A 2x2 layer on the whole ring holds its credits while the DMA sends
+    two activation beats under the request, and the port must keep both. A
+    descriptor offered during the test is taken as soon as desc_ready rises
+    and must read the kept beats' data."""
+    case.note("descriptor as the test ends")
+    case.ring_cursor = 0
+    layer = case.stream(copy(conv(64, 8, 8, kernel=2, pad=0)))
+    case.fill_for([layer])
+    case.wait_fill()
+    case.array(ARRAY_HOLD)
+    case.issue([layer])
+    case.fill_rows(layer.filter_rows(), "whole ring")
+    case.wait_fill()
+    drain = case.cycles
+    case.bist(after_ack=beats)
+    assert case.kept == beats
+    case.wait_fill()
+    probe = case.stream(Descriptor(act_base=4 * beats[0], groups=8))
+    case.issue([probe], "descriptor taken as the test ends")
+    case.fill_rows(probe.filter_rows(), "weights after the test", after_test=True)
+    case.array(ARRAY_FREE, 1, 1)
+    case.wait_bist(high=3400 + 4 * drain)
+    case.wait_idle()
+    case.read_counters([FILL_BEATS])
+    case.reg_read(FILTER_ROWS_REG, 0)
+    case.reg_read(BIST_STATUS, BIST_PASSED)
+    case.status(0x1, 0x01000009)
+
+
+def reset_during_test(case, beats):
+    """Two beats kept as in kept_beats_at_test_end, and a core reset 600
+    cycles after the layer's last vector, with the test running."""
+    case.note("reset during the test")
+    case.ring_cursor = 0
+    layer = case.stream(copy(conv(64, 8, 8, kernel=2, pad=0)))
+    case.fill_for([layer])
+    case.wait_fill()
+    case.array(ARRAY_HOLD)
+    case.issue([layer])
+    case.fill_rows(layer.filter_rows(), "whole ring")
+    case.wait_fill()
+    case.bist(after_ack=beats)
+    case.wait_fill()
+    case.array(ARRAY_FREE, 1, 1)
+    case.wait_vectors(len(case.act), len(case.flt))
+    case.wait_cycles(600)
+    case.reg_read(BIST_STATUS, 0x20000)
+    case.core_reset()
+    check_reset_state(case)
 
 
 def run_bist_request_edge():
