@@ -420,11 +420,13 @@ The following are not covered by the testbench.
 * Descriptors with fields out of range, whose vectors are undefined.
 * Window depths 1 and 2 in the seven runs outside section 5 and in the cases
   that follow a run with ``+then``, which passed at both depths when started
-  by hand.
+  by hand at commit 327937f.
 * Reads of a line while its fill is pending during traffic, other than through
   a reset.
-* A core reset while the fill port holds an activation beat for the end of a
-  memory test, which drops the beat.
+* Whether a core reset during a memory test drops the activation beats kept
+  for its end. Every line is undefined after such a reset, so part 7 of
+  ``bist_owed_beat`` checks the registers only, and part 8 that the port
+  keeps two new beats under the next request.
 * Credit loops longer than 12 cycles, except the recorded 64-channel figure,
   and credits returned at random long delays.
 * Random descriptors. Every run is directed.

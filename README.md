@@ -44,7 +44,8 @@ unless a row names another.
 
 Closed: SIGNOFF PASS at both grades with `--record` from a clean checkout;
 the bench parts of this behaviour (parts 3 and 4 of `bist_owed_beat`,
-verification plan, section 10), each of which fails on the RTL before it;
+verification plan, section 10), each of which fails on the RTL before it,
+and parts 5 to 8, each of which a faulty copy of the RTL fails;
 the fill port's overwrite assertion, seen to fail on a copy of the RTL
 without the push (`make fill-check-bad`); every mutant of the default draw
 caught (30 of 30 and 20 of 20); and every target in the table below but
@@ -70,9 +71,14 @@ Open at this release:
   must be sent again.
 - The bench's check of `fill_ready` with two kept beats is looser than the
   specification, since the ports do not show when a descriptor waits for a
-  row. It does not cover a core reset while a beat is kept, or a descriptor
-  taken in the first cycles after a test that reads the lines of a kept
-  beat.
+  row. Whether a core reset during the test drops the kept beats cannot be
+  seen at the ports, and the register reads after the two resets of
+  `bist_owed_beat` were not seen to fail on a faulty copy of the RTL.
+- Parts 5 to 8 of `bist_owed_beat` (core resets with kept beats, a
+  descriptor taken on the first edge after the test) came after the record
+  and release runs: `make signoff-design` at commit 327937f passed the
+  design, bench, coverage and mutant items with the recorded bench figures
+  unchanged, but no whole sign-off ran at that commit.
 - The RTL check rests 5 of 40,578 compare points (rows of the descriptor
   queue) on random cycles, as before; the equivalence check is a full
   proof. Mutant 6 of the second draw survives with a written reason.
@@ -191,7 +197,7 @@ The table below gives what changed against Release 1.6.
 |---|---|---|
 | Masks | all, from a new placement and routing | all, from a new placement and routing |
 | RTL | owed filter rows pass a BIST request, one activation beat in a hold register; a second closes the fill port | two activation beats kept; with both, the port opens for a missing filter row and pushes the older one out before the test; overwrite assertion in the fill port |
-| Testbench | new cases of four port faults; held beats modelled | parts 3 and 4 of `bist_owed_beat`; two kept beats and the push modelled; `make fill-check-bad` |
+| Testbench | new cases of four port faults; held beats modelled | parts 3 to 8 of `bist_owed_beat` (pushes, core resets with kept beats, a descriptor as the test ends); two kept beats and the push modelled; `make fill-check-bad` |
 | Flip-flops, spares apart | 12,430 | 12,431 |
 | Cells placed and routed, spares apart | 50,478 | 52,069 |
 | Standard-cell area, spares apart | 8,261.0 um2 | 8,358.4 um2 |
