@@ -94,6 +94,7 @@ signoff_1g2_7      c672917       sign-off    +31.0     0       +15.1       0    
 ir_phases_9        c672917       IR drop     -         -       -           -                         -       -
 ir_phases_1g2_7    c672917       IR drop     -         -       -           -                         -       -
 release_8          fd355d6       sign-off    +31.0     0       +15.1       0                         0       25,405
+release_9          c0daa85       sign-off    +31.0     0       +15.1       0                         0       25,405
 =================  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it

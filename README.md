@@ -38,8 +38,9 @@ working build). The sign-off command's release runs, `signoff run
 signoff/platte_agu.toml --release` and `signoff run
 signoff/platte_agu_1g2.toml --release`, gave SIGNOFF PASS under both, 29
 items passed each and the record's 53 figures equal, in that checkout
-brought to commit fd355d6 (run release_8). The figures in this file come
-from those runs
+brought to commit fd355d6 (run release_8), and again at commit c0daa85,
+whose bench has four more parts (run release_9). The figures in this file
+come from those runs
 unless a row names another.
 
 Closed: SIGNOFF PASS at both grades with `--record` from a clean checkout;
@@ -74,11 +75,6 @@ Open at this release:
   row. Whether a core reset during the test drops the kept beats cannot be
   seen at the ports, and the register reads after the two resets of
   `bist_owed_beat` were not seen to fail on a faulty copy of the RTL.
-- Parts 5 to 8 of `bist_owed_beat` (core resets with kept beats, a
-  descriptor taken on the first edge after the test) came after the record
-  and release runs: `make signoff-design` at commit 327937f passed the
-  design, bench, coverage and mutant items with the recorded bench figures
-  unchanged, but no whole sign-off ran at that commit.
 - The RTL check rests 5 of 40,578 compare points (rows of the descriptor
   queue) on random cycles, as before; the equivalence check is a full
   proof. Mutant 6 of the second draw survives with a written reason.
@@ -120,7 +116,8 @@ doc-picture`):
 ![Placement density](doc/density.png)
 
 CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
-43203d4 with an empty `HOME` in 5 minutes 4 seconds. It runs the
+c0daa85 with an empty `HOME` in 5 minutes 31 seconds, and before that at
+43203d4 in 5 minutes 4 seconds. It runs the
 design, bench, mutant and coverage items, the bench under the 1.2 GHz
 grade's configuration, the runs at window depths 1 and 2, the bench's own
 checks on their bad inputs, the flow to global placement with its
