@@ -127,7 +127,7 @@ work area its `lock` item finds no lock to compare and reports itself not
 applicable; the record and release runs passed it. The CI run inherits
 the machine's environment, where `FLOW_HOME` names the flow's platform
 files; a run with the environment cleared stopped at synthesis for want of
-it. Later commits change the README only.
+it. Later commits change the README and the run records only.
 
 RTL freeze was declared at commit a2f0a87. Release 1.5 changed the RTL
 once, to take in Release 1.4's window disable, Release 1.6 changed it for
