@@ -358,10 +358,10 @@ Reset          Clears                                      Keeps               F
 ``rst_n``      Descriptor queue, pipeline, fill port,      Bank contents and   The core leaves reset on the second
                reuse windows, every filter row's full      the register port   rising edge of ``clk`` after ``rst_n``
                flag, registers and counters. A BIST run                        rises. ``desc_ready`` and ``fill_ready``
-               stops, its status clears and a beat held                        rise on the second edge after that, and
-               for its end is dropped. Both credit                             a transfer on the first edge at which
-               counters are set to 16.                                         they are 1 is taken. No vector is sent
-                                                                               in the first four cycles out of reset.
+               stops, its status clears and the                                rise on the second edge after that, and
+               activation beats kept for its end are                           a transfer on the first edge at which
+               dropped. Both credit counters are set to                        they are 1 is taken. No vector is sent
+               16.                                                             in the first four cycles out of reset.
                                                                                A register request that waited across
                                                                                the reset is acknowledged after it.
 ``reg_rst_n``  The ``reg_clk`` side of the register        The core, its       A request may start once the port has
@@ -460,7 +460,8 @@ The fill rules are given in the Platte-AGU interface specification, section
   ``desc_done`` marks the last vector of each descriptor. The two 16 KB halves
   selected by ``act_base`` let one half be filled while the other is read.
 * A descriptor taken after the last beat of its data has been taken reads the
-  new data, so it may follow that beat at once.
+  new data, unless a BIST has overwritten it since (section 7.3), so it may
+  follow that beat at once.
 * An activation beat takes four banks for one cycle. The throughput target is
   defined on a resident tile, and a refill during traffic costs vectors
   (section 5.1).
@@ -882,9 +883,9 @@ Release 1.7 is a new layout of the block, so the chip team orders every mask
 again. Its RTL carries Release 1.6's mends of four faults at the ports (the
 fill port under a BIST request, the filter clear, the register acknowledge
 at a core reset and a beat taken on the edge that registers a BIST
-request), and the fill port no longer waits in front of a filter row that a
-taken descriptor needs when a second activation beat is kept under a BIST
-request (section 7.3). The register map and ``ID`` 0x50410101 are those of
+request), and with two activation beats kept under a BIST request the fill
+port opens for a filter row that a taken descriptor needs and pushes the
+older beat out before the test (section 7.3). The register map and ``ID`` 0x50410101 are those of
 Releases 1.4 to 1.6 (Platte-AGU interface specification, section 8.2).
 
 10.1 What the chip top keeps

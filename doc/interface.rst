@@ -240,10 +240,12 @@ meaning of ``fill_addr``.
 ===============  ================================================================
 
 Every beat writes whole lines. A taken activation beat is written within two
-cycles, except under a BIST request, when it is written after the test or,
-when a later beat pushes it out of the port, at once (section 8.3). A taken filter beat is written within two cycles of its row
-being empty (section 5), and while it waits ``fill_ready`` is 0. A descriptor taken after the last beat of its data
-has been taken reads the new data.
+cycles, except under a BIST request, when it is written after the test, or at
+once when the port pushes it out, and the test then overwrites it (section
+8.3). A taken filter beat is written within two cycles of its row being empty
+(section 5), and while it waits ``fill_ready`` is 0. A descriptor taken after
+the last beat of its data has been taken reads the new data, unless a BIST has
+overwritten it since (section 8.3).
 
 The following outcomes hold where a fill meets other traffic:
 
@@ -335,10 +337,8 @@ the rows that wait for the clear as full. A conflict cycle counts once
 however many lanes were held. The low byte of ``ID`` counts the revisions
 of the block's function and register map, which began as metal-only
 changes. Its value 0x01 stands for the function and register map of Release
-1.4 (the window disable), which Release 1.5 carries in new base layers with
-no change that software can see. Releases 1.6 and 1.7 keep it, since
-their RTL mends behaviour that broke the rules of this specification and
-adds no register or field. Software therefore finds one block in all four
+1.4 (the window disable). Releases 1.5 to 1.7 keep it, since they
+add no register or field. Software therefore finds one block in all four
 releases.
 
 8.3 Memory BIST
@@ -363,8 +363,8 @@ reads unwritten, so that the DMA can bring it. In each cycle in which
 the older activation beat out of the hold register to make room. The pushed
 beat is written at once, before the test, and the test overwrites its
 lines. A DMA
-that sends at most one activation beat after the write while a taken
-descriptor still has filter rows to read therefore loses none. An
+that sends at most one activation beat after the write's ``reg_ack`` while a
+taken descriptor still has filter rows to read therefore loses none. An
 activation beat taken before the request takes effect is written at once,
 and the test overwrites it.
 
@@ -417,7 +417,7 @@ beat taken on those edges may or may not be written, and must be sent again.
 A core reset empties the descriptor queue, the pipeline, the fill port and
 every reuse window, clears every filter row's full flag, sets both credit
 counters to 16, stops a BIST run and clears its status, drops the
-activation beats held for the test's end, and returns every register to its
+activation beats kept for the test's end, and returns every register to its
 reset value. The contents of the banks are kept. ``desc_ready``
 and ``fill_ready`` rise on the second rising edge after the core leaves reset,
 and a transfer on the first edge at which they are 1 is taken.

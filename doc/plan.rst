@@ -310,9 +310,9 @@ descriptor port is closed from the request on, and the fill port once no
 taken descriptor has filter rows to read. A hold register in the fill port
 keeps one activation beat taken under the request, which filter rows pass,
 and the port register a second, and both are written after the test. With
-both full the port opens only for a filter row that the active descriptor
-waits for, and pushes the held beat out to its lines before the test to
-make room (Platte-AGU interface specification, section 8.3). The
+both full the port opens only while the active descriptor waits for a filter
+row that is not written, and in each such cycle pushes the held beat out to
+its lines before the test to make room (Platte-AGU interface specification, section 8.3). The
 BIST drives the macro pins through the bank
 input select and compares ``rd_out`` one cycle after it presents a read.
 
@@ -926,8 +926,10 @@ frozen outline and kept as a generated file of the flow.
 
 The 61 groups take 106.7 um2, 1.38% of the design's standard-cell area of
 7,731.5 um2 in Release 1.2, inside the band of 1% to 2% (77 to 155 um2). The spares are counted apart in every record and never toward
-the design's size. The design's own cells and their area, spares apart, stay
-within 2% of Release 1.2's 47,389 cells and 7,731.5 um2.
+the design's size. The target for the design's own cells and their area,
+spares apart, is to stay within 2% of Release 1.2's 47,389 cells and
+7,731.5 um2. The spare check's size rule tests it; Releases 1.6 and 1.7
+miss it, as the project's status and its pending list report.
 
 15.3 Ties and clocks
 --------------------
@@ -942,7 +944,7 @@ unclocked register, which the timer's setup check reports and the placement
 stages and the sign-off's constraint check fail on. Each spare flip-flop
 therefore takes a clock, its scan enable is the design's, its D input is tied
 low, and it is stitched into the 16 chains like every other flip-flop
-(12,568 flops with the enable registers below, in chains of 785 and
+(12,569 flops with the enable registers below, in chains of 785 and
 786). A register added by a fix is thus
 scanned with no change to a chain.
 
