@@ -984,47 +984,18 @@ Case                    Runs after            Content and check
                                               last beat, must be exactly 400.
 ======================  ====================  ==========================================
 
-Parts 3 and 4 of ``bist_owed_beat`` fail on the RTL of Release 1.6 (commit
-3b4250e), whose fill port closes on the second kept beat until the test
-ends. Each part was also built as a case of its own after a core reset, and
-these cases are not committed. Each times out waiting for the memory test,
-with 85 (part 3) and 324 (part 4) of the layer's 576 filter vectors
-received, and the whole case fails first in part 3. A copy of the RTL that
-pushes out the newer beat instead of the older fails part 3 with zeros read
-from line 1,600.
-
-Parts 5 to 8 pass on the RTL as it stands, in Verilator at both periods and
-in the four-state simulator at 1.15 GHz, where ``back_to_back`` with
-``bist_owed_beat`` takes 33,231 cycles. In parts 6 and 8 the bench reports
-the descriptor taken 0 cycles after the ports reopen. A reset during the
-test leaves every line unknown, so whether it dropped the kept beats cannot
-be seen at the ports. Part 7 therefore checks the registers after the
-reset, and part 8 the port's room for two new beats under the next request.
-Copies of the RTL with one fault each, which are not committed, fail the
-new parts as the table below gives, with cycles at 1.15 GHz.
-
-==================================  ==========================================
-Fault in the copy                   First failure
-==================================  ==========================================
-``held_valid_q`` of the fill port   Part 5, cycle 22,892: ``FILL_BEATS`` reads
-keeps its value in reset            1 after the reset. From cycle 23,077 lines
-                                    1,408 to 1,411 read beat 352
-A pushed beat written to the lines  Part 5, cycle 22,932: line 1,152 reads its
-of the port register's beat         data from before the request, not beat 288
-Kept beats written 16 cycles after  Part 6, cycle 26,825: line 1,600 reads 0,
-the ports reopen                    not beat 400
-``state_q`` of the memory test not  Part 5, cycle 22,932: line 1,152 reads 0,
-reset                               since the test runs after the reset
-``bist_active`` of the memory test  Part 8, cycle 29,485: line 0 of the tile
-not reset                           filled after the reset reads 0
-``fill_ready`` 0 with one beat      Part 6, cycle 34,104: time-out waiting for
-kept and no row missing             the second beat
-==================================  ==========================================
-
-The ``bist_active`` copy also fails ``core_reset`` at cycle 5,966, and no
-copy fails parts 1 to 4. The reads of ``BIST_STATUS``, ``FILTER_ROWS`` and
-``STATUS`` after the two resets were not seen to fail on any of these
-copies.
+Parts 3 to 8 of ``bist_owed_beat`` pass on the RTL as it stands, in
+Verilator at both periods and in the four-state simulator at 1.15 GHz,
+where ``back_to_back`` with ``bist_owed_beat`` takes 33,231 cycles. In parts
+6 and 8 the bench reports the descriptor taken 0 cycles after the ports
+reopen. A reset during the test leaves every line unknown, so whether it
+dropped the kept beats cannot be seen at the ports. Part 7 therefore checks
+the registers after the reset, and part 8 the port's room for two new beats
+under the next request. Parts 3 and 4 fail on an RTL whose port closes on
+the second kept beat, and parts 5, 6 and 8 each stop first a copy of the RTL
+with one fault, while no copy stops first in part 7; run record
+port_faults_2 gives these runs and their first failures. The reads of ``BIST_STATUS``, ``FILTER_ROWS`` and ``STATUS`` after
+the two resets did not fail on any of these copies.
 
 The sign-off's mutant check catches 30 of 30 mutants of the default draw and
 20 of 20 control mutants. ``bist_owed_beat`` catches mutant 9, which holds

@@ -94,6 +94,7 @@ signoff_1g2_7      c672917       sign-off    +31.0     0       +15.1       0    
 ir_phases_9        c672917       IR drop     -         -       -           -                         -       -
 ir_phases_1g2_7    c672917       IR drop     -         -       -           -                         -       -
 release_8          fd355d6       sign-off    +31.0     0       +15.1       0                         0       25,405
+port_faults_2      327937f       bench       -         -       -           -                         -       -
 release_9          c0daa85       sign-off    +31.0     0       +15.1       0                         0       25,405
 =================  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
@@ -130,4 +131,6 @@ bench it ran. From Release 1.7 on, the ``platte_agu`` and
 ``platte_agu_1g2`` rows of ``signoff.csv`` are those of runs signoff_9 and
 signoff_1g2_7. Run route_16's row is its layout B, with the flow's setup
 at 833.333 ps; the build of commit c672917 gave the same DEF. Run
-signoff_9's slack is at 869.565 ps.
+signoff_9's slack is at 869.565 ps. Run port_faults_2 built no layout; its
+commit is that of the bench of its parts 5 to 8, and its record names the
+bench of parts 3 and 4.

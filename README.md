@@ -16,15 +16,22 @@ an eighth of the memory fabric's 9.2 and 9.6 Gb/s pin rates.
 ## Status
 
 Release 1.7 is a new layout of the block with the RTL of commit c672917.
-It keeps Release 1.6's behaviour at the ports and mends one more fault
-there: under a BIST request the fill port keeps two activation beats for
-the test's end, one in a hold register and one in the port register, and
-with both full it opens for a filter row that a taken descriptor waits for
-and writes the older beat before the test, so the engine no longer waits
-until a core reset when a second activation beat comes among owed filter
-rows (interface specification, sections 6 and 8.3). The pins, outline and
-free M7 stripes are those of Releases 1.4 to 1.6, so the chip top takes
-the block where Release 1.6 stood.
+Under a BIST request its fill port keeps two activation beats for the
+test's end, one in a hold register and one in the port register. With both
+full it opens while the active descriptor waits for a filter row that is
+not written, and in each such cycle writes the older kept beat to its lines
+before the test, which overwrites them (interface specification, sections
+6 and 8.3). The pins, outline and free M7 stripes are those of Releases 1.4
+to 1.6, so the chip top takes the block where Release 1.6 stood.
+
+**Release 1.7 is not signed off in full.** The sign-off command gives
+SIGNOFF PASS at both grades, but the project's spare check fails its rule
+on the design's size (52,069 cells, +9.88%, and 8,358.4 um2, +8.11%,
+against Release 1.2's with a 2% tolerance; run signoff_9), so `make
+signoff` ends with an error. The design counts as signed off only when one
+`make signoff` run gives SIGNOFF PASS and every own script passes. Release
+1.6 failed the same rule, and Release 1.2 is the last release signed off in
+full.
 
 A clean checkout of commit c672917 ran `make signoff SIGNOFF_FLAGS=--record`
 under each grade's configuration, one after the other: SIGNOFF PASS at
@@ -44,9 +51,9 @@ come from those runs
 unless a row names another.
 
 Closed: SIGNOFF PASS at both grades with `--record` from a clean checkout;
-the bench parts of this behaviour (parts 3 and 4 of `bist_owed_beat`,
-verification plan, section 10), each of which fails on the RTL before it,
-and parts 5 to 8, each of which a faulty copy of the RTL fails;
+the bench parts of this behaviour (parts 3 to 8 of `bist_owed_beat`,
+verification plan, section 10), of which every part but part 7 stops a
+faulty RTL first (run record port_faults_2);
 the fill port's overwrite assertion, seen to fail on a copy of the RTL
 without the push (`make fill-check-bad`); every mutant of the default draw
 caught (30 of 30 and 20 of 20); and every target in the table below but
@@ -127,7 +134,7 @@ work area its `lock` item finds no lock to compare and reports itself not
 applicable; the record and release runs passed it. The CI run inherits
 the machine's environment, where `FLOW_HOME` names the flow's platform
 files; a run with the environment cleared stopped at synthesis for want of
-it. Later commits change the README and the run records only.
+it. Later commits change the documents and the run records only.
 
 RTL freeze was declared at commit a2f0a87. Release 1.5 changed the RTL
 once, to take in Release 1.4's window disable, Release 1.6 changed it for
@@ -182,9 +189,7 @@ under a BIST request once more (interface specification, sections 6 and
 8.3; integration notes, sections 5.3, 7.3 and 10). With two activation
 beats kept, `fill_ready` opens only after the active descriptor has found
 its next filter row unwritten, and in each such cycle the older kept beat
-is written to its lines before the test. A first version decided the push
-by a taken beat, which put `fill_valid` on the bank write path and stopped
-the layout at global routing with -87.5 ps (run route_16). The register
+is written to its lines before the test. The register
 map and `ID` 0x50410101 are those of Release 1.6, and the flow is
 unchanged.
 
@@ -242,7 +247,7 @@ checkout of commit 0e44b98 gave SIGNOFF PASS with `--record` at both grades
 and ir_phases_1g2_6), and the release runs passed at commit a79e27d (run
 release_7), 29 items each and the record's 53 figures equal. The spare
 check failed only its size rule, by 50,478 cells (+6.52%) and 8,261.0 um2
-(+6.85%).
+(+6.85%), so Release 1.6 is not signed off in full.
 
 The table below gives what changed against Release 1.5.
 
@@ -280,11 +285,12 @@ spare check's size rule, so `build/handoff/` and its manifest were not
 collected.
 
 Releases 1.2 to 1.6 stay buildable from their commits: Release 1.6 from
-commit a79e27d (signed off in run release_7), Release 1.5 from commit
-9f1b8c0 (run release_6), and the older ones as their sections below say. Their sign-off's `lock` item compares today's lock,
+commit a79e27d (SIGNOFF PASS in its release runs, run release_7, but not
+signed off in full, since its spare check failed the size rule), Release
+1.5 from commit 9f1b8c0 (run release_6), and the older ones as their sections below say. Their sign-off's `lock` item compares today's lock,
 which the releases before 1.5 fail on 9 of 97 locked files (the two
-register programs and seven files of `window_control`); each was signed off
-under the lock of its time.
+register programs and seven files of `window_control`); each passed the
+lock of its time in its release runs.
 
 ## Release 1.5
 
@@ -402,7 +408,7 @@ grades (run ir_phases_eco), and `make -j2 handoff` wrote Release 1.4's 16
 views with their manifest; its read-back check (9 comparisons) and its
 spare check, which marks the 18 spares in use, passed.
 
-Release 1.4 was built and signed off at commit fc3c71a, whose Makefile,
+Release 1.4 was built and run through the sign-off at commit fc3c71a, whose Makefile,
 `eco/` scripts and configurations this section names; they are not in later
 commits. Its metal-only change is drawn below over the whole block,
 and again over the region of the spares in use at a finer scale (`make
