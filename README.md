@@ -123,8 +123,8 @@ doc-picture`):
 ![Placement density](doc/density.png)
 
 CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
-c0daa85 with an empty `HOME` in 5 minutes 31 seconds, and before that at
-43203d4 in 5 minutes 4 seconds. It runs the
+a43b72c with an empty `HOME` in 5 minutes 41 seconds, and before that at
+c0daa85 in 5 minutes 31 seconds. It runs the
 design, bench, mutant and coverage items, the bench under the 1.2 GHz
 grade's configuration, the runs at window depths 1 and 2, the bench's own
 checks on their bad inputs, the flow to global placement with its
