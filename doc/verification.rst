@@ -144,6 +144,10 @@ Section    Check
 7          A vector only with a credit returned at least two edges before it
 8.1        ``reg_ack`` rises only while ``reg_req`` is 1 and falls only
            while ``reg_req`` is 0
+8.2        Every acknowledged read is 0 in the bits that its register does
+           not name and in the two write-1 bits of ``CONTROL``, and 0 in
+           full at ``BIST_CONTROL`` and every address not listed, whatever
+           the run's mask and flags
 8.3        ``desc_ready`` 0 from the start of a memory test until it ends,
            and ``fill_ready`` 0 as well once every filter vector of the
            descriptors taken before it has arrived
@@ -167,6 +171,22 @@ second check of section 8.3 allows ``fill_ready`` in more cycles than the
 specification does. A copy of the RTL whose fill port opens for any beat
 while the test waits to begin fails ``bist`` at cycle 4,678 with
 ``fill_ready`` at 1, two beats kept and no row owed.
+
+The check of unnamed register bits judges the value that the register
+master takes with ``reg_ack``, before the run's mask and flags apply, so
+reads whose value a run leaves open, such as those across a core reset, are
+held to it as well. The comparison of ``STATUS`` under a run's mask covers
+only that mask and the fields that the bench predicts (0x001F1F06), and
+without this check a copy of the RTL whose bit 21 reads 1 passes every run.
+``make register-bits-bad`` applies
+``tests/cases/register_bits/status_bit21.patch`` to a copy of the RTL and
+runs ``registers`` with ``window_control``. The copy stops at the first read
+of ``STATUS``, in cycle 151 of ``registers``, with ``register 02 read
+00301001 with bits 00200000 set, which the register map reads as 0``. The
+RTL as it stands passes the same run without the message. The copy fails
+the eight of the twelve runs that read ``STATUS``, in Verilator and in the
+four-state simulator. ``conv3x3``, ``power_virus``, ``packed_layers`` with
+``kernel_widths`` and ``protocol`` read none and pass.
 
 A throughput window counts the vectors between two positions in the expected
 stream and the cycles between their arrival. Where credits come back within
@@ -193,13 +213,18 @@ Command                             Result
 ``make window-check-bad``           The window disable checks of the RTL on two
                                     bad copies of it, which must stop, and on
                                     the RTL, which must pass (section 9.3)
+``make register-bits-bad``          The check of unnamed register bits on a
+                                    copy of the RTL with ``STATUS`` bit 21 at 1,
+                                    which must stop, and on the RTL, which
+                                    must pass
 ``make case-files-bad``             A run of a case that has no files, which
                                     must stop because they cannot be opened
-``make bench-checks-bad``           Both of the above
+``make bench-checks-bad``           The three above and ``make
+                                    fill-check-bad`` (section 9.3)
 ==================================  ===========================================
 
 ``make bench-depths`` runs the ``depths`` target, and ``make check`` runs it
-in CI. The last three targets are in ``tb/checks.mk`` and run the bench in
+in CI. The last four targets are in ``tb/checks.mk`` and run the bench in
 the four-state simulator with the command line ``BENCH_CHECK_RUN`` of
 ``tools/bench.mk``, with output in ``build/tests/bench_checks``.
 
@@ -377,9 +402,7 @@ reading below.
   cycles.
 * A lane merged onto another lane's window hit counts in ``WINDOW_HITS`` as
   well as in ``MERGED_LANES``, since it is served from the window.
-* Bits of ``CONTROL`` above bit 2 are not checked. A read of
-  ``BIST_CONTROL`` is not checked. Writes to read-only registers change
-  nothing.
+* Writes to read-only registers change nothing.
 * A memory test takes at least 2,400 cycles (March C- makes ten accesses to
   each of the 256 lines of a macro) and ends within 3,400 cycles of its start
   when the engine is idle. A start while ``busy`` is 1 does not extend it.
@@ -415,6 +438,8 @@ The following are not covered by the testbench.
 
 * Scan shift, ``scan_en`` and ``test_mode`` (the scan shift simulation covers
   them).
+* A read of ``BIST_CONTROL``. The check of unnamed register bits (section 3)
+  holds it to 0, but no run makes one.
 * A failing BIST: every fail flag is only seen at 0, since the bench cannot
   corrupt a macro from the ports.
 * Descriptors with fields out of range, whose vectors are undefined.

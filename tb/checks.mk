@@ -20,10 +20,16 @@ FILL_CHECK_DIR     := $(BENCH_CHECK_DIR)/fill_check
 FILL_CHECK_CASE    := tests/cases/fill_check
 FILL_CHECK_RUN     := +test=back_to_back +then=bist_owed_beat
 
-.PHONY: bench-checks-bad window-check-bad fill-check-bad case-files-bad
+REGISTER_BITS_DIR  := $(BENCH_CHECK_DIR)/register_bits
+REGISTER_BITS_CASE := tests/cases/register_bits
+REGISTER_BITS_RUN  := +test=registers +then=window_control
+REGISTER_BITS_TEXT := which the register map reads as 0
+
+.PHONY: bench-checks-bad window-check-bad fill-check-bad register-bits-bad case-files-bad
 
 bench-checks-bad:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k window-check-bad fill-check-bad case-files-bad
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k window-check-bad fill-check-bad \
+	    register-bits-bad case-files-bad
 
 # ----------------------------------------------------------------------------
 # Window disable checker
@@ -101,6 +107,37 @@ fill-check-bad:
 	    echo "PASS  fill-check-bad  rtl/ passes $(FILL_CHECK_RUN) with no assertion failure"; \
 	else \
 	    echo "FAIL  fill-check-bad  rtl/ on $(FILL_CHECK_RUN): simulation exit $$(cat $$folder/status)"; status=1; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Unnamed register bits
+# ----------------------------------------------------------------------------
+
+# Passes when a copy of the register file whose STATUS bit 21 reads 1 stops
+# on the bench's check of the bits that every read must return as 0. The RTL
+# as it stands must pass the same run with no such message.
+register-bits-bad:
+	@rm -rf $(REGISTER_BITS_DIR); mkdir -p $(REGISTER_BITS_DIR); cp -r rtl $(REGISTER_BITS_DIR)/; \
+	patch -s -d $(REGISTER_BITS_DIR) -p1 --no-backup-if-mismatch -r - < $(REGISTER_BITS_CASE)/status_bit21.patch \
+	    || { echo "FAIL  register-bits-bad  $(REGISTER_BITS_CASE)/status_bit21.patch does not apply"; exit 1; }; \
+	sed 's,^rtl/,$(REGISTER_BITS_DIR)/rtl/,' rtl/files.f > $(REGISTER_BITS_DIR)/rtl/files.f; \
+	sed 's,^-f rtl/files.f,-f $(REGISTER_BITS_DIR)/rtl/files.f,' tb/files.f > $(REGISTER_BITS_DIR)/bench.f
+	$(call bench_check_run,$(REGISTER_BITS_DIR)/bench.f,$(REGISTER_BITS_DIR),$(REGISTER_BITS_RUN))
+	$(call bench_check_run,tb/files.f,$(REGISTER_BITS_DIR)/good,$(REGISTER_BITS_RUN))
+	@folder=$(REGISTER_BITS_DIR); status=0; \
+	message=$$(grep -m 1 "^ERROR .*$(REGISTER_BITS_TEXT)" $$folder/sim.log | sed 's/^ERROR //'); \
+	if [ "$$(cat $$folder/status)" != 0 ] && echo "$$message" | grep -q ": register 02 read [0-9a-f]* with bits 00200000 set"; then \
+	    echo "PASS  register-bits-bad  status_bit21.patch stops in $$message"; \
+	else \
+	    echo "FAIL  register-bits-bad  status_bit21.patch: simulation exit $$(cat $$folder/status), no STATUS bit 21 message"; status=1; \
+	fi; \
+	folder=$(REGISTER_BITS_DIR)/good; \
+	if [ "$$(cat $$folder/status)" = 0 ] && ! grep -q "$(REGISTER_BITS_TEXT)" $$folder/sim.log \
+	        && [ "$$(grep -v '^- ' $$folder/sim.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "PASS  register-bits-bad  rtl/ passes $(REGISTER_BITS_RUN) with every register read free of unnamed bits"; \
+	else \
+	    echo "FAIL  register-bits-bad  rtl/ on $(REGISTER_BITS_RUN): simulation exit $$(cat $$folder/status)"; status=1; \
 	fi; \
 	exit $$status
 

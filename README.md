@@ -690,7 +690,7 @@ targets:
 | Target | What it does |
 |---|---|
 | `make bench` | the twelve runs of the locked testbench Makefile, which runs one case each; the cases that the design files chain with `+then` (`window_control`, `window_reset`, `window_counts`, `kernel_widths`, `bist_filter_rows`, `reset_handshake`, `deferred_clear`, `bist_owed_beat`, `bist_request_edge`) run only in the sign-off's bench |
-| `make bench-checks-bad` | the window-disable assertions stopping two late copies of the RTL, the fill port's overwrite assertion failing on a copy without the push, and a run of a missing case failing |
+| `make bench-checks-bad` | the window-disable assertions stopping two late copies of the RTL, the fill port's overwrite assertion failing on a copy without the push, the bench's check of unnamed register bits stopping a copy whose `STATUS` bit 21 reads 1, and a run of a missing case failing |
 | `make bench-depths` | five runs at window depths 1 and 2, and the conv3x3 figure at each depth |
 | `make model` | the protocol models of the conflict unit (outside CI) |
 | `make place` | synthesis to detailed placement and its picture |
