@@ -96,6 +96,7 @@ ir_phases_1g2_7    c672917       IR drop     -         -       -           -    
 release_8          fd355d6       sign-off    +31.0     0       +15.1       0                         0       25,405
 port_faults_2      327937f       bench       -         -       -           -                         -       -
 release_9          c0daa85       sign-off    +31.0     0       +15.1       0                         0       25,405
+release_10         5e2520c       sign-off    +31.0     0       +15.1       0                         0       25,405
 =================  ============  ==========  ========  ======  ==========  ========================  ======  ==========
 
 Hold before the clock tree is with ideal clocks; from the clock tree on it

@@ -45,17 +45,22 @@ working build). The sign-off command's release runs, `signoff run
 signoff/platte_agu.toml --release` and `signoff run
 signoff/platte_agu_1g2.toml --release`, gave SIGNOFF PASS under both, 29
 items passed each and the record's 53 figures equal, in that checkout
-brought to commit fd355d6 (run release_8), and again at commit c0daa85,
-whose bench has four more parts (run release_9). The figures in this file
-come from those runs
-unless a row names another.
+brought to commit fd355d6 (run release_8), again at commit c0daa85,
+whose bench has four more parts (run release_9), and at commit 5e2520c,
+whose bench also checks the unnamed bits of every register read, on the
+same layout built again from the committed files on a new machine (run
+release_10). The figures in this file come from those runs unless a row
+names another.
 
 Closed: SIGNOFF PASS at both grades with `--record` from a clean checkout;
 the bench parts of this behaviour (parts 3 to 8 of `bist_owed_beat`,
 verification plan, section 10), of which every part but part 7 stops a
 faulty RTL first (run record port_faults_2);
 the fill port's overwrite assertion, seen to fail on a copy of the RTL
-without the push (`make fill-check-bad`); every mutant of the default draw
+without the push (`make fill-check-bad`); the bench's check that every
+register read returns 0 in the bits its register does not name (interface
+specification, section 8.2), seen to fail on a copy whose `STATUS` bit 21
+reads 1 (`make register-bits-bad`); every mutant of the default draw
 caught (30 of 30 and 20 of 20); and every target in the table below but
 the design's size.
 
@@ -81,7 +86,11 @@ Open at this release:
   specification, since the ports do not show when a descriptor waits for a
   row. Whether a core reset during the test drops the kept beats cannot be
   seen at the ports, and the register reads after the two resets of
-  `bist_owed_beat` were not seen to fail on a faulty copy of the RTL.
+  `bist_owed_beat` were not seen to fail on a faulty copy of the RTL. No
+  run reads `BIST_CONTROL`, so the check of unnamed register bits never
+  judges it, and an unnamed bit that reads 1 only in states no run reaches
+  would pass. `conv3x3`, `power_virus`, `packed_layers` and `protocol`
+  read no `STATUS`.
 - The RTL check rests 5 of 40,578 compare points (rows of the descriptor
   queue) on random cycles, as before; the equivalence check is a full
   proof. Mutant 6 of the second draw survives with a written reason.
@@ -123,8 +132,8 @@ doc-picture`):
 ![Placement density](doc/density.png)
 
 CI (`.ci/run`, which runs `make check`) passed in a fresh clone of commit
-a43b72c with an empty `HOME` in 5 minutes 41 seconds, and before that at
-c0daa85 in 5 minutes 31 seconds. It runs the
+5e2520c with an empty `HOME` in 5 minutes 25 seconds, and before that at
+a43b72c in 5 minutes 41 seconds. It runs the
 design, bench, mutant and coverage items, the bench under the 1.2 GHz
 grade's configuration, the runs at window depths 1 and 2, the bench's own
 checks on their bad inputs, the flow to global placement with its
@@ -199,7 +208,7 @@ The table below gives what changed against Release 1.6.
 |---|---|---|
 | Masks | all, from a new placement and routing | all, from a new placement and routing |
 | RTL | owed filter rows pass a BIST request, one activation beat in a hold register; a second closes the fill port | two activation beats kept; with both, the port opens for a missing filter row and pushes the older one out before the test; overwrite assertion in the fill port |
-| Testbench | new cases of four port faults; held beats modelled | parts 3 to 8 of `bist_owed_beat` (pushes, core resets with kept beats, a descriptor as the test ends); two kept beats and the push modelled; `make fill-check-bad` |
+| Testbench | new cases of four port faults; held beats modelled | parts 3 to 8 of `bist_owed_beat` (pushes, core resets with kept beats, a descriptor as the test ends); two kept beats and the push modelled; `make fill-check-bad`; unnamed register bits checked on every read, `make register-bits-bad` (commit 5e2520c) |
 | Flip-flops, spares apart | 12,430 | 12,431 |
 | Cells placed and routed, spares apart | 50,478 | 52,069 |
 | Standard-cell area, spares apart | 8,261.0 um2 | 8,358.4 um2 |
